@@ -1,0 +1,325 @@
+Berea-BF interface
+==================
+
+Berea-BF is one flat block, ``berea_bf``, with two clock domains. The core domain on ``clk`` (115 MHz) holds the datapath. The ring domain on ``ring_clk`` (25 MHz, asynchronous to ``clk``) holds the register-ring node. This document gives everything that can be seen at the ports and in the registers, with the outcome of every case where requests meet on one address or resource. Sizes are for ``LANES`` = 6, the built configuration.
+
+Ports
+-----
+
+Every output is driven by a register. Every input is taken into a register before it is used, apart from the clocks, the resets, ``test_mode`` and ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     -
+     - core clock, 8.695 ns
+   * - ``rst_n``
+     - in
+     - async
+     - core domain reset, active low
+   * - ``ring_clk``
+     - in
+     -
+     - ring clock, 40 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - async
+     - ring domain reset, active low
+   * - ``snap_valid``
+     - in
+     - ``clk``
+     - a snapshot beat is presented
+   * - ``snap_ready``
+     - out
+     - ``clk``
+     - the block takes the beat at this edge
+   * - ``snap_data[47:0]``
+     - in
+     - ``clk``
+     - two complex samples, see `Snapshot input`_
+   * - ``snap_frame``
+     - in
+     - ``clk``
+     - high on the first beat of a frame
+   * - ``snap_bin[5:0]``
+     - in
+     - ``clk``
+     - bin of the beat
+   * - ``beam_valid``
+     - out
+     - ``clk``
+     - a beam result is presented
+   * - ``beam_ready``
+     - in
+     - ``clk``
+     - the receiver takes the result at this edge
+   * - ``beam_data[31:0]``
+     - out
+     - ``clk``
+     - ``{Q[15:0], I[15:0]}``, two's complement
+   * - ``beam_index[5:0]``
+     - out
+     - ``clk``
+     - beam number, 0 to 47
+   * - ``beam_bin[5:0]``
+     - out
+     - ``clk``
+     - bin number, 0 to 63
+   * - ``ring_in_valid``
+     - in
+     - ``ring_clk``
+     - a ring byte is presented
+   * - ``ring_in_data[7:0]``
+     - in
+     - ``ring_clk``
+     - ring byte
+   * - ``ring_out_valid``
+     - out
+     - ``ring_clk``
+     - a ring byte is forwarded
+   * - ``ring_out_data[7:0]``
+     - out
+     - ``ring_clk``
+     - forwarded ring byte
+   * - ``test_mode``
+     - in
+     - static
+     - 0 in functional operation; 1 bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - static
+     - 0 in functional operation; 1 shifts the scan chains
+   * - ``scan_in[8:0]``
+     - in
+     - shift
+     - chain inputs; chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+   * - ``scan_out[8:0]``
+     - out
+     - shift
+     - chain outputs; driven low in the RTL, connected when the chains are stitched
+
+A transfer on a valid/ready port happens at a rising edge of ``clk`` at which both ``valid`` and ``ready`` are high. ``snap_ready`` and ``beam_valid`` never depend combinationally on any input. A ring byte is taken at a rising edge of ``ring_clk`` at which ``ring_in_valid`` is high. The ring has no flow control.
+
+Parameters are ``LANES`` (6, or 4 for the trial count) and ``RING_ADDRESS`` (8'h2A). The testbench uses the defaults.
+
+Snapshot input
+--------------
+
+A frame is 1,024 beats. Beat n of a frame carries element pair p = n / 64 (integer division) of bin b = n mod 64, so the order is pair-major: every bin of pair 0, then every bin of pair 1, and so on to pair 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``snap_data``
+     - Content
+   * - 11:0
+     - I of element 2p
+   * - 23:12
+     - Q of element 2p
+   * - 35:24
+     - I of element 2p+1
+   * - 47:36
+     - Q of element 2p+1
+
+On beat n, ``snap_frame`` must be 1 exactly when n = 0, and ``snap_bin`` must equal n mod 64.
+
+Writer states
+~~~~~~~~~~~~~
+
+The corner-turn writer is either waiting for a frame start or inside a frame at beat n (1 to 1,023 beats written). It is waiting after a core reset, after a frame is complete and after any marker error. A beat that the writer takes is handled as below. "Drop" means that the beats of the partial frame are thrown away and the half that was being written is written again from its start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - State
+     - Beat
+     - Outcome
+   * - waiting
+     - ``snap_frame`` = 1, ``snap_bin`` = 0
+     - stored as beat 0; inside a frame
+   * - waiting
+     - ``snap_frame`` = 1, ``snap_bin`` /= 0
+     - discarded; one bin error; still waiting, with discards silent
+   * - waiting
+     - ``snap_frame`` = 0
+     - discarded; one frame error for the first such beat since the writer began waiting, unless discards are silent
+   * - inside, beat n
+     - ``snap_frame`` = 0, ``snap_bin`` = n mod 64
+     - stored; after beat 1,023 the frame is complete, the half is handed to the reader and the writer is waiting, with discards not silent
+   * - inside, beat n
+     - ``snap_frame`` = 0, ``snap_bin`` /= n mod 64
+     - discarded and the partial frame dropped; one bin error; waiting, with discards silent
+   * - inside, beat n
+     - ``snap_frame`` = 1
+     - partial frame dropped; one frame error; the beat is then handled as in the waiting state (a bin error too if ``snap_bin`` /= 0)
+
+So a short frame (a new ``snap_frame`` before beat 1,023) gives one frame error and the new frame is kept. A long frame (beats after beat 1,023 without ``snap_frame``) gives one frame error and its extra beats are discarded. Beats that arrive without any frame start, for example the rest of a frame that was interrupted by a core reset, are discarded with one frame error. Discarding goes on until a beat has ``snap_frame`` = 1 and ``snap_bin`` = 0.
+
+``snap_ready`` is low while the core domain is in reset and for the settle window after it (see `Resets`_). Inside a frame it is high. While waiting it is high only when the engine is enabled in the core (see `Enable and shift`_) and the half that the writer will fill next is free. The writer fills halves 0, 1, 0, 1 and so on; a half is free once the reader has read it completely. A frame that is dropped is written again into the same half.
+
+Beam output
+-----------
+
+Each bin gives 48 results, beams 0 to 47 in order, and bins leave in order 0 to 63. Frames leave in the order in which they completed. A result stays on the port with ``beam_valid`` high until it is taken. The merge FIFO holds 16 results. When ``beam_ready`` is low the engine finishes the group that it has started and stops at a group boundary; nothing is lost. With ``beam_ready`` high the schedule never stalls.
+
+For beam m of bin b, with sub-band s = b / 16 (integer division):
+
+   y = sum over e = 0 to 31 of x[b][e] * w[s][m][e]
+
+as a full complex product without conjugation (I = xI wI - xQ wQ, Q = xI wQ + xQ wI), exact in 26 bits. The output stage then applies the shift amount k (0 to 10) to I and to Q separately:
+
+   r = floor((y + 2^(k-1)) / 2^k) for k > 0, and r = y for k = 0,
+
+and saturates r to the range -32,768 to 32,767.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame takes 16,384 cycles: 64 bins of eight groups, each group 32 cycles. Frames that are both buffered are processed with no gap, so with the input saturated and ``beam_ready`` high the last beams of consecutive frames leave exactly 16,384 cycles apart. When the engine is idle at a frame's last input beat and ``beam_ready`` stays high, the last beam of that frame is taken at most 16,416 cycles after the edge at which the last beat is taken. The specification itemizes the cycles.
+
+Weights
+-------
+
+Beam m is formed by lane l = m mod 6 in group k = m / 6. Weight word address a = {s[1:0], k[2:0], p[3:0]} of lane l holds the weights of elements 2p and 2p+1 of beam m in sub-band s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of a weight word
+     - Content
+   * - 7:0
+     - I of the weight of element 2p
+   * - 15:8
+     - Q of the weight of element 2p
+   * - 23:16
+     - I of the weight of element 2p+1
+   * - 31:24
+     - Q of the weight of element 2p+1
+
+Weights are two's complement. The weight memories are not initialised. Only words that were written are defined; software loads every weight after power-up and after a ring reset.
+
+Register ring
+-------------
+
+Packet format
+~~~~~~~~~~~~~
+
+Every packet is 3 + 4N bytes. Bytes are counted only when ``ring_in_valid`` is high, so a packet may have gaps, and packets may follow each other with no gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - destination node address
+   * - 1
+     - bit 7: 1 write, 0 read; bit 6: served; bits 5:0 register address
+   * - 2
+     - N, the number of data words, 0 to 255
+   * - 3 + 4i to 6 + 4i
+     - data word i, least significant byte first
+
+Every byte is forwarded. A byte taken at rising edge t of ``ring_clk`` is presented on ``ring_out_valid`` and ``ring_out_data`` from edge t + 2 until edge t + 3, so a byte with a gap after it is presented for one cycle. A packet for another node is forwarded unchanged. A packet whose byte 0 equals ``RING_ADDRESS`` is served: byte 1 is forwarded with bit 6 set, and
+
+- a write writes each of its N words in turn to the addressed register;
+- a read forwards each data byte replaced by the corresponding byte of the addressed register, whose value is taken when the word's first byte is taken and used for all four bytes.
+
+A write to a read-only or unused address changes nothing. A read of an unused or write-only address returns zero. The node expects byte 0 at the first byte that it takes after its reset.
+
+Registers
+~~~~~~~~~
+
+All registers are 32 bits and reset by the ring domain reset only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 64
+
+   * - Addr
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x4246_0106 (bits 7:0 hold ``LANES``)
+   * - 0x01
+     - CONTROL
+     - RW
+     - bit 0 ENABLE, reset 0
+   * - 0x02
+     - SHIFT
+     - RW
+     - bits 3:0 shift amount k, reset 0; conditional, see below
+   * - 0x03
+     - STATUS
+     - RO
+     - bit 0 BUSY, bit 1 CORE_RESET, bit 2 WEIGHT_PENDING
+   * - 0x04
+     - ERROR
+     - RW1C
+     - bit 0 WRITE_REJECTED, bit 1 FRAME_ERROR, bit 2 BIN_ERROR; sticky, a 1 written clears the bit
+   * - 0x05
+     - FRAME_COUNT
+     - RO
+     - bits 15:0 count of completed frames, wrapping
+   * - 0x06
+     - WEIGHT_ADDRESS
+     - RW
+     - bits 8:0 word address, bits 11:9 lane
+   * - 0x07
+     - WEIGHT_DATA
+     - WO
+     - a weight word for the lane and address in WEIGHT_ADDRESS
+
+BUSY is the core's busy state, synchronized: high while the core has the engine enabled, while the writer is inside a frame, while either half holds a frame, and while the reader, a lane, the merge or the output holds work. CORE_RESET is high while the core domain is in reset or in its settle window, synchronized. WEIGHT_PENDING is high while weight words are staged in the ring node or being handed to the core. An ERROR bit set in the same cycle as a write of 1 to it stays set.
+
+FRAME_ERROR and BIN_ERROR follow the writer's errors above. FRAME_COUNT counts frames whose last beam (beam 47 of bin 63) has been taken at the beam output.
+
+Conditional writes
+~~~~~~~~~~~~~~~~~~
+
+A word written to SHIFT or WEIGHT_DATA is accepted only while the ring node sees ENABLE = 0, BUSY = 0 and CORE_RESET = 0. A SHIFT word above 10 is also refused. A WEIGHT_DATA word is also refused when the lane in WEIGHT_ADDRESS is 6 or 7, or when all four staging buffers are full. A refused word changes nothing and sets WRITE_REJECTED. Each accepted WEIGHT_DATA word then steps WEIGHT_ADDRESS by one, from word 511 of lane l to word 0 of lane l + 1, and from lane 5 to lane 0. A refused word does not step it.
+
+Accepted weight words are staged in four buffers and handed to the core in order, one or two at a time. They are written into the weight memories within 24 ring cycles of the byte that completed them, at the full ring rate of back-to-back packets. WEIGHT_PENDING falls when the last of them has been handed over.
+
+Enable and shift
+~~~~~~~~~~~~~~~~
+
+The core keeps its own enable and its own copy of the shift amount. The ENABLE bit reaches the core through a synchronizer, and is held back from the core while WEIGHT_PENDING is high.
+
+- When the core sees the ENABLE bit low it clears its enable at once. The writer then finishes the frame that it is inside and takes no new frame start, and the reader completes every frame already buffered, with the core's shift copy unchanged.
+- When the core sees the ENABLE bit high while its own enable is low, it waits until it is idle (nothing inside the writer, nothing buffered, nothing in the pipeline or FIFO), then copies SHIFT and sets its enable.
+
+So a shift amount applies to whole frames only, and after a core reset with ENABLE still high the core takes the SHIFT value again before ``snap_ready`` can rise.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The domain's internal reset ends at the second rising edge of its clock after its reset port rises. A settle window of three more cycles of the domain's own clock follows, in which the domain ignores what it receives from the other domain. With ``test_mode`` = 1 the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Outcome
+   * - ``rst_n`` alone
+     - ``snap_ready`` and ``beam_valid`` fall at once. The writer, both halves, the reader, the lanes, the FIFO and the output are cleared, and every result not yet taken is lost. The core's enable and shift copy are cleared. The ring registers keep their values; CORE_RESET reads 1; SHIFT and WEIGHT_DATA words are refused with WRITE_REJECTED. After the settle window the writer is waiting, and if ENABLE is 1 the core copies SHIFT and enables (see above). Weight memory contents are kept. Events (errors, frame completions) that were not yet handed to the ring node are lost.
+   * - ``ring_rst_n`` alone
+     - ``ring_out_valid`` falls at once and bytes are not taken. Every register returns to its reset value, so ENABLE is 0 and the core completes the frames it holds with its current shift copy, and stops. Staged weight words are lost; a weight word being handed over may or may not be written. After the reset the node expects byte 0 of a packet. Events that the core raised during the reset or the settle window may or may not be counted; events after it are counted. Software reloads the weights after a ring reset.
+   * - both
+     - each domain as above
+
+The core domain registers that drive the SRAM inputs, and all logic that feeds them, are reset synchronously, so no SRAM input changes between clock edges when ``rst_n`` falls.
+
+Handshakes between the domains are four-phase. A receiver that finds a request high when its settle window ends acknowledges it. The core then writes the weight words it is given, which repeats a write at worst. The ring node discards the events of such a request. Neither reset can leave a handshake waiting.
