@@ -1,0 +1,550 @@
+Berea-BF specification
+======================
+
+Berea-BF is the sub-band beamformer of a forward-looking multibeam sonar. It forms 48 receive beams in each of four sub-bands from a 32-element line array. A frame of 64 frequency bins arrives every 256 us (29,440 cycles of the 115 MHz core clock). The block writes it into a ping-pong corner-turn buffer, reads it back bin by bin and multiplies it against stored weights in six complex multiply-accumulate lanes. Each result is rounded, shifted, saturated to 16-bit I/Q and sent on the beam output with its beam and bin tags. A register-ring node on its own 25 MHz clock holds the configuration and status and loads the weights between pings.
+
+The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and about 31,000 standard cells. The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views and are replaced by the first synthesis and placement.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 45 15
+
+   * - Unit
+     - Module
+     - Contents
+     - Cells (estimate)
+   * - Corner-turn writer
+     - ``corner_turn_writer``
+     - input register, beat counter, marker checks, half control
+     - 500
+   * - Snapshot reader
+     - ``snapshot_reader``
+     - frame and group sequencer, read data registers at the macro pins, sample select, broadcast register
+     - 1,500
+   * - MAC lane (six)
+     - ``mac_lane``
+     - weight read and select, four 12 x 8 multipliers, sum stage, accumulators, result register
+     - 3,300 each
+   * - Output stage
+     - ``output_stage``
+     - lane merge, round, shift, saturate, merge FIFO, output register
+     - 2,500
+   * - Register-ring node
+     - ``ring_node``
+     - ring receive and forward, registers, weight staging, crossings
+     - 2,000
+   * - Wrappers
+     - ``snapshot_memory``, ``weight_memory``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+     - macro, clock gate and synchronizer instances
+     - 500
+
+The logic totals about 27,000 cells. The layout adds about 2,500: one tie cell for each of the 1,558 tied macro pins, up to about 500 hold delay cells at the macro inputs (see `Macro timing`_) and about 450 leaf clock buffers. The tied pins are the bit masks, the BIST inputs, ``A_DLY`` (tied high as the macro datasheet requires) and bits 63:48 of the snapshot write data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 10 20
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - ``u_snapshot_memory[0..3]``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34 um)
+     - 4
+     - half 0 is macros 0 and 1, half 1 is macros 2 and 3
+   * - ``u_lane[0..5].u_weight_memory``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist (416.64 x 191.34 um)
+     - 6
+     - weights of one lane
+
+Data flow
+---------
+
+The writer stores beat (p, b) of a frame at word address ``{b[4:0], p[3:0]}`` of the macro selected by ``b[5]`` in the half that it is filling. Bins 0 to 31 go to the even macro of the half. A word holds two complex samples in bits 47:0. One frame fills one half, and the half is handed to the reader once its last beat is written. The writer then fills the other half if the reader has released it, and otherwise holds ``snap_ready`` low.
+
+The reader takes full halves in order and reads them bin-major. It reads each bin as eight groups of 32 cycles, one 64-bit word every second cycle, and broadcasts one complex sample per cycle with its element index, group, bin and first and last flags. It reads a bin again for each group instead of holding 32 samples in registers. Each read data pin goes straight into a register at the macro pin edge, because the read access takes three quarters of the period.
+
+In group k lane l forms beam 6k + l. The lane reads one weight word every second cycle at address ``{bin[5:4], k[2:0], p[3:0]}`` and forms the full complex product without conjugation. The 12 x 8 products are 20 bits, their sum or difference 21 bits, and the sum over 32 elements fits in a 26-bit accumulator without overflow. The accumulator loop is one cycle, a 26-bit add with its clear select, for I and for Q.
+
+The three lanes of a channel share one result bus and drive it in their merge slots. The output stage merges the six results of a group in lane order. Beams therefore leave in order within a bin, and bins leave in order. It rounds half up, shifts right arithmetically by the core copy of the shift amount and saturates to 16 bits. The merge FIFO holds 16 results. The sequencer starts a group only when the FIFO has room for that group and for all results still in the pipeline (at most 12). Back-pressure therefore stops the schedule at a group boundary and not inside the pipeline.
+
+Schedule
+--------
+
+A frame takes 64 bins x 8 groups x 32 cycles = 16,384 cycles against the 29,440 cycles between frames at the nominal rate, and the engine is busy 56% of the time. When both halves hold a frame the next frame starts in the cycle after the last group of the previous one, and with ``beam_ready`` high the last beams of consecutive frames leave 16,384 cycles apart.
+
+The latency bound of 16,416 cycles in the Berea-BF interface, Throughput and latency, leaves 32 cycles beyond the frame for the write, the first read, the pipeline and the merge of the last group. The table gives the planned pipeline, which the RTL follows. Edge 0 is the ``clk`` edge at which the last beat of the frame is taken, and the engine is idle at that edge.
+
+For a group whose word 0 read address is registered at edge S, element e is read at S + 2(e/2) (integer division), its read data register holds it from about S + e + 2, and the broadcast register carries it at S + e + 3. The group result is complete after S + 38. The first group of a frame starts at F and the last at F + 16,352, since 511 groups of 32 cycles come before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 15
+
+   * - Step
+     - Relative edge
+     - Planned edge
+   * - last beat taken at the port
+     -
+     - 0
+   * - input register
+     -
+     - 1
+   * - macro write of the last beat, half handed to the reader
+     -
+     - 2
+   * - first read address of the frame registered (F)
+     - F
+     - 3
+   * - last group of the frame starts (S)
+     - F + 16,352
+     - 16,355
+   * - broadcast register carries element e
+     - S + e + 3
+     -
+   * - lane input register
+     - S + e + 4
+     -
+   * - product register
+     - S + e + 5
+     -
+   * - sum register
+     - S + e + 6
+     -
+   * - accumulator holds element e
+     - S + e + 7
+     -
+   * - group result complete (e = 31)
+     - S + 38
+     - 16,393
+   * - lane result registers
+     - S + 39
+     - 16,394
+   * - merge register carries lane l (l = 0 to 5)
+     - S + 40 + l
+     - 16,400 for lane 5
+   * - round
+     - S + 46
+     - 16,401
+   * - shift and saturate
+     - S + 47
+     - 16,402
+   * - FIFO write
+     - S + 48
+     - 16,403
+   * - output register, ``beam_valid`` high
+     - S + 49
+     - 16,404
+   * - last beam taken
+     - S + 50
+     - 16,405
+
+The planned last beam is taken at edge 16,405, which leaves 11 of the 32 cycles spare. A pipeline stage added in the RTL moves the later rows by one cycle and takes one cycle from the spare. The workload testbench run measures both figures.
+
+Weight loading
+--------------
+
+The ring carries at most one byte per ``ring_clk`` cycle and has no flow control, and the node must keep up with back-to-back weight packets. A weight word takes four data bytes, which limits words to one every four ring cycles. A packet carries up to 255 words after 3 header bytes, which only lowers the rate. The node assembles bytes in a separate register and moves a completed word into one of four word buffers at the edge that takes its last byte. At each idle handshake it hands the oldest one or two staged words to the core, and the core copies them into registers and acknowledges before it writes the macro.
+
+A four-phase handshake takes six to eight ring cycles. The count below is for the rising half and is the same for the falling half. Each crossing wire is bounded to 8 ns (see `Crossings`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Worst time after the request edge
+   * - request register set at ring edge 0, wire to the core synchronizer
+     - 8.4 ns
+   * - core synchronizer, two stages, output high 2 to 3 ``clk`` cycles of 8.695 ns after the request arrives
+     - 34.5 ns (8.4 + 3 x 8.695)
+   * - core copies the words and sets the acknowledge at the next ``clk`` edge
+     - 43.2 ns
+   * - acknowledge wire to the ring synchronizer
+     - 51.7 ns, before ring edge 2 (80 ns)
+   * - ring synchronizer, caught at ring edge 1 or 2, second stage at edge 2 or 3
+     - ring edge 3
+   * - request cleared and the two buffers released
+     - ring edge 3 or 4
+   * - falling half, the same steps
+     - next request at ring edge 6 to 8
+
+The core writes the two copied words into the macro at the two ``clk`` edges after the copy, within 61 ns. Both writes are therefore done within two ring cycles of the request edge.
+
+When every half takes four ring cycles the handshake moves two words in eight ring cycles, which equals the peak word rate. An exhaustive search over early and late resolution of each half, with a word completing each fourth ring cycle, gives the worst case below. A word that completes at the edge where a request rises misses it, and the node locks into that pattern. The held count includes the buffers released at that edge, because a buffer cannot be refilled at the edge that releases it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 18
+
+   * - Ring edge
+     - Event
+     - Buffers held
+   * - 0
+     - word W0 complete
+     - 1
+   * - 1
+     - request rises with W0
+     - 1
+   * - 4
+     - W1 complete, request falls (early), W0 released
+     - 2
+   * - 8
+     - W2 complete, request rises with W1
+     - 2
+   * - 12
+     - W3 complete, request falls, W1 released
+     - 3
+   * - 16
+     - W4 complete, request rises with W2 and W3
+     - 3
+   * - 20
+     - W5 complete, request falls, W2 and W3 released
+     - 4
+   * - 24
+     - W6 complete, request rises with W4 and W5
+     - 3
+   * - 28
+     - W7 complete, request falls, W4 and W5 released
+     - 4
+
+The pattern repeats every eight ring cycles from edge 16. The buffers released at edge 20 are needed again at edge 24, and they could be released up to three ring cycles later without losing a word. The slack is therefore three ring cycles. With two or three buffers the search loses a word, even when all handshakes resolve late. A word waits at most eight ring cycles for its handshake and is written within two more. The worst time from the edge that takes its last byte to its macro write is 10 ring cycles, inside the bound of 24 in the Berea-BF interface, Conditional writes. Note that the handshake has no rate margin in the all-late case. A slower acknowledge path (for example a third synchronizer stage) would need more words per handshake.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Registers
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - 50 ns (20 MHz)
+     - all units except the ring node
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - 50 ns
+     - ring node
+
+Each reset is asserted asynchronously and released through a two-stage reset synchronizer in its domain. Internal reset ends at the second rising edge after the port rises, and the settle window adds three cycles of the domain clock. The settle window therefore ends at most 5 x 8.695 = 43.5 ns after ``rst_n`` rises and at most 5 x 40 = 200 ns after ``ring_rst_n`` rises. What each reset alone does is given in the Berea-BF interface, Resets. The core registers that drive the SRAM inputs, and all logic that feeds them, use the synchronized reset as a synchronous reset. An asynchronous assertion then cannot move an SRAM input inside its hold window. The script ``scripts/check_sram_inputs.py`` checks this on the netlist.
+
+There are two modes, each with a constraint file. In ``func`` the ports ``scan_en`` and ``test_mode`` are held at 0 by case analysis and ``scan_out`` has a false path. In ``shift`` the tester drives both clocks at 20 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the reset synchronizers so that the tester controls the resets directly. While ``scan_en`` is high the clock gates are forced on and the macro enables are held off, and shifting cannot write a macro. No lockup latches are needed because each scan chain stays in one clock domain. Uncertainty is 0.26 ns for setup and 0.05 ns for hold in both modes, with a 5% derate for on-chip variation.
+
+Crossings
+~~~~~~~~~
+
+Each path between ``clk`` and ``ring_clk`` ends at a synchronizer first stage or at data that a handshake holds still. Each such path is bounded to 8 ns, less than one core period, instead of being timed against either clock, and no hold check is made between the clocks. The reset ports carry the same 8 ns bound to their synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - What holds it
+   * - ENABLE
+     - ring to core
+     - two-stage synchronizer
+     - a level, held back by the node while weight words are pending
+   * - shift amount
+     - ring to core
+     - copied by the core when it sees ENABLE high and is idle
+     - SHIFT is written only while ENABLE, BUSY and CORE_RESET read 0, and it is stable long before the synchronized ENABLE rises
+   * - weight words with lane and address
+     - ring to core
+     - four-phase request and acknowledge, one or two words
+     - the node buffers are held until the request falls
+   * - weight acknowledge
+     - core to ring
+     - two-stage synchronizer
+     - the core holds it until the request falls
+   * - error events and frame completions
+     - core to ring
+     - pending flags sent by a four-phase handshake and cleared when acknowledged
+     - the core holds the flags of a request until the acknowledge rises
+   * - event acknowledge
+     - ring to core
+     - two-stage synchronizer
+     - the node holds it until the request falls
+   * - busy, core reset state
+     - core to ring
+     - two-stage synchronizer
+     - levels
+   * - ``rst_n``, ``ring_rst_n``
+     - port to domain
+     - reset synchronizer, asynchronous assertion
+     - released at the second edge of the domain clock
+
+Macro timing
+------------
+
+The macro inputs have a long hold time, longer than the minimum clock-to-output of a scan flop, so the macro clocks are taken early from the tree. The table uses the kit Liberty views at a clock slew of 0.15 ns at the macro and a data slew of 0.06 ns. The launching flop is ``sg13g2_sdfrbp_1`` with a minimum clock-to-output of 0.329 ns at the slow corner (1.08 V, 125 C) and 0.154 ns at the fast corner (1.32 V, -55 C for the macros, -40 C for the cells), derated by 0.95. The early clock needed is the hold less that clock-to-output, plus 0.05 ns of hold uncertainty and 0.05 ns for the 5% derate on the clock path that the macro and the register do not share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Pins
+     - Macro
+     - Hold, slow (ns)
+     - Early clock needed, slow
+     - Hold, fast (ns)
+     - Early clock needed, fast
+   * - ``A_ADDR``
+     - both
+     - 0.93
+     - 0.72
+     - 0.41
+     - 0.37
+   * - ``A_DIN``
+     - 512x64
+     - 1.04
+     - 0.83
+     - 0.39
+     - 0.35
+   * - ``A_DIN``
+     - 512x32
+     - 0.90
+     - 0.69
+     - 0.34
+     - 0.29
+   * - ``A_MEN``, ``A_WEN``
+     - both
+     - 0.46
+     - 0.25
+     - 0.25
+     - 0.21
+   * - ``A_REN``
+     - both
+     - 0.50
+     - 0.28
+     - 0.26
+     - 0.21
+
+``A_BM`` has the same hold as ``A_DIN`` but is tied high and carries no hold check. The hold rises by about 0.09 ns for each 0.1 ns of clock slew, and the clock slew at the macro clock pins must stay at or below 0.15 ns at the slow corner.
+
+Skew built from buffer delay shrinks at the fast corner by the ratio of the buffer delays. For ``sg13g2_buf_8`` at 0.15 ns slew and 50 fF this is 0.097 / 0.184 = 0.53. Meeting the fast corner without delay cells needs 0.37 / 0.53 = 0.70 ns at the slow corner. The target is set there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - macro clock skew
+     - ``A_CLK`` 0.70 ns earlier than the mean clock arrival at the registers that drive the macro inputs, at the slow corner, accepted from 0.60 to 0.80 ns
+   * - clock slew at ``A_CLK``
+     - at most 0.15 ns at the slow corner
+
+At 0.70 ns the slow corner leaves 0.13 ns short on the 48 driven ``A_DIN`` pins of each snapshot macro (192 pins) and 0.02 ns short on ``A_ADDR`` (90 pins). Hold repair puts a delay cell such as ``sg13g2_dlygate4sd1_1`` (0.22 to 0.29 ns at slow, 0.10 to 0.14 ns at fast) in front of each short pin, 282 pins at the target. At the low end of the range (0.60 ns, about 0.32 ns at fast) the weight ``A_DIN`` pins are also short, and the count rises to 474 of the 504 driven macro inputs. A larger skew would take the macro clocks from the trunk and lengthen the unshared clock path that the derate acts on. The range therefore ends at 0.80 ns.
+
+The read path runs from ``A_CLK`` through the access time to a register at the pin edge. At the slow corner with the 5% derate the access time is 6.49 x 1.05 = 6.81 ns for the 512x64 macro and 6.45 x 1.05 = 6.78 ns for the 512x32 macro, at 10 fF of load. The capturing flop needs 0.37 ns of setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Read path, slow corner
+     - 512x64 (ns)
+     - 512x32 (ns)
+   * - period
+     - 8.695
+     - 8.695
+   * - setup uncertainty
+     - -0.26
+     - -0.26
+   * - access time with 5% derate
+     - -6.81
+     - -6.78
+   * - setup of the capturing flop
+     - -0.37
+     - -0.37
+   * - slack with balanced clocks
+     - 1.25
+     - 1.29
+   * - early macro clock, 0.70 less 0.05 of derate
+     - +0.65
+     - +0.65
+   * - left for the wire from ``A_DOUT`` and clock variation
+     - 1.90
+     - 1.94
+
+The early clock takes 0.70 ns from the paths into the macros. The worst of them, into ``A_MEN`` and ``A_WEN`` with 0.37 ns of setup, still has 8.695 - 0.70 - 0.37 - 0.26 - 0.44 = 6.9 ns for logic, wire and delay cells after the clock-to-output of its register.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.4:1. Utilization is counted as standard cell area (with scan flops and padding) plus macro area, over the core area less the keep-out, and the start value is 52%. The macros take 4 x 784.48 x 191.34 + 6 x 416.64 x 191.34 = 1,078,729 um2. The standard cell area is not known until synthesis, and the figures below use the estimate of 560,000 um2 in the Berea-BF architecture, Floorplan, which the first synthesis replaces. The floorplan script derives the coordinates from the die in the same way.
+
+With a core margin of 10 um, a die height H and a width W = 1.4 H, the core less the keep-out is (W - 20)(H - 20) - (W/5 - 10)(H/4 - 10). Setting it to (560,000 + 1,078,729) / 0.52 = 3,151,402 um2 gives H = 1,555.4 um and W = 2,177.5 um (estimate).
+
+The macro rows set a lower limit on the die. A snapshot row is two macros and the 50 um central gap, 1,618.96 um, and it starts 20 um from the die edge (margin and a 10 um halo) and must end at least 90 um west of the keep-out. The keep-out starts at 0.8 W, so W must be at least (20 + 1,618.96 + 90) / 0.8 = 2,161.2 um, which is H = 1,543.7 um. This limit applies when the standard cell area is below about 535,000 um2, and the utilization then falls below 52%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 16 24
+
+   * - From north
+     - Contents
+     - Orientation
+     - Height (estimate)
+   * - Channel N
+     - lanes 0 to 2, ring node, north pins
+     -
+     - 230.58 um
+   * - Row 1
+     - weight macros of lanes 0 to 2
+     - MX, pins north
+     - 191.34 um
+   * - Row 2
+     - snapshot macros 0 and 1
+     - R0, pins south
+     - 191.34 um
+   * - Channel M
+     - writer, reader, output stage
+     -
+     - 300.60 um
+   * - Row 3
+     - snapshot macros 2 and 3
+     - MX, pins north
+     - 191.34 um
+   * - Row 4
+     - weight macros of lanes 3 to 5
+     - R0, pins south
+     - 191.34 um
+   * - Channel S
+     - lanes 3 to 5
+     -
+     - 230.58 um
+
+The core is 1,534.68 um tall (406 rows of 3.78 um). Channels N and S each take 15% of the core height rounded to whole rows. Rows 1 and 2, and rows 3 and 4, stand back to back with one row (3.78 um) between them, because their pins face the channels. Channel M takes the remaining 300.60 um, since its logic needs the least area. Halos lie inside the channels. The lanes need about 3 x 3,300 cells in channels N and S, which at the estimated 18 um2 per cell fill about 45% of channel S.
+
+All four snapshot macros face channel M. The corner turn is therefore compact, with the input pins at its west end and the output stage at its east end next to the output pins. The central gap is 50 um wide and lies directly east of the first snapshot macro, at x = 804 to 854 um (38% of the width), because the snapshot rows must clear the keep-out. It carries the broadcast to channels N and S and the clock trunk. The weight rows put one macro west of the gap and two east of it, since two weight macros (833.28 um) are wider than a snapshot macro and would push the snapshot rows into the keep-out clearance. Lanes 0 and 3 thus sit against the gap, and the weight rows end at 1,698 um, 44 um west of the keep-out at the estimated size. Each lane sits in front of its weight macro. The ring node sits in channel N above the free space west of the lane 0 weight macro, which is also placement area.
+
+The keep-out is the south-east corner, one fifth of the die width by one quarter of the height (x above 1,742 um and y below 389 um at the estimated size). It holds no cells and no block signal or clock wiring on any layer. Row 4 and channel S end west of it. Row 3 starts 47 um above it and ends 103 um west of its west edge, which leaves room for the result bus from channel S to pass east of rows 3 and 4 into channel M.
+
+The snapshot input pins are on the west edge at channel M, the beam output pins on the east edge at channel M above the keep-out, and the ring, clock, reset and test pins on the north edge. ``clk`` is above the central gap and ``ring_clk`` and the ring pins are above the ring node. Pins use Metal3 on the west and east edges and Metal4 on the north edge, and none use Metal5.
+
+Reserved Metal5 tracks
+----------------------
+
+One Metal5 track in four across the block is reserved for chip routes from the receive front-end to the pad ring. The floorplan script makes horizontal Metal5 tracks at the 0.42 um pitch of the kit LEF (the flow platform sets 0.48 um), from an offset that the script prints and the integration notes state. Each track whose index is a multiple of four is reserved across the whole die, and reserved tracks lie 1.68 um apart. The router sees each one as a 0.20 um routing obstruction.
+
+A chip wire on a reserved track is 0.20 um wide. A block shape on Metal5 must therefore keep 0.10 + 0.21 = 0.31 um from the centre line of a reserved track. A shape 0.39 um or wider that runs alongside for 1 um or more must keep 0.10 + 0.24 = 0.34 um, because the kit spacing for wide metal is then 0.24 um. Between two reserved tracks this leaves a band of 1.68 - 2 x 0.34 = 1.00 um for a wide shape. Power straps and other wide Metal5 shapes are centred in the band and at most 0.9 um wide, which keeps 0.05 um on each side for grid snapping and a slightly wider chip wire. The three signal tracks in each band lie 0.42 um from a reserved track and are free for the router.
+
+The block GDS carries no metal fill, because the block is not a filled chip and fill shapes would land on reserved tracks. The integration notes tell the chip fill to keep clear of the reserved tracks. The rule report of each routed run counts block shapes within the keep-away of a reserved track and must show zero.
+
+Power grid
+----------
+
+The grid uses Metal1 followpin rails, Metal5 horizontal straps and TopMetal1 vertical straps, which are the power pins of the block. TopMetal2 belongs to the chip and the block puts nothing on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Layer
+     - Use
+   * - Metal1
+     - followpin rails of the cell library, 0.44 um wide, 3.78 um apart, VDD and VSS alternating
+   * - Metal2 to Metal4
+     - via stacks from the rails only, with Metal4 offsets where a rail does not lie under a free band
+   * - Metal5
+     - straps 0.9 um wide centred in one band in six (10.08 um apart), VDD and VSS alternating. Each net repeats at 20.16 um and the straps take 3 of 24 tracks (12.5%, within the 15% allowed)
+   * - TopMetal1
+     - vertical straps, planned 4.0 um wide with a VDD and a VSS strap in each 76.8 um, across the whole die including the keep-out
+
+Rails reach TopMetal1 by via stacks under the TopMetal1 straps of the same net. A stack lands on Metal5 and TopVia1 with a shape 0.9 um tall, which must sit in a free band. Rails are 3.78 um apart and 3.78 mod 1.68 = 0.42, and successive rails therefore lie at four positions 0.42 um apart relative to the reserved tracks. At most one rail in four lies on a band centre and stacks straight up. The others take a Metal4 offset of 0.42 um or 0.84 um to the nearest band centre. Because rails alternate between VDD and VSS, the straight stacks all belong to one net, and the stacks of the other net all take an offset. Metal4 carries nothing else of the grid. The Metal5 straps cross the macros and join their Metal4 supply pins. The macro ``VDD!`` pins cover only the 38.8 um nearest the pin edge and ``VDDARRAY!`` the rest, and the 20.16 um repeat puts at least one VDD strap over each of them. Metal5 straps stop at the keep-out and TopMetal1 straps continue across it.
+
+The static drop limit is 3% of the supply on each rail, 36 mV at 1.2 V. It counts from ideal sources at the TopMetal1 pins to the cell and macro supply pins. The drop of the chip grid from its pads to these pins adds to it. The integration notes therefore give the measured block drop for the chip budget. The block power is estimated at about 50 mW (about 42 mA). Of this, 16.7 mW are macro reads and writes at the Liberty typical access energies (68.9 pJ per snapshot read every second cycle, 36.0 pJ per weight read in six lanes every second cycle), and about 33 mW are logic and clock (estimate). The table gives the estimated drop for a lane area at three times the average current density of 13 mA/mm2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Part
+     - Estimate
+     - Drop (estimate)
+   * - Metal1 rail between stacks 76.8 um apart (0.31 ohm/um)
+     - 0.15 uA/um
+     - 0.03 mV
+   * - via stack, two cuts per level (about 42 ohm)
+     - 12 uA
+     - 0.5 mV
+   * - TopMetal1 strap fed only at its ends (0.005 ohm/um, 1,535 um)
+     - 1.5 mA
+     - 1.5 mV
+   * - Metal5 straps over a snapshot macro, 38.4 um to a TopMetal1 strap
+     - 3.3 mA over 9 straps
+     - 1.6 mV
+   * - total
+     -
+     - under 4 mV
+
+The grid is therefore set by pin access, electromigration and the routing space on Metal5 rather than by the drop. The sign-off run measures the drop with the activity of the workload run.
+
+Clock tree
+----------
+
+The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. With the kit fanout limit of 8, about 3,600 registers (estimate) need about 450 leaf buffers and four or five buffer levels below the gates. The ten macro clock pins are taken from a higher level to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
+
+Scan
+----
+
+Each register is a scan flop on a chain of its clock domain. There are eight chains on ``clk`` (``scan_in[0..7]`` to ``scan_out[0..7]``) and one on ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``). Flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. Scan flops and all cells with five or more signal pins get one site of padding on each side, and only fill cells may stand in the padding. Project scripts run a scan shift simulation through each chain and a four-state reset simulation.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers. Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. Minimum delays are zero. The internal figure is what remains at the slow corner for the wire and buffers between the port and its register, after 0.26 ns of uncertainty, 0.37 ns of setup and 0.44 ns of clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 30 28
+
+   * - Path
+     - Budget
+     - Left inside the block
+   * - snapshot inputs and ``beam_ready`` to their registers
+     - 3.5 ns external
+     - 4.57 ns
+   * - ``snap_ready`` and beam outputs from their registers
+     - 4.0 ns external
+     - 4.00 ns
+   * - ring inputs to their registers
+     - 16 ns external
+     - 23.4 ns
+   * - ring outputs from their registers
+     - 16 ns external
+     - 23.3 ns
+   * - all ports in ``shift``
+     - 20 ns each way at 50 ns
+     - more than 29 ns
+   * - crossings between ``clk`` and ``ring_clk``, reset ports
+     - 8 ns maximum delay
+     -
+   * - macro read data to its register
+     - one cycle
+     - 1.25 ns slack balanced, about 1.9 ns with the early macro clock
+   * - register to macro input
+     - one cycle less 0.70 ns of early clock
+     - 6.9 ns
+   * - accumulator loop, 26-bit add and clear select
+     - one cycle
+     - 7.6 ns, about 3 ns expected (estimate)
+   * - broadcast register in channel M to the farthest lane input register, about 1.6 mm
+     - one cycle
+     - 7.6 ns
+   * - lane result register to the merge register, about 2 mm along the shared bus
+     - one cycle
+     - 7.6 ns
+
+Long paths are fixed in the RTL while the placed design is still within 5% of the period (a worst slack of -0.43 ns).
