@@ -1,0 +1,210 @@
+module mac_lane #(
+  parameter LANES = 6,
+  parameter INDEX = 0,
+  parameter WORD_BITS = (LANES == 6) ? 9 : 10,
+  parameter SELECT_BITS = (LANES == 6) ? 1 : 2
+) (
+  input clk,
+  input reset_n,
+  input scan_en,
+
+  input weight_read,
+  input [WORD_BITS-1:0] weight_address,
+  input sample_valid,
+  input [23:0] sample,
+  input sample_first,
+  input sample_last,
+  input [SELECT_BITS-1:0] sample_select,
+
+  input weight_write_valid,
+  input [2:0] weight_write_lane,
+  input [WORD_BITS-1:0] weight_write_address,
+  input [31:0] weight_write_data,
+
+  output memory_clk,
+  output logic memory_read,
+  output logic memory_write,
+  output logic [WORD_BITS-1:0] memory_address,
+  output logic [31:0] memory_write_data,
+  input [(16 << SELECT_BITS)-1:0] memory_read_data,
+
+  input upstream_valid,
+  input [51:0] upstream_result,
+  output logic result_valid,
+  output logic [51:0] result
+);
+
+  localparam CHANNEL_LANES = LANES / 2;
+  localparam SLOT_DELAY = (INDEX / CHANNEL_LANES) * CHANNEL_LANES;
+  localparam DONE_DEPTH = SLOT_DELAY + CHANNEL_LANES;
+
+  logic lane_clk;
+  logic clock_enable;
+  logic write_request;
+
+  logic [(16 << SELECT_BITS)-1:0] weight;
+  logic [15:0] weight_pair;
+  logic signed [7:0] weight_i;
+  logic signed [7:0] weight_q;
+
+  logic input_valid;
+  logic signed [11:0] input_i;
+  logic signed [11:0] input_q;
+  logic input_first;
+  logic input_last;
+  logic [SELECT_BITS-1:0] input_select;
+
+  logic product_valid;
+  logic product_first;
+  logic product_last;
+  logic signed [19:0] product_ii;
+  logic signed [19:0] product_qq;
+  logic signed [19:0] product_iq;
+  logic signed [19:0] product_qi;
+
+  logic sum_valid;
+  logic sum_first;
+  logic sum_last;
+  logic signed [20:0] sum_i;
+  logic signed [20:0] sum_q;
+
+  logic signed [25:0] accumulator_i;
+  logic signed [25:0] accumulator_q;
+  logic signed [25:0] total_i;
+  logic signed [25:0] total_q;
+
+  logic finish;
+  logic shift;
+  logic [DONE_DEPTH-1:0] done;
+
+  // lane clock
+  assign write_request = weight_write_valid && weight_write_lane == 3'(INDEX);
+
+  assign clock_enable = !reset_n
+                     || write_request
+                     || memory_write
+                     || weight_read
+                     || memory_read
+                     || sample_valid
+                     || input_valid
+                     || product_valid
+                     || sum_valid
+                     || |done;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
+  );
+
+  assign memory_clk = lane_clk;
+
+  // weight memory access
+  always_ff @(posedge lane_clk) begin
+    if (!reset_n) begin
+      memory_read <= 1'b0;
+      memory_write <= 1'b0;
+    end else begin
+      memory_read <= weight_read;
+      memory_write <= write_request;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    memory_address <= write_request ? weight_write_address : weight_address;
+    memory_write_data <= weight_write_data;
+    weight <= memory_read_data;
+  end
+
+  // lane input
+  always_ff @(posedge lane_clk) begin
+    if (!reset_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    input_i <= sample[11:0];
+    input_q <= sample[23:12];
+    input_first <= sample_first;
+    input_last <= sample_last;
+    input_select <= sample_select;
+  end
+
+  // products
+  assign weight_pair = weight[{input_select, 4'b0000} +: 16];
+  assign weight_i = weight_pair[7:0];
+  assign weight_q = weight_pair[15:8];
+
+  always_ff @(posedge lane_clk) begin
+    if (!reset_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    product_ii <= input_i * weight_i;
+    product_qq <= input_q * weight_q;
+    product_iq <= input_i * weight_q;
+    product_qi <= input_q * weight_i;
+    product_first <= input_first;
+    product_last <= input_last;
+  end
+
+  // sums
+  always_ff @(posedge lane_clk) begin
+    if (!reset_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    sum_i <= product_ii - product_qq;
+    sum_q <= product_iq + product_qi;
+    sum_first <= product_first;
+    sum_last <= product_last;
+  end
+
+  // accumulators
+  assign total_i = (sum_first ? 26'sd0 : accumulator_i) + 26'(sum_i);
+  assign total_q = (sum_first ? 26'sd0 : accumulator_q) + 26'(sum_q);
+
+  always_ff @(posedge lane_clk) begin
+    accumulator_i <= total_i;
+    accumulator_q <= total_q;
+  end
+
+  // result chain
+  assign finish = sum_valid && sum_last;
+  assign shift = |done[SLOT_DELAY +: CHANNEL_LANES];
+
+  always_ff @(posedge lane_clk) begin
+    if (!reset_n) begin
+      done <= '0;
+      result_valid <= 1'b0;
+    end else begin
+      done <= {done[DONE_DEPTH-2:0], finish};
+      if (finish) begin
+        result_valid <= 1'b1;
+      end else if (shift) begin
+        result_valid <= upstream_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (finish) begin
+      result <= {total_q, total_i};
+    end else if (shift) begin
+      result <= upstream_result;
+    end
+  end
+
+endmodule

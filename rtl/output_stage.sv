@@ -1,0 +1,160 @@
+module output_stage #(
+  parameter LANES = 6
+) (
+  input clk,
+  input reset_n,
+  input async_reset_n,
+  input scan_en,
+  input [3:0] shift,
+
+  input north_valid,
+  input [51:0] north_result,
+  input south_valid,
+  input [51:0] south_result,
+
+  input group_start,
+  output credit_available,
+  output pending,
+
+  output logic beam_valid,
+  input beam_ready,
+  output logic [31:0] beam_data,
+  output logic [5:0] beam_index,
+  output logic [5:0] beam_bin,
+  output logic frame_done
+);
+
+  localparam [4:0] DEPTH = 5'd16;
+
+  logic merge_valid;
+  logic signed [25:0] merge_i;
+  logic signed [25:0] merge_q;
+
+  logic signed [25:0] rounding;
+  logic rounded_valid;
+  logic signed [25:0] rounded_i;
+  logic signed [25:0] rounded_q;
+  logic signed [25:0] scaled_i;
+  logic signed [25:0] scaled_q;
+
+  logic fifo_clk;
+  logic [31:0] fifo [16];
+  logic [4:0] write_pointer;
+  logic [4:0] read_pointer;
+  logic fifo_empty;
+  logic pop;
+  logic taken;
+  logic [4:0] credits;
+
+  function automatic logic [15:0] saturate(input logic signed [25:0] value);
+    if (value > 26'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -26'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  // merge in lane order
+  // north always drains its lanes before the south chain starts to shift
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= north_valid || south_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {merge_q, merge_i} <= north_valid ? north_result : south_result;
+  end
+
+  // round half up
+  assign rounding = (26'd1 << shift) >> 1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rounded_valid <= 1'b0;
+    end else begin
+      rounded_valid <= merge_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rounded_i <= merge_i + rounding;
+    rounded_q <= merge_q + rounding;
+  end
+
+  // shift, saturate and store
+  assign scaled_i = rounded_i >>> shift;
+  assign scaled_q = rounded_q >>> shift;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(rounded_valid),
+    .test_enable(scan_en),
+    .gated_clk(fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
+    if (rounded_valid) begin
+      fifo[write_pointer[3:0]] <= {saturate(scaled_q), saturate(scaled_i)};
+    end
+  end
+
+  // fifo pointers and credits
+  assign fifo_empty = write_pointer == read_pointer;
+  assign pop = !fifo_empty && (!beam_valid || beam_ready);
+  assign credit_available = credits >= 5'(LANES);
+  assign pending = credits != DEPTH || beam_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 5'd0;
+      read_pointer <= 5'd0;
+      credits <= DEPTH;
+    end else begin
+      write_pointer <= write_pointer + 5'(rounded_valid);
+      read_pointer <= read_pointer + 5'(pop);
+      credits <= credits + 5'(pop) - (group_start ? 5'(LANES) : 5'd0);
+    end
+  end
+
+  // output register
+  assign taken = beam_valid && beam_ready;
+
+  always_ff @(posedge clk or negedge async_reset_n) begin
+    if (!async_reset_n) begin
+      beam_valid <= 1'b0;
+    end else if (!beam_valid || beam_ready) begin
+      beam_valid <= !fifo_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beam_data <= 32'd0;
+    end else if (pop) begin
+      beam_data <= fifo[read_pointer[3:0]];
+    end
+  end
+
+  // tags are counted, because results leave in order
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beam_index <= 6'd0;
+      beam_bin <= 6'd0;
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= taken && beam_index == 6'd47 && beam_bin == 6'd63;
+      if (taken && beam_index == 6'd47) begin
+        beam_index <= 6'd0;
+        beam_bin <= beam_bin + 1'b1;
+      end else if (taken) begin
+        beam_index <= beam_index + 1'b1;
+      end
+    end
+  end
+
+endmodule
