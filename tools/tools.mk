@@ -1,0 +1,120 @@
+PYTHON ?= /usr/bin/python3
+
+GATESYN ?= gatesyn
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+PNR_EXE ?= $(shell command -v laypnr)
+OPENROAD_EXE ?= $(PNR_EXE)
+export PNR_EXE OPENROAD_EXE
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+DESIGN_FIELD = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print($(1))")
+RTL_FILES ?= $(call DESIGN_FIELD,' '.join(d['files']))
+BENCH_TOP ?= $(call DESIGN_FIELD,d['bench']['top'])
+BENCH_PERIOD ?= $(call DESIGN_FIELD,d['clocks'][0]['period_ns'])
+
+.PHONY: synth synth-lanes4 reference equiv-synth equiv-placed sim
+
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/berea_bf.v
+export SYNTH_NETLIST
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(GATESYN) tools/synth.tcl 6 $(SYNTH_DIR) stages $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042" $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/summary.txt
+
+synth: $(SYNTH_NETLIST)
+
+synth-lanes4: tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)/lanes4
+	$(GATESYN) tools/synth.tcl 4 $(SYNTH_DIR)/lanes4 count $(RTL_FILES) > $(SYNTH_DIR)/lanes4/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/lanes4/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042" $(SYNTH_DIR)/lanes4/synth.log || true
+	cat $(SYNTH_DIR)/lanes4/summary.txt
+
+# references for equivalence
+REFERENCE_OPTIONS = --top berea_bf $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=6
+
+$(SYNTH_DIR)/reference.v: $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) ref $(REFERENCE_OPTIONS) --findings $(SYNTH_DIR)/reference.findings -o $@ $(RTL_FILES)
+
+$(SYNTH_DIR)/reference_without_scan.v: $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) ref $(REFERENCE_OPTIONS) --remove-port scan_out \
+		--findings $(SYNTH_DIR)/reference_without_scan.findings -o $@ $(RTL_FILES)
+
+reference: $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference_without_scan.v
+
+# equivalence
+# eqcheck refuses paths through links and inputs in its own folder, so each job runs in the real
+# build folder with its inputs copied one level down
+EQCHECK_ROOT = $(shell realpath -m build)/eqcheck
+EQCHECK_BUDGET ?= 3600
+EQCHECK_JOB = $(PYTHON) $(CURDIR)/tools/eqcheck/make_job.py $(addprefix --liberty ,$(SLOW_LIBS)) \
+    --clock clk --clock ring_clk --budget $(EQCHECK_BUDGET) --threads 4 -o job.yaml
+EQCHECK_RUN = start=$$(date +%s); status=0; $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+    grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
+    echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+equiv-synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v
+	rm -rf $(EQCHECK_ROOT)/synth
+	mkdir -p $(EQCHECK_ROOT)/synth/in
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_NETLIST) $(EQCHECK_ROOT)/synth/in/
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_ROOT)/synth/in/stages
+	cd $(EQCHECK_ROOT)/synth && $(EQCHECK_JOB) --golden in/reference.v --boxes in/reference.v.boxes \
+		--candidate in/berea_bf.v --hints in/stages
+	cd $(EQCHECK_ROOT)/synth && $(EQCHECK_RUN)
+
+# the flow's include comes after this one, so its placed netlist is named at the second expansion
+.SECONDEXPANSION:
+equiv-placed: $$(PLACED_DEF) $(SYNTH_NETLIST) $(SYNTH_DIR)/reference_without_scan.v
+	@test -n "$(PLACED_NETLIST)" || { echo "PLACED_NETLIST is not set"; exit 1; }
+	rm -rf $(EQCHECK_ROOT)/placed
+	mkdir -p $(EQCHECK_ROOT)/placed/in
+	cp $(SYNTH_DIR)/reference_without_scan.v $(SYNTH_DIR)/reference_without_scan.v.boxes $(EQCHECK_ROOT)/placed/in/
+	$(PYTHON) tools/eqcheck/remove_port.py $(PLACED_NETLIST) $(EQCHECK_ROOT)/placed/in/placed.v --port scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_ROOT)/placed/in/stages
+	cd $(EQCHECK_ROOT)/placed && $(EQCHECK_JOB) --golden in/reference_without_scan.v \
+		--boxes in/reference_without_scan.v.boxes --candidate in/placed.v --hints in/stages \
+		--constant scan_en=0 --constant test_mode=0
+	cd $(EQCHECK_ROOT)/placed && $(EQCHECK_RUN)
+
+# simulation
+# a run is one word of BENCH_RUNS, with commas in place of the blanks between its plusargs
+SIM_DIR := build/sim
+
+sim: tb/bench.f
+	@test -n "$(BENCH_RUNS)" || { echo "BENCH_RUNS names no run"; exit 1; }
+	mkdir -p $(SIM_DIR)
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+		name=$$(echo "$$run" | sed 's/^+//; s/,+/_/g' | tr -c 'A-Za-z0-9=_\n' '_'); \
+		plusargs=$$(echo "$$run" | tr ',' ' '); \
+		$(POPPY) sim -f tb/bench.f --top $(BENCH_TOP) --seed 1 $$plusargs +period_ns=$(BENCH_PERIOD) \
+			> $(SIM_DIR)/$$name.log 2>&1; status=$$?; \
+		last=$$(grep -v '^\s*$$' $(SIM_DIR)/$$name.log | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$name.log; then \
+			echo "pass  $$run"; \
+		else \
+			echo "FAIL  $$run (exit $$status, last line: $$last)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# gate-level simulations of the project's own scan and reset benches
+SIM_EXE ?= $(POPPY)
+GATE_SIM_OPTIONS ?= sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
+
+# clock tree: the kit's fanout limit of 8 at the leaves, and a skew bound, without which the
+# tree builder trades up to a tenth of the period of skew for setup slack
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
