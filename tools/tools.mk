@@ -3,7 +3,7 @@ PYTHON ?= /usr/bin/python3
 GATESYN ?= gatesyn
 POPPY ?= poppy
 EQCHECK ?= eqcheck
-PNR_EXE ?= $(shell command -v laypnr)
+PNR_EXE ?= $(or $(shell command -v laypnr),laypnr)
 OPENROAD_EXE ?= $(PNR_EXE)
 export PNR_EXE OPENROAD_EXE
 
@@ -17,7 +17,15 @@ RTL_FILES ?= $(call DESIGN_FIELD,' '.join(d['files']))
 BENCH_TOP ?= $(call DESIGN_FIELD,d['bench']['top'])
 BENCH_PERIOD ?= $(call DESIGN_FIELD,d['clocks'][0]['period_ns'])
 
-.PHONY: synth synth-lanes4 reference equiv-synth equiv-placed sim
+.PHONY: synth synth-lanes4 reference equiv-synth equiv-placed sim check-tools
+
+EQUIVALENCE_DIR = build/eqcheck
+
+check-tools:
+	@for tool in $(GATESYN) $(POPPY) $(EQCHECK) $(PNR_EXE); do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+		echo "$$tool: $$($$tool --version 2>&1 | head -1)"; \
+	done
 
 # synthesis
 SYNTH_DIR := build/synth
