@@ -1,0 +1,181 @@
+source [file join [file dirname [info script]] clock_arrival.tcl]
+set block [ord::get_db_block]
+set lead $::env(MACRO_CLOCK_LEAD)
+set tap_buffer [lindex $::env(MACRO_CLOCK_BUFFERS) end]
+estimate_parasitics -placement
+
+proc driver_term { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc sta_pin { iterm } {
+  return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+proc load_count { net } {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
+# the nets above a clock pin that carry the same edge, up to the output of the nearest clock gate
+proc clock_taps { net } {
+  set taps {}
+  set inverted 0
+  while { $net ne "NULL" } {
+    set driver [driver_term $net]
+    if { $driver eq "" } {
+      break
+    }
+    if { !$inverted } {
+      lappend taps $net
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend inputs $iterm
+      }
+    }
+    if { [[$inst getMaster] isSequential] || [llength $inputs] != 1 } {
+      break
+    }
+    if { [string match *inv* [[$inst getMaster] getName]] } {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $taps
+}
+
+# hangs a clock pin on a buffer from the tap above it that brings the measured time nearest
+# the target: one buffer at the tap or midway, or for a long way a feed buffer at the tap and
+# the other beside the pin, all within the slew limit at the pin.
+proc hang_clock_pin { clock_term measure target } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set cells $::env(MACRO_CLOCK_BUFFERS)
+  set old_net [$clock_term getNet]
+  set taps [clock_taps $old_net]
+  set buffer [insert_buffer -load_pins [sta_pin $clock_term] -buffer_cell [lindex $cells end] \
+    -buffer_name clock_tap -net_name clock_tap]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  set buffer_input [$buffer_inst findITerm A]
+  lassign [$clock_term getAvgXY] found pin_x pin_y
+
+  set best ""
+  foreach tap $taps {
+    if { [load_count $tap] >= 8 && $tap ne [$buffer_input getNet] } {
+      continue
+    }
+    $buffer_input disconnect
+    $buffer_input connect $tap
+    lassign [[[driver_term $tap] getInst] getLocation] tap_x tap_y
+    set layouts [list [list $tap_x $tap_y] [list [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]]]
+    if { abs($tap_x - $pin_x) + abs($tap_y - $pin_y) > [ord::microns_to_dbu $::env(MACRO_CLOCK_FEED_DISTANCE)] } {
+      foreach feed_cell [lrange $cells 1 end] {
+        lappend layouts [list $pin_x $pin_y $feed_cell]
+      }
+    }
+    foreach layout $layouts {
+      lassign $layout x y feed_cell
+      $buffer_inst setLocation $x $y
+      if { $feed_cell ne "" } {
+        set feed [insert_buffer -load_pins [sta_pin $buffer_input] -buffer_cell $feed_cell \
+          -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
+          -buffer_name clock_feed -net_name clock_feed]
+      }
+      foreach cell $cells {
+        $buffer_inst swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        set slow_edge [expr {[get_property [sta_pin $clock_term] slew_max] > $::env(MACRO_CLOCK_SLEW)}]
+        set miss [expr {abs([{*}$measure] - $target) + 10 * $slow_edge}]
+        if { $best eq "" || $miss < [lindex $best 3] } {
+          set best [list $tap $cell $layout $miss]
+        }
+      }
+      if { $feed_cell ne "" } {
+        set feed_net [$buffer_input getNet]
+        odb::dbInst_destroy [$block findInst [get_full_name $feed]]
+        odb::dbNet_destroy $feed_net
+        $buffer_input connect $tap
+      }
+    }
+  }
+
+  lassign $best tap cell layout
+  lassign $layout x y feed_cell
+  $buffer_input disconnect
+  $buffer_input connect $tap
+  $buffer_inst setLocation $x $y
+  $buffer_inst swapMaster [$db findMaster $cell]
+  set buffers [list $buffer]
+  if { $feed_cell ne "" } {
+    lassign [[[driver_term $tap] getInst] getLocation] tap_x tap_y
+    lappend buffers [insert_buffer -load_pins [sta_pin $buffer_input] -buffer_cell $feed_cell \
+      -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
+      -buffer_name clock_feed -net_name clock_feed]
+  }
+  if { [load_count $old_net] == 0 } {
+    odb::dbInst_destroy [[driver_term $old_net] getInst]
+    odb::dbNet_destroy $old_net
+  }
+  set_dont_touch $buffers
+  estimate_parasitics -placement
+  return [list $tap $buffers]
+}
+
+# macro clock taps
+# the macro inputs hold longer than a scan flop's clock to output, so each macro is clocked
+# earlier than the registers that launch into it. Behind a clock gate the gate output is the
+# highest tap. Where that is still too late, the gate's other loads are delayed by a buffer at a
+# time, and the gate itself moves up the tree by as much, so its registers keep their arrival.
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set macro [sta::find_instance [$inst getName]]
+  set launch [launch_arrival $macro slow]
+  lassign [hang_clock_pin [$inst findITerm A_CLK] [list macro_clock_lead $macro slow] $lead] tap buffers
+
+  set gate [[driver_term $tap] getInst]
+  set gated [expr {[llength [lsearch -all [lmap iterm [$gate getITerms] {$iterm isInputSignal}] 1]] > 1}]
+  set delays {}
+  while { $gated && [llength $delays] < 3 && [macro_clock_lead $macro slow] < $lead - 0.05 } {
+    set others {}
+    foreach iterm [$tap getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getInst] getName] ni [lmap buffer $buffers {get_full_name $buffer}] } {
+        lappend others [sta_pin $iterm]
+      }
+    }
+    lappend delays [insert_buffer -load_pins $others -buffer_cell $tap_buffer \
+      -location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}] \
+      -buffer_name clock_delay -net_name clock_delay]
+    estimate_parasitics -placement
+  }
+  if { [llength $delays] > 0 } {
+    set_dont_touch $delays
+    set gate_clock [$gate findITerm CLK]
+    set gate_arrival [clock_arrival [sta_pin $gate_clock] slow]
+    set shift [expr {[launch_arrival $macro slow] - $launch}]
+    hang_clock_pin $gate_clock [list clock_arrival [sta_pin $gate_clock] slow] [expr {$gate_arrival - $shift}]
+  }
+  puts [format "macro clock: %s on %s, %d delay buffers, lead %.3f ns slow, %.3f ns fast, launch moved %.3f ns" \
+    [$inst getName] [$tap getName] [llength $delays] [macro_clock_lead $macro slow] \
+    [macro_clock_lead $macro fast] [expr {[launch_arrival $macro slow] - $launch}]]
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement

@@ -1,0 +1,102 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORY_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export DESIGN_NAME = berea_bf
+export DESIGN_NICKNAME = berea_bf
+export PLATFORM = ihp-sg13g2
+
+# inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/berea_bf.v
+export SDC_FILE ?= $(firstword $(wildcard $(PROJECT_DIR)/constraints/flow.sdc) $(PROJECT_DIR)/constraints/func.sdc)
+
+# libraries and corners
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORY_MASTERS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(MEMORY_MASTERS),$(SRAM_VIEWS)/gds/$(m).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(MEMORY_MASTERS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(MEMORY_MASTERS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# run
+export NUM_CORES = 4
+export OR_SEED = 7
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_UTILIZATION_TOLERANCE = 0.03
+export FLOORPLAN_ASPECT_RATIO = 1.4
+export FLOORPLAN_CORE_MARGIN = 10
+export FLOORPLAN_MACRO_HALO = 10
+export FLOORPLAN_CENTRAL_GAP = 50
+export FLOORPLAN_KEEPOUT_CLEARANCE = 90
+export FLOORPLAN_EDGE_CHANNEL_SHARE = 0.15
+export MACRO_PLACE_HALO = $(FLOORPLAN_MACRO_HALO) $(FLOORPLAN_MACRO_HALO)
+-include $(FLOW_BUILD_DIR)/floorplan/floorplan.mk
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+
+# tracks and the reserved Metal5 tracks
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export METAL5_TRACK_PITCH = 0.42
+# with the core three rows up, an offset of 0.42 um puts every fourth rail midway between two
+# reserved tracks, where its stack can rise without a jog.
+export METAL5_TRACK_OFFSET = 0.42
+export RESERVED_TRACK_STEP = 4
+export RESERVED_TRACK_WIDTH = 0.20
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# keep-out and rows
+export TAPCELL_TCL = $(FLOW_DIR)/keepout.tcl
+
+# scan flops
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/grid_connections.tcl
+export METAL5_STRAP_WIDTH = 0.9
+export METAL5_STRAP_BANDS = 6
+export METAL4_STRAP_WIDTH = 0.7
+export TOPMETAL1_STRAP_WIDTH = 2.2
+export TOPMETAL1_STRAP_PITCH = 37.8
+
+# placement
+export CELL_PAD_SITES = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/before_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS = clk 8 ring_clk 1
+
+# clock tree
+# the kit's fanout limit of 8 holds for clock nets too, so leaf clusters stay at 8 sinks
+export CTS_CLUSTER_SIZE = 8
+# no CTS_BUF_DISTANCE: the tree builder buffers long clock wires itself, and a distance of 160 to
+# 200 um made the tree 25 levels deep with 0.7 ns more latency
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export MACRO_CLOCK_LEAD = 0.70
+export MACRO_CLOCK_SLEW = 0.13
+export MACRO_CLOCK_FEED_DISTANCE = 250
+# the last one also delays the other loads of a clock gate output
+export MACRO_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# hold into the SRAMs needed 0.1 ns of margin to survive extraction
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+# extracted parasitics leave only the spread between extractions for the hold margin to cover
+export ROUTED_HOLD_MARGIN = 0.05
+
+# fill cells only: decap cells break Metal1 spacing, and the chip fills metal itself
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

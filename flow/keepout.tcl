@@ -1,0 +1,49 @@
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set grid [$tech getManufacturingGrid]
+set keepout_x [expr {[$die xMax] - ([$die dx] / 5) / $grid * $grid}]
+set keepout_y [expr {[$die yMin] + ([$die dy] / 4) / $grid * $grid}]
+
+# keep-out: no cells, no block wiring on the signal layers
+odb::dbBlockage_create $block $keepout_x [$die yMin] [$die xMax] $keepout_y
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $keepout_x [$die yMin] [$die xMax] $keepout_y
+}
+puts "keepout: x from [ord::dbu_to_microns $keepout_x] um, y up to [ord::dbu_to_microns $keepout_y] um"
+
+# rows
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# cut_rows leaves placement blockages alone, so the rows under the keep-out are shortened here
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMax] <= $keepout_x || [$box yMin] >= $keepout_y } {
+    continue
+  }
+  set site [$row getSite]
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($keepout_x - [lindex $origin 0]) / $spacing}]
+  odb::dbRow_destroy $row
+  if { $sites > 0 } {
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+  }
+  incr trimmed
+}
+puts "keepout: $trimmed rows shortened or removed"
+
+# a row piece must span a TopMetal1 strap of each net to get both supplies
+set least [ord::microns_to_dbu [expr {$::env(TOPMETAL1_STRAP_PITCH) + 2}]]
+set dropped 0
+foreach row [$block getRows] {
+  if { [[$row getBBox] getDX] < $least } {
+    odb::dbRow_destroy $row
+    incr dropped
+  }
+}
+puts "keepout: $dropped row pieces narrower than [ord::dbu_to_microns $least] um dropped"

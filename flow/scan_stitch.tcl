@@ -1,0 +1,205 @@
+set block [ord::get_db_block]
+
+proc driver { net } {
+  if { $net eq "NULL" } {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_pins { inst } {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port { net } {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set source [driver $net]
+    if { $source eq "NULL" } {
+      return ""
+    }
+    set inst [$source getInst]
+    set clock [$inst findITerm CLK]
+    if { $clock ne "NULL" && [[$inst getMaster] findMTerm GCLK] ne "NULL" } {
+      set net [$clock getNet]
+    } elseif { [llength [input_pins $inst]] == 1 } {
+      set net [[lindex [input_pins $inst] 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a U through the units: down the west half and back up the east half, serpentine in bands
+proc order_units { units } {
+  set band [ord::microns_to_dbu 20]
+  set xs [lsort -integer [lmap unit $units {lindex [centre [lindex $unit 0]] 0}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  foreach unit $units {
+    lassign [centre [lindex $unit 0]] x y
+    if { $x < $middle } {
+      lappend west [list [expr {-($y / $band)}] $x $unit]
+    } else {
+      lappend east [list [expr {$y / $band}] $x $unit]
+    }
+  }
+  set order {}
+  foreach half [list $west $east] {
+    set bands [dict create]
+    foreach item $half {
+      dict lappend bands [lindex $item 0] $item
+    }
+    set flip 0
+    foreach key [lsort -integer [dict keys $bands]] {
+      set items [lsort -integer -index 1 [dict get $bands $key]]
+      if { $flip } {
+        set items [lreverse $items]
+      }
+      set flip [expr {!$flip}]
+      foreach item $items {
+        lappend order [lindex $item 2]
+      }
+    }
+  }
+  return $order
+}
+
+# scan flops by clock domain
+set domains [dict create]
+set unknown {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] findMTerm SCD] eq "NULL" } {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if { $port eq "" } {
+    lappend unknown [$inst getName]
+  } else {
+    dict lappend domains $port $inst
+    set domain($inst) $port
+  }
+}
+if { [llength $unknown] > 0 } {
+  error "scan: no clock port found for [llength $unknown] flops, such as [lrange $unknown 0 4]"
+}
+
+# a synchronizer's first stage takes its data from the other domain or from a constant. It is
+# chained straight into its second stage, so no chain ends on it.
+set second [dict create]
+foreach flops [dict values $domains] {
+  foreach flop $flops {
+    set source [driver [[$flop findITerm D] getNet]]
+    set q_net [[$flop findITerm Q] getNet]
+    if { $source eq "NULL" || $q_net eq "NULL" } {
+      continue
+    }
+    set from [$source getInst]
+    set constant [expr {[llength [input_pins $from]] == 0}]
+    set crossing [expr {[info exists domain($from)] && $domain($from) ne $domain($flop)}]
+    if { !$constant && !$crossing } {
+      continue
+    }
+    foreach iterm [$q_net getITerms] {
+      set next [$iterm getInst]
+      if { [[$iterm getMTerm] getName] eq "D" && [info exists domain($next)] && $domain($next) eq $domain($flop) } {
+        dict set second $flop $next
+      }
+    }
+    if { ![dict exists $second $flop] } {
+      error "scan: synchronizer stage [$flop getName] has no second stage"
+    }
+  }
+}
+
+set chain 0
+foreach {clock count} $::env(SCAN_CHAINS) {
+  if { ![dict exists $domains $clock] } {
+    error "scan: no flops on $clock"
+  }
+  set taken [dict values $second]
+  set units {}
+  foreach flop [dict get $domains $clock] {
+    if { [dict exists $second $flop] } {
+      lappend units [list $flop [dict get $second $flop]]
+    } elseif { $flop ni $taken } {
+      lappend units [list $flop]
+    }
+  }
+
+  # strips of equal count from west to east, one chain each
+  set units [lsort -integer -command {apply {{a b} {
+    expr {[lindex [centre [lindex $a 0]] 0] - [lindex [centre [lindex $b 0]] 0]}
+  }}} $units]
+  set size [expr {int(ceil([llength $units] / double($count)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set flops [concat {*}[order_units [lrange $units [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]]]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if { $previous eq "NULL" } {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      [$block findBTerm "scan_in\[$chain\]"] connect $previous
+    }
+    foreach flop $flops {
+      [$flop findITerm SCD] connect $previous
+      set previous [[$flop findITerm Q] getNet]
+      if { $previous eq "NULL" } {
+        set previous [odb::dbNet_create $block "scan_chain_[$flop getName]"]
+        [$flop findITerm Q] connect $previous
+      }
+    }
+
+    # the tie that held the port low in the RTL goes, with any buffers behind it
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $previous
+    set dead [list $old]
+    while { [llength $dead] > 0 } {
+      set net [lindex $dead 0]
+      set dead [lrange $dead 1 end]
+      if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+        continue
+      }
+      set loaded 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          set loaded 1
+        }
+      }
+      if { $loaded } {
+        continue
+      }
+      set source [driver $net]
+      odb::dbNet_destroy $net
+      if { $source ne "NULL" } {
+        set inst [$source getInst]
+        set inputs [lmap iterm [input_pins $inst] {$iterm getNet}]
+        odb::dbInst_destroy $inst
+        lappend dead {*}$inputs
+      }
+    }
+    puts "scan: chain $chain on $clock, [llength $flops] flops"
+    incr chain
+  }
+}
