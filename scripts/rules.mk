@@ -1,0 +1,38 @@
+PYTHON ?= /usr/bin/python3
+RULES_OPENROAD ?= openroad
+RULES_DIR = build/rules
+
+RULES_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+RULES_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RULES_MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+RULES_LEFS = $(RULES_PLATFORM)/lef/sg13g2_tech.lef $(RULES_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(RULES_MEMORIES),$(RULES_SRAM)/lef/$(m).lef)
+RULES_LIBERTY = $(RULES_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(RULES_MEMORIES),$(RULES_SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+
+CLOCK_DEF ?= build/flow/final/berea_bf.def
+CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF)).spef)
+CLOCK_CORNERS ?= slow fast
+
+.PHONY: rules-report clock-report
+
+# the flow may rewrite its outputs while a check runs, so each check reads its own copy
+rules-report:
+	@test -n "$(ROUTED_DEF)" || { echo "rules-report needs ROUTED_DEF=<routed DEF>"; exit 1; }
+	mkdir -p $(RULES_DIR)/report
+	cp $(ROUTED_DEF) $(RULES_DIR)/report/layout.def
+	$(PYTHON) scripts/rules/report.py --def $(RULES_DIR)/report/layout.def --source $(ROUTED_DEF) \
+	  $(addprefix --lef ,$(RULES_LEFS)) $(addprefix --liberty ,$(RULES_LIBERTY)) \
+	  --config flow/config.mk --out $(RULES_DIR)/report/rules_report.txt
+
+clock-report:
+	mkdir -p $(RULES_DIR)/clock
+	cp $(CLOCK_DEF) $(RULES_DIR)/clock/layout.def
+	$(if $(CLOCK_SPEF),cp $(CLOCK_SPEF) $(RULES_DIR)/clock/layout.spef)
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(RULES_DIR)/clock/layout.def CLOCK_SOURCE=$(CLOCK_DEF) CLOCK_SDC=constraints/func.sdc \
+	    CLOCK_SPEF=$(if $(CLOCK_SPEF),$(RULES_DIR)/clock/layout.spef) QT_QPA_PLATFORM=offscreen \
+	    $(RULES_OPENROAD) -no_init -exit scripts/clock_report.tcl > $(RULES_DIR)/clock/$$corner.log 2>&1 \
+	    || { tail -20 $(RULES_DIR)/clock/$$corner.log; exit 1; }; \
+	  sed -n '/^clock report,/,$$p' $(RULES_DIR)/clock/$$corner.log | tee $(RULES_DIR)/clock/clock_$$corner.rpt; \
+	done
