@@ -1,0 +1,40 @@
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+CONFIG := signoff/berea_bf.toml
+JOBS ?= 8
+
+BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
+
+include tools/tools.mk
+include flow/flow.mk
+include scripts/rules.mk
+include scripts/dft.mk
+
+.PHONY: all ci model-check vectors lock-bench early check-sram-inputs signoff clean
+
+all: place-report
+
+# reference model self-checks
+model-check:
+	$(PYTHON) model/berea_bf_model.py --self-check
+
+# stimulus and expected beams for the testbench
+vectors:
+	$(PYTHON) model/make_vectors.py --out tests/cases
+
+# lock, design, bench and mutants
+lock-bench:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/bench --only lock,design,bench,mutants
+
+# constraints and taps on the placed design
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/early --early $(PLACED_DEF)
+
+check-sram-inputs: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_sram_inputs.py $(SYNTH_NETLIST)
+
+ci: model-check lock-bench synth check-sram-inputs place equiv-placed early check-floorplan
+
+clean:
+	rm -rf build/synth build/flow build/signoff build/rules build/dft build/sim $(EQUIVALENCE_DIR)
