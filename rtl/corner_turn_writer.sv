@@ -65,7 +65,9 @@ module corner_turn_writer (
   end
 
   // beat outcome
-  assign start_beat = beat_frame && beat_bin == 6'd0;
+  // ready runs a cycle behind the markers, so a frame start can still be taken just after a
+  // marker error ends a frame; it starts nothing while the engine is disabled
+  assign start_beat = beat_frame && beat_bin == 6'd0 && enable;
   assign in_order = in_frame && !beat_frame && beat_bin == count[5:0];
   assign store = beat_valid && (start_beat || in_order);
   assign complete = beat_valid && in_order && count == 10'd1023;
@@ -117,7 +119,7 @@ module corner_turn_writer (
       half <= next_half;
       count <= next_count;
       full <= next_full;
-      frame_error <= beat_valid && (in_frame ? beat_frame : !beat_frame && !silent);
+      frame_error <= beat_valid && (in_frame ? beat_frame : beat_frame ? !enable : !silent);
       bin_error <= beat_valid && (beat_frame ? beat_bin != 6'd0 : in_frame && beat_bin != count[5:0]);
     end
   end
