@@ -1,7 +1,7 @@
 Berea-BF design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench, a run recorded in runs/, the floorplan check in CI or a rule report, and a cover marked planned does not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers`` or ``ring_access``), a flow run of the Runs record (named as run S1, P1, P2 or R1), a check in CI or the layout rule report. A cover marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -16,52 +16,52 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - The writer is at beat 500 of a frame when ENABLE is cleared, with nothing buffered. The core reports idle, weight writes are accepted for the 15,000 cycles that the frame still needs, and the frame is formed with partly new weights.
      - serious
      - BUSY also covers a frame inside the writer, a frame held in either half and work in the reader, a lane or the merge.
-     - |run-enable|
+     - ``enable_clear``
    * - R2
      - A core reset clears the error toggle and the ring node sees an error that did not happen. A ring reset alone shows a false error at the first status read. Two errors 8.7 ns apart are caught by the ring clock about 22% of the time, and a Gray count stepping from 5 to 0 at a core reset can read as 7.
      - serious
      - Events are pending flags in the core, sent by a four-phase handshake and cleared when acknowledged. Sticky bits and the frame count stay in the ring domain, and each side ignores its synchronized inputs for a settle window after its reset.
-     - |run-resets|, |run-markers|
+     - ``core_reset``, ``ring_reset``, ``markers``
    * - R3
      - With two frames buffered, software clears ENABLE, writes a new shift and sets ENABLE within a microsecond. The new shift applies with up to 32,768 cycles of work left, and later beams of a frame leave 12 dB lower.
      - moderate
      - SHIFT writes are accepted only while ENABLE is 0 and the core is idle, like weight writes.
-     - |run-shift|
+     - ``shift_guard``
    * - R4
      - Words arrive one every four ring cycles and a handshake takes eight. Both staging buffers are still held when the third word leaves the assembly register, and a word is lost. A load of an odd number of words leaves its last word staged without a handshake.
      - moderate
      - A byte assembly register and word buffers (four after S5). Each idle handshake takes one or two staged words, and the core copies and acknowledges before it writes the macro.
-     - |run-weights|, back-to-back load and a lone word
+     - ``workload`` (back-to-back load at the full ring rate, checked through the beams), ``enable_clear`` (lone words written and used)
    * - R5
      - At four lanes a macro word holds four weights but a ring word is 32 bits. A single-word update overwrites two other weights of the same beam.
      - moderate
      - At four lanes the bit mask selects the addressed 32-bit half.
-     - |run-weights| at four lanes, run only if four lanes are built
+     - none, since six lanes are built (run S1)
    * - R6
      - The first synthesis gives 36,000 cells at six lanes and 29,000 at four. The rule keeps four, a frame takes 24,576 cycles and the locked goals of 16,384 and 16,416 cycles fail.
      - moderate
      - The goals and the floorplan are stated for six lanes, and the limits are reissued if four are chosen.
-     - first synthesis at both lane counts in runs/
+     - synthesis at both lane counts, run S1
    * - R7
      - On a 2,170 x 1,550 um die row 3 runs to x = 1,894.5 um with its bottom at 421 um, while the keep-out covers x above 1,736 um and y below 387.5 um. The 159 result nets of the south lanes must pass a slot 34 um tall with about 128 tracks.
      - moderate
      - The rows start near the west edge and the snapshot rows end at least 90 um west of the keep-out. The three lanes of a channel share one result bus.
-     - congestion and global-route overflow at the keep-out corner in the placement run, runs/
+     - global-route overflow in runs P1 (5 edges), P2 (none) and R1 (1 edge over the reduced capacity)
    * - R8
      - The slow-corner hold of the macro data and address inputs is 0.87 to 1.05 ns against about 0.38 ns of clock-to-output. Hold fails by 0.68 ns with balanced clocks and by 0.18 ns with a 0.5 ns early clock, and skew built at slow shrinks at fast.
      - moderate
      - Early macro clocks with a target derived from the hold at both corners (Berea-BF specification, Macro timing), and delay cells on the pins still short.
-     - hold at slow and fast with the macro input pins listed, placed in runs/, routed in both modes planned
+     - hold into the macro inputs at both corners in runs P1 and R1, and in both modes in the sign-off timing check of R1
    * - R9
      - A 1.0 um strap with its edge 0.31 um from a reserved track lies 0.21 um from a chip wire, where the wide-metal rule asks 0.24 um. Block DRC passes because the chip wire is absent. A two-cut TopVia1 landing is 0.62 um tall, and only one rail in four can stack straight.
      - moderate
      - 0.34 um keep-away for wide shapes, straps centred and at most 0.9 um wide, Metal4 offsets for three rails in four.
-     - reserved-track rule report, shown failing once on a strap 0.31 um from a reserved track (planned)
+     - reserved-track count of the layout rule report, which flags a wide strap 0.31 um from a reserved track
    * - R10
      - The Metal5 density rule asks 35 to 60%, the block gives about 17%, and fill shapes of 2.0 x 5.0 um would land on reserved tracks every 1.68 um.
      - serious as raised, resolved by scope
      - The block is not a filled chip. Its sign-off does not judge density and its GDS carries no metal fill. The integration notes tell the chip fill to keep clear of the reserved tracks.
-     - reserved-track rule report on the final GDS (planned)
+     - reserved-track count of the layout rule report on the final layout, and a check of the final GDS for fill shapes (planned)
    * - R11
      - Channels of 230, 300 and 230 um and four rows of 191.34 um total 1,525 um against a die 1,539 um tall at 52%, which leaves 14 um for default core margins of 17.5 um.
      - minor
@@ -71,12 +71,12 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - About 1,560 tied macro pins, about 500 hold delay cells and about 450 leaf clock buffers add about 2,500 cells that the estimate left out.
      - minor
      - Counted in the estimate.
-     - cell counts at synthesis (runs/) and after routing (planned)
+     - cell counts at synthesis (run S1) and after routing (run R1)
    * - R13
      - The flow platform sets Metal5 tracks at 0.48 um, while the reserved-track arithmetic assumes 0.42 um.
      - minor
      - The floorplan script makes Metal5 tracks at 0.42 um from a stated offset.
-     - floorplan check in CI, and the reserved-track rule report, which reads pitch and offset from the database (planned)
+     - floorplan check in CI, and the layout rule report, which holds the Metal5 pitch and offset of the layout to the flow settings
    * - R14
      - At four lanes two 784.48 um weight macros and the gap make row 4 1,619 um long, 158 um into the keep-out.
      - minor
@@ -85,37 +85,30 @@ The plan was reviewed before design work by reviewers who had no part in it. The
    * - S1
      - The core raises an event request and the ring is reset before it acknowledges. After its settle window the node takes the high request as its reference and does not acknowledge, and the core waits with its events pending for ever. A core reset can leave a weight request waiting in the same way.
      - serious
-     - A receiver that finds a request high when its settle window ends acknowledges it. The node drops the events of such a request, and the core writes the weight words it is given again (Berea-BF interface, Resets).
-     - |run-resets|
+     - A receiver that finds a request high when its settle window ends acknowledges it. The node drops the events of such a request. After a core reset the core waits 31 cycles before it takes a weight request, and then writes the words it is given again. A core reset within a handover can lose its words, and software reloads the weights (Berea-BF interface, Resets).
+     - ``ring_reset`` (event request across a ring reset), ``core_reset``, and a core reset within a weight handover (planned)
    * - S2
      - ENABLE is 1 and SHIFT is 6 when ``rst_n`` is pulsed alone. The core clears its shift copy, finds the synchronized ENABLE already high and restarts with the reset shift of 0, and beams leave 64 times too large.
      - moderate
      - The core treats ENABLE found high as a rise. Once idle it copies SHIFT and enables before ``snap_ready`` can rise (Berea-BF interface, Enable and shift).
-     - |run-resets|
+     - ``core_reset``
    * - S3
      - ``rst_n`` is pulsed at beat 500 of a frame and the source sends the remaining beats. The writer can take one of them as a frame start, which misaligns the input, or wait with ``snap_ready`` low and stall the source.
      - serious
      - The writer discards beats until one has ``snap_frame`` = 1 and ``snap_bin`` = 0, with one frame error (Berea-BF interface, Writer states).
-     - |run-resets|, |run-framing|
+     - ``core_reset``, ``markers``
    * - S4
      - ``rst_n`` falls just after a ``clk`` edge that starts a weight write. The registers that drive ``A_ADDR`` or ``A_DIN`` change inside the macro hold window of about 1 ns, and a stored weight is corrupted although a core reset keeps the weights.
      - serious
      - The registers that drive the SRAM inputs, and the logic that feeds them, are reset synchronously from the synchronized reset (Berea-BF interface, Resets).
-     - structural check of the netlist, ``scripts/check_sram_inputs.py``, in CI
+     - structural check of the synthesized netlist (SRAM input drivers) in CI
    * - S5
      - With words one every four ring cycles and handshakes of up to eight ring cycles, two word buffers overflow at the ring rate that the plan itself allows.
      - moderate
      - Four word buffers, at most two words per handshake, oldest first. The worst case holds all four for one edge with three ring cycles of slack (Berea-BF specification, Weight loading).
-     - |run-weights|, back-to-back load
+     - ``workload`` (back-to-back load at the full ring rate)
    * - S6
      - A ring reset returns SHIFT to 0 while the core still works through two buffered frames. Software sets ENABLE again at once, the core copies SHIFT at the rise, and the rest of the frame leaves with the new shift.
      - moderate
      - The core acts on ENABLE high only once it is idle (Berea-BF interface, Enable and shift).
-     - |run-resets|, |run-shift|
-
-.. |run-enable| replace:: ``enable_midframe``
-.. |run-resets| replace:: ``resets``
-.. |run-markers| replace:: ``marker_errors``
-.. |run-shift| replace:: ``shift_buffered``
-.. |run-weights| replace:: ``weights``
-.. |run-framing| replace:: ``framing``
+     - ``shift_guard``, ``ring_reset``

@@ -6,7 +6,7 @@ Berea-BF is one flat block, ``berea_bf``, with two clock domains. The core domai
 Ports
 -----
 
-Every output is driven by a register. Every input is taken into a register before it is used, apart from the clocks, the resets, ``test_mode`` and ``scan_en``.
+Every output is driven by a register. Every data and marker input is taken into a register before it is used. The exceptions are the clocks, the resets, ``test_mode`` and ``scan_en``, and ``snap_valid`` and ``beam_ready``, which feed the handshake logic directly.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ Every output is driven by a register. Every input is taken into a register befor
      - shift
      - chain outputs; driven low in the RTL, connected when the chains are stitched
 
-A transfer on a valid/ready port happens at a rising edge of ``clk`` at which both ``valid`` and ``ready`` are high. ``snap_ready`` and ``beam_valid`` never depend combinationally on any input. A ring byte is taken at a rising edge of ``ring_clk`` at which ``ring_in_valid`` is high. The ring has no flow control.
+A transfer on a valid/ready port happens at a rising edge of ``clk`` at which both ``valid`` and ``ready`` are high. ``snap_ready`` and ``beam_valid`` never depend combinationally on any input. ``beam_data``, ``beam_index`` and ``beam_bin`` are defined only while ``beam_valid`` is high. A ring byte is taken at a rising edge of ``ring_clk`` at which ``ring_in_valid`` is high. The ring has no flow control.
 
 Parameters are ``LANES`` (6, or 4 for the trial count) and ``RING_ADDRESS`` (8'h2A). The testbench uses the defaults.
 
@@ -163,7 +163,12 @@ The corner-turn writer is either waiting for a frame start or inside a frame at 
 
 So a short frame (a new ``snap_frame`` before beat 1,023) gives one frame error and the new frame is kept. A long frame (beats after beat 1,023 without ``snap_frame``) gives one frame error and its extra beats are discarded. Beats that arrive without any frame start, for example the rest of a frame that was interrupted by a core reset, are discarded with one frame error. Discarding goes on until a beat has ``snap_frame`` = 1 and ``snap_bin`` = 0.
 
-``snap_ready`` is low while the core domain is in reset and for the settle window after it (see `Resets`_). Inside a frame it is high. While waiting it is high only when the engine is enabled in the core (see `Enable and shift`_) and the half that the writer will fill next is free. The writer fills halves 0, 1, 0, 1 and so on; a half is free once the reader has read it completely. A frame that is dropped is written again into the same half.
+``snap_ready`` is low while the core domain is in reset and for the settle window after it (see `Resets`_). Inside a frame it is high. While waiting it is high only when the engine is enabled in the core (see `Enable and shift`_) and the half that the writer will fill next is free. The writer fills halves 0, 1, 0, 1 and so on. A half is free once the reader has read it completely. A frame that is dropped is written again into the same half.
+
+``snap_ready`` for the next edge is set before the markers of the beat taken at this edge are checked, and it assumes that this beat continues the frame. Two cases follow.
+
+- After a marker error on beats 1 to 1,022 the writer waits. With the core enable low, ``snap_ready`` then falls one edge late, so one more beat can be taken. That beat is handled as in the waiting state with discards silent, except that a frame start is never stored while the core enable is low: it is discarded with one frame error, and the writer keeps waiting.
+- A beat taken when beat 1,023 is due is assumed to complete the frame, so ``snap_ready`` at the next edge already follows the waiting rule for the other half. A marker error on that beat therefore lets no extra beat in. The frame is dropped as usual, and ``snap_ready`` can be low for one cycle before it follows the waiting rule for the same half.
 
 Beam output
 -----------
@@ -231,14 +236,14 @@ Every packet is 3 + 4N bytes. Bytes are counted only when ``ring_in_valid`` is h
 Every byte is forwarded. A byte taken at rising edge t of ``ring_clk`` is presented on ``ring_out_valid`` and ``ring_out_data`` from edge t + 2 until edge t + 3, so a byte with a gap after it is presented for one cycle. A packet for another node is forwarded unchanged. A packet whose byte 0 equals ``RING_ADDRESS`` is served: byte 1 is forwarded with bit 6 set, and
 
 - a write writes each of its N words in turn to the addressed register;
-- a read forwards each data byte replaced by the corresponding byte of the addressed register, whose value is taken when the word's first byte is taken and used for all four bytes.
+- a read forwards each data byte replaced by the corresponding byte of the addressed register. The register is read as it stands after the edge that takes the word's first byte, and that value is used for all four bytes.
 
 A write to a read-only or unused address changes nothing. A read of an unused or write-only address returns zero. The node expects byte 0 at the first byte that it takes after its reset.
 
 Registers
 ~~~~~~~~~
 
-All registers are 32 bits and reset by the ring domain reset only.
+All registers are 32 bits and reset by the ring domain reset only. Bits that the table does not list read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -288,16 +293,21 @@ FRAME_ERROR and BIN_ERROR follow the writer's errors above. FRAME_COUNT counts f
 Conditional writes
 ~~~~~~~~~~~~~~~~~~
 
-A word written to SHIFT or WEIGHT_DATA is accepted only while the ring node sees ENABLE = 0, BUSY = 0 and CORE_RESET = 0. A SHIFT word above 10 is also refused. A WEIGHT_DATA word is also refused when the lane in WEIGHT_ADDRESS is 6 or 7, or when all four staging buffers are full. A refused word changes nothing and sets WRITE_REJECTED. Each accepted WEIGHT_DATA word then steps WEIGHT_ADDRESS by one, from word 511 of lane l to word 0 of lane l + 1, and from lane 5 to lane 0. A refused word does not step it.
+A word written to SHIFT or WEIGHT_DATA is accepted only while the ring node sees ENABLE = 0, BUSY = 0 and CORE_RESET = 0. A SHIFT word is also refused if its whole 32-bit value is above 10. A WEIGHT_DATA word is also refused when the lane in WEIGHT_ADDRESS is 6 or 7, or when all four staging buffers are full. A refused word changes nothing and sets WRITE_REJECTED. Each accepted WEIGHT_DATA word then steps WEIGHT_ADDRESS by one, from word 511 of lane l to word 0 of lane l + 1, and from lane 5 to lane 0. A refused word does not step it.
 
 Accepted weight words are staged in four buffers and handed to the core in order, one or two at a time. They are written into the weight memories within 24 ring cycles of the byte that completed them, at the full ring rate of back-to-back packets. WEIGHT_PENDING falls when the last of them has been handed over.
+
+Four lanes
+~~~~~~~~~~
+
+With ``LANES`` = 4, ID reads 0x4246_0104 and a frame takes 24,576 cycles (twelve groups per bin). Beam m is formed by lane m mod 4 in group m / 4, and word address a = {s[1:0], k[3:0], p[3:0]} holds the weights of elements 2p and 2p+1 as above. WEIGHT_ADDRESS holds the word address in bits 9:0 and the lane in bits 12:10. Words for lanes 4 to 7 are refused, and the address steps from word 1,023 of lane l to word 0 of lane l + 1, and from lane 3 to lane 0.
 
 Enable and shift
 ~~~~~~~~~~~~~~~~
 
 The core keeps its own enable and its own copy of the shift amount. The ENABLE bit reaches the core through a synchronizer, and is held back from the core while WEIGHT_PENDING is high.
 
-- When the core sees the ENABLE bit low it clears its enable at once. The writer then finishes the frame that it is inside and takes no new frame start, and the reader completes every frame already buffered, with the core's shift copy unchanged.
+- When the core sees the ENABLE bit low it clears its enable at once. The writer then finishes the frame that it is inside and takes no new frame start (a frame start taken while the core enable is low is discarded with one frame error), and the reader completes every frame already buffered, with the core's shift copy unchanged.
 - When the core sees the ENABLE bit high while its own enable is low, it waits until it is idle (nothing inside the writer, nothing buffered, nothing in the pipeline or FIFO), then copies SHIFT and sets its enable.
 
 So a shift amount applies to whole frames only, and after a core reset with ENABLE still high the core takes the SHIFT value again before ``snap_ready`` can rise.
@@ -307,6 +317,8 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The domain's internal reset ends at the second rising edge of its clock after its reset port rises. A settle window of three more cycles of the domain's own clock follows, in which the domain ignores what it receives from the other domain. With ``test_mode`` = 1 the synchronizers are bypassed.
 
+At the ports this gives two windows. ``snap_ready`` is low at the first five rising edges of ``clk`` after ``rst_n`` rises, so no beat is taken at them. In the RTL it can rise at the seventh edge at the earliest, one edge after the core sets its enable. Ring bytes presented at the first two rising edges of ``ring_clk`` after ``ring_rst_n`` rises are not taken and not forwarded, and the node takes bytes from the third edge on.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -314,12 +326,12 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - Case
      - Outcome
    * - ``rst_n`` alone
-     - ``snap_ready`` and ``beam_valid`` fall at once. The writer, both halves, the reader, the lanes, the FIFO and the output are cleared, and every result not yet taken is lost. The core's enable and shift copy are cleared. The ring registers keep their values; CORE_RESET reads 1; SHIFT and WEIGHT_DATA words are refused with WRITE_REJECTED. After the settle window the writer is waiting, and if ENABLE is 1 the core copies SHIFT and enables (see above). Weight memory contents are kept. Events (errors, frame completions) that were not yet handed to the ring node are lost.
+     - ``snap_ready`` and ``beam_valid`` fall at once. The writer, both halves, the reader, the lanes, the FIFO and the output are cleared, and every result not yet taken is lost. The core's enable and shift copy are cleared. The ring registers keep their values. CORE_RESET reads 1, and SHIFT and WEIGHT_DATA words are refused with WRITE_REJECTED. After the settle window the writer is waiting, and if ENABLE is 1 the core copies SHIFT and enables (see above). Weight memory contents are kept. Events (errors, frame completions) that were not yet handed to the ring node are lost. A core reset that falls within a weight handover can lose the one or two words of that handover without an error, so software that resets the core during a weight load reloads the weights.
    * - ``ring_rst_n`` alone
-     - ``ring_out_valid`` falls at once and bytes are not taken. Every register returns to its reset value, so ENABLE is 0 and the core completes the frames it holds with its current shift copy, and stops. Staged weight words are lost; a weight word being handed over may or may not be written. After the reset the node expects byte 0 of a packet. Events that the core raised during the reset or the settle window may or may not be counted; events after it are counted. Software reloads the weights after a ring reset.
+     - ``ring_out_valid`` falls at once and bytes are not taken. Every register returns to its reset value, so ENABLE is 0 and the core completes the frames it holds with its current shift copy, and stops. Staged weight words are lost, and a weight word being handed over may or may not be written. After the reset the node expects byte 0 of a packet. Events that were pending in the core when the reset arrived, or that the core raised during the reset or the settle window, may or may not be counted. Later events are counted. Software reloads the weights after a ring reset.
    * - both
      - each domain as above
 
 The core domain registers that drive the SRAM inputs, and all logic that feeds them, are reset synchronously, so no SRAM input changes between clock edges when ``rst_n`` falls.
 
-Handshakes between the domains are four-phase. A receiver that finds a request high when its settle window ends acknowledges it. The core then writes the weight words it is given, which repeats a write at worst. The ring node discards the events of such a request. Neither reset can leave a handshake waiting.
+Handshakes between the domains are four-phase. A receiver that finds a request high when its settle window ends acknowledges it, and the ring node discards the events of such a request. After a core reset the core side of the ring node takes no weight request for 31 ``clk`` cycles after its internal reset ends. This is longer than a handshake's round trip. An acknowledge cut short by the reset can still reach the ring node and release its buffers, and without the wait the core could take the request that it still sees high for words that have already left, and write a stale buffer entry over newer weights. A weight request still high after the wait is acknowledged and its words are written, which repeats a write at worst. Neither reset can leave a handshake waiting.

@@ -3,7 +3,7 @@ Berea-BF specification
 
 Berea-BF is the sub-band beamformer of a forward-looking multibeam sonar. It forms 48 receive beams in each of four sub-bands from a 32-element line array. A frame of 64 frequency bins arrives every 256 us (29,440 cycles of the 115 MHz core clock). The block writes it into a ping-pong corner-turn buffer, reads it back bin by bin and multiplies it against stored weights in six complex multiply-accumulate lanes. Each result is rounded, shifted, saturated to 16-bit I/Q and sent on the beam output with its beam and bin tags. A register-ring node on its own 25 MHz clock holds the configuration and status and loads the weights between pings.
 
-The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and about 31,000 standard cells. The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views and are replaced by the first synthesis and placement.
+The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 25,613 standard cells after routing (run R1). The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
 
 Units
 -----
@@ -41,7 +41,7 @@ Units
      - macro, clock gate and synchronizer instances
      - 500
 
-The logic totals about 27,000 cells. The layout adds about 2,500: one tie cell for each of the 1,558 tied macro pins, up to about 500 hold delay cells at the macro inputs (see `Macro timing`_) and about 450 leaf clock buffers. The tied pins are the bit masks, the BIST inputs, ``A_DLY`` (tied high as the macro datasheet requires) and bits 63:48 of the snapshot write data.
+The estimates total about 27,000 logic cells. Synthesis (run S1) gave 20,920 cells in total at six lanes, the ten macros included, of which 19,778 are logic cells without buffers and ties (329,010 um2), 3,548 are flip-flops and 8 are clock gates. At four lanes it gave 16,337 cells, and six lanes are kept. Synthesis names only registers, clock gates and macros, so its counts are not split by unit. The layout adds tie cells for the 1,558 tied macro pins, hold delay cells (see `Macro timing`_) and the clock tree. The tied pins are the bit masks, the BIST inputs, ``A_DLY`` (tied high as the macro datasheet requires) and bits 63:48 of the snapshot write data.
 
 .. list-table::
    :header-rows: 1
@@ -69,16 +69,16 @@ The reader takes full halves in order and reads them bin-major. It reads each bi
 
 In group k lane l forms beam 6k + l. The lane reads one weight word every second cycle at address ``{bin[5:4], k[2:0], p[3:0]}`` and forms the full complex product without conjugation. The 12 x 8 products are 20 bits, their sum or difference 21 bits, and the sum over 32 elements fits in a 26-bit accumulator without overflow. The accumulator loop is one cycle, a 26-bit add with its clear select, for I and for Q.
 
-The three lanes of a channel share one result bus and drive it in their merge slots. The output stage merges the six results of a group in lane order. Beams therefore leave in order within a bin, and bins leave in order. It rounds half up, shifts right arithmetically by the core copy of the shift amount and saturates to 16 bits. The merge FIFO holds 16 results. The sequencer starts a group only when the FIFO has room for that group and for all results still in the pipeline (at most 12). Back-pressure therefore stops the schedule at a group boundary and not inside the pipeline.
+The three lanes of a channel form a result chain. At the end of a group each lane loads its result, and the chain shifts it toward lane 0 in channel N and lane 3 in channel S, so one result bus leaves each channel, from lane 0 and from lane 3. The output stage takes the three north results and then the three south results, one per cycle, which merges the six results of a group in lane order. Beams therefore leave in order within a bin, and bins leave in order. The output stage rounds half up, shifts right arithmetically by the core copy of the shift amount and saturates to 16 bits. The merge FIFO holds 16 results. The sequencer starts a group only when the FIFO has room for that group and for all results still in the pipeline (at most 12). Back-pressure therefore stops the schedule at a group boundary and not inside the pipeline.
 
 Schedule
 --------
 
 A frame takes 64 bins x 8 groups x 32 cycles = 16,384 cycles against the 29,440 cycles between frames at the nominal rate, and the engine is busy 56% of the time. When both halves hold a frame the next frame starts in the cycle after the last group of the previous one, and with ``beam_ready`` high the last beams of consecutive frames leave 16,384 cycles apart.
 
-The latency bound of 16,416 cycles in the Berea-BF interface, Throughput and latency, leaves 32 cycles beyond the frame for the write, the first read, the pipeline and the merge of the last group. The table gives the planned pipeline, which the RTL follows. Edge 0 is the ``clk`` edge at which the last beat of the frame is taken, and the engine is idle at that edge.
+The latency bound of 16,416 cycles in the Berea-BF interface, Throughput and latency, leaves 32 cycles beyond the frame for the write, the first read, the pipeline and the merge of the last group. The table gives the pipeline as built. Edge 0 is the ``clk`` edge at which the frame's last beat is taken, and the engine is idle at that edge.
 
-For a group whose word 0 read address is registered at edge S, element e is read at S + 2(e/2) (integer division), its read data register holds it from about S + e + 2, and the broadcast register carries it at S + e + 3. The group result is complete after S + 38. The first group of a frame starts at F and the last at F + 16,352, since 511 groups of 32 cycles come before it.
+For a group whose first read address is registered at edge S, the macro reads word j (elements 2j and 2j + 1) at edge S + 2j + 1, and the read data register holds element e from edge S + e + 2. The first group of a frame starts at F and the last at S = F + 16,352, since 511 groups of 32 cycles come before it.
 
 .. list-table::
    :header-rows: 1
@@ -86,23 +86,23 @@ For a group whose word 0 read address is registered at edge S, element e is read
 
    * - Step
      - Relative edge
-     - Planned edge
-   * - last beat taken at the port
+     - Edge
+   * - last beat taken at the port, input register
      -
      - 0
-   * - input register
+   * - write register, half handed to the reader
      -
      - 1
-   * - macro write of the last beat, half handed to the reader
-     -
-     - 2
-   * - first read address of the frame registered (F)
+   * - macro write of the last beat, first read address of the frame registered (F)
      - F
-     - 3
+     - 2
    * - last group of the frame starts (S)
      - F + 16,352
-     - 16,355
-   * - broadcast register carries element e
+     - 16,354
+   * - read data register holds element e
+     - S + e + 2
+     -
+   * - broadcast register
      - S + e + 3
      -
    * - lane input register
@@ -117,32 +117,26 @@ For a group whose word 0 read address is registered at edge S, element e is read
    * - accumulator holds element e
      - S + e + 7
      -
-   * - group result complete (e = 31)
+   * - accumulator and lane result register hold the group result (e = 31)
      - S + 38
-     - 16,393
-   * - lane result registers
-     - S + 39
-     - 16,394
+     - 16,392
    * - merge register carries lane l (l = 0 to 5)
-     - S + 40 + l
-     - 16,400 for lane 5
-   * - round
+     - S + 39 + l
+     - 16,398 for lane 5
+   * - round register
+     - S + 45
+     - 16,399
+   * - shift, saturate and FIFO write
      - S + 46
-     - 16,401
-   * - shift and saturate
-     - S + 47
-     - 16,402
-   * - FIFO write
-     - S + 48
-     - 16,403
+     - 16,400
    * - output register, ``beam_valid`` high
-     - S + 49
-     - 16,404
+     - S + 47
+     - 16,401
    * - last beam taken
-     - S + 50
-     - 16,405
+     - S + 48
+     - 16,402
 
-The planned last beam is taken at edge 16,405, which leaves 11 of the 32 cycles spare. A pipeline stage added in the RTL moves the later rows by one cycle and takes one cycle from the spare. The workload testbench run measures both figures.
+The last beam is taken at edge 16,402, so 18 of the 32 spare cycles are used and 14 remain. The workload run of the testbench measures 16,402 cycles of latency and 16,384 cycles between the last beams of consecutive frames (figures ``frame_latency_cycles`` and ``frame_cycles``).
 
 Weight loading
 --------------
@@ -172,7 +166,7 @@ A four-phase handshake takes six to eight ring cycles. The count below is for th
    * - falling half, the same steps
      - next request at ring edge 6 to 8
 
-The core writes the two copied words into the macro at the two ``clk`` edges after the copy, within 61 ns. Both writes are therefore done within two ring cycles of the request edge.
+The core writes the two copied words into the macro at the second and third ``clk`` edges after the copy, within 70 ns of the request edge. Both writes are therefore done within two ring cycles of the request edge.
 
 When every half takes four ring cycles the handshake moves two words in eight ring cycles, which equals the peak word rate. An exhaustive search over early and late resolution of each half, with a word completing each fourth ring cycle, gives the worst case below. A word that completes at the edge where a request rises misses it, and the node locks into that pattern. The held count includes the buffers released at that edge, because a buffer cannot be refilled at the edge that releases it.
 
@@ -233,7 +227,7 @@ Clocks, resets and modes
      - 50 ns
      - ring node
 
-Each reset is asserted asynchronously and released through a two-stage reset synchronizer in its domain. Internal reset ends at the second rising edge after the port rises, and the settle window adds three cycles of the domain clock. The settle window therefore ends at most 5 x 8.695 = 43.5 ns after ``rst_n`` rises and at most 5 x 40 = 200 ns after ``ring_rst_n`` rises. What each reset alone does is given in the Berea-BF interface, Resets. The core registers that drive the SRAM inputs, and all logic that feeds them, use the synchronized reset as a synchronous reset. An asynchronous assertion then cannot move an SRAM input inside its hold window. The script ``scripts/check_sram_inputs.py`` checks this on the netlist.
+Each reset is asserted asynchronously and released through a two-stage reset synchronizer in its domain. Internal reset ends at the second rising edge after the port rises, and the settle window adds three cycles of the domain clock. The settle window therefore ends at most 5 x 8.695 = 43.5 ns after ``rst_n`` rises and at most 5 x 40 = 200 ns after ``ring_rst_n`` rises. What each reset alone does is given in the Berea-BF interface, Resets. The core registers that drive the SRAM inputs, and all logic that feeds them, use the synchronized reset as a synchronous reset. An asynchronous assertion then cannot move an SRAM input inside its hold window. A structural check of the synthesized netlist in CI confirms it.
 
 There are two modes, each with a constraint file. In ``func`` the ports ``scan_en`` and ``test_mode`` are held at 0 by case analysis and ``scan_out`` has a false path. In ``shift`` the tester drives both clocks at 20 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the reset synchronizers so that the tester controls the resets directly. While ``scan_en`` is high the clock gates are forced on and the macro enables are held off, and shifting cannot write a macro. No lockup latches are needed because each scan chain stays in one clock domain. Uncertainty is 0.26 ns for setup and 0.05 ns for hold in both modes, with a 5% derate for on-chip variation.
 
@@ -344,7 +338,7 @@ Skew built from buffer delay shrinks at the fast corner by the ratio of the buff
    * - clock slew at ``A_CLK``
      - at most 0.15 ns at the slow corner
 
-At 0.70 ns the slow corner leaves 0.13 ns short on the 48 driven ``A_DIN`` pins of each snapshot macro (192 pins) and 0.02 ns short on ``A_ADDR`` (90 pins). Hold repair puts a delay cell such as ``sg13g2_dlygate4sd1_1`` (0.22 to 0.29 ns at slow, 0.10 to 0.14 ns at fast) in front of each short pin, 282 pins at the target. At the low end of the range (0.60 ns, about 0.32 ns at fast) the weight ``A_DIN`` pins are also short, and the count rises to 474 of the 504 driven macro inputs. A larger skew would take the macro clocks from the trunk and lengthen the unshared clock path that the derate acts on. The range therefore ends at 0.80 ns.
+At 0.70 ns the slow corner leaves 0.13 ns short on the 48 driven ``A_DIN`` pins of each snapshot macro (192 pins) and 0.02 ns short on ``A_ADDR`` (90 pins). Hold repair puts a delay cell such as ``sg13g2_dlygate4sd1_1`` (0.22 to 0.29 ns at slow, 0.10 to 0.14 ns at fast) in front of each short pin, 282 pins at the target. At the low end of the range (0.60 ns, about 0.32 ns at fast) the weight ``A_DIN`` pins are also short, and the count rises to 474 of the 504 driven macro inputs. A larger skew would take the macro clocks from the trunk and lengthen the unshared clock path that the derate acts on. The range therefore ends at 0.80 ns. In the routed run R1 the macro clocks lead the registers that drive their inputs by 0.69 to 0.76 ns at the slow corner and 0.30 to 0.34 ns at the fast corner, and hold repair added 467 buffers before routing and 116 after it.
 
 The read path runs from ``A_CLK`` through the access time to a register at the pin edge. At the slow corner with the 5% derate the access time is 6.49 x 1.05 = 6.81 ns for the 512x64 macro and 6.45 x 1.05 = 6.78 ns for the 512x32 macro, at 10 fF of load. The capturing flop needs 0.37 ns of setup.
 
@@ -382,65 +376,75 @@ The early clock takes 0.70 ns from the paths into the macros. The worst of them,
 Floorplan
 ---------
 
-The outline is a rectangle at 1.4:1. Utilization is counted as standard cell area (with scan flops and padding) plus macro area, over the core area less the keep-out, and the start value is 52%. The macros take 4 x 784.48 x 191.34 + 6 x 416.64 x 191.34 = 1,078,729 um2. The standard cell area is not known until synthesis, and the figures below use the estimate of 560,000 um2 in the Berea-BF architecture, Floorplan, which the first synthesis replaces. The floorplan script derives the coordinates from the die in the same way.
+The outline is a rectangle at 1.4:1. Utilization is counted as standard cell area (with scan flops and padding) plus macro area, over the core area less the keep-out, and the start value is 52%. The macros take 4 x 784.48 x 191.34 + 6 x 416.64 x 191.34 = 1,078,729 um2. The floorplan script derives the die and every coordinate from the synthesized netlist and the flow settings.
 
-With a core margin of 10 um, a die height H and a width W = 1.4 H, the core less the keep-out is (W - 20)(H - 20) - (W/5 - 10)(H/4 - 10). Setting it to (560,000 + 1,078,729) / 0.52 = 3,151,402 um2 gives H = 1,555.4 um and W = 2,177.5 um (estimate).
+The macro rows set a lower limit on the die. A snapshot row is two macros and the 50 um central gap, 1,618.96 um. It starts about 20 um from the west edge (core margin and a 10 um halo) and must end at least 90 um west of the keep-out, which starts at 0.8 W. W must therefore be at least (20.6 + 1,618.96 + 90) / 0.8 = 2,161.9 um, which is H = 1,544.2 um. Rounded up to whole rows, the die is 2,164.43 x 1,546.02 um (1.400:1), and the core runs from (10.08, 11.34) to (2,154.24, 1,534.68) um, a margin of about 10 um.
 
-The macro rows set a lower limit on the die. A snapshot row is two macros and the 50 um central gap, 1,618.96 um, and it starts 20 um from the die edge (margin and a 10 um halo) and must end at least 90 um west of the keep-out. The keep-out starts at 0.8 W, so W must be at least (20 + 1,618.96 + 90) / 0.8 = 2,161.2 um, which is H = 1,543.7 um. This limit applies when the standard cell area is below about 535,000 um2, and the utilization then falls below 52%.
+Synthesis gave 329,010 um2 of cells (390,882 um2 with scan flops), and the padding adds 25,863 um2, against the estimate of 560,000 um2 in the Berea-BF architecture, Floorplan. At 52% these cells would need a die only 1,487.9 um tall, so the snapshot row length fixes the die width and with it the die. Utilization at the floorplan is (390,882 + 25,863 + 1,078,729) / 3,107,827 = 48.1%. The 52% target is therefore not met, and it stands open. No logic is added to reach a size.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 16 24
+   :widths: 16 40 16 14 14
 
    * - From north
      - Contents
      - Orientation
-     - Height (estimate)
+     - Height (um)
+     - Bottom (um)
    * - Channel N
      - lanes 0 to 2, ring node, north pins
      -
-     - 230.58 um
+     - 226.80
+     - 1,307.88
    * - Row 1
-     - weight macros of lanes 0 to 2
+     - weight macros of lanes 2, 1 and 0, west to east
      - MX, pins north
-     - 191.34 um
+     - 191.34
+     - 1,116.54
    * - Row 2
      - snapshot macros 0 and 1
      - R0, pins south
-     - 191.34 um
+     - 191.34
+     - 921.42
    * - Channel M
      - writer, reader, output stage
      -
-     - 300.60 um
+     - 296.82
+     - 624.60
    * - Row 3
      - snapshot macros 2 and 3
      - MX, pins north
-     - 191.34 um
+     - 191.34
+     - 433.26
    * - Row 4
-     - weight macros of lanes 3 to 5
+     - weight macros of lanes 5, 4 and 3, west to east
      - R0, pins south
-     - 191.34 um
+     - 191.34
+     - 238.14
    * - Channel S
      - lanes 3 to 5
      -
-     - 230.58 um
+     - 226.80
+     - 11.34
 
-The core is 1,534.68 um tall (406 rows of 3.78 um). Channels N and S each take 15% of the core height rounded to whole rows. Rows 1 and 2, and rows 3 and 4, stand back to back with one row (3.78 um) between them, because their pins face the channels. Channel M takes the remaining 300.60 um, since its logic needs the least area. Halos lie inside the channels. The lanes need about 3 x 3,300 cells in channels N and S, which at the estimated 18 um2 per cell fill about 45% of channel S.
+The core is 1,523.34 um tall (403 rows of 3.78 um). Channels N and S each take 15% of the core height rounded to whole rows. Rows 1 and 2, and rows 3 and 4, stand back to back with one row (3.78 um) between them, because their pins face the channels. Channel M takes the remaining 296.82 um, since its logic needs the least area. Halos lie inside the channels.
 
-All four snapshot macros face channel M. The corner turn is therefore compact, with the input pins at its west end and the output stage at its east end next to the output pins. The central gap is 50 um wide and lies directly east of the first snapshot macro, at x = 804 to 854 um (38% of the width), because the snapshot rows must clear the keep-out. It carries the broadcast to channels N and S and the clock trunk. The weight rows put one macro west of the gap and two east of it, since two weight macros (833.28 um) are wider than a snapshot macro and would push the snapshot rows into the keep-out clearance. Lanes 0 and 3 thus sit against the gap, and the weight rows end at 1,698 um, 44 um west of the keep-out at the estimated size. Each lane sits in front of its weight macro. The ring node sits in channel N above the free space west of the lane 0 weight macro, which is also placement area.
+All four snapshot macros face channel M. The corner turn is therefore compact, with the input pins at its west end and the output stage at its east end next to the output pins. The central gap is 50 um wide and lies directly east of the first snapshot macro, at x = 804.64 to 854.64 um (37% of the width), because the snapshot rows must clear the keep-out. It carries the broadcast to channels N and S and the clock trunk. The weight rows put one macro west of the gap and two east of it, since two weight macros (833.28 um) are wider than a snapshot macro and would push the snapshot rows into the keep-out clearance. The lanes stand in reverse order (lanes 2, 1 and 0 in row 1, lanes 5, 4 and 3 in row 4, from west to east), so that lanes 0 and 3, where the result buses leave their channels, are at the east end nearest the output stage. The weight rows end at x = 1,697.92 um, 33.6 um west of the keep-out, and the snapshot rows end at x = 1,639.12 um, 92.4 um west of it.
 
-The keep-out is the south-east corner, one fifth of the die width by one quarter of the height (x above 1,742 um and y below 389 um at the estimated size). It holds no cells and no block signal or clock wiring on any layer. Row 4 and channel S end west of it. Row 3 starts 47 um above it and ends 103 um west of its west edge, which leaves room for the result bus from channel S to pass east of rows 3 and 4 into channel M.
+Each lane sits in front of its weight macro. Global placement is guided by a region for each lane in the channel in front of its macro and by a region for the ring node in the north-west pocket west of row 1 and channel N above it, which is also placement area. The regions are released after global placement.
 
-The snapshot input pins are on the west edge at channel M, the beam output pins on the east edge at channel M above the keep-out, and the ring, clock, reset and test pins on the north edge. ``clk`` is above the central gap and ``ring_clk`` and the ring pins are above the ring node. Pins use Metal3 on the west and east edges and Metal4 on the north edge, and none use Metal5.
+The keep-out is the south-east corner, one fifth of the die width by one quarter of the height (x at or above 1,731.545 um and y at or below 386.505 um). It holds no cells and no block signal or clock wiring on any layer. Row 4 and channel S end west of it. Row 3 starts 46.8 um above it and ends 92.4 um west of its west edge. The south result bus rises from channel S through the 33.6 um between row 4 and the keep-out and passes east of row 3 into channel M.
+
+The snapshot input pins are on the west edge at channel M, the beam output pins on the east edge at channel M above the keep-out, and the ring, clock, reset and test pins on the north edge. ``clk`` is above the central gap and ``ring_clk`` and the ring pins are above the ring node. Pins use Metal3 on the west and east edges and Metal4 on the north edge, and none use Metal5. The Berea-BF integration notes give the pin order.
 
 Reserved Metal5 tracks
 ----------------------
 
-One Metal5 track in four across the block is reserved for chip routes from the receive front-end to the pad ring. The floorplan script makes horizontal Metal5 tracks at the 0.42 um pitch of the kit LEF (the flow platform sets 0.48 um), from an offset that the script prints and the integration notes state. Each track whose index is a multiple of four is reserved across the whole die, and reserved tracks lie 1.68 um apart. The router sees each one as a 0.20 um routing obstruction.
+One Metal5 track in four across the block is reserved for chip routes from the receive front-end to the pad ring. The floorplan makes horizontal Metal5 tracks at the 0.42 um pitch of the kit LEF (the flow platform sets 0.48 um), from an offset of 0.42 um above the lower die edge. Each track whose index is a multiple of four is reserved across the whole die, so the reserved tracks lie at y = 0.42 + 1.68k um. The router sees each one as a 0.20 um routing obstruction.
 
 A chip wire on a reserved track is 0.20 um wide. A block shape on Metal5 must therefore keep 0.10 + 0.21 = 0.31 um from the centre line of a reserved track. A shape 0.39 um or wider that runs alongside for 1 um or more must keep 0.10 + 0.24 = 0.34 um, because the kit spacing for wide metal is then 0.24 um. Between two reserved tracks this leaves a band of 1.68 - 2 x 0.34 = 1.00 um for a wide shape. Power straps and other wide Metal5 shapes are centred in the band and at most 0.9 um wide, which keeps 0.05 um on each side for grid snapping and a slightly wider chip wire. The three signal tracks in each band lie 0.42 um from a reserved track and are free for the router.
 
-The block GDS carries no metal fill, because the block is not a filled chip and fill shapes would land on reserved tracks. The integration notes tell the chip fill to keep clear of the reserved tracks. The rule report of each routed run counts block shapes within the keep-away of a reserved track and must show zero.
+The block GDS carries no metal fill, because the block is not a filled chip and fill shapes would land on reserved tracks. The Berea-BF integration notes tell the chip fill to keep clear of the reserved tracks. The rule report of each routed run counts block shapes within the keep-away of a reserved track and must show zero.
 
 Power grid
 ----------
@@ -460,11 +464,11 @@ The grid uses Metal1 followpin rails, Metal5 horizontal straps and TopMetal1 ver
    * - Metal5
      - straps 0.9 um wide centred in one band in six (10.08 um apart), VDD and VSS alternating. Each net repeats at 20.16 um and the straps take 3 of 24 tracks (12.5%, within the 15% allowed)
    * - TopMetal1
-     - vertical straps, planned 4.0 um wide with a VDD and a VSS strap in each 76.8 um, across the whole die including the keep-out
+     - vertical straps 2.2 um wide, VDD and VSS alternating 18.9 um apart so that each net repeats at 37.8 um, across the whole die including the keep-out
 
 Rails reach TopMetal1 by via stacks under the TopMetal1 straps of the same net. A stack lands on Metal5 and TopVia1 with a shape 0.9 um tall, which must sit in a free band. Rails are 3.78 um apart and 3.78 mod 1.68 = 0.42, and successive rails therefore lie at four positions 0.42 um apart relative to the reserved tracks. At most one rail in four lies on a band centre and stacks straight up. The others take a Metal4 offset of 0.42 um or 0.84 um to the nearest band centre. Because rails alternate between VDD and VSS, the straight stacks all belong to one net, and the stacks of the other net all take an offset. Metal4 carries nothing else of the grid. The Metal5 straps cross the macros and join their Metal4 supply pins. The macro ``VDD!`` pins cover only the 38.8 um nearest the pin edge and ``VDDARRAY!`` the rest, and the 20.16 um repeat puts at least one VDD strap over each of them. Metal5 straps stop at the keep-out and TopMetal1 straps continue across it.
 
-The static drop limit is 3% of the supply on each rail, 36 mV at 1.2 V. It counts from ideal sources at the TopMetal1 pins to the cell and macro supply pins. The drop of the chip grid from its pads to these pins adds to it. The integration notes therefore give the measured block drop for the chip budget. The block power is estimated at about 50 mW (about 42 mA). Of this, 16.7 mW are macro reads and writes at the Liberty typical access energies (68.9 pJ per snapshot read every second cycle, 36.0 pJ per weight read in six lanes every second cycle), and about 33 mW are logic and clock (estimate). The table gives the estimated drop for a lane area at three times the average current density of 13 mA/mm2.
+The static drop limit is 3% of the supply on each rail, 36 mV at 1.2 V. It counts from ideal sources at the TopMetal1 pins to the cell and macro supply pins. The drop of the chip grid from its pads to these pins adds to it. The Berea-BF integration notes therefore give the measured block drop for the chip budget. The block power is estimated at about 50 mW (about 42 mA). Of this, 16.7 mW are macro reads and writes at the Liberty typical access energies (68.9 pJ per snapshot read every second cycle, 36.0 pJ per weight read in six lanes every second cycle), and about 33 mW are logic and clock (estimate). The table gives the estimated drop for a lane area at three times the average current density of 13 mA/mm2. It was worked out for TopMetal1 straps of one net 76.8 um apart, twice the spacing as built, so it overstates the drop.
 
 .. list-table::
    :header-rows: 1
@@ -489,12 +493,35 @@ The static drop limit is 3% of the supply on each rail, 36 mV at 1.2 V. It count
      -
      - under 4 mV
 
-The grid is therefore set by pin access, electromigration and the routing space on Metal5 rather than by the drop. The sign-off run measures the drop with the activity of the workload run.
+The grid is therefore set by pin access, electromigration and the routing space on Metal5 rather than by the drop. With the activity of the workload run, the routed run R1 gave 19.75 mW and a static drop of 0.11% (1.35 mV).
 
 Clock tree
 ----------
 
-The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. With the kit fanout limit of 8, about 3,600 registers (estimate) need about 450 leaf buffers and four or five buffer levels below the gates. The ten macro clock pins are taken from a higher level to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
+The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The rule report of run R1 was not clean on this count, and it stands open. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Leaf clusters keep to the kit fanout limit of 8, and the tree builder is bounded to 0.15 ns of skew. The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routed run R1, slow corner
+     - ``clk``
+     - ``ring_clk``
+   * - buffers
+     - 582
+     -
+   * - buffer levels
+     - 8 to 9
+     - 3
+   * - insertion delay
+     - 1.57 to 1.66 ns
+     -
+   * - skew
+     - 0.093 ns
+     - 0.016 ns
+   * - macro clock lead over the registers that drive the macro inputs
+     - 0.69 to 0.76 ns (0.30 to 0.34 ns at the fast corner), target 0.70 ns
+     -
 
 Scan
 ----
@@ -543,7 +570,7 @@ Port budgets count from the mean clock arrival at the registers. Inputs are driv
    * - broadcast register in channel M to the farthest lane input register, about 1.6 mm
      - one cycle
      - 7.6 ns
-   * - lane result register to the merge register, about 2 mm along the shared bus
+   * - result chain, from each lane result register to the next and from lane 0 or 3 to the merge register
      - one cycle
      - 7.6 ns
 
