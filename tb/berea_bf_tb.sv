@@ -20,12 +20,15 @@ module berea_bf_tb;
   localparam int CORE_HELD_EDGES = 5;
   localparam int RING_HELD_EDGES = 2;
   localparam int EVENT_SETTLE_RING_CYCLES = 24;
+  localparam int ENABLE_SETTLE_RING_CYCLES = 4;
+  localparam int CROSSING_RING_CYCLES = 3;
   localparam int WORKLOAD_FRAMES = 4;
   localparam int MARKER_LINES = 8192;
   localparam int STIMULUS_SLOTS = 8;
   localparam int MAX_FRAMES = 64;
   localparam real WATCHDOG_NS = 4.0e6;
   localparam real OFF_GRID_NS = 0.000125;
+  localparam real RING_PERIOD_NS = 40.0;
 
   localparam logic [7:0] NODE_ADDRESS = 8'h2A;
   localparam logic [31:0] ID_VALUE = 32'h4246_0106;
@@ -214,7 +217,7 @@ module berea_bf_tb;
   initial begin
     read_settings();
     #(ring_phase_ns);
-    forever #20.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   // weights, stimulus and reference data
@@ -319,6 +322,8 @@ module berea_bf_tb;
   logic [43:0] beam_held_value = '0;
   int ready_mode = READY_NEVER;
   int ready_percent = 50;
+  bit engine_disabled = 1'b0;
+  bit ready_held_low = 1'b0;
 
   function automatic void queue_frame_results(input longint cycle);
     int frame = frames_completed;
@@ -363,7 +368,10 @@ module berea_bf_tb;
         writer_inside = 1'b0;
       end
       if (frame) begin
-        if (bin == 0) begin
+        if (bin == 0 && engine_disabled) begin
+          outcome[2] = 1'b1;
+          writer_silent = 1'b1;
+        end else if (bin == 0) begin
           writer_inside = 1'b1;
           writer_beats[0] = data;
           writer_count = 1;
@@ -431,6 +439,10 @@ module berea_bf_tb;
       if (core_held && snap_ready !== 1'b0)
         fail($sformatf("snap_ready high %0d edges after rst_n rose, inside reset or settle window",
                        core_release_edges));
+      if (ready_held_low && snap_ready !== 1'b0) begin
+        fail("snap_ready high while the engine is disabled and the writer waits");
+        ready_held_low = 1'b0;
+      end
       if (rst_n !== 1'b1 && beam_valid !== 1'b0)
         fail("beam_valid high while rst_n is low");
       if (beam_held && (beam_valid !== 1'b1 || {beam_data, beam_index, beam_bin} !== beam_held_value))
@@ -495,6 +507,8 @@ module berea_bf_tb;
   logic [7:0] parse_destination = '0;
   logic parse_write = 1'b0;
   int parse_count = 0;
+  logic [5:0] parse_register = '0;
+  real weight_word_times [$];
   real last_packet_end_time = 0.0;
 
   function automatic forward_t ring_parse(input logic [7:0] value);
@@ -506,11 +520,17 @@ module berea_bf_tb;
       0: parse_destination = value;
       1: begin
         parse_write = value[7];
+        parse_register = value[5:0];
         if (parse_destination == NODE_ADDRESS)
           forward.data = value | 8'h40;
       end
       2: parse_count = int'(value);
-      default: forward.capture = parse_destination == NODE_ADDRESS && !parse_write;
+      default: begin
+        forward.capture = parse_destination == NODE_ADDRESS && !parse_write;
+        if (parse_destination == NODE_ADDRESS && parse_write && parse_register == WEIGHT_DATA_REGISTER
+            && (parse_index - 3) % 4 == 3)
+          weight_word_times.push_back($realtime);
+      end
     endcase
     parse_index++;
     if (parse_index >= 3 && parse_index == 3 + 4 * parse_count) begin
@@ -662,12 +682,9 @@ module berea_bf_tb;
       fail($sformatf("%s: BUSY never fell", what));
   endtask
 
-  // WEIGHT_ADDRESS and the weight model follow every accepted word
-  task automatic load_weights(input string what);
+  // every weight word from address 0, in back-to-back packets
+  task automatic queue_weight_load();
     int count;
-    int saved_gap = ring_gap_percent;
-    ring_gap_percent = 0;
-    ring_wait();
     ring_write(WEIGHT_ADDRESS_REGISTER, 32'h0);
     ring_words.delete();
     for (int word = 0; word < WEIGHT_WORDS; word++) begin
@@ -679,6 +696,14 @@ module berea_bf_tb;
         ring_words.delete();
       end
     end
+  endtask
+
+  // WEIGHT_ADDRESS and the weight model follow every accepted word
+  task automatic load_weights(input string what);
+    int saved_gap = ring_gap_percent;
+    ring_gap_percent = 0;
+    ring_wait();
+    queue_weight_load();
     ring_wait();
     ring_gap_percent = saved_gap;
     for (int i = 0; i < WEIGHT_WORDS; i++) begin
@@ -947,8 +972,16 @@ module berea_bf_tb;
   // rst_n alone in mid-traffic, then with the engine disabled
   task automatic test_core_reset();
     logic [31:0] status;
+    logic [31:0] address;
     real release_time;
+    real reset_fall_time;
+    real reset_rise_time;
     int finished_before;
+    int words_before_reset;
+    int accepted;
+    int refused;
+    int refused_least = 0;
+    int refused_most = 0;
 
     ready_mode = READY_ALWAYS;
     start_with_weights(7);
@@ -1038,6 +1071,67 @@ module berea_bf_tb;
     send_frame(4);
     wait_frames_finished(finished_before + 1);
     wait_drained();
+    expect_frame_count("FRAME_COUNT after the second core reset");
+
+    // core reset in the middle of a back-to-back weight load
+    ring_write(CONTROL_REGISTER, 32'h0);
+    wait_not_busy("disable before the weight load");
+    clear_errors();
+    random_weights();
+    weight_word_times.delete();
+    words_before_reset = 16 + random_below(WEIGHT_WORDS - 256);
+    queue_weight_load();
+    while (weight_word_times.size() < words_before_reset)
+      @(negedge clk);
+    inside_clk_cycle(random_below(90) + 5);
+    rst_n = 1'b0;
+    reset_fall_time = $realtime;
+    wait_ring_cycles(12 + random_below(20));
+    after_clk_fall();
+    rst_n = 1'b1;
+    reset_rise_time = $realtime;
+    $display("core_reset: rst_n low from %0.1f to %0.1f ns, after weight word %0d",
+             reset_fall_time, reset_rise_time, words_before_reset);
+    ring_wait();
+
+    // CORE_RESET reaches the ring node through a synchronizer, so a word whose last byte is within
+    // a few ring cycles of either end of the window may go either way
+    foreach (weight_word_times[i]) begin
+      if (weight_word_times[i] > reset_fall_time + CROSSING_RING_CYCLES * RING_PERIOD_NS
+          && weight_word_times[i] <= reset_rise_time)
+        refused_least++;
+      if (weight_word_times[i] > reset_fall_time
+          && weight_word_times[i] <= reset_rise_time + CORE_HELD_EDGES * period_ns
+                                     + CROSSING_RING_CYCLES * RING_PERIOD_NS)
+        refused_most++;
+    end
+    if (weight_word_times.size() != WEIGHT_WORDS)
+      fail($sformatf("%0d weight words sent, expected %0d", weight_word_times.size(), WEIGHT_WORDS));
+    read_register(WEIGHT_ADDRESS_REGISTER, address);
+    accepted = int'(address[11:9]) * WORDS_PER_LANE + int'(address[8:0]);
+    refused = (WEIGHT_WORDS - accepted) % WEIGHT_WORDS;
+    $display("core_reset: %0d weight words refused, %0d to %0d sent in the reset window", refused,
+             refused_least, refused_most);
+    if (address[31:12] !== 20'h0 || refused < refused_least || refused > refused_most || refused == 0)
+      fail($sformatf("WEIGHT_ADDRESS %h after the interrupted load: %0d words refused, expected %0d to %0d",
+                     address, refused, refused_least, refused_most));
+    expect_register(ERROR_REGISTER, '1, WRITE_REJECTED, "WRITE_REJECTED for weight words sent in the core reset");
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_register(STATUS_REGISTER, '1, 32'h0, "STATUS after the interrupted load, no weight handover left");
+
+    // reload, then one frame reads every weight word
+    clear_errors();
+    random_weights();
+    load_weights("reload after the core reset in a weight load");
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_register(STATUS_REGISTER, '1, 32'h0, "STATUS after the reload, WEIGHT_PENDING low");
+    enable_engine(4);
+    random_frame(5, 12);
+    finished_before = frames_finished;
+    send_frame(5);
+    wait_frames_finished(finished_before + 1);
+    wait_drained();
+    expect_errors(32'h0, "ERROR after the frame with reloaded weights");
     expect_frame_count("FRAME_COUNT at the end");
   endtask
 
@@ -1127,13 +1221,39 @@ module berea_bf_tb;
     wait_drained();
     expect_errors(FRAME_ERROR, "FRAME_ERROR reported after the ring reset");
     expect_register(FRAME_COUNT_REGISTER, '1, count_after + 2, "FRAME_COUNT counts on after the ring reset");
+
+    // second ring reset just after a frame error
+    clear_errors();
+    queue_beat(10'd0, 1'b0, 6'd0, stimulus[3][1]);
+    wait_beats_taken();
+    if (writer_errors !== FRAME_ERROR)
+      fail("the unframed beat before the second ring reset gave no frame error");
+
+    // the reset falls about six clk cycles after the beat. the core has raised the error by then,
+    // but the node needs at least two more ring cycles to take it, so the request is still high
+    // when the settle window ends and its events must be discarded
+    wait_clk_cycles(4);
+    after_clk_fall();
+    ring_rst_n = 1'b0;
+    $display("ring_reset: second ring reset at %s, %0d clk cycles after the unframed beat was taken",
+             now(), clk_cycle - last_beat_taken_cycle);
+    wait_ring_cycles(4);
+    after_ring_fall();
+    ring_rst_n = 1'b1;
+    expect_errors(32'h0, "ERROR after a ring reset that followed a frame error");
+    expect_frame_count("FRAME_COUNT after the second ring reset");
   endtask
 
   // enable cleared in mid-frame, refused words, then lone words written and used
   task automatic test_enable_clear();
     logic [31:0] address;
     logic [31:0] value;
+    logic [5:0] wrong_bin;
     int attempts = 0;
+    int error_beat;
+    int completed_before;
+    int finished_before;
+    int beams_before;
     real accepted_time = 0.0;
     real word_time;
     real enable_time;
@@ -1210,6 +1330,77 @@ module berea_bf_tb;
                      frame_first_beat_time[1], enable_time));
     $display("enable_clear: ENABLE written at %0.1f ns, next frame started at %0.1f ns",
              enable_time, frame_first_beat_time[1]);
+    expect_frame_count("FRAME_COUNT after ENABLE was set again");
+
+    // a bin error with the engine disabled, while a full frame is still being processed
+    for (int slot = 2; slot < 5; slot++)
+      random_frame(slot, 12);
+    clear_errors();
+    send_frame(2);
+
+    // every third seed puts the bin error on beat 1,022, the last one that lets an extra beat in
+    error_beat = seed % 3 == 0 ? FRAME_BEATS - 2 : 200 + random_below(FRAME_BEATS - 202);
+    frame_spacing = 8 * FRAME_BEATS;
+    for (int n = 0; n < error_beat; n++)
+      queue_beat(10'(n), n == 0, 6'(n % BINS), stimulus[3][n]);
+    while (!writer_inside || writer_count < 16)
+      @(negedge clk);
+    ring_write(CONTROL_REGISTER, 32'h0);
+    wait_ring_cycles(ENABLE_SETTLE_RING_CYCLES);
+    engine_disabled = 1'b1;
+    if (!writer_inside || beats_taken >= beats_queued)
+      fail("the frame was no longer being taken when the core saw ENABLE low");
+    wait_beats_taken();
+    if (!writer_inside || writer_count != error_beat)
+      fail($sformatf("the frame did not continue with the engine disabled: writer at beat %0d of %0d",
+                     writer_count, error_beat));
+
+    // ready falls one edge late, so the frame start behind the bin error is taken and discarded
+    wrong_bin = 6'(error_beat % BINS) ^ 6'(1 + random_below(BINS - 1));
+    frame_spacing = 0;
+    marker_checks.push_back('{outcome: 4'b1000, back_to_back: 1'b0});
+    marker_checks.push_back('{outcome: 4'b0100, back_to_back: 1'b1});
+    queue_beat(10'(error_beat), 1'b0, wrong_bin, stimulus[3][error_beat]);
+    queue_beat(10'd0, 1'b1, 6'd0, stimulus[4][FRAME_BEATS - 1]);
+    queue_frame(4);
+    while (beats_taken < beats_queued - FRAME_BEATS - 1)
+      @(negedge clk);
+    @(negedge clk);
+    if (beats_taken != beats_queued - FRAME_BEATS)
+      fail("the frame start in the cycle after the bin error was not taken");
+    ready_held_low = 1'b1;
+    $display("enable_clear: bin error on beat %0d and a frame start behind it with the engine disabled, at %s",
+             error_beat, now());
+    expect_errors(FRAME_ERROR | BIN_ERROR, "ERROR after the bin error and the discarded frame start");
+
+    // the earlier frame drains, then nothing more
+    completed_before = frames_completed;
+    wait_not_busy("with the engine disabled after the discarded frame start");
+    if (beam_expect.size() != 0)
+      fail($sformatf("BUSY fell with %0d results of the earlier frame still to leave", beam_expect.size()));
+    beams_before = beams_taken;
+    wait_clk_cycles(2 * FRAME_BEATS);
+    if (frames_completed != completed_before || beams_taken != beams_before || beam_valid !== 1'b0)
+      fail("a beam of a new frame appeared with the engine disabled");
+    if (snap_valid !== 1'b1 || beats_taken != beats_queued - FRAME_BEATS)
+      fail("the next frame start was taken with the engine disabled");
+    expect_register(STATUS_REGISTER, '1, 32'h0, "STATUS with the engine disabled and the writer waiting");
+    expect_register(ERROR_REGISTER, '1, FRAME_ERROR | BIN_ERROR, "ERROR with the writer waiting");
+    clear_errors();
+
+    // a full frame once ENABLE is set again
+    ready_held_low = 1'b0;
+    engine_disabled = 1'b0;
+    finished_before = frames_finished;
+    ring_write(CONTROL_REGISTER, 32'h1);
+    enable_time = last_packet_end_time;
+    wait_frames_completed(completed_before + 1);
+    wait_frames_finished(finished_before + 1);
+    wait_drained();
+    if (frame_first_beat_time[completed_before] <= enable_time)
+      fail($sformatf("the frame after the discarded start began at %0.1f ns, before ENABLE was set at %0.1f ns",
+                     frame_first_beat_time[completed_before], enable_time));
+    expect_errors(32'h0, "ERROR after the frame that followed the discarded start");
     expect_frame_count("FRAME_COUNT at the end");
   endtask
 
