@@ -11,7 +11,7 @@ include flow/flow.mk
 include scripts/rules.mk
 include scripts/dft.mk
 
-.PHONY: all ci model-check vectors lock-bench early check-sram-inputs signoff clean
+.PHONY: all ci model-check vectors lock-bench early check-sram-inputs signoff own-checks clean
 
 all: place-report
 
@@ -23,9 +23,9 @@ model-check:
 vectors:
 	$(PYTHON) model/make_vectors.py --out tests/cases
 
-# lock, design, bench and mutants
+# lock, design, bench, coverage and mutants
 lock-bench:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/bench --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/bench --only lock,design,bench,coverage,mutants
 
 # constraints and taps on the placed design
 early: $(PLACED_DEF)
@@ -35,6 +35,28 @@ check-sram-inputs: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_sram_inputs.py $(SYNTH_NETLIST)
 
 ci: model-check lock-bench synth check-sram-inputs place equiv-placed early check-floorplan
+
+# every level to GDS, then the sign-off command and the project's own checks; every step runs,
+# and the rule fails at the end if any of them failed
+OWN_CHECKS = check-floorplan check-sram-inputs rules-report clock-report scan-sim reset-sim
+
+own-checks: final
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check ROUTED_DEF=$(FINAL_DEF) NETLIST=$(FINAL_NETLIST) \
+			|| { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# small picture of the routed layout for the README
+doc/layout.png: $(FINAL_IMAGE)
+	convert $(FINAL_IMAGE) -resize 800x -strip -colors 64 $@
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/rules build/dft build/sim $(EQUIVALENCE_DIR)
