@@ -126,3 +126,6 @@ GATE_SIM_OPTIONS ?= sim -nospecify --timescale 1ns/1ps --threads 4 --build-threa
 # clock tree: the kit's fanout limit of 8 at the leaves, and a skew bound, without which the
 # tree builder trades up to a tenth of the period of skew for setup slack
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+
+# clock trunks on Metal4 and Metal5, sourced by flow/before_global_route.tcl
+export CLOCK_TRUNK_ROUTING_TCL = $(CURDIR)/tools/clock_trunk_routing.tcl
