@@ -1,7 +1,26 @@
 source [file join [file dirname [info script]] clock_arrival.tcl]
+source [file join [file dirname [info script]] clock_trunks.tcl]
 set block [ord::get_db_block]
 set lead $::env(MACRO_CLOCK_LEAD)
 set tap_buffer [lindex $::env(MACRO_CLOCK_BUFFERS) end]
+
+# trunk loads
+# a trunk wire runs far on Metal4 and Metal5, and into a small buffer it can break the antenna
+# ratio, which the router then mends by moving the net to the lower layers. The smallest buffers
+# that the tree builder put on trunk nets are sized up to double their gate area or more.
+set trunk_buffer [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set resized 0
+foreach net [clock_trunk_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [[$inst getMaster] getName] in $::env(CLOCK_TRUNK_SMALL_BUFFERS)
+         && ![$inst isDoNotTouch] } {
+      $inst swapMaster $trunk_buffer
+      incr resized
+    }
+  }
+}
+puts "clock trunks: $resized small buffers on trunk nets sized up to $::env(CLOCK_TRUNK_BUFFER)"
 estimate_parasitics -placement
 
 proc driver_term { net } {
@@ -17,17 +36,41 @@ proc sta_pin { iterm } {
   return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
 }
 
+proc input_terms { net } {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend terms $iterm
+    }
+  }
+  return $terms
+}
+
 proc load_count { net } {
-  return [expr {[llength [$net getITerms]] - 1}]
+  return [llength [input_terms $net]]
+}
+
+# where a buffer at a tap stands: at the tap's driver, or at the block's clock pin
+proc tap_location { net } {
+  set driver [driver_term $net]
+  if { $driver ne "" } {
+    return [[$driver getInst] getLocation]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # the nets above a clock pin that carry the same edge, up to the output of the nearest clock gate
+# or the clock port
 proc clock_taps { net } {
   set taps {}
   set inverted 0
   while { $net ne "NULL" } {
     set driver [driver_term $net]
     if { $driver eq "" } {
+      if { !$inverted && [llength [$net getBTerms]] > 0 } {
+        lappend taps $net
+      }
       break
     }
     if { !$inverted } {
@@ -73,7 +116,7 @@ proc hang_clock_pin { clock_term measure target } {
     }
     $buffer_input disconnect
     $buffer_input connect $tap
-    lassign [[[driver_term $tap] getInst] getLocation] tap_x tap_y
+    lassign [tap_location $tap] tap_x tap_y
     set layouts [list [list $tap_x $tap_y] [list [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]]]
     if { abs($tap_x - $pin_x) + abs($tap_y - $pin_y) > [ord::microns_to_dbu $::env(MACRO_CLOCK_FEED_DISTANCE)] } {
       foreach feed_cell [lrange $cells 1 end] {
@@ -114,7 +157,7 @@ proc hang_clock_pin { clock_term measure target } {
   $buffer_inst swapMaster [$db findMaster $cell]
   set buffers [list $buffer]
   if { $feed_cell ne "" } {
-    lassign [[[driver_term $tap] getInst] getLocation] tap_x tap_y
+    lassign [tap_location $tap] tap_x tap_y
     lappend buffers [insert_buffer -load_pins [sta_pin $buffer_input] -buffer_cell $feed_cell \
       -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
       -buffer_name clock_feed -net_name clock_feed]
@@ -128,24 +171,56 @@ proc hang_clock_pin { clock_term measure target } {
   return [list $tap $buffers]
 }
 
-# macro clock taps
-# the macro inputs hold longer than a scan flop's clock to output, so each macro is clocked
-# earlier than the registers that launch into it. Behind a clock gate the gate output is the
-# highest tap. Where that is still too late, the gate's other loads are delayed by a buffer at a
-# time, and the gate itself moves up the tree by as much, so its registers keep their arrival.
+# macros and the clock ports above them
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     lappend macros $inst
   }
 }
+set headroom_ports {}
+foreach inst $macros {
+  set net [lindex [clock_taps [[$inst findITerm A_CLK] getNet]] end]
+  foreach bterm [$net getBTerms] {
+    if { $bterm ni $headroom_ports } {
+      lappend headroom_ports $bterm
+    }
+  }
+}
+
+# headroom above the tree
+# a clock gate far from the clock pin may not get early enough for its macro, and its registers
+# would then stay late by part of the delay buffers. A chain of buffers between the clock port and
+# the tree gives the gates and macro taps earlier points to hang from.
+set count_headroom $::env(MACRO_CLOCK_HEADROOM)
+set headroom {}
+foreach bterm $headroom_ports {
+  set location [lmap value [tap_location [$bterm getNet]] {ord::dbu_to_microns $value}]
+  set loads [lmap iterm [input_terms [$bterm getNet]] {sta_pin $iterm}]
+  for {set i 0} {$i < $count_headroom} {incr i} {
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $tap_buffer -location $location \
+      -buffer_name clock_headroom -net_name clock_headroom]
+    lappend headroom [$block findInst [get_full_name $buffer]]
+    set loads [get_pins [get_full_name $buffer]/A]
+  }
+}
+estimate_parasitics -placement
+
+# macro clock taps
+# the macro inputs hold longer than a scan flop's clock to output, so each macro is clocked
+# earlier than the registers that launch into it. Behind a clock gate the gate output is the
+# highest tap. Where that is still too late, the gate's other loads are delayed by a buffer at a
+# time, and the gate itself moves up the tree by as much, so its registers keep their arrival.
 foreach inst $macros {
   set macro [sta::find_instance [$inst getName]]
   set launch [launch_arrival $macro slow]
   lassign [hang_clock_pin [$inst findITerm A_CLK] [list macro_clock_lead $macro slow] $lead] tap buffers
 
-  set gate [[driver_term $tap] getInst]
-  set gated [expr {[llength [lsearch -all [lmap iterm [$gate getITerms] {$iterm isInputSignal}] 1]] > 1}]
+  set gate ""
+  if { [driver_term $tap] ne "" } {
+    set gate [[driver_term $tap] getInst]
+  }
+  set gated [expr {$gate ne "" && [llength [lsearch -all [lmap iterm [$gate getITerms] {$iterm isInputSignal}] 1]] > 1}]
   set delays {}
   while { $gated && [llength $delays] < 3 && [macro_clock_lead $macro slow] < $lead - 0.05 } {
     set others {}
@@ -164,12 +239,36 @@ foreach inst $macros {
     set gate_clock [$gate findITerm CLK]
     set gate_arrival [clock_arrival [sta_pin $gate_clock] slow]
     set shift [expr {[launch_arrival $macro slow] - $launch}]
-    hang_clock_pin $gate_clock [list clock_arrival [sta_pin $gate_clock] slow] [expr {$gate_arrival - $shift}]
+    lassign [hang_clock_pin $gate_clock [list clock_arrival [sta_pin $gate_clock] slow] \
+      [expr {$gate_arrival - $shift}]] gate_tap gate_buffers
+    puts [format "macro clock: gate %s on %s, %.3f ns at slow for a target of %.3f ns" [$gate getName] \
+      [$gate_tap getName] [clock_arrival [sta_pin $gate_clock] slow] [expr {$gate_arrival - $shift}]]
   }
   puts [format "macro clock: %s on %s, %d delay buffers, lead %.3f ns slow, %.3f ns fast, launch moved %.3f ns" \
     [$inst getName] [$tap getName] [llength $delays] [macro_clock_lead $macro slow] \
     [macro_clock_lead $macro fast] [expr {[launch_arrival $macro slow] - $launch}]]
 }
+
+# unused headroom
+# buffers at the top of the chain that no gate or macro hangs from come out again, so the tree is
+# only as much later as the farthest gate needs
+foreach bterm $headroom_ports {
+  set removed 0
+  while { 1 } {
+    set loads [lmap iterm [input_terms [$bterm getNet]] {$iterm getInst}]
+    if { [llength $loads] != 1 || [lindex $loads 0] ni $headroom } {
+      break
+    }
+    set headroom [lsearch -all -inline -not -exact $headroom [lindex $loads 0]]
+    remove_buffers [get_cells [[lindex $loads 0] getName]]
+    incr removed
+  }
+  puts "macro clock: [expr {$count_headroom - $removed}] of $count_headroom headroom buffers kept below [$bterm getName]"
+}
+if { [llength $headroom] > 0 } {
+  set_dont_touch [lmap inst $headroom {get_cells [$inst getName]}]
+}
+estimate_parasitics -placement
 
 # port budgets follow the tree
 set ::clock_tree_built 1

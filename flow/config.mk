@@ -29,7 +29,7 @@ export OR_SEED = 7
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.52
-export FLOORPLAN_UTILIZATION_TOLERANCE = 0.03
+export FLOORPLAN_UTILIZATION_TOLERANCE = 0.005
 export FLOORPLAN_ASPECT_RATIO = 1.4
 export FLOORPLAN_CORE_MARGIN = 10
 export FLOORPLAN_MACRO_HALO = 10
@@ -76,6 +76,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = clk 8 ring_clk 1
+export SCAN_PORT_BUFFER = sg13g2_buf_2
+# both resets asserted with the synchronizers bypassed, to find the flops that reset
+export SCAN_RESET_CASE = test_mode 1 rst_n 0 ring_rst_n 0
 
 # clock tree
 # the kit's fanout limit of 8 holds for clock nets too, so leaf clusters stay at 8 sinks
@@ -83,17 +86,25 @@ export CTS_CLUSTER_SIZE = 8
 # no CTS_BUF_DISTANCE: the tree builder buffers long clock wires itself, and a distance of 160 to
 # 200 um made the tree 25 levels deep with 0.7 ns more latency
 export SKIP_CTS_REPAIR_TIMING = 1
+# the padding lives only in the session that sets it, so each stage that legalizes sets it again
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export MACRO_CLOCK_LEAD = 0.70
 export MACRO_CLOCK_SLEW = 0.13
 export MACRO_CLOCK_FEED_DISTANCE = 250
+# buffers between the clock port and the tree, for gates far from the clock pin to hang above
+export MACRO_CLOCK_HEADROOM = 4
 # the last one also delays the other loads of a clock gate output
 export MACRO_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_TRUNK_SMALL_BUFFERS = sg13g2_buf_1 sg13g2_buf_2
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_4
 # hold into the SRAMs needed 0.1 ns of margin to survive extraction
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export CLOCK_TRUNK_LAYERS = Metal4-Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/before_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # extracted parasitics leave only the spread between extractions for the hold margin to cover
 export ROUTED_HOLD_MARGIN = 0.05

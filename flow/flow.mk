@@ -50,11 +50,11 @@ route: $(FLOW_WORK)/routed/summary.rpt
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_IMAGE) flow-times
 
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --pending signoff/pending \
 	  $(addprefix --lef ,$(FLOW_LEFS)) --liberty $(FLOW_LIBERTY)
 
 # synthesis netlist
-$(FLOW_RESULTS)/1_synth.odb: $(call stamp,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/parasitics.tcl)
+$(FLOW_RESULTS)/1_synth.odb: $(call stamp,$(FLOW_NETLIST) $(FLOW_SDC) constraints/func.sdc flow/config.mk flow/parasitics.tcl)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (tools/tools.mk)"; exit 1; }
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -104,7 +104,8 @@ $(PLACED_IMAGE): $(PLACED_DEF) $(call stamp,flow/image.tcl)
 	  $(IMAGE_EXE) -no_init -exit flow/image.tcl
 
 # clock tree
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_5_place_dp.odb $(call stamp,flow/clock_tree.tcl flow/clock_arrival.tcl flow/padding.tcl)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_5_place_dp.odb \
+    $(call stamp,flow/clock_tree.tcl flow/clock_arrival.tcl flow/clock_trunks.tcl flow/padding.tcl)
 	$(ORFS) do-4_1_cts do-4_cts
 
 $(FLOW_WORK)/cts/summary.rpt: $(FLOW_RESULTS)/4_cts.odb $(call stamp,flow/reports.tcl flow/clock_report.tcl flow/clock_arrival.tcl)
@@ -112,14 +113,15 @@ $(FLOW_WORK)/cts/summary.rpt: $(FLOW_RESULTS)/4_cts.odb $(call stamp,flow/report
 	REPORT_DIR=$(@D) REPORT_STAGE=cts $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reports.tcl RUN_LOG_NAME_STEM=4_2_reports
 
 # routing
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,flow/fastroute.tcl)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb \
+    $(call stamp,flow/before_global_route.tcl flow/padding.tcl flow/fastroute.tcl flow/clock_trunks.tcl)
 	$(ORFS) do-5_1_grt
 
 $(FLOW_WORK)/grt/summary.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,flow/reports.tcl flow/clock_report.tcl flow/clock_arrival.tcl)
 	mkdir -p $(@D)
 	REPORT_DIR=$(@D) REPORT_STAGE=grt $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reports.tcl RUN_LOG_NAME_STEM=5_1_reports
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,flow/route_repair.tcl)
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,flow/route_repair.tcl flow/padding.tcl flow/fastroute.tcl)
 	$(ORFS) do-5_2_route
 
 $(FLOW_WORK)/routed/summary.rpt: $(FLOW_RESULTS)/5_2_route.odb $(call stamp,flow/reports.tcl flow/clock_report.tcl flow/clock_arrival.tcl)

@@ -47,3 +47,32 @@ foreach row [$block getRows] {
   }
 }
 puts "keepout: $dropped row pieces narrower than [ord::dbu_to_microns $least] um dropped"
+
+# row ends
+# the placer lets a cell's padding reach past the end of its row, so the end site of every row is
+# blocked and padding always lies on free sites inside the row
+set ends [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site [$row getSpacing]
+  dict lappend ends [list [$box xMin] [expr {[$box xMin] + $site}]] [list [$box yMin] [$box yMax]]
+  dict lappend ends [list [expr {[$box xMax] - $site}] [$box xMax]] [list [$box yMin] [$box yMax]]
+}
+set blocked 0
+dict for {span pieces} $ends {
+  lassign $span x1 x2
+  set pieces [lsort -integer -index 0 $pieces]
+  lassign [lindex $pieces 0] low high
+  foreach piece [lrange $pieces 1 end] {
+    if { [lindex $piece 0] <= $high } {
+      set high [expr {max($high, [lindex $piece 1])}]
+      continue
+    }
+    odb::dbBlockage_create $block $x1 $low $x2 $high
+    incr blocked
+    lassign $piece low high
+  }
+  odb::dbBlockage_create $block $x1 $low $x2 $high
+  incr blocked
+}
+puts "keepout: $blocked placement blockages over the end sites of the rows"

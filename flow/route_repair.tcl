@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
   dict set places $inst [$inst getLocation]
 }
 
+source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
 detailed_placement

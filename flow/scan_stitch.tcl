@@ -50,6 +50,62 @@ proc centre { inst } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc distance { a b } {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc port_centre { port } {
+  set box [$port getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# scan_out follows the last flop of its chain in functional mode, so each chain ends on a flop
+# with a reset, which keeps the output known during reset. A chain that ends elsewhere takes the
+# unit with a reset, from any chain of its clock, that adds the least wire.
+proc end_on_reset { orders ports resets } {
+  set pool {}
+  foreach units $orders {
+    foreach unit $units {
+      if { [dict exists $resets [lindex $unit end]] } {
+        lappend pool $unit
+      }
+    }
+  }
+  set ends {}
+  for {set i 0} {$i < [llength $orders]} {incr i} {
+    set units [lindex $orders $i]
+    if { [lindex $units end] in $pool && [lindex $units end] ni $ends } {
+      lappend ends [lindex $units end]
+      continue
+    }
+    set port [port_centre [lindex $ports $i]]
+    set last [centre [lindex $units end end]]
+    set best ""
+    foreach unit $pool {
+      if { $unit in $ends } {
+        continue
+      }
+      set cost [expr {[distance $last [centre [lindex $unit 0]]] + [distance [centre [lindex $unit end]] $port]}]
+      if { $best eq "" || $cost < [lindex $best 1] } {
+        set best [list $unit $cost]
+      }
+    }
+    if { $best eq "" } {
+      error "scan: no flop with a reset left for the chain to [[lindex $ports $i] getName]"
+    }
+    set unit [lindex $best 0]
+    for {set j 0} {$j < [llength $orders]} {incr j} {
+      set k [lsearch -exact [lindex $orders $j] $unit]
+      if { $k >= 0 } {
+        lset orders $j [lreplace [lindex $orders $j] $k $k]
+      }
+    }
+    lset orders $i [concat [lindex $orders $i] [list $unit]]
+    lappend ends $unit
+  }
+  return $orders
+}
+
 # a U through the units: down the west half and back up the east half, serpentine in bands
 proc order_units { units } {
   set band [ord::microns_to_dbu 20]
@@ -133,6 +189,35 @@ foreach flops [dict values $domains] {
   }
 }
 
+# flops with a known value in reset: with the synchronizers bypassed and both reset ports asserted,
+# case analysis carries the reset to every reset pin and every synchronous reset gate. In
+# functional mode the same flops reset, the synchronous ones a few clock edges later.
+set restore {}
+foreach {name value} $::env(SCAN_RESET_CASE) {
+  set port [get_ports $name]
+  lappend restore $port [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  set_case_analysis $value $port
+}
+sta::find_logic_constants
+set resets [dict create]
+foreach flops [dict values $domains] {
+  foreach flop $flops {
+    set name [string map {\\ {}} [$flop getName]]
+    set reset_pin [get_pins -quiet $name/RESET_B]
+    if { ($reset_pin ne "" && [sta::pin_sim_logic_value $reset_pin] eq "0")
+         || [sta::pin_sim_logic_value [get_pins $name/D]] in {0 1} } {
+      dict set resets $flop 1
+    }
+  }
+}
+foreach {port value} $restore {
+  unset_case_analysis $port
+  if { $value in {0 1} } {
+    set_case_analysis $value $port
+  }
+}
+puts "scan: [dict size $resets] flops with a known value in reset"
+
 set chain 0
 foreach {clock count} $::env(SCAN_CHAINS) {
   if { ![dict exists $domains $clock] } {
@@ -153,8 +238,16 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     expr {[lindex [centre [lindex $a 0]] 0] - [lindex [centre [lindex $b 0]] 0]}
   }}} $units]
   set size [expr {int(ceil([llength $units] / double($count)))}]
+  set orders {}
+  set ports {}
   for {set i 0} {$i < $count} {incr i} {
-    set flops [concat {*}[order_units [lrange $units [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]]]
+    lappend orders [order_units [lrange $units [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]]
+    lappend ports [$block findBTerm "scan_out\[[expr {$chain + $i}]\]"]
+  }
+  set orders [end_on_reset $orders $ports $resets]
+
+  foreach ordered $orders port $ports {
+    set flops [concat {*}$ordered]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if { $previous eq "NULL" } {
       set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
@@ -170,7 +263,6 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     }
 
     # the tie that held the port low in the RTL goes, with any buffers behind it
-    set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     $port disconnect
     $port connect $previous
@@ -203,3 +295,18 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     incr chain
   }
 }
+
+# scan port buffers
+# the flow buffers its ports before the chains are stitched, while scan_in reads nothing and
+# scan_out is tied low, so the scan ports get their buffers here. Repair may resize or remove
+# buffers put in by hand, so these are set dont_touch.
+set port_buffers {}
+for {set i 0} {$i < $chain} {incr i} {
+  set input [get_nets -of_objects [get_ports "scan_in\[$i\]"]]
+  lappend port_buffers [insert_buffer -net $input -buffer_cell $::env(SCAN_PORT_BUFFER) \
+    -buffer_name scan_in_buffer -net_name scan_in_net]
+  lappend port_buffers [insert_buffer -load_pins [get_ports "scan_out\[$i\]"] -buffer_cell $::env(SCAN_PORT_BUFFER) \
+    -buffer_name scan_out_buffer -net_name scan_out_net]
+}
+set_dont_touch $port_buffers
+puts "scan: [llength $port_buffers] port buffers"

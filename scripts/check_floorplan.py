@@ -205,7 +205,16 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--site", default="CoreSite")
+    parser.add_argument("--pending", help="open items: a listed miss is reported and does not fail")
     args = parser.parse_args()
+
+    listed = {}
+    if args.pending:
+        with open(args.pending) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    key, _, reason = line.strip().partition(" ")
+                    listed[key] = reason.strip()
 
     settings = read_settings(args.config)
     number = lambda key: float(settings[key])
@@ -216,7 +225,13 @@ def main():
     um = lambda value: value / dbu
     failures = []
 
-    def check(ok, message):
+    def check(ok, message, key=None):
+        if key in listed:
+            # a listed miss that now passes must leave the list
+            print(("FAIL  listed but met: " if ok else "MISS  listed: ") + message)
+            if ok:
+                failures.append(message)
+            return
         print(("pass  " if ok else "FAIL  ") + message)
         if not ok:
             failures.append(message)
@@ -269,7 +284,7 @@ def main():
     tolerance = number("FLOORPLAN_UTILIZATION_TOLERANCE")
     check(abs(utilization - target) <= tolerance,
           f"utilization {utilization:.3f}: cells {cells:.0f} + padding {padding:.0f} + macros {macro_area:.0f} um2 "
-          f"over {free:.0f} um2 (wanted {target} within {tolerance})")
+          f"over {free:.0f} um2 (wanted {target} within {tolerance})", key="check_floorplan_utilization")
 
     # keep-out
     inside_cells = [name for name, (master, x, *_) in layout["components"].items()

@@ -14,6 +14,11 @@ CLOCK_DEF ?= build/flow/final/berea_bf.def
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF)).spef)
 CLOCK_CORNERS ?= slow fast
 
+# a folder of extracted parasitics with one SPEF a corner, named after it (slow_*.spef and so on),
+# such as a sign-off run's parasitics folder, takes the place of the one CLOCK_SPEF
+CLOCK_SPEF_DIR ?=
+clock_spef = $(if $(CLOCK_SPEF_DIR),$(firstword $(wildcard $(CLOCK_SPEF_DIR)/$(1)_*.spef)),$(CLOCK_SPEF))
+
 .PHONY: rules-report clock-report
 
 # the flow may rewrite its outputs while a check runs, so each check reads its own copy
@@ -25,13 +30,18 @@ rules-report:
 	  $(addprefix --lef ,$(RULES_LEFS)) $(addprefix --liberty ,$(RULES_LIBERTY)) \
 	  --config flow/config.mk --out $(RULES_DIR)/report/rules_report.txt
 
+# each corner's run reads corner:SPEF, or corner:- for wires estimated from placement
+CLOCK_RUNS = $(foreach corner,$(CLOCK_CORNERS),$(corner):$(or $(call clock_spef,$(corner)),-))
+
 clock-report:
 	mkdir -p $(RULES_DIR)/clock
 	cp $(CLOCK_DEF) $(RULES_DIR)/clock/layout.def
-	$(if $(CLOCK_SPEF),cp $(CLOCK_SPEF) $(RULES_DIR)/clock/layout.spef)
-	for corner in $(CLOCK_CORNERS); do \
+	for run in $(CLOCK_RUNS); do \
+	  corner=$${run%%:*}; spef=$${run#*:}; copy=; \
+	  rm -f $(RULES_DIR)/clock/$$corner.spef; \
+	  if [ "$$spef" != "-" ]; then copy=$(RULES_DIR)/clock/$$corner.spef; cp $$spef $$copy; fi; \
 	  CLOCK_CORNER=$$corner CLOCK_DEF=$(RULES_DIR)/clock/layout.def CLOCK_SOURCE=$(CLOCK_DEF) CLOCK_SDC=constraints/func.sdc \
-	    CLOCK_SPEF=$(if $(CLOCK_SPEF),$(RULES_DIR)/clock/layout.spef) QT_QPA_PLATFORM=offscreen \
+	    CLOCK_SPEF=$$copy QT_QPA_PLATFORM=offscreen \
 	    $(RULES_OPENROAD) -no_init -exit scripts/clock_report.tcl > $(RULES_DIR)/clock/$$corner.log 2>&1 \
 	    || { tail -20 $(RULES_DIR)/clock/$$corner.log; exit 1; }; \
 	  sed -n '/^clock report,/,$$p' $(RULES_DIR)/clock/$$corner.log | tee $(RULES_DIR)/clock/clock_$$corner.rpt; \

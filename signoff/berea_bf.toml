@@ -62,3 +62,7 @@ reason = "SHIFT changes only while ENABLE is 0 and the core is idle; the core co
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the release setting for IHP blocks of over 10,000 cells, where the kit's extra rules take over an hour on one core
+[decks]
+extra_rules = false

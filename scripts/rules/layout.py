@@ -242,7 +242,7 @@ def def_statements(path):
         raise LayoutError(f"{path}: unterminated string")
 
 
-def read_def(path, wanted):
+def read_def(path, wanted, optional=frozenset()):
     if not Path(path).is_file():
         raise LayoutError(f"missing DEF {path}")
     layout = Def()
@@ -262,7 +262,7 @@ def read_def(path, wanted):
         try:
             if section is None:
                 read_def_header(words, layout)
-            elif section in wanted:
+            elif section in wanted or section in optional:
                 if words[0] != "-":
                     raise LayoutError("an entry must start with '-'")
                 ENTRY_READERS[section](words, layout)

@@ -23,7 +23,7 @@ def main():
 
     sections = reserved_tracks.SECTIONS | clock_trunk_layers.SECTIONS | cell_padding.SECTIONS
     try:
-        layout = read_def(args.def_path, sections)
+        layout = read_def(args.def_path, sections, reserved_tracks.OPTIONAL)
         lef = read_lef(args.lef, layout.dbu)
         cells = read_liberty(args.liberty)
     except LayoutError as error:

@@ -7,7 +7,10 @@ from layout import (LayoutError, component_shapes, pin_shapes, placed_via, read_
                     walk_wiring)
 
 LAYER = "Metal5"
-SECTIONS = {"VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"}
+# routing blockages are left out: they are instructions to the router, not drawn metal, and the
+# keep-out puts one on Metal5 over the reserved tracks
+SECTIONS = {"VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS"}
+OPTIONAL = {"FILLS"}
 SETTINGS = ["METAL5_TRACK_OFFSET", "METAL5_TRACK_PITCH", "RESERVED_TRACK_STEP", "RESERVED_TRACK_WIDTH"]
 
 # kit Metal5 spacing, and the width and run length from which the wide value applies
@@ -31,8 +34,8 @@ def reserved_tracks(layout, settings):
     return list(range(track["start"], layout.die[3] + 1, step)), step
 
 
-def metal5_shapes(layout, lef, reserved, obstruction_width):
-    # (kind, owner, rect) of every block shape on the layer
+def metal5_shapes(layout, lef):
+    # (kind, owner, rect) of every drawn block shape on the layer
     for net in layout.nets.values():
         for statement in net["wiring"]:
             yield from wiring_shapes("net", net["name"], statement, layout, lef, False, net["rule"])
@@ -48,11 +51,6 @@ def metal5_shapes(layout, lef, reserved, obstruction_width):
     for layer, rect in layout.fills:
         if layer == LAYER:
             yield "fill", "-", rect
-    reserved_set = set(reserved)
-    for layer, rect, component in layout.blockages:
-        centre = (rect[1] + rect[3]) / 2
-        if layer == LAYER and not (rect[3] - rect[1] == obstruction_width and centre in reserved_set):
-            yield "blockage", component or "-", rect
     masters = {name for name, macro in lef.macros.items()
                if any(layer == LAYER for pin in macro["pins"].values() for layer, _ in pin["shapes"])
                or any(layer == LAYER for layer, _ in macro["obs"])}
@@ -80,11 +78,10 @@ def check(layout, lef, settings, listed=5):
     half_wire = float(settings["RESERVED_TRACK_WIDTH"]) / 2
     keep = round((half_wire + SPACING) * dbu)
     wide_keep = round((half_wire + WIDE_SPACING) * dbu)
-    obstruction_width = round(float(settings["RESERVED_TRACK_WIDTH"]) * dbu)
 
     checked = 0
     failures = []
-    for kind, owner, rect in metal5_shapes(layout, lef, reserved, obstruction_width):
+    for kind, owner, rect in metal5_shapes(layout, lef):
         checked += 1
         width = min(rect[2] - rect[0], rect[3] - rect[1])
         wide = width >= WIDE_WIDTH * dbu and rect[2] - rect[0] >= WIDE_RUN * dbu
@@ -100,7 +97,8 @@ def check(layout, lef, settings, listed=5):
         f"reserved {LAYER} tracks: {len(reserved)}, at y = {um(reserved[0])} + k x {um(spacing_step)} um",
         f"keep-away from a reserved centre line: {um(keep)} um, {um(wide_keep)} um for a shape "
         f"{WIDE_WIDTH} um wide or more along {WIDE_RUN} um or more",
-        f"{LAYER} shapes checked: {checked} (reserved-track obstructions of {um(obstruction_width)} um excepted)",
+        f"{LAYER} shapes checked: {checked}, drawn shapes only (wires, vias, pins, fill and cell shapes); "
+        f"routing blockages and obstructions are not read",
         f"shapes too close to a reserved track: {len(failures)}",
     ]
     for kind, owner, rect, track, distance, need in failures[:listed]:
@@ -118,7 +116,7 @@ def main():
     args = parser.parse_args()
     try:
         settings = read_config(args.config, SETTINGS)
-        layout = read_def(args.def_path, SECTIONS)
+        layout = read_def(args.def_path, SECTIONS, OPTIONAL)
         lef = read_lef(args.lef, layout.dbu)
         count, lines = check(layout, lef, settings, args.list)
     except (LayoutError, ValueError) as error:
