@@ -33,11 +33,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 stamp = $(patsubst %,$(FLOW_STAMPS)%.md5,$(abspath $(1)))
 
-$(FLOW_STAMPS)/%.md5: FORCE
+$(FLOW_STAMPS)/%.md5: /$$* FORCE
 	@mkdir -p $(@D)
 	@md5sum /$* | cmp -s - $@ || md5sum /$* > $@
 
 FORCE:
+
+# the stamps name files by absolute path; this one is built under its relative name
+$(abspath $(FLOW_NETLIST)): $(FLOW_NETLIST) ;
 
 .PHONY: floorplan place place-report check-floorplan cts grt route final flow-times
 
