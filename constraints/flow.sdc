@@ -11,3 +11,11 @@ unset_path_exceptions -hold -from [get_ports scan_in[*]]
 set_input_delay {*}$core_arrival -min 0.0 $core_scan_in
 set_input_delay {*}$ring_arrival -min 0.0 [get_ports scan_in[8]]
 unset_path_exceptions -hold -to [get_ports scan_out[*]]
+
+# resets
+# sign-off holds each reset port to a zero minimum delay in the shift mode, where test_mode
+# bypasses the synchronizers; the flow gives the reset ports that removal check too, so that
+# hold repair covers the path from each port into its synchronizer's asynchronous clear
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_arrival -min 0.0 [get_ports ring_rst_n]

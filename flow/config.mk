@@ -76,6 +76,8 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = clk 8 ring_clk 1
+# resets reach their synchronizers straight from the port, so those first stages are found by the port
+export SCAN_ASYNC_INPUTS = rst_n ring_rst_n
 export SCAN_PORT_BUFFER = sg13g2_buf_2
 # both resets asserted with the synchronizers bypassed, to find the flops that reset
 export SCAN_RESET_CASE = test_mode 1 rst_n 0 ring_rst_n 0

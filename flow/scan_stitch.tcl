@@ -45,6 +45,25 @@ proc clock_port { net } {
   return ""
 }
 
+# an asynchronous input port behind a net, through buffers and inverters
+proc from_async_port { net } {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in $::env(SCAN_ASYNC_INPUTS)}]
+    }
+    set source [driver $net]
+    if { $source eq "NULL" } {
+      return 0
+    }
+    set inst [$source getInst]
+    if { [llength [input_pins $inst]] != 1 || ![regexp {_(buf|inv)_} [[$inst getMaster] getName]] } {
+      return 0
+    }
+    set net [[lindex [input_pins $inst] 0] getNet]
+  }
+  return 0
+}
+
 proc centre { inst } {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -161,21 +180,28 @@ if { [llength $unknown] > 0 } {
   error "scan: no clock port found for [llength $unknown] flops, such as [lrange $unknown 0 4]"
 }
 
-# a synchronizer's first stage takes its data from the other domain or from a constant. It is
-# chained straight into its second stage, so no chain ends on it.
+# a synchronizer's first stage takes its data from the other domain, from an asynchronous input
+# port or from a constant. It is chained straight into its second stage, so no chain ends on it.
 set second [dict create]
 foreach flops [dict values $domains] {
   foreach flop $flops {
-    set source [driver [[$flop findITerm D] getNet]]
+    set d_net [[$flop findITerm D] getNet]
+    set source [driver $d_net]
     set q_net [[$flop findITerm Q] getNet]
-    if { $source eq "NULL" || $q_net eq "NULL" } {
+    if { $q_net eq "NULL" || $d_net eq "NULL" } {
       continue
     }
-    set from [$source getInst]
-    set constant [expr {[llength [input_pins $from]] == 0}]
-    set crossing [expr {[info exists domain($from)] && $domain($from) ne $domain($flop)}]
-    if { !$constant && !$crossing } {
+    set from_port [from_async_port $d_net]
+    if { $source eq "NULL" && !$from_port } {
       continue
+    }
+    if { !$from_port } {
+      set from [$source getInst]
+      set constant [expr {[llength [input_pins $from]] == 0}]
+      set crossing [expr {[info exists domain($from)] && $domain($from) ne $domain($flop)}]
+      if { !$constant && !$crossing } {
+        continue
+      }
     }
     foreach iterm [$q_net getITerms] {
       set next [$iterm getInst]
