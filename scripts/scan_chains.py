@@ -362,6 +362,31 @@ class Connectivity:
                 return ("undriven", f"{instance}")
         fail(f"buffers loop back on {bit_name(net)}")
 
+    def enable_source(self, net):
+        """The driver of a scan enable net through buffers and inverters, with the count of inverters.
+
+        Timing repair may rebuffer the scan enable tree with inverter pairs, so an even count of
+        inverters from the port is the same signal."""
+        inversions = 0
+        for depth in range(256):
+            if net is None:
+                return ("undriven", "", inversions)
+            if net[0] == "constant":
+                return ("constant", bit_name(net), inversions)
+            inputs = [name for name, direction in self.ports.get(net, []) if direction == "input"]
+            if inputs:
+                return ("port", inputs[0], inversions)
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return ("undriven" if not drivers else "contention", bit_name(net), inversions)
+            instance, pin = drivers[0]
+            cell = self.cell(instance)
+            if not (cell.is_buffer() or cell.is_inverter()):
+                return ("cell", f"{instance}/{pin} ({cell.name})", inversions)
+            inversions += cell.is_inverter()
+            net = self.pin_net(instance, cell.inputs()[0])
+        fail(f"buffers loop back on {bit_name(net)}")
+
     def reached(self, net):
         """Scan inputs and output ports reached from a net through buffers and inverters.
 
@@ -414,8 +439,9 @@ def trace(connectivity):
             scan_inputs, out_ports = connectivity.reached(net)
             where = flops[-1] if flops else start
             out_ports = [(port, count) for port, count in out_ports if port_index(port, SCAN_OUT) is not None]
+            # timing repair may rebuffer a link with inverter pairs, which leave the data as it is
             for name, inversions in scan_inputs + out_ports:
-                if inversions:
+                if inversions % 2:
                     errors.append(f"{start}: the link from {where} to {name} passes {inversions} inverters")
             scan_inputs = [name for name, _ in scan_inputs]
             scan_outputs = [name for name, _ in out_ports]
@@ -460,10 +486,10 @@ def trace(connectivity):
         for flop in chain["flops"]:
             cell = connectivity.cell(flop)
             enable_net = connectivity.pin_net(flop, cell.scan_pin("test_scan_enable"))
-            enable = connectivity.source(enable_net, through_gates=False) if enable_net else ("undriven", flop)
-            if enable != ("port", SCAN_ENABLE):
+            enable = connectivity.enable_source(enable_net) if enable_net else ("undriven", flop, 0)
+            if enable[:2] != ("port", SCAN_ENABLE) or enable[2] % 2:
                 errors.append(f"{chain['scan_in']}: the scan enable of {flop} comes from "
-                              f"{enable[0]} {enable[1]}, not {SCAN_ENABLE}")
+                              f"{enable[0]} {enable[1]} through {enable[2]} inverters, not {SCAN_ENABLE}")
             clock_pins = sorted(cell.clock_pins) or ["CLK"]
             clock_net = connectivity.pin_net(flop, clock_pins[0])
             clock = connectivity.source(clock_net, through_gates=True) if clock_net else ("undriven", flop)
