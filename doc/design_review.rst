@@ -1,7 +1,7 @@
 Berea-BF design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers`` or ``ring_access``), a flow run of the Runs record (named as run S1, P1, P2 or R1), a check in CI or the layout rule report. A cover marked planned does not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers`` or ``ring_access``), a flow run of the Runs record (named as run SY1, P1, P2 or L1), a check in CI or the layout rule report. A cover marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -36,22 +36,22 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - At four lanes a macro word holds four weights but a ring word is 32 bits. A single-word update overwrites two other weights of the same beam.
      - moderate
      - At four lanes the bit mask selects the addressed 32-bit half.
-     - none, since six lanes are built (run S1)
+     - none, since six lanes are built (run SY1)
    * - R6
      - The first synthesis gives 36,000 cells at six lanes and 29,000 at four. The rule keeps four, a frame takes 24,576 cycles and the locked goals of 16,384 and 16,416 cycles fail.
      - moderate
      - The goals and the floorplan are stated for six lanes, and the limits are reissued if four are chosen.
-     - synthesis at both lane counts, run S1
+     - synthesis at both lane counts, run SY1
    * - R7
      - On a 2,170 x 1,550 um die row 3 runs to x = 1,894.5 um with its bottom at 421 um, while the keep-out covers x above 1,736 um and y below 387.5 um. The 159 result nets of the south lanes must pass a slot 34 um tall with about 128 tracks.
      - moderate
      - The rows start near the west edge and the snapshot rows end at least 90 um west of the keep-out. The three lanes of a channel share one result bus.
-     - global-route overflow in runs P1 (5 edges), P2 (none) and R1 (1 edge over the reduced capacity)
+     - global-route overflow in runs P1 (5 edges), P2 (none) and L1 (1 edge over the reduced capacity)
    * - R8
      - The slow-corner hold of the macro data and address inputs is 0.87 to 1.05 ns against about 0.38 ns of clock-to-output. Hold fails by 0.68 ns with balanced clocks and by 0.18 ns with a 0.5 ns early clock, and skew built at slow shrinks at fast.
      - moderate
      - Early macro clocks with a target derived from the hold at both corners (Berea-BF specification, Macro timing), and delay cells on the pins still short.
-     - hold into the macro inputs at both corners in runs P1 and R1, and in both modes in the sign-off timing check of R1
+     - hold into the macro inputs at both corners in runs P1 and L1, and in both modes in the sign-off timing check of L1, closed in L5
    * - R9
      - A 1.0 um strap with its edge 0.31 um from a reserved track lies 0.21 um from a chip wire, where the wide-metal rule asks 0.24 um. Block DRC passes because the chip wire is absent. A two-cut TopVia1 landing is 0.62 um tall, and only one rail in four can stack straight.
      - moderate
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - About 1,560 tied macro pins, about 500 hold delay cells and about 450 leaf clock buffers add about 2,500 cells that the estimate left out.
      - minor
      - Counted in the estimate.
-     - cell counts at synthesis (run S1) and after routing (run R1)
+     - cell counts at synthesis (run SY1) and after routing (run L1)
    * - R13
      - The flow platform sets Metal5 tracks at 0.48 um, while the reserved-track arithmetic assumes 0.42 um.
      - minor
@@ -86,7 +86,7 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - The core raises an event request and the ring is reset before it acknowledges. After its settle window the node takes the high request as its reference and does not acknowledge, and the core waits with its events pending for ever. A core reset can leave a weight request waiting in the same way.
      - serious
      - A receiver that finds a request high when its settle window ends acknowledges it. The node drops the events of such a request. After a core reset the core waits 31 cycles before it takes a weight request, and then writes the words it is given again. A core reset within a handover can lose its words, and software reloads the weights (Berea-BF interface, Resets).
-     - ``ring_reset`` (event request across a ring reset), ``core_reset``, and a core reset within a weight handover (planned)
+     - ``ring_reset`` (event request across a ring reset) and ``core_reset`` (a core reset during a back-to-back weight load)
    * - S2
      - ENABLE is 1 and SHIFT is 6 when ``rst_n`` is pulsed alone. The core clears its shift copy, finds the synchronized ENABLE already high and restarts with the reset shift of 0, and beams leave 64 times too large.
      - moderate

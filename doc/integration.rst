@@ -1,7 +1,7 @@
 Berea-BF integration notes
 ==========================
 
-Berea-BF is the sub-band beamformer of the sonar chip, delivered as one flat hard block, ``berea_bf``, in IHP SG13G2. The die is 2,164.43 x 1,546.02 um with a keep-out in its south-east corner. The block runs on two asynchronous clocks (``clk`` at 115 MHz and ``ring_clk`` at 25 MHz) and contains ten SRAM macros and about 25,600 standard cells. The chip carries one instance. The ports and registers are defined in the Berea-BF interface, and the design in the Berea-BF specification. The block has not passed sign-off yet. Figures come from the routed run R1 of the Runs record unless another run is named.
+Berea-BF is the sub-band beamformer of the sonar chip, delivered as one flat hard block, ``berea_bf``, in IHP SG13G2. The die is 2,164.43 x 1,546.02 um with a keep-out in its south-east corner. The block runs on two asynchronous clocks (``clk`` at 115 MHz and ``ring_clk`` at 25 MHz) and contains ten SRAM macros and about 25,600 standard cells. The chip carries one instance. The ports and registers are defined in the Berea-BF interface, and the design in the Berea-BF specification. The block has not passed sign-off yet. Figures come from the routed run L1 of the Runs record unless another run is named.
 
 Views
 -----
@@ -93,7 +93,7 @@ Power
 
 The power pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps. They are vertical, 2.2 um wide and 18.9 um apart with the nets alternating, so each net repeats every 37.8 um (57 ``VDD`` straps from x = 30.08 um and 56 ``VSS`` straps from x = 48.98 um). They run from y = 11.12 to 1,534.90 um across the whole width, the keep-out included. TopMetal2 belongs to the chip, and the block has no shapes on it. The chip grid connects to the TopMetal1 straps from above.
 
-The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the chip's pads to the cell and macro supply pins. It is shared between the levels, because their drops add. The block's own drop, from ideal sources at its TopMetal1 pins with the activity of the workload run, is 0.11% (1.35 mV) in R1, which leaves 2.89% for the chip grid down to the block pins. The block draws 19.75 mW over the workload run in R1.
+The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the chip's pads to the cell and macro supply pins. It is shared between the levels, because their drops add. The block's own drop, from ideal sources at its TopMetal1 pins with the activity of the workload run, is 0.11% (1.35 mV) in L1, which leaves 2.89% for the chip grid down to the block pins. The block draws 19.75 mW over the workload run in L1.
 
 Clocks and resets
 -----------------
@@ -105,7 +105,7 @@ Clocks and resets
    * - Clock
      - Functional
      - Scan shift
-     - Tree in R1, slow corner
+     - Tree in L1, slow corner
    * - ``clk``
      - 8.695 ns (115 MHz)
      - 50 ns

@@ -1,0 +1,111 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, at 115 MHz, with the slow corner (1.08 V, 125 C, 5% derates, 0.26 ns setup uncertainty) for setup and both corners for hold. Figures come from the flow's own reports at the stage reached, except where the sign-off command is named. The records below the table give the cause and the fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 10 14 10 8 14 8
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - SY1
+     - synthesis, 6 and 4 lanes
+     - +0.008 (estimate)
+     -
+     -
+     -
+     -
+     - 329,010
+     - `synthesis`_
+   * - P1
+     - placement
+     - -0.10
+     - -0.18
+     - -0.57 / -0.24 (ideal clocks)
+     - 5
+     -
+     -
+     - `placement`_
+   * - P1F
+     - placement with fences by name
+     - -7.4
+     -
+     -
+     - 4,374
+     -
+     -
+     - `placement`_
+   * - P2
+     - placement
+     - -0.28
+     - -1.22
+     - -0.56 / -0.24 (ideal clocks)
+     - 0
+     -
+     - 420,228
+     - `placement`_
+   * - L0
+     - routed
+     -
+     -
+     -
+     - 0
+     - 152,864
+     -
+     - `routing`_
+   * - L1
+     - routed, extracted
+     - +1.61
+     - 0
+     - +0.175 / +0.088
+     - 0
+     - 0
+     - 433,224
+     - `routing`_
+
+   * - L2
+     - routed, extracted
+     - +1.52
+     - 0
+     - +0.204 / +0.088
+     - 1 edge over the reduced capacity
+     - 0
+     - 440,571
+     - `closing`_
+
+   * - L3
+     - routed, whole sign-off run
+     - +1.81
+     - 0
+     - -0.001 (shift removal, fast)
+     - 1 edge over the reduced capacity
+     - 0
+     - 435,710
+     - `rebuild`_
+   * - L5
+     - routed, whole sign-off run
+     - +1.78
+     - 0
+     - +0.243 / +0.085
+     - 1 edge over the reduced capacity
+     - 0
+     - 437,301
+     - `rebuild`_
+
+.. _synthesis: synthesis.rst
+.. _placement: placement.rst
+.. _routing: routing.rst
+.. _closing: closing.rst
+.. _rebuild: rebuild.rst
+
+The mutation check of the testbench is recorded apart, in `mutants`_.
+
+.. _mutants: mutants.rst
