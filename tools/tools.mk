@@ -42,6 +42,10 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 
 synth: $(SYNTH_NETLIST)
 
+# synthesis of other sources of the six-lane block into a folder, for eco/eco.mk
+synthesize = rm -rf $(1)/stages && $(GATESYN) tools/synth.tcl 6 $(1) stages $(2) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+
 synth-lanes4: tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 	mkdir -p $(SYNTH_DIR)/lanes4
 	$(GATESYN) tools/synth.tcl 4 $(SYNTH_DIR)/lanes4 count $(RTL_FILES) > $(SYNTH_DIR)/lanes4/synth.log 2>&1 \
