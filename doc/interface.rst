@@ -183,7 +183,7 @@ as a full complex product without conjugation (I = xI wI - xQ wQ, Q = xI wQ + xQ
 
    r = floor((y + 2^(k-1)) / 2^k) for k > 0, and r = y for k = 0,
 
-and saturates r to the range -32,768 to 32,767.
+and saturates r to the range -32,768 to 32,767. A result whose I or Q value r lies outside that range sets SATURATED in the ERROR register (see Register ring). A value r of exactly -32,768 or 32,767 passes unchanged and sets nothing.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +272,7 @@ All registers are 32 bits and reset by the ring domain reset only. Bits that the
    * - 0x04
      - ERROR
      - RW1C
-     - bit 0 WRITE_REJECTED, bit 1 FRAME_ERROR, bit 2 BIN_ERROR; sticky, a 1 written clears the bit
+     - bit 0 WRITE_REJECTED, bit 1 FRAME_ERROR, bit 2 BIN_ERROR, bit 3 SATURATED; sticky, a 1 written clears the bit
    * - 0x05
      - FRAME_COUNT
      - RO
@@ -289,6 +289,8 @@ All registers are 32 bits and reset by the ring domain reset only. Bits that the
 BUSY is the core's busy state, synchronized: high while the core has the engine enabled, while the writer is inside a frame, while either half holds a frame, and while the reader, a lane, the merge or the output holds work. CORE_RESET is high while the core domain is in reset or in its settle window, synchronized. WEIGHT_PENDING is high while weight words are staged in the ring node or being handed to the core. An ERROR bit set in the same cycle as a write of 1 to it stays set.
 
 FRAME_ERROR and BIN_ERROR follow the writer's errors above. FRAME_COUNT counts frames whose last beam (beam 47 of bin 63) has been taken at the beam output.
+
+SATURATED reports that the output stage clipped a result, so that software can see when its SHIFT setting is too small for the signal. The event is raised when the output stage stores a result with I or Q saturated in its FIFO, which is before the result is presented at the beam port and at most 16 results ahead of it. It travels to the ring node with the frame events, through the same handshake. When a saturated result is taken at the beam port and neither reset is asserted in the next 16 ``ring_clk`` cycles, SATURATED is 1 from the 16th rising edge of ``ring_clk`` after that transfer, and a read of ERROR whose command byte is taken at or after that edge returns it. While no result with I or Q outside the range is stored, SATURATED stays 0. Clearing SATURATED does not affect the beam output, and saturated results taken after the clear set it again.
 
 Conditional writes
 ~~~~~~~~~~~~~~~~~~
@@ -326,9 +328,9 @@ At the ports this gives two windows. ``snap_ready`` is low at the first five ris
    * - Case
      - Outcome
    * - ``rst_n`` alone
-     - ``snap_ready`` and ``beam_valid`` fall at once. The writer, both halves, the reader, the lanes, the FIFO and the output are cleared, and every result not yet taken is lost. The core's enable and shift copy are cleared. The ring registers keep their values. CORE_RESET reads 1, and SHIFT and WEIGHT_DATA words are refused with WRITE_REJECTED. After the settle window the writer is waiting, and if ENABLE is 1 the core copies SHIFT and enables (see above). Weight memory contents are kept. Events (errors, frame completions) that were not yet handed to the ring node are lost. A core reset that falls within a weight handover can lose the one or two words of that handover without an error, so software that resets the core during a weight load reloads the weights.
+     - ``snap_ready`` and ``beam_valid`` fall at once. The writer, both halves, the reader, the lanes, the FIFO and the output are cleared, and every result not yet taken is lost. The core's enable and shift copy are cleared. The ring registers keep their values. CORE_RESET reads 1, and SHIFT and WEIGHT_DATA words are refused with WRITE_REJECTED. After the settle window the writer is waiting, and if ENABLE is 1 the core copies SHIFT and enables (see above). Weight memory contents are kept. Events (errors, frame completions, saturated results) that were not yet handed to the ring node are lost. A saturated result that was stored in the FIFO before the reset and then discarded may or may not have set SATURATED. The ERROR bits keep their values, and a read of ERROR in the first ring cycle after the reset returns them. A core reset that falls within a weight handover can lose the one or two words of that handover without an error, so software that resets the core during a weight load reloads the weights.
    * - ``ring_rst_n`` alone
-     - ``ring_out_valid`` falls at once and bytes are not taken. Every register returns to its reset value, so ENABLE is 0 and the core completes the frames it holds with its current shift copy, and stops. Staged weight words are lost, and a weight word being handed over may or may not be written. After the reset the node expects byte 0 of a packet. Events that were pending in the core when the reset arrived, or that the core raised during the reset or the settle window, may or may not be counted. Later events are counted. Software reloads the weights after a ring reset.
+     - ``ring_out_valid`` falls at once and bytes are not taken. Every register returns to its reset value, so ENABLE is 0 and the core completes the frames it holds with its current shift copy, and stops. Staged weight words are lost, and a weight word being handed over may or may not be written. After the reset the node expects byte 0 of a packet, and a read of ERROR as its first packet returns 0 in every bit, SATURATED included, unless an event is counted before the read is taken. Events that were pending in the core when the reset arrived, or that the core raised during the reset or the settle window, may or may not be counted. This holds for saturated results as for the frame events. Later events are counted. Software reloads the weights after a ring reset.
    * - both
      - each domain as above
 

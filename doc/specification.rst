@@ -69,7 +69,7 @@ The reader takes full halves in order and reads them bin-major. It reads each bi
 
 In group k lane l forms beam 6k + l. The lane reads one weight word every second cycle at address ``{bin[5:4], k[2:0], p[3:0]}`` and forms the full complex product without conjugation. The 12 x 8 products are 20 bits, their sum or difference 21 bits, and the sum over 32 elements fits in a 26-bit accumulator without overflow. The accumulator loop is one cycle, a 26-bit add with its clear select, for I and for Q.
 
-The three lanes of a channel form a result chain. At the end of a group each lane loads its result, and the chain shifts it toward lane 0 in channel N and lane 3 in channel S, so one result bus leaves each channel, from lane 0 and from lane 3. The output stage takes the three north results and then the three south results, one per cycle, which merges the six results of a group in lane order. Beams therefore leave in order within a bin, and bins leave in order. The output stage rounds half up, shifts right arithmetically by the core copy of the shift amount and saturates to 16 bits. The merge FIFO holds 16 results. The sequencer starts a group only when the FIFO has room for that group and for all results still in the pipeline (at most 12). Back-pressure therefore stops the schedule at a group boundary and not inside the pipeline.
+The three lanes of a channel form a result chain. At the end of a group each lane loads its result, and the chain shifts it toward lane 0 in channel N and lane 3 in channel S, so one result bus leaves each channel, from lane 0 and from lane 3. The output stage takes the three north results and then the three south results, one per cycle, which merges the six results of a group in lane order. Beams therefore leave in order within a bin, and bins leave in order. The output stage rounds half up, shifts right arithmetically by the core copy of the shift amount and saturates to 16 bits. When it stores a result whose I or Q value lies outside the 16-bit range, it raises a saturation event for the ring node. The merge FIFO holds 16 results. The sequencer starts a group only when the FIFO has room for that group and for all results still in the pipeline (at most 12). Back-pressure therefore stops the schedule at a group boundary and not inside the pipeline.
 
 Schedule
 --------
@@ -207,6 +207,38 @@ When every half takes four ring cycles the handshake moves two words in eight ri
 
 The pattern repeats every eight ring cycles from edge 16. The buffers released at edge 20 are needed again at edge 24, and they could be released up to three ring cycles later without losing a word. The slack is therefore three ring cycles. With two or three buffers the search loses a word, even when all handshakes resolve late. A word waits at most eight ring cycles for its handshake and is written within two more. The worst time from the edge that takes its last byte to its macro write is 10 ring cycles, inside the bound of 24 in the Berea-BF interface, Conditional writes. Note that the handshake has no rate margin in the all-late case. A slower acknowledge path (for example a third synchronizer stage) would need more words per handshake.
 
+Events
+------
+
+The core raises four events: a frame error, a bin error, a completed frame and a saturated result. Each sets a pending flag in the core side of the ring node. When no handshake is in progress the core copies the pending flags into held flags, clears them and raises the event request. The node acknowledges the request, sets the ERROR bits and counts the frame from the held flags, and the core drops the request. Events raised during a handshake wait in the pending flags for the next one, so each handshake can carry several events, and events of one kind that meet in one handshake count once.
+
+A saturated result is stored at edge W (``shift, saturate and FIFO write`` in the pipeline table above). The saturation flag register is set at that edge and the pending flag at W + 1. In the worst case another event starts a handshake at W + 1, so the flag waits for that whole handshake. The table counts ring edges from the first ``ring_clk`` edge after that earlier request reaches the node's synchronizer, at most 8.695 + 8 ns after W + 1 with the 8 ns crossing bound. Edge 1 is therefore at most the second ring edge after W. A signal that reaches a synchronizer within 8 ns after a ring edge is caught one edge later (the late case).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Ring edge
+   * - earlier request caught by the first and second synchronizer stages
+     - 1, 2
+   * - acknowledge set, ERROR bits of the earlier events set
+     - 3
+   * - acknowledge through the wire and the two core stages, request falls at the next core edge, within 8 + 3 x 8.695 = 34.1 ns
+     - before 4
+   * - falling request caught (late case)
+     - 5, 6
+   * - acknowledge cleared
+     - 7
+   * - acknowledge low in the core, new request with the saturation flag, within 34.1 ns
+     - before 8
+   * - new request caught (late case)
+     - 9, 10
+   * - SATURATED set
+     - 11
+
+SATURATED is therefore set at most 12 ring edges after W. The result is taken at the beam port after W, so the bound of 16 ring edges after the transfer in the Berea-BF interface, Register ring, leaves four ring cycles. With no handshake in progress the flag reaches ERROR at most five ring edges after W.
+
 Clocks, resets and modes
 ------------------------
 
@@ -260,7 +292,7 @@ Each path between ``clk`` and ``ring_clk`` ends at a synchronizer first stage or
      - core to ring
      - two-stage synchronizer
      - the core holds it until the request falls
-   * - error events and frame completions
+   * - error events, frame completions and saturated results
      - core to ring
      - pending flags sent by a four-phase handshake and cleared when acknowledged
      - the core holds the flags of a request until the acknowledge rises
