@@ -17,7 +17,7 @@ RTL_FILES ?= $(call DESIGN_FIELD,' '.join(d['files']))
 BENCH_TOP ?= $(call DESIGN_FIELD,d['bench']['top'])
 BENCH_PERIOD ?= $(call DESIGN_FIELD,d['clocks'][0]['period_ns'])
 
-.PHONY: synth synth-lanes4 reference equiv-synth equiv-placed sim check-tools
+.PHONY: synth synth-lanes4 reference equiv-synth equiv-placed equiv-final sim check-tools
 
 EQUIVALENCE_DIR = build/eqcheck
 
@@ -100,6 +100,24 @@ equiv-placed: $$(PLACED_DEF) $(SYNTH_NETLIST) $(SYNTH_DIR)/reference_without_sca
 		--boxes in/reference_without_scan.v.boxes --candidate in/placed.v --hints in/stages \
 		--constant scan_en=0 --constant test_mode=0
 	cd $(EQCHECK_ROOT)/placed && $(EQCHECK_RUN)
+
+# the release 1.1 final netlist, from the functional ECO on the 1.0 layout, against the patched RTL
+ECO_REFERENCE = build/eco/synth/reference_without_scan.v
+
+$(ECO_REFERENCE): $$(ECO_DESIGN)
+	mkdir -p $(@D)
+	$(GATESYN) ref $(REFERENCE_OPTIONS) --remove-port scan_out --findings $(@D)/reference_without_scan.findings \
+		-o $@ $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
+
+equiv-final: $$(FINAL_NETLIST) $(ECO_REFERENCE)
+	rm -rf $(EQCHECK_ROOT)/final
+	mkdir -p $(EQCHECK_ROOT)/final/in
+	cp $(ECO_REFERENCE) $(ECO_REFERENCE).boxes $(EQCHECK_ROOT)/final/in/
+	$(PYTHON) tools/eqcheck/remove_port.py $(FINAL_NETLIST) $(EQCHECK_ROOT)/final/in/final.v --port scan_out
+	cd $(EQCHECK_ROOT)/final && $(EQCHECK_JOB) --golden in/reference_without_scan.v \
+		--boxes in/reference_without_scan.v.boxes --candidate in/final.v \
+		--constant scan_en=0 --constant test_mode=0
+	cd $(EQCHECK_ROOT)/final && $(EQCHECK_RUN)
 
 # simulation
 # a run is one word of BENCH_RUNS, with commas in place of the blanks between its plusargs
