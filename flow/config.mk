@@ -33,7 +33,8 @@ export FLOORPLAN_UTILIZATION_TOLERANCE = 0.005
 export FLOORPLAN_ASPECT_RATIO = 1.4
 export FLOORPLAN_CORE_MARGIN = 10
 export FLOORPLAN_MACRO_HALO = 10
-# about 106 nets cross each half of the gap, three quarters of what 60 um offers the global router
+# 81 and 98 nets cross the two halves of the gap in run L9, under three quarters of what 60 um offers
+# the global router
 export FLOORPLAN_CENTRAL_GAP = 60
 # the south result bus passes under row 3, above the keep-out; 40 um holds its 53 nets on Metal3
 # alone beside the via stacks of the rails there
