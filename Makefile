@@ -1,7 +1,9 @@
 SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
-CONFIG := signoff/berea_bf.toml
+# release 1.1, the product, and release 1.0, the layout that its ECO starts from
+CONFIG := signoff/berea_bf_eco.toml
+RELEASE_1_0_CONFIG := signoff/berea_bf.toml
 JOBS ?= 8
 
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
@@ -17,26 +19,27 @@ include eco/eco.mk
 
 all: place-report
 
-# reference model self-checks
-model-check:
+# reference model self-checks, release 1.0 and 1.1
+model-check: $(ECO_DESIGN)
 	$(PYTHON) model/berea_bf_model.py --self-check
+	$(PYTHON) $(ECO_SOURCES)/model/berea_bf_model.py --self-check
 
 # stimulus and expected beams for the testbench
 vectors:
 	$(PYTHON) model/make_vectors.py --out tests/cases
 
-# lock, design, bench, coverage and mutants
-lock-bench:
+# lock, design, bench, coverage and mutants of release 1.1
+lock-bench: $(ECO_DESIGN)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/bench --only lock,design,bench,coverage,mutants
 
-# constraints and taps on the placed design
+# constraints and taps on the placed design, which is release 1.0's until the ECO
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/early --early $(PLACED_DEF)
+	$(SIGNOFF) run $(RELEASE_1_0_CONFIG) -j $(JOBS) --out build/signoff/early --early $(PLACED_DEF)
 
 check-sram-inputs: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_sram_inputs.py $(SYNTH_NETLIST)
 
-ci: model-check lock-bench synth check-sram-inputs place equiv-placed early check-floorplan
+ci: model-check lock-bench synth check-sram-inputs place equiv-placed early check-floorplan final equiv-final
 
 # every level to GDS, then the sign-off command and the project's own checks; every step runs,
 # and the rule fails at the end if any of them failed
@@ -50,7 +53,7 @@ own-checks: final
 	done; \
 	exit $$status
 
-signoff: final
+signoff: final $(ECO_SYNTH_NETLIST)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -61,4 +64,5 @@ doc/layout.png: $(FINAL_IMAGE)
 	convert $(FINAL_IMAGE) -resize 800x -strip -colors 64 $@
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/rules build/dft build/sim build/handoff build/handoff_work $(EQUIVALENCE_DIR)
+	rm -rf build/synth build/flow build/signoff build/rules build/dft build/sim build/handoff build/handoff_work \
+		build/eco $(EQUIVALENCE_DIR)

@@ -1,10 +1,3 @@
-design = "design.json"
-
-[files]
-synth = "build/synth/berea_bf.v"
-def = "build/flow/final/berea_bf.def"
-gds = "build/flow/final/berea_bf.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
