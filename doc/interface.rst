@@ -235,7 +235,7 @@ Every packet is 3 + 4N bytes. Bytes are counted only when ``ring_in_valid`` is h
 
 Every byte is forwarded. A byte taken at rising edge t of ``ring_clk`` is presented on ``ring_out_valid`` and ``ring_out_data`` from edge t + 2 until edge t + 3, so a byte with a gap after it is presented for one cycle. A packet for another node is forwarded unchanged. A packet whose byte 0 equals ``RING_ADDRESS`` is served: byte 1 is forwarded with bit 6 set, and
 
-- a write writes each of its N words in turn to the addressed register;
+- a write writes each of its N words in turn to the addressed register. A written word takes effect at the rising edge of ``ring_clk`` after the edge that takes its last byte;
 - a read forwards each data byte replaced by the corresponding byte of the addressed register. The register is read as it stands after the edge that takes the word's first byte, and that value is used for all four bytes.
 
 A write to a read-only or unused address changes nothing. A read of an unused or write-only address returns zero. The node expects byte 0 at the first byte that it takes after its reset.
@@ -290,7 +290,7 @@ BUSY is the core's busy state, synchronized: high while the core has the engine 
 
 FRAME_ERROR and BIN_ERROR follow the writer's errors above. FRAME_COUNT counts frames whose last beam (beam 47 of bin 63) has been taken at the beam output.
 
-SATURATED reports that the output stage clipped a result, so that software can see when its SHIFT setting is too small for the signal. The event is raised when the output stage stores a result with I or Q saturated in its FIFO, which is before the result is presented at the beam port and at most 16 results ahead of it. It travels to the ring node with the frame events, through the same handshake. When a saturated result is taken at the beam port and neither reset is asserted in the next 16 ``ring_clk`` cycles, SATURATED is 1 from the 16th rising edge of ``ring_clk`` after that transfer, and a read of ERROR whose command byte is taken at or after that edge returns it. While no result with I or Q outside the range is stored, SATURATED stays 0. Clearing SATURATED does not affect the beam output, and saturated results taken after the clear set it again.
+SATURATED reports that the output stage clipped a result, so that software can see when its SHIFT setting is too small for the signal. The event is raised when the output stage stores a result with I or Q saturated in its FIFO, which is before the result is presented at the beam port and at most 16 results ahead of it. It travels to the ring node with the frame events, through the same handshake. When a saturated result is taken at the beam port, neither reset is asserted in the next 16 ``ring_clk`` cycles and SATURATED is not cleared after the result was stored, SATURATED is 1 from the 16th rising edge of ``ring_clk`` after that transfer, and a read of ERROR whose command byte is taken at or after that edge returns it. While no result with I or Q outside the range is stored, SATURATED stays 0. Clearing SATURATED does not affect the beam output. A saturated result stored after the clear takes effect sets it again. One that was already stored then, which can be any of the first 17 results taken after the clear, may not, because its event may have been counted before the clear.
 
 Conditional writes
 ~~~~~~~~~~~~~~~~~~
@@ -330,7 +330,7 @@ At the ports this gives two windows. ``snap_ready`` is low at the first five ris
    * - ``rst_n`` alone
      - ``snap_ready`` and ``beam_valid`` fall at once. The writer, both halves, the reader, the lanes, the FIFO and the output are cleared, and every result not yet taken is lost. The core's enable and shift copy are cleared. The ring registers keep their values. CORE_RESET reads 1, and SHIFT and WEIGHT_DATA words are refused with WRITE_REJECTED. After the settle window the writer is waiting, and if ENABLE is 1 the core copies SHIFT and enables (see above). Weight memory contents are kept. Events (errors, frame completions, saturated results) that were not yet handed to the ring node are lost. A saturated result that was stored in the FIFO before the reset and then discarded may or may not have set SATURATED. The ERROR bits keep their values, and a read of ERROR in the first ring cycle after the reset returns them. A core reset that falls within a weight handover can lose the one or two words of that handover without an error, so software that resets the core during a weight load reloads the weights.
    * - ``ring_rst_n`` alone
-     - ``ring_out_valid`` falls at once and bytes are not taken. Every register returns to its reset value, so ENABLE is 0 and the core completes the frames it holds with its current shift copy, and stops. Staged weight words are lost, and a weight word being handed over may or may not be written. After the reset the node expects byte 0 of a packet, and a read of ERROR as its first packet returns 0 in every bit, SATURATED included, unless an event is counted before the read is taken. Events that were pending in the core when the reset arrived, or that the core raised during the reset or the settle window, may or may not be counted. This holds for saturated results as for the frame events. Later events are counted. Software reloads the weights after a ring reset.
+     - ``ring_out_valid`` falls at once and bytes are not taken. Every register returns to its reset value, so ENABLE is 0 and the core completes the frames it holds with its current shift copy, and stops. Staged weight words are lost, and a weight word being handed over may or may not be written. After the reset the node expects byte 0 of a packet, and a read of ERROR as its first packet returns 0 in every bit, SATURATED included, unless an event is counted before the read is taken. Events that were pending in the core when the reset arrived, or that the core raised during the reset or the settle window, may or may not be counted. This holds for saturated results as for the frame events. Later events are counted. If the core raised no other event from 16 ``ring_clk`` cycles before ``ring_rst_n`` fell, a frame or bin error raised by a beat that the core takes before the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises is not counted, and one raised by a beat taken after the fourth rising edge is counted. Software reloads the weights after a ring reset.
    * - both
      - each domain as above
 
