@@ -1,7 +1,7 @@
 Berea-BF design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers`` or ``ring_access``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,58 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - minor
      - Corrected. The total stays under 5 mV against 36 mV.
      - the sign-off IR check of runs L9 and L11
+   * - E1
+     - A result of exactly 32,767 or -32,768, or one step inside, reaches the port with the same value as a clipped one, so a flag taken from the output word would report it.
+     - serious
+     - The flag comes from the value before saturation, compared against both limits.
+     - ``saturation`` (frame with results at and one step inside each limit in I and Q, ERROR polled through it)
+   * - E2
+     - Only I clips, or only Q, at either limit.
+     - moderate
+     - The four limit compares (I and Q, above and below) feed one OR.
+     - ``saturation`` (frame with 32,768 and -32,769 in I and Q, and values far beyond both limits)
+   * - E3
+     - Software clears SATURATED while a clipped result waits in the FIFO with ``beam_ready`` low. The event was raised when the result was stored, so the result does not set the bit again when it is taken.
+     - moderate
+     - The interface states it: a result stored before the clear may not set the bit again, one stored after it does.
+     - ``saturation`` (backlog case)
+   * - E4
+     - A saturation event is counted in the ring cycle in which software writes 1 to bit 3.
+     - minor
+     - The bit stays set, as for every ERROR bit.
+     - ``saturation`` (meeting set and clear)
+   * - E5
+     - Software that cleared all errors by writing 7 leaves SATURATED set, and a write of 1 to another bit must not clear it.
+     - minor
+     - Each bit clears alone. The bench's clears write 0xF.
+     - ``saturation`` (each bit cleared alone, both ways), ``ring_access``
+   * - E6
+     - The saturation event arrives while another event's handshake is in progress and waits for it.
+     - moderate
+     - The worst case is 12 ring edges after the result is stored (the specification, Events), inside the interface bound of 16 after it is taken.
+     - ``saturation`` (32 trials with a frame error a few cycles ahead, figure ``saturated_latency_ring_cycles``)
+   * - E7
+     - A core reset arrives with a saturation event pending in the core.
+     - moderate
+     - The event is lost, and the bit keeps its value and is read right after the reset.
+     - ``saturation_resets``
+   * - E8
+     - A ring reset arrives with saturated results flowing.
+     - moderate
+     - The bit returns to 0 and the first read after the reset returns 0. Results stored later set it again.
+     - ``saturation_resets``
+   * - E9
+     - A saturation event and a frame completion meet in one handshake.
+     - minor
+     - Both are taken from the held flags, so FRAME_COUNT steps and SATURATED is set.
+     - ``workload`` (79 clipped components, ERROR exactly 8 and FRAME_COUNT after the frames)
+   * - E10
+     - A register added by the ECO joins a clock leaf that already drives the kit's fanout limit of 8, or lengthens a scan chain that the scan test expects at its old length.
+     - moderate
+     - The ECO stage takes the nearest leaf below the limit. Chain lengths are traced from the final netlist.
+     - sign-off electrical and clocks checks, the scan shift simulation of the final netlist
+   * - E11
+     - The ECO joins start nets by name, and a changed 1.0 build could give a name to another function.
+     - serious
+     - The ECO stage first checks each named net's function by simulation on the 1.0 netlist, and sign-off proves the result against the 1.1 RTL.
+     - the ECO stage of ``make final``, sign-off equiv and rtl checks
