@@ -33,6 +33,11 @@ max = 16384
 figure = "bench_max_frame_latency_cycles"
 max = 16402
 
+# the interface bounds SATURATED at 16 ring cycles after the clipped result is taken
+[[goal]]
+figure = "bench_saturated_latency_ring_cycles"
+max = 16
+
 # the release setting for IHP blocks of over 10,000 cells, where the kit's extra rules take over an hour on one core
 [decks]
 extra_rules = false
