@@ -53,10 +53,13 @@ own-checks: final
 	done; \
 	exit $$status
 
+# the clock report of the own checks reads the sign-off run's extracted parasitics
+SIGNOFF_PARASITICS = build/signoff/$(notdir $(basename $(CONFIG)))/parasitics
+
 signoff: final $(ECO_SYNTH_NETLIST)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS) || status=1; \
 	exit $$status
 
 # small picture of the routed layout for the README
