@@ -115,5 +115,6 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # extracted parasitics leave only the spread between extractions for the hold margin to cover
 export ROUTED_HOLD_MARGIN = 0.05
 
-# fill cells only: decap cells break Metal1 spacing, and the chip fills metal itself
+# fill cells only, and the chip fills metal itself. decap cells gave no DRC marker (run D1), but they
+# change the base layers across the block, which the release 1.1 ECO keeps
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
