@@ -166,6 +166,26 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 436,741
      - `release`_
 
+   * - D1
+     - routed, release 1.0 layout filled with decap cells, DRC alone (commit f6892d0)
+     - +1.75
+     - 0
+     - +0.206 / +0.090
+     - 0
+     - 0
+     - 436,741
+     - `decap`_
+
+   * - L13
+     - release 1.1: functional ECO on the release 1.0 layout, whole sign-off run (commit 47841d3)
+     - +1.74
+     - 0
+     - +0.249 / +0.087
+     - 0
+     - 0
+     - 437,111
+     - `release 1.1`_
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst
@@ -173,6 +193,8 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
 .. _rebuild: rebuild.rst
 .. _floorplan: floorplan.rst
 .. _release: release.rst
+.. _decap: decap.rst
+.. _release 1.1: release_1_1.rst
 
 The mutation check of the testbench is recorded apart, in `mutants`_.
 

@@ -21,3 +21,25 @@ The sign-off command's mutation check draws 30 mutants over all modules and 20 m
      - Not observable. The lane's clock gate stays open and its finish follows the sample's last flag alone, which is only high with a valid sample. A false finish from a value left over after a very short core reset clears before lane 0 shifts.
 
 For the four that were not caught, every output of the design and of each mutant was recorded at every edge of both clocks over all twelve runs, and they were identical. The draw after the new check: 28 of 30 and 18 of 20 caught, three set aside by the command's rule and one proved equivalent.
+
+Release 1.1
+-----------
+
+The draw on the release 1.1 sources (the copy that ``eco/eco.mk`` patches, with the new bench runs ``saturation`` and ``saturation_resets``) caught 29 of 30 and 18 of 20. Three mutants were set aside by the command's rule (6, 7 and 10, which change only a RAM's idle pins, unused reads or the order of words) and redrawn, and one was proved equivalent.
+
+The settle-window mutant (``settle_count[1]`` inverted) is now caught. The Berea-BF interface, Resets, states which errors are counted around the ring reset, and the ``saturation_resets`` run raises a bin error by a beat taken before the third ``ring_clk`` edge after ``ring_rst_n`` rises, which the design discards and the mutant counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Reason
+   * - ``snapshot_reader.sv`` line 127, ``u_reader.active`` stuck at 1
+     - The weight memories are also read while the reader is idle, which costs power and changes no port. The read data reaches only the lanes' weight registers and is overwritten before any product uses it, and a write that meets such a read still writes. It shows only at the macros' chip select and read enable pins inside the block, and the sign-off command's bench may not reach inside the design, so no check was added.
+   * - ``mac_lane.sv`` line 121, lane 1 ``input_valid`` stuck at 1
+     - Lane 1's clock gate stays open, which costs power and changes no port, since the lane's finish still follows the sample's last flag, which is high only with a valid sample. It shows only at the clock gate's enable inside the block, for the same reason not checked.
+   * - ``ring_node.sv`` line 107, ``phase == PHASE_DATA`` stuck at 1
+     - As in release 1.0: the header bytes also pass through the byte assembly register, which the data bytes refill before any word is used. Not checked again for 1.1.
+
+Run: ``make lock-bench`` on commit f9f5c81 (sign-off function checks of ``signoff/berea_bf_eco.toml``), and the same checks on the bench's worktree before it was taken into ``eco/bench.patch``.

@@ -16,3 +16,21 @@ berea_bf,setup_slack_ns,1.73621
 berea_bf,synth_cells,20947
 berea_bf,timed_endpoints,15078
 berea_bf,wire_length_um,1.65371e+06
+berea_bf_eco,bench_frame_cycles,16384
+berea_bf_eco,bench_frame_latency_cycles,16402
+berea_bf_eco,bench_saturated_latency_ring_cycles,12
+berea_bf_eco,bench_workload_end_ns,1.72984e+06
+berea_bf_eco,bench_workload_start_ns,496448
+berea_bf_eco,cell_area_um2,437111
+berea_bf_eco,core_area_um2,3.01232e+06
+berea_bf_eco,die_area_um2,3.08956e+06
+berea_bf_eco,excepted_endpoints,519
+berea_bf_eco,exceptions,17
+berea_bf_eco,hold_slack_ns,0.086624
+berea_bf_eco,max_delays_ns,8
+berea_bf_eco,period_ns,8.695
+berea_bf_eco,power_mw,26.6318
+berea_bf_eco,setup_slack_ns,1.73618
+berea_bf_eco,synth_cells,20920
+berea_bf_eco,timed_endpoints,15096
+berea_bf_eco,wire_length_um,1.65693e+06
