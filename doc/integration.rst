@@ -1,9 +1,9 @@
 Berea-BF integration notes
 ==========================
 
-Berea-BF is the sub-band beamformer of the sonar chip, delivered as one flat hard block, ``berea_bf``, in IHP SG13G2. The die is 2,079.755 x 1,485.54 um with a keep-out in its south-east corner for the chip's process monitor. The block runs on two asynchronous clocks (``clk`` at 115 MHz and ``ring_clk`` at 25 MHz) and contains ten SRAM macros and 26,088 standard cells, fill cells not counted. The chip carries one instance. The ports and registers are defined in the Berea-BF interface, and the design in the Berea-BF specification.
+Berea-BF is the sub-band beamformer of the sonar chip, delivered as one flat hard block, ``berea_bf``, in IHP SG13G2. The die is 2,079.755 x 1,485.54 um with a keep-out in its south-east corner for the chip's process monitor. The block runs on two asynchronous clocks (``clk`` at 115 MHz and ``ring_clk`` at 25 MHz) and contains ten SRAM macros and 26,103 standard cells, fill cells not counted. The chip carries one instance. The ports and registers are defined in the Berea-BF interface, and the design in the Berea-BF specification.
 
-Figures come from run L11 of the Runs record, the whole sign-off run on a clean checkout of commit 133fa09, which gave SIGNOFF PASS with every check run and every own check of the project passed. L11 keeps the placement and clock tree of layout run L11, whose routed reports give the few figures marked L9. `Figures`_ tells how to print the figures of these notes for a later run.
+This is release 1.1, which adds SATURATED to the ERROR register (the Berea-BF interface, Register ring). It was made as a functional ECO on the release 1.0 layout, whose placement, clock tree, pins and outline it keeps apart from 15 added cells, so the pins, views and timing of release 1.0 still hold where these notes give no new figure. Figures come from run L13 of the Runs record, the whole sign-off run of release 1.1 on a clean checkout of commit 47841d3, which gave SIGNOFF PASS with every check run and every own check of the project passed. The few figures marked L9 come from the routed reports of layout run L9, whose placement and clock tree both releases keep. `Figures`_ tells how to print the figures of these notes for a later run.
 
 Views
 -----
@@ -50,7 +50,7 @@ A LEF view must leave the keep-out free of obstructions below TopMetal1 and must
 Pins
 ----
 
-The 145 signal pins lie on the north, west and east edges, and the south edge has none. West and east pins are Metal3 shapes 0.72 x 0.20 um on a 2.52 um pitch, with centres at x = 0.36 um and x = 2,079.395 um. North pins are Metal4 shapes 0.20 x 0.72 um on a 2.40 um pitch, with centres at y = 1,485.18 um. Every pin shape touches the die edge, and no signal pin uses Metal5. Positions are pin centres in block coordinates, read from the PINS section of the final DEF of run L11. The order runs west to east on the north edge and south to north on the west and east edges.
+The 145 signal pins lie on the north, west and east edges, and the south edge has none. West and east pins are Metal3 shapes 0.72 x 0.20 um on a 2.52 um pitch, with centres at x = 0.36 um and x = 2,079.395 um. North pins are Metal4 shapes 0.20 x 0.72 um on a 2.40 um pitch, with centres at y = 1,485.18 um. Every pin shape touches the die edge, and no signal pin uses Metal5. Positions are pin centres in block coordinates, read from the PINS section of the final DEF of run L13. The order runs west to east on the north edge and south to north on the west and east edges.
 
 The ring pins sit above the ring node in the north-west pocket. The test, reset and clock group sits above the central gap of the macro rows (x = 863.44 to 923.44 um), with ``clk`` at x = 893.28 um, 0.16 um west of the gap centre. The west and east groups are centred on channel M (y = 617.04 to 868.50 um), and the east group lies more than 300 um above the keep-out.
 
@@ -232,14 +232,14 @@ The power pins ``VDD`` and ``VSS`` are the TopMetal1 straps of the block. They a
      - 37.8
      - 11.12 to 1,474.42
 
-The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the pads of the chip to the cell and macro supply pins. The chip grid and the block grid share it, because their drops add. The sign-off IR check of run L11 fed each net from ideal sources at its 54 TopMetal1 pin shapes, with instance powers from the workload run, 26.6 mW in the sign-off power check.
+The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the pads of the chip to the cell and macro supply pins. The chip grid and the block grid share it, because their drops add. The sign-off IR check of run L13 fed each net from ideal sources at its 54 TopMetal1 pin shapes, with instance powers from the workload run, 26.6 mW in the sign-off power check.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 22 28 40
 
    * - Rail
-     - Block drop, run L11
+     - Block drop, run L13
      - Left for the chip grid
      - Worst point
    * - ``VDD``
@@ -258,21 +258,21 @@ Reserved Metal5 tracks and metal fill
 
 One horizontal Metal5 track in four is reserved across the whole die for chip routes from the receive front-end to the pad ring. In block coordinates the Metal5 tracks have a pitch of 0.42 um from an offset of 0.42 um above the lower die edge, and every fourth track from the first is reserved. The reserved centre lines therefore lie at y = 0.42 + 1.68k um for k = 0 to 884. That is 885 tracks, the first at y = 0.42 um and the last on the north die edge at y = 1,485.54 um. The chip routes on them with wires up to 0.20 um wide, and they cross the keep-out too.
 
-The block keeps its Metal5 shapes 0.31 um from the centre line of each reserved track (half the chip wire and the kit spacing of 0.21 um). Shapes 0.39 um or wider that run alongside for 1 um or more keep 0.34 um, because the kit spacing for wide metal is 0.24 um. Between two reserved tracks this leaves a band of 1.00 um for a wide shape. The rule report of run L11 checked 57,786 block Metal5 shapes and found none inside these distances.
+The block keeps its Metal5 shapes 0.31 um from the centre line of each reserved track (half the chip wire and the kit spacing of 0.21 um). Shapes 0.39 um or wider that run alongside for 1 um or more keep 0.34 um, because the kit spacing for wide metal is 0.24 um. Between two reserved tracks this leaves a band of 1.00 um for a wide shape. The rule report of run L13 checked 57,799 block Metal5 shapes and found none inside these distances.
 
-The block GDS carries no metal fill and no no-fill markers. The GDS of run L11 has no shape on the kit's fill datatype (22) or no-fill datatype (23), and the sign-off of the block does not judge metal density. The fill of the chip covers the block in the same pass as the rest of the die, and it must keep clear of the reserved tracks by the same distances.
+The block GDS carries no metal fill and no no-fill markers. The GDS of run L13 has no shape on the kit's fill datatype (22) or no-fill datatype (23), and the sign-off of the block does not judge metal density. The fill of the chip covers the block in the same pass as the rest of the die, and it must keep clear of the reserved tracks by the same distances.
 
 Keep-out
 --------
 
-The keep-out is the south-east corner at x = 1,663.805 um or more and y = 371.385 um or less, 415.95 x 371.385 um, which is one fifth of the die width by one quarter of its height. It is meant for the process monitor of the chip. The table gives what the final DEF of run L11 holds inside it.
+The keep-out is the south-east corner at x = 1,663.805 um or more and y = 371.385 um or less, 415.95 x 371.385 um, which is one fifth of the die width by one quarter of its height. It is meant for the process monitor of the chip. The table gives what the final DEF of run L13 holds inside it.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 54
 
    * - Block content
-     - Inside the keep-out, run L11
+     - Inside the keep-out, run L13
    * - cells, including fill and tie cells
      - none placed, and the rows end at its west edge
    * - signal and clock wiring, Metal1 to Metal5
@@ -310,9 +310,9 @@ Clocks
      - 0.311
      - 0.213
 
-The insertion delay is the mean arrival of the rising edge at the register clock pins after it passes the block pin. It comes from the sign-off clock check of run L11 in the ``func`` mode, at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and -40 C (fast). The registers behind the ports lie close to the mean. The 113 port registers of ``clk`` are within 0.081 ns of it at the slow corner and 0.019 ns at the fast corner, and the 18 port registers of ``ring_clk`` within 0.007 ns. Clock slew at the registers is at most 52.4 ps at the typical corner.
+The insertion delay is the mean arrival of the rising edge at the register clock pins after it passes the block pin. It comes from the sign-off clock check of run L13 in the ``func`` mode, at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and -40 C (fast). The registers behind the ports lie close to the mean. The 113 port registers of ``clk`` are within 0.081 ns of it at the slow corner and 0.019 ns at the fast corner, and the 18 port registers of ``ring_clk`` within 0.016 ns. Clock slew at the registers is at most 52.4 ps at the typical corner.
 
-The latest register arrival of ``clk`` is 1.884 ns at the slow corner without derates (the project's clock report on the extracted parasitics of run L11). The ten macro clock pins are taken early from the tree on purpose, because the macro inputs have a long hold time. They lead the registers that drive their inputs by 0.693 to 0.785 ns at the slow corner and 0.292 to 0.368 ns at the fast corner, with a clock slew of at most 0.063 ns at the macro pins (run L9).
+The latest register arrival of ``clk`` is 1.884 ns at the slow corner without derates (the project's clock report on the extracted parasitics of run L13). The ten macro clock pins are taken early from the tree on purpose, because the macro inputs have a long hold time. They lead the registers that drive their inputs by 0.693 to 0.785 ns at the slow corner and 0.292 to 0.368 ns at the fast corner, with a clock slew of at most 0.063 ns at the macro pins (run L9).
 
 The block needs no phase relation between the two clocks. Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns, with a 5% derate on cells and nets.
 
@@ -321,7 +321,7 @@ Port timing
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. Minimum delays are zero. The maximum delays in the table are the budget outside the block. The constraints refer them to the clock arrival at one register clock pin, the one nearest the mean arrival of its clock, which a helper of the sign-off installation chooses for each layout. An input delay of 3.5 ns therefore lets the data reach the pin 3.5 ns after the clock edge reaches the registers of the block. An output delay of 4.0 ns keeps 4.0 ns for the path outside before the next such edge.
 
-Restated against the clock pin, the insertion delay of `Clocks`_ is added to an input delay and subtracted from an output delay. The last two columns do this with the insertion delays of run L11, and they move with each layout. The Berea-BF specification, Timing budgets, gives what the budgets leave inside the block.
+Restated against the clock pin, the insertion delay of `Clocks`_ is added to an input delay and subtracted from an output delay. The last two columns do this with the insertion delays of run L13, and they move with each layout. The Berea-BF specification, Timing budgets, gives what the budgets leave inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +414,7 @@ The register ring is a byte-wide chain through the blocks of the chip on ``ring_
 Scan and test
 -------------
 
-There are nine scan chains, and each flop is on a chain of its own clock domain, so no lockup latches are needed. The chains are stitched by location after placement, so their lengths and order change with each layout and are traced from the delivered netlist. The lengths below were traced from the netlist of run L11, and all 3,548 scan flops are on a chain. Each scan port has a buffer at its pin.
+There are nine scan chains, and each flop is on a chain of its own clock domain, so no lockup latches are needed. The chains are stitched by location after placement, so their lengths and order change with each layout and are traced from the delivered netlist. The lengths below were traced from the netlist of run L13, and all 3,552 scan flops are on a chain. The release 1.1 ECO added one flop each to chains 0, 1, 6 and 8. Each scan port has a buffer at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -423,15 +423,15 @@ There are nine scan chains, and each flop is on a chain of its own clock domain,
    * - Chain
      - Ports
      - Clock
-     - Flops, run L11
+     - Flops, run L13
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk``
-     - 408
+     - 409
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk``
-     - 407
+     - 408
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
      - ``clk``
@@ -451,7 +451,7 @@ There are nine scan chains, and each flop is on a chain of its own clock domain,
    * - 6
      - ``scan_in[6]`` to ``scan_out[6]``
      - ``clk``
-     - 405
+     - 406
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
@@ -459,21 +459,21 @@ There are nine scan chains, and each flop is on a chain of its own clock domain,
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``ring_clk``
-     - 303
+     - 304
 
 A tester shifts the chains as below. It is the sequence of the project's scan shift simulation.
 
 #. With both clocks stopped, hold ``rst_n`` and ``ring_rst_n`` high and set ``test_mode`` to 1. The reset synchronizers are then bypassed, and the reset ports act on the registers directly.
 #. Set ``scan_en`` to 1. The clock gates are forced on and the SRAM enables are held off, so shifting writes no macro.
-#. Run ``clk`` and ``ring_clk`` together from one tester clock at up to 20 MHz. Drive ``scan_in`` and read ``scan_out`` at the falling edge. A bit reaches ``scan_out`` after as many edges as its chain has flops, 408 for the longest chain of run L11.
+#. Run ``clk`` and ``ring_clk`` together from one tester clock at up to 20 MHz. Drive ``scan_in`` and read ``scan_out`` at the falling edge. A bit reaches ``scan_out`` after as many edges as its chain has flops, 409 for the longest chain of run L13.
 #. To return to functional operation, stop the clocks, set ``scan_en`` and ``test_mode`` to 0, and reset both domains as at power-up with the clocks running. The registers that drive the SRAM inputs have a synchronous reset, so a macro can be written with shifted data at the first clock edge. Software loads the weights again after a test.
 
-No constraint mode times a capture cycle (``scan_en`` low with ``test_mode`` high), and the project has generated no test patterns. In such a cycle the SRAM enables follow the logic, so a capture can write a macro. The project's scan shift simulation of the netlist of run L11 shifted a pattern through all nine chains and passed, as did the four-state reset simulation of the same netlist. In functional operation ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` follows the last flop of its chain and toggles.
+No constraint mode times a capture cycle (``scan_en`` low with ``test_mode`` high), and the project has generated no test patterns. In such a cycle the SRAM enables follow the logic, so a capture can write a macro. The project's scan shift simulation of the netlist of run L13 shifted a pattern through all nine chains and passed, as did the four-state reset simulation of the same netlist. In functional operation ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` follows the last flop of its chain and toggles.
 
 SRAM test pins
 --------------
 
-The BIST port of each SRAM macro is tied off inside the block and is not brought to a pin. ``A_BIST_EN`` is low, so each macro always runs from its functional port. In the netlist of run L11 each tied pin has a tie cell of its own, 223 on each snapshot macro and 111 on each weight macro, 1,558 in all.
+The BIST port of each SRAM macro is tied off inside the block and is not brought to a pin. ``A_BIST_EN`` is low, so each macro always runs from its functional port. In the netlist of run L13 each tied pin has a tie cell of its own, 223 on each snapshot macro and 111 on each weight macro, 1,558 in all.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +529,7 @@ Figures
 
 ``scripts/integration_figures.py`` prints the figures of these notes under the same headings. It reads a layout run's folder (``final/`` and ``routed/``), the sign-off run's folder (``report.json`` and the IR logs) and, with ``--rules``, the layout rule report. It also reads the constraint files and the flow settings of the checkout. With ``--rst`` it prints the pin tables as list tables. For a build from a clean checkout it runs as::
 
-    python3 scripts/integration_figures.py build/flow build/signoff/berea_bf \
+    python3 scripts/integration_figures.py build/flow build/signoff/berea_bf_eco \
       --rules build/rules/report/rules_report.txt --rst
 
-The figures of run L11 were printed from the folders of that run in the same way, in about 15 seconds. The script warns when the sign-off run read a DEF other than that of the layout run.
+The figures of run L13 were printed from the folders of that run in the same way, in about 15 seconds. The script warns when the sign-off run read a DEF other than that of the layout run.

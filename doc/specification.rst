@@ -3,7 +3,7 @@ Berea-BF specification
 
 Berea-BF is the sub-band beamformer of a forward-looking multibeam sonar. It forms 48 receive beams in each of four sub-bands from a 32-element line array. A frame of 64 frequency bins arrives every 256 us (29,440 cycles of the 115 MHz core clock). The block writes it into a ping-pong corner-turn buffer, reads it back bin by bin and multiplies it against stored weights in six complex multiply-accumulate lanes. Each result is rounded, shifted, saturated to 16-bit I/Q and sent on the beam output with its beam and bin tags. A register-ring node on its own 25 MHz clock holds the configuration and status and loads the weights between pings.
 
-The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 26,088 standard cells after routing (run L11). The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
+The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 26,103 standard cells after routing in release 1.1 (run L13), 15 more than release 1.0 (run L11). The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
 
 Units
 -----
@@ -558,7 +558,7 @@ The static drop limit is 3% of the supply on each rail, 36 mV at 1.2 V. It count
      -
      - under 5 mV
 
-The grid is therefore set by pin access, electromigration and the routing space on Metal5 rather than by the drop. With the activity of the workload run, the whole sign-off run L11 gave 26.6 mW over the frames of the workload and a static drop of 0.11% (1.35 mV).
+The grid is therefore set by pin access, electromigration and the routing space on Metal5 rather than by the drop. With the activity of the workload run, the whole sign-off run L11 gave 26.6 mW over the frames of the workload and a static drop of 0.11% (1.33 mV), and run L13 of release 1.1 gave the same to the figures shown.
 
 Clock tree
 ----------
@@ -589,6 +589,11 @@ Scan
 ----
 
 Each register is a scan flop on a chain of its clock domain. There are eight chains on ``clk`` (``scan_in[0..7]`` to ``scan_out[0..7]``) and one on ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``). Flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. Scan flops and all cells with five or more signal pins get one site of padding on each side, and only fill cells may stand in the padding. Project scripts run a scan shift simulation through each chain and a four-state reset simulation.
+
+Release 1.1 in the layout
+-------------------------
+
+Release 1.1 adds the saturation flag to the release 1.0 layout as a functional ECO, with four registers and eleven gates and no other cell moved. The flag register stands in the output stage beside ``rounded_valid``. Its data gate takes the four limit compares (I and Q, above and below) from nets of the existing saturation logic, so the shift and compare logic is not built twice. Its output is the one new long wire, about 1.6 mm from the output stage to the core side of the ring node, where the pending and held flags stand beside their siblings. The ERROR bit and its read path stand beside ERROR bit 2. Each new register is on a clock leaf that stays within the fanout limit of 8 and follows the register beside it on that register's chain, so chains 0, 1 and 6 on ``clk`` and chain 8 on ``ring_clk`` are one flop longer. The clock tree is that of release 1.0 with four more sinks. The Runs record gives the ECO's figures.
 
 Timing budgets
 --------------
