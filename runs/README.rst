@@ -186,6 +186,16 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 437,111
      - `release 1.1`_
 
+   * - L14
+     - release 1.1, release run (commit 05af506) and hand-off views
+     - +1.74
+     - 0
+     - +0.249 / +0.087
+     - 0
+     - 0
+     - 437,111
+     - `release 1.1`_
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst

@@ -3,7 +3,7 @@ Release 1.1: the saturation flag as a functional ECO
 
 Release 1.1 adds SATURATED, bit 3 of ERROR, which the output stage raises when it stores a result with I or Q clipped. The reason is the review of the interface: SHIFT sets the gain, and nothing told software that its setting clipped beams. The RTL of release 1.0 stays in ``rtl/`` so that the 1.0 layout rebuilds from it. The change is ``eco/rtl.patch`` (45 changed lines in the output stage, the ring node and the top) and ``eco/bench.patch`` (bench and model), which ``make`` applies to a copy in ``build/eco/src``. Sign-off of 1.1 uses ``signoff/berea_bf_eco.toml``, with the locked limits, a ``[frozen]`` table on the 1.0 layout and its own goals.
 
-Run L13 is the whole sign-off run of release 1.1 (``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 47841d3). Run L14 is its release run.
+Run L13 is the whole sign-off run of release 1.1 (``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 47841d3). Run L14 is its release run (``make signoff SIGNOFF_ARGS=--release`` and ``make handoff`` on a clean checkout of commit 05af506, which holds L13's record).
 
 The ECO stage
 -------------
@@ -94,3 +94,19 @@ What the figures rest on
 ------------------------
 
 The static drop comes from ideal supplies at the 54 TopMetal1 pin shapes of each rail, with instance powers from the workload run, as in 1.0. The chip grid adds its own drop. The power comes from activity without cell delays, so glitch power is left out. Three mutants of each draw are set aside by the sign-off command's rule (they change only a RAM's idle pins, unused reads or the order of words) and not proved. The kit's extra DRC rules are left out of the whole run, as the release setting for blocks of this size allows, and run apart on the layout (``signoff/berea_bf_extra_rules.toml``).
+
+The release run
+---------------
+
+L14 rebuilt both layouts from the clean checkout of 05af506: the release 1.0 DEF again equalled the 1.0 release run's (md5 d7ab9f3c) and the 1.1 DEF equalled L13's (md5 41694e02). The sign-off command gave SIGNOFF PASS with 31 checks at the release bars, the record check among them (20 of 20 figures within 2% of L13's), and every own check passed::
+
+    PASS  frozen       7 of 7 items passed, 180 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS berea_bf_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``make handoff`` then built every view from the 1.1 database and read each back. Its first attempt, on the checkout of L13's documents (commit eb7eb70), stopped at the copy check: the hand-off took its database from the 1.0 variant, and the DEF of the 1.1 layout did not match it (361,041 against 361,126 instances). Commit 05af506 takes the database of the ECO's variant. In L14 the stand-alone SDC agreed with sign-off within 0.1 ps at every corner and mode, and the Liberty models within 2.2 ps (slow) and 0.8 ps (fast), with the 11 reset and ``scan_in`` ports listed apart as in release 1.0 (optimistic by up to 1.72 ns)::
+
+    same_layout: build/handoff/berea_bf.def matches the database (361041 instances, 147 ports)
+    check_netlist: 26113 instances and 22 signal ports in both
+    timing model slow_1p08V_125C: 242 port slacks compared, largest difference 2.2 ps (tolerance 5.0 ps); 11 ports under a path delay bound listed apart
+    == every check passed

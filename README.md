@@ -35,7 +35,7 @@ Figures come from the whole sign-off run L13 of release 1.1 (`make signoff SIGNO
 
 ## Status
 
-The whole sign-off run L13 of release 1.1 gives **SIGNOFF PASS** (30 checks, the frozen check among them), and every own check of the project passes on it: the floorplan check, the SRAM input drivers, the three manufacturability rule counts at zero, the clock report, the scan shift simulation through all nine chains and the four-state reset simulation. `signoff/pending` is empty. This is release 1.1 of Berea-BF, tagged v1.1. Release 1.0 (runs L11 and L12) stays buildable from its tag v1.0, and from this tree by `make release-1.0`, which `signoff run signoff/berea_bf.toml` judges.
+The whole sign-off run L13 of release 1.1 gives **SIGNOFF PASS** (30 checks, the frozen check among them), and every own check of the project passes on it: the floorplan check, the SRAM input drivers, the three manufacturability rule counts at zero, the clock report, the scan shift simulation through all nine chains and the four-state reset simulation. `signoff/pending` is empty. The release run L14 (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout of commit 05af506, which records L13's figures) gives SIGNOFF PASS with 31 checks, the record check among them, on a layout equal to L13's, and every hand-off view passes its read-back check. This is release 1.1 of Berea-BF, tagged v1.1 at commit 05af506. Release 1.0 (runs L11 and L12) stays buildable from its tag v1.0, and from this tree by `make release-1.0`, which `signoff run signoff/berea_bf.toml` judges.
 
 ### Changes since release 1.0
 
@@ -68,7 +68,7 @@ RTL freeze: the release 1.0 RTL is frozen at commit 878d3bd and stays in `rtl/`.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's self-checks (release 1.0 and 1.1), the sign-off command's lock, design, bench, coverage and mutant checks on the release 1.1 sources, synthesis with the SRAM input check, the flow through placement with scan, equivalence of the placed netlist with the 1.0 RTL, the early sign-off on the placed design, the floorplan check, the flow to GDS with the release 1.1 ECO, and equivalence of the final netlist with the 1.1 RTL.
+The test command is `make ci`. It runs the reference model's self-checks (release 1.0 and 1.1), the sign-off command's lock, design, bench, coverage and mutant checks on the release 1.1 sources, synthesis with the SRAM input check, the flow through placement with scan, equivalence of the placed netlist with the 1.0 RTL, the early sign-off on the placed design, the floorplan check, the flow to GDS with the release 1.1 ECO, and equivalence of the final netlist with the 1.1 RTL. It took about nine minutes on this machine.
 
 `make signoff` rebuilds the level from a clean checkout to GDS, release 1.0 and the release 1.1 ECO on it, runs the whole sign-off command on release 1.1 (`signoff/berea_bf_eco.toml`) and then the project's own checks (floorplan, SRAM input drivers, the three manufacturability rules, clock insertion delay and skew, the scan shift simulation through every chain and the four-state reset simulation), and fails at the end if any of them failed. `make final` stops at the GDS of release 1.1, after both ECO stages on the routed database, `make release-1.0` at the release 1.0 layout, and `make place-report` at placement. `make handoff`, after `make signoff`, builds the hand-off views into `build/handoff` and reads each back. The kit's extra DRC rules run apart, with `signoff run signoff/berea_bf_extra_rules.toml --only drc`.
 
