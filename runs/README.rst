@@ -196,6 +196,16 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 437,111
      - `release 1.1`_
 
+   * - L15
+     - release 1.0 layout rebuilt from the release 1.1 tree, whole sign-off run of release 1.0 (commit 0a201a0)
+     - +1.74
+     - 0
+     - +0.249 / +0.082
+     - 0
+     - 0
+     - 436,741
+     - `release 1.1`_
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst

@@ -110,3 +110,8 @@ L14 rebuilt both layouts from the clean checkout of 05af506: the release 1.0 DEF
     check_netlist: 26113 instances and 22 signal ports in both
     timing model slow_1p08V_125C: 242 port slacks compared, largest difference 2.2 ps (tolerance 5.0 ps); 11 ports under a path delay bound listed apart
     == every check passed
+
+Release 1.0 from the same tree
+------------------------------
+
+Run L15 judged the release 1.0 layout as this tree rebuilds it, with its own configuration: ``signoff run signoff/berea_bf.toml -j 8`` on commit 0a201a0, after ``make final`` had rebuilt ``build/flow/release_1_0`` (the DEF of the 1.0 release run again). It gave SIGNOFF PASS with 30 checks, the record check among them (19 of 19 figures within 2% of L11's), in 13 minutes. The project's own checks were not run on it, since they were run on the same layout in L11 and L12.

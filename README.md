@@ -35,7 +35,7 @@ Figures come from the whole sign-off run L13 of release 1.1 (`make signoff SIGNO
 
 ## Status
 
-The whole sign-off run L13 of release 1.1 gives **SIGNOFF PASS** (30 checks, the frozen check among them), and every own check of the project passes on it: the floorplan check, the SRAM input drivers, the three manufacturability rule counts at zero, the clock report, the scan shift simulation through all nine chains and the four-state reset simulation. `signoff/pending` is empty. The release run L14 (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout of commit 05af506, which records L13's figures) gives SIGNOFF PASS with 31 checks, the record check among them, on a layout equal to L13's, and every hand-off view passes its read-back check. This is release 1.1 of Berea-BF, tagged v1.1 at commit 05af506. Release 1.0 (runs L11 and L12) stays buildable from its tag v1.0, and from this tree by `make release-1.0`, which `signoff run signoff/berea_bf.toml` judges.
+The whole sign-off run L13 of release 1.1 gives **SIGNOFF PASS** (30 checks, the frozen check among them), and every own check of the project passes on it: the floorplan check, the SRAM input drivers, the three manufacturability rule counts at zero, the clock report, the scan shift simulation through all nine chains and the four-state reset simulation. `signoff/pending` is empty. The release run L14 (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout of commit 05af506, which records L13's figures) gives SIGNOFF PASS with 31 checks, the record check among them, on a layout equal to L13's, and every hand-off view passes its read-back check. This is release 1.1 of Berea-BF, tagged v1.1 at commit 05af506. Release 1.0 (runs L11 and L12) stays buildable from its tag v1.0, and from this tree by `make release-1.0`, which `signoff run signoff/berea_bf.toml` judges (run L15 on commit 0a201a0: SIGNOFF PASS, 30 checks, figures within 2% of L11's).
 
 ### Changes since release 1.0
 
