@@ -46,3 +46,39 @@ Every deck finished, none with a marker, and the sign-off command's DRC check pa
     SIGNOFF PARTIAL berea_bf_extra_rules (not signed off): 1 passed; not run: lock, design, bench, ...
 
 The latch-up deck for LU.c and LU.c1 set the time. It enlarges each abutted well tie's contact region by 6 um in 0.21 um steps over the flat layout, and an earlier attempt on an earlier layout, at the usual time limits, was stopped by its time limit before this deck ended. The times are KLayout's own, from each deck's log, with up to six decks running side by side beside other work. The verdict is PARTIAL because only the DRC check ran, and the density rules stay with the chip (Berea-BF specification, Reserved Metal5 tracks).
+
+Release 1.1
+-----------
+
+The extra rules ran again on the release 1.1 layout, built from a clean checkout of commit 46eae98, whose final DEF equals that of runs L13 and L14 (md5 41694e02), with the same command and configuration, now pointed at the 1.1 layout. The run took 142 minutes beside other work, and every deck finished with no marker:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Deck
+     - Time
+     - Markers
+   * - extra0
+     - 86 min (5,133 s)
+     - 0
+   * - extra1
+     - 12 min (730 s)
+     - 0
+   * - extra2
+     - 8 min (462 s)
+     - 0
+   * - extra3
+     - 8 min (507 s)
+     - 0
+   * - extra4
+     - 137 min (8,227 s)
+     - 0
+   * - extra5
+     - 4 min (260 s)
+     - 0
+
+The main rules, run again in the same run, gave no marker either::
+
+    PASS  drc          3 of 3 items passed, 8524 s
+

@@ -30,7 +30,7 @@ Figures come from the whole sign-off run L13 of release 1.1 (`make signoff SIGNO
 | Listed cells without padding | 0 | 0 | L13, rule report |
 | Block shapes on reserved Metal5 tracks | 0 | 0 | L13, rule report |
 | DRC (kit deck, main rules) and LVS | clean | no marker with the main rules; LVS clean | L13 |
-| DRC, the kit's extra rules | clean | no marker in any of the six decks on the release 1.0 layout (L11); on the 1.1 layout see Status | L11 layout, [record](runs/extra_rules.rst) |
+| DRC, the kit's extra rules | clean | no marker in any of the six decks (sign-off DRC check with the extra rules, 142 minutes) | L13 layout, [record](runs/extra_rules.rst) |
 | Power over the frames of the workload | no limit | 26.6 mW (32.8 uJ) | L13 |
 
 ## Status
@@ -60,7 +60,6 @@ The change was made the way a released block is changed, as a functional ECO on 
 
 - Three mutants survive: idle weight reads (`u_reader.active` stuck at 1), lane 1's input valid stuck at 1 (its clock gate held open) and the ring byte assembly (`phase == PHASE_DATA` stuck at 1). The first two change power, not ports, and show only at internal pins, which the sign-off bench may not reach. The ring settle window, a survivor in 1.0, is now caught. See the [mutants record](runs/mutants.rst).
 - No decap cells. The flow settings gave Metal1 spacing as the reason, but run D1, with decap cells as fill, found no DRC marker ([record](runs/decap.rst)). Decap placed across the block would change its base layers, which the release 1.1 ECO keeps, so it is left to the next full layout. The static drop is 0.11% (1.33 mV) of the 3% limit, and the dynamic drop, which decap would lower, is not analysed.
-- The kit's extra DRC rules passed on the release 1.0 layout (L11). Their run on the release 1.1 layout is recorded in [runs/](runs/extra_rules.rst) once it ends.
 - The Liberty models of the hand-off are optimistic on the reset and `scan_in` ports by the clock insertion delay, because their 8 ns bounds ignore clock latency; the integration notes tell the chip to keep its own bound.
 - A core reset within a weight handover can lose up to two staged words, as the interface states.
 
