@@ -1,9 +1,7 @@
 SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
-# release 1.1, the product, and release 1.0, the layout that its ECO starts from
-CONFIG := signoff/berea_bf_eco.toml
-RELEASE_1_0_CONFIG := signoff/berea_bf.toml
+CONFIG := signoff/berea_bf.toml
 JOBS ?= 8
 
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
@@ -13,28 +11,27 @@ include flow/flow.mk
 include scripts/rules.mk
 include scripts/dft.mk
 include scripts/handoff.mk
-include eco/eco.mk
+include scripts/release.mk
 
 .PHONY: all ci model-check vectors lock-bench early check-sram-inputs signoff own-checks clean
 
 all: place-report
 
-# reference model self-checks, release 1.0 and 1.1
-model-check: $(ECO_DESIGN)
+# reference model self-checks
+model-check:
 	$(PYTHON) model/berea_bf_model.py --self-check
-	$(PYTHON) $(ECO_SOURCES)/model/berea_bf_model.py --self-check
 
 # stimulus and expected beams for the testbench
 vectors:
 	$(PYTHON) model/make_vectors.py --out tests/cases
 
-# lock, design, bench, coverage and mutants of release 1.1
-lock-bench: $(ECO_DESIGN)
+# lock, design, bench, coverage and mutants
+lock-bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/bench --only lock,design,bench,coverage,mutants
 
-# constraints and taps on the placed design, which is release 1.0's until the ECO
+# constraints and taps on the placed design
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(RELEASE_1_0_CONFIG) -j $(JOBS) --out build/signoff/early --early $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/early --early $(PLACED_DEF)
 
 check-sram-inputs: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_sram_inputs.py $(SYNTH_NETLIST)
@@ -56,7 +53,7 @@ own-checks: final
 # the clock report of the own checks reads the sign-off run's extracted parasitics
 SIGNOFF_PARASITICS = build/signoff/$(notdir $(basename $(CONFIG)))/parasitics
 
-signoff: final $(ECO_SYNTH_NETLIST)
+signoff: final $(SYNTH_NETLIST)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS) || status=1; \
@@ -68,4 +65,4 @@ doc/layout.png: $(FINAL_IMAGE)
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/rules build/dft build/sim build/handoff build/handoff_work \
-		build/eco $(EQUIVALENCE_DIR)
+		$(EQUIVALENCE_DIR)

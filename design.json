@@ -60,8 +60,8 @@
       "+test=ring_access",
       "+test=core_reset +seed=2",
       "+test=ring_reset +seed=3",
-      "+test=backpressure +seed=4",
-      "+test=shift_guard +seed=5"
+      "+test=saturation",
+      "+test=saturation_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,23 +22,22 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb
 	@grep "^eco" $(ECO_LOGS)/6_0_eco.log
 
-# release 1.0 database, netlist and layout, the start of the release 1.1 functional ECO
-RELEASE_1_0 = $(FLOW_WORK)/release_1_0
-RELEASE_1_0_DEF = $(RELEASE_1_0)/berea_bf.def
-
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_ORFS) do-gds
 
-$(RELEASE_1_0_DEF): $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(RELEASE_1_0)
-	cp $(ECO_RESULTS)/6_final.def $(RELEASE_1_0_DEF)
-	cp $(ECO_RESULTS)/6_final.v $(RELEASE_1_0)/berea_bf.v
-	cp $(ECO_RESULTS)/6_final.gds $(RELEASE_1_0)/berea_bf.gds
+# final database, netlist, layout and picture
+$(FINAL_DEF) $(FINAL_NETLIST): $(ECO_RESULTS)/6_final.def
+	mkdir -p $(FLOW_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(ECO_RESULTS)/6_final.v $(FINAL_NETLIST)
 
-.PHONY: release-1.0
-release-1.0: $(RELEASE_1_0_DEF)
+$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_FINAL)
+	cp $< $@
 
-include flow/functional_eco.mk
+$(FINAL_IMAGE): $(FINAL_DEF) $(call stamp,flow/image.tcl)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$@ LEF_FILES="$(FLOW_LEFS)" \
+	  $(IMAGE_EXE) -no_init -exit flow/image.tcl

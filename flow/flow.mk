@@ -134,6 +134,5 @@ $(FLOW_WORK)/routed/summary.rpt: $(FLOW_RESULTS)/5_2_route.odb $(call stamp,flow
 flow-times:
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_LOGS)
 	@test ! -d $(ECO_LOGS) || $(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(ECO_LOGS)
-	@test ! -d $(FECO_LOGS) || $(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(FECO_LOGS)
 
 include flow/eco.mk

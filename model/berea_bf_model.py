@@ -104,29 +104,41 @@ def beam_sums(samples_i, samples_q, weights_i, weights_q):
     return sums_i, sums_q
 
 
-def output_stage(sums, shift):
-    """Round half up, shift right arithmetically by k and saturate."""
+def rounded(sums, shift):
+    """Round half up and shift right arithmetically by k, before saturation."""
     if not 0 <= shift <= MAX_SHIFT:
         raise ValueError(f"shift {shift} outside 0 to {MAX_SHIFT}")
     sums = np.asarray(sums, dtype=np.int64)
     if shift > 0:
         sums = (sums + (1 << (shift - 1))) >> shift
-    return np.clip(sums, OUTPUT_MIN, OUTPUT_MAX)
+    return sums
+
+
+def output_stage(sums, shift):
+    """Round half up, shift right arithmetically by k and saturate."""
+    return np.clip(rounded(sums, shift), OUTPUT_MIN, OUTPUT_MAX)
+
+
+def clipped(sums, shift):
+    """True where the output stage saturates; the limits themselves pass."""
+    values = rounded(sums, shift)
+    return (values < OUTPUT_MIN) | (values > OUTPUT_MAX)
 
 
 def frame_beams(beats, words, shift):
-    """Every result of a frame in output order: (data, index, bin)."""
+    """Every result of a frame in output order: (data, index, bin, saturated)."""
     samples_i, samples_q = frame_samples(beats)
     weights_i, weights_q = unpack_weights(words)
     sums_i, sums_q = beam_sums(samples_i, samples_q, weights_i, weights_q)
     result_i = output_stage(sums_i, shift)
     result_q = output_stage(sums_q, shift)
+    saturated = clipped(sums_i, shift) | clipped(sums_q, shift)
     beams = []
     for bin_number in range(BINS):
         for beam in range(BEAMS):
             data = ((int(result_q[bin_number, beam]) & 0xFFFF) << 16
                     | (int(result_i[bin_number, beam]) & 0xFFFF))
-            beams.append((data, beam, bin_number))
+            beams.append((data, beam, bin_number, bool(saturated[bin_number, beam])))
     return beams
 
 
@@ -250,10 +262,21 @@ def self_check():
     for shift, total, wanted in stage_cases:
         expect(f"output stage k={shift} y={total}", int(output_stage(total, shift)), wanted)
 
+    # saturation flag: a result that rounds to exactly a limit is not clipped
+    flag_cases = [
+        (0, 32767, False), (0, 32768, True), (0, -32768, False), (0, -32769, True),
+        (0, 33554431, True), (0, -33554432, True),
+        (1, 65534, False), (1, 65535, True), (1, -65537, False), (1, -65538, True),
+        (10, 33553919, False), (10, 33553920, True),
+        (10, -33554944, False), (10, -33554945, True),
+    ]
+    for shift, total, wanted in flag_cases:
+        expect(f"saturation flag k={shift} y={total}", bool(clipped(total, shift)), wanted)
+
     # one product, (3 + 4j)(2 - 5j) = 26 - 7j
     beats, words, beam = one_element_case()
     results = frame_beams(beats, words, 0)
-    expect("one product index", results[17 * BEAMS + beam][1:], (beam, 17))
+    expect("one product index", results[17 * BEAMS + beam][1:], (beam, 17, False))
     expect("one product data", results[17 * BEAMS + beam][0], 0xFFF9_001A)
     nonzero = [entry for entry in results if entry[0] != 0]
     expect("one product elsewhere", len(nonzero), 1)
@@ -261,10 +284,11 @@ def self_check():
 
     # full scale: I = 0, Q = 32 * 2 * 2048 * 128 = 16,777,216
     beats, words = full_scale_case()
-    for shift, wanted in ((0, 0x7FFF_0000), (1, 0x7FFF_0000), (10, 0x4000_0000)):
+    for shift, wanted, saturated in ((0, 0x7FFF_0000, True), (1, 0x7FFF_0000, True),
+                                     (10, 0x4000_0000, False)):
         results = frame_beams(beats, words, shift)
         expect(f"full scale k={shift}", results[0][0], wanted)
-        expect(f"full scale k={shift} last", results[-1], (wanted, 47, 63))
+        expect(f"full scale k={shift} last", results[-1], (wanted, 47, 63, saturated))
 
     # beat packing
     expect("beat round trip", unpack_beat(pack_beat(-2048, 2047, -1, 1)), (-2048, 2047, -1, 1))

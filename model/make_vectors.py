@@ -16,6 +16,9 @@ import berea_bf_model as model  # noqa: E402
 SEED = 20261220
 WORKLOAD_SHIFT = 6
 WORKLOAD_FRAMES = 4
+SATURATION_SHIFT = 0
+LIMIT_MIN = model.OUTPUT_MIN
+LIMIT_MAX = model.OUTPUT_MAX
 
 OUTCOME_STORED = 1 << 8
 OUTCOME_COMPLETE = 1 << 9
@@ -98,19 +101,182 @@ def workload(out, generator):
         echo_frame(generator, [(700, 0.78), (700, -0.4), (400, 0.1)], 200),
         full_range_frame(generator),
     ]
-    beams = []
-    saturated = 0
-    for beats in frames:
-        for data, index, bin_number in model.frame_beams(beats, words, WORKLOAD_SHIFT):
-            beams.append(bin_number << 38 | index << 32 | data)
-            saturated += (data >> 16) in (0x7FFF, 0x8000)
-            saturated += (data & 0xFFFF) in (0x7FFF, 0x8000)
+    beams = [beam_line(*result) for beats in frames
+             for result in model.frame_beams(beats, words, WORKLOAD_SHIFT)]
+    saturated = sum(line >> 44 for line in beams)
 
     write_hex(out / "workload_weights.hex", 8, words.reshape(-1))
     write_hex(out / "workload_frames.hex", 12, [beat for beats in frames for beat in beats])
-    write_hex(out / "workload_beams.hex", 11, beams)
+    write_hex(out / "workload_beams.hex", 12, beams)
     write_hex(out / "workload_settings.hex", 2, [WORKLOAD_SHIFT, len(frames)])
     return len(beams), saturated
+
+
+def beam_line(data, index, bin_number, saturated):
+    return int(saturated) << 44 | bin_number << 38 | index << 32 | data
+
+
+# saturation frames at shift 0, where r = y
+# every designated result comes from one beat of its bin: the even element carries a large real
+# sample and the odd element a sample of 1, so y = large * w_even + w_odd hits any value near the limits
+LIMITS_FRAME, OVER_FRAME, LONE_FRAME = 0, 1, 2
+LONE_PAIRS = 8
+LIMITS_BINS = {1: (8, 258), 3: (9, 259)}
+OVER_BINS = {5: (10, 258), 7: (11, 2047)}
+LONE_SAMPLE = 2047
+FRAME_RESULTS = model.BINS * model.BEAMS
+
+LIMIT_TARGETS = [
+    (LIMIT_MAX, 0), (0, LIMIT_MAX), (LIMIT_MIN, 0), (0, LIMIT_MIN),
+    (LIMIT_MAX, LIMIT_MIN), (LIMIT_MIN, LIMIT_MAX), (LIMIT_MAX, LIMIT_MAX), (LIMIT_MIN, LIMIT_MIN),
+    (LIMIT_MAX - 1, LIMIT_MIN + 1), (LIMIT_MIN + 1, LIMIT_MAX - 1),
+]
+OVER_TARGETS = [
+    (LIMIT_MAX + 1, 0), (0, LIMIT_MAX + 1), (LIMIT_MIN - 1, 0), (0, LIMIT_MIN - 1),
+    (LIMIT_MAX + 1, LIMIT_MIN - 1), (LIMIT_MAX, LIMIT_MAX + 1), (LIMIT_MIN - 1, LIMIT_MIN),
+    (LIMIT_MAX + 2, 17),
+]
+
+
+def split_target(target, large):
+    """Weights (w_even, w_odd) with large * w_even + w_odd == target, or None."""
+    guess = int(round(target / large))
+    for w_even in (guess, guess - 1, guess + 1):
+        w_odd = target - large * w_even
+        if -128 <= w_even <= 127 and -128 <= w_odd <= 127:
+            return w_even, w_odd
+    return None
+
+
+def saturation_case(generator):
+    """Weights and three frames: results at the limits, beyond them, and one clipped result per even bin."""
+    weights = {}
+    frames = [[0] * model.FRAME_BEATS for _ in range(3)]
+    lone_beams = {}
+
+    def designate(frame, bin_number, pair, large, targets):
+        subband = bin_number // model.BINS_PER_SUBBAND
+        frames[frame][pair * model.BINS + bin_number] = model.pack_beat(large, 0, 1, 0)
+        for beam, (target_i, target_q) in enumerate(targets):
+            split_i = split_target(target_i, large)
+            split_q = split_target(target_q, large)
+            if split_i is None or split_q is None:
+                raise ValueError(f"no weights for {target_i}, {target_q} with sample {large}")
+            weights[subband, beam, pair] = (split_i[0], split_q[0], split_i[1], split_q[1])
+
+    def inside(large, span):
+        while True:
+            value = large * generator.randint(-127, 127) + generator.randint(-128, 127)
+            if -span <= value <= span and LIMIT_MIN <= value <= LIMIT_MAX:
+                return value
+
+    for subband in range(model.SUBBANDS):
+        base = subband * model.BINS_PER_SUBBAND
+        for offset, (pair, large) in LIMITS_BINS.items():
+            targets = []
+            for beam in range(model.BEAMS):
+                if beam % 3 == 0:
+                    targets.append(LIMIT_TARGETS[(beam // 3 + offset + subband) % len(LIMIT_TARGETS)])
+                else:
+                    targets.append((inside(large, LIMIT_MAX), inside(large, LIMIT_MAX)))
+            designate(LIMITS_FRAME, base + offset, pair, large, targets)
+
+        pair, large = OVER_BINS[5]
+        targets = []
+        for beam in range(model.BEAMS):
+            if beam % 3 == 1:
+                targets.append(OVER_TARGETS[(beam // 3 + subband) % len(OVER_TARGETS)])
+            else:
+                targets.append((inside(large, LIMIT_MAX), inside(large, LIMIT_MAX)))
+        designate(OVER_FRAME, base + 5, pair, large, targets)
+
+        # far beyond the limits, in every combination of sign and part
+        pair, large = OVER_BINS[7]
+        targets = []
+        for beam in range(model.BEAMS):
+            far = large * generator.randint(20, 127)
+            kind = beam % 6
+            if kind == 0:
+                targets.append((far, inside(large, 30000)))
+            elif kind == 1:
+                targets.append((inside(large, 30000), -far - 128))
+            elif kind == 2:
+                targets.append((-far - 128, far))
+            elif kind == 3:
+                targets.append((inside(large, 30000), far))
+            else:
+                targets.append((inside(large, 30000), inside(large, 30000)))
+        designate(OVER_FRAME, base + 7, pair, large, targets)
+
+        # one clipped result in each even bin, the beam stepping by one each time from beam 6,
+        # so that another result of its lane leaves one group ahead of it
+        for pair in range(LONE_PAIRS):
+            bin_number = base + 2 * pair
+            lone = (bin_number // 2 + model.LANES) % model.BEAMS
+            far = LONE_SAMPLE * generator.randint(20, 127)
+            clipped = [(far, 5), (-far, -5), (5, far), (-5, -far)][(bin_number // 2) % 4]
+            targets = [clipped if beam == lone else
+                       (inside(LONE_SAMPLE, 30000), inside(LONE_SAMPLE, 30000))
+                       for beam in range(model.BEAMS)]
+            designate(LONE_FRAME, bin_number, pair, LONE_SAMPLE, targets)
+            lone_beams[bin_number] = lone
+
+    words = np.zeros((model.LANES, model.WORDS_PER_LANE), dtype=np.int64)
+    for lane in range(model.LANES):
+        for address in range(model.WORDS_PER_LANE):
+            words[lane, address] = generator.getrandbits(32)
+    for (subband, beam, pair), parts in weights.items():
+        lane, group = beam % model.LANES, beam // model.LANES
+        words[lane, model.weight_address(subband, group, pair)] = model.pack_weight_word(*parts)
+    return words, frames, lone_beams
+
+
+def check_saturation_case(words, frames, lone_beams):
+    """The sums that the frames were built for, straight from the model."""
+    weights_i, weights_q = model.unpack_weights(words)
+    sums = []
+    for beats in frames:
+        samples_i, samples_q = model.frame_samples(beats)
+        sums.append(model.beam_sums(samples_i, samples_q, weights_i, weights_q))
+
+    limits_i, limits_q = sums[LIMITS_FRAME]
+    parts = np.concatenate([limits_i.reshape(-1), limits_q.reshape(-1)])
+    for value in (LIMIT_MAX, LIMIT_MIN, LIMIT_MAX - 1, LIMIT_MIN + 1):
+        for name, part in (("I", limits_i), ("Q", limits_q)):
+            if not (part == value).any():
+                raise ValueError(f"limits frame: no {name} result of {value}")
+    if parts.max() > LIMIT_MAX or parts.min() < LIMIT_MIN:
+        raise ValueError("limits frame: a result outside the output range")
+
+    over_i, over_q = sums[OVER_FRAME]
+    for name, part in (("I", over_i), ("Q", over_q)):
+        for value in (LIMIT_MAX + 1, LIMIT_MIN - 1):
+            if not (part == value).any():
+                raise ValueError(f"over frame: no {name} result of exactly {value}")
+        if not (part > 4 * LIMIT_MAX).any() or not (part < 4 * LIMIT_MIN).any():
+            raise ValueError(f"over frame: no {name} result far beyond both limits")
+
+    lone_i, lone_q = sums[LONE_FRAME]
+    clipped = model.clipped(lone_i, SATURATION_SHIFT) | model.clipped(lone_q, SATURATION_SHIFT)
+    for bin_number in range(model.BINS):
+        beams = list(np.flatnonzero(clipped[bin_number]))
+        wanted = [lone_beams[bin_number]] if bin_number in lone_beams else []
+        if beams != wanted:
+            raise ValueError(f"lone frame: bin {bin_number} clips beams {beams}, expected {wanted}")
+
+
+def saturation(out, generator):
+    words, frames, lone_beams = saturation_case(generator)
+    check_saturation_case(words, frames, lone_beams)
+    beams = [beam_line(*result) for beats in frames
+             for result in model.frame_beams(beats, words, SATURATION_SHIFT)]
+    per_frame = [sum(line >> 44 for line in beams[n * FRAME_RESULTS:(n + 1) * FRAME_RESULTS]) for n in range(len(frames))]
+
+    write_hex(out / "saturation_weights.hex", 8, words.reshape(-1))
+    write_hex(out / "saturation_frames.hex", 12, [beat for beats in frames for beat in beats])
+    write_hex(out / "saturation_beams.hex", 12, beams)
+    write_hex(out / "saturation_settings.hex", 2, [SATURATION_SHIFT, len(frames)])
+    return per_frame
 
 
 def marker_sequence():
@@ -165,7 +331,11 @@ def main():
     generator = random.Random(SEED)
     beam_count, saturated = workload(arguments.out, generator)
     print(f"workload: {beam_count} beams at shift {WORKLOAD_SHIFT}, "
-          f"{saturated} saturated components")
+          f"{saturated} results clipped")
+
+    per_frame = saturation(arguments.out, generator)
+    print("saturation: clipped results per frame (limits, over, lone): "
+          + ", ".join(str(count) for count in per_frame))
 
     lines, summary = marker_sequence()
     write_hex(arguments.out / "markers.hex", 4, lines)

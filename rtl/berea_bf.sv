@@ -56,6 +56,7 @@ module berea_bf #(
   logic release_half;
   logic frame_error;
   logic bin_error;
+  logic saturated;
 
   logic [3:0] snapshot_write;
   logic [8:0] snapshot_write_address;
@@ -278,7 +279,8 @@ module berea_bf #(
     .beam_data(beam_data),
     .beam_index(beam_index),
     .beam_bin(beam_bin),
-    .frame_done(frame_done)
+    .frame_done(frame_done),
+    .saturated(saturated)
   );
 
   // register ring
@@ -304,7 +306,8 @@ module berea_bf #(
     .core_busy(core_busy),
     .event_frame_done(frame_done),
     .event_frame_error(frame_error),
-    .event_bin_error(bin_error)
+    .event_bin_error(bin_error),
+    .event_saturated(saturated)
   );
 
   // scan chains are stitched in the layout

@@ -21,7 +21,8 @@ module output_stage #(
   output logic [31:0] beam_data,
   output logic [5:0] beam_index,
   output logic [5:0] beam_bin,
-  output logic frame_done
+  output logic frame_done,
+  output logic saturated
 );
 
   localparam [4:0] DEPTH = 5'd16;
@@ -54,6 +55,10 @@ module output_stage #(
     end else begin
       return value[15:0];
     end
+  endfunction
+
+  function automatic logic clips(input logic signed [25:0] value);
+    return value > 26'sd32767 || value < -26'sd32768;
   endfunction
 
   // merge in lane order
@@ -100,6 +105,15 @@ module output_stage #(
   always_ff @(posedge fifo_clk) begin
     if (rounded_valid) begin
       fifo[write_pointer[3:0]] <= {saturate(scaled_q), saturate(scaled_i)};
+    end
+  end
+
+  // one cycle for each result stored with I or Q saturated
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= rounded_valid && (clips(scaled_i) || clips(scaled_q));
     end
   end
 

@@ -23,6 +23,14 @@ module berea_bf_tb;
   localparam int ENABLE_SETTLE_RING_CYCLES = 4;
   localparam int CROSSING_RING_CYCLES = 3;
   localparam int WORKLOAD_FRAMES = 4;
+  localparam int SATURATION_FRAMES = 3;
+  localparam int LIMITS_FRAME = 0;
+  localparam int OVER_FRAME = 1;
+  localparam int LONE_FRAME = 2;
+  localparam int SATURATED_BOUND_RING_CYCLES = 16;
+  localparam int STORED_AHEAD_RESULTS = 16;
+  localparam int RING_SETTLED_EDGES = 5;
+  localparam int GROUP_CYCLES = 32;
   localparam int MARKER_LINES = 8192;
   localparam int STIMULUS_SLOTS = 8;
   localparam int MAX_FRAMES = 64;
@@ -47,7 +55,8 @@ module berea_bf_tb;
   localparam logic [31:0] WRITE_REJECTED = 32'h1;
   localparam logic [31:0] FRAME_ERROR = 32'h2;
   localparam logic [31:0] BIN_ERROR = 32'h4;
-  localparam logic [31:0] ALL_ERRORS = 32'h7;
+  localparam logic [31:0] SATURATED = 32'h8;
+  localparam logic [31:0] ALL_ERRORS = 32'hF;
 
   localparam int READY_NEVER = 0;
   localparam int READY_ALWAYS = 1;
@@ -62,10 +71,28 @@ module berea_bf_tb;
 
   typedef struct packed {
     logic [15:0] frame;
+    logic saturated;
     logic [5:0] bin;
     logic [5:0] index;
     logic [31:0] data;
   } result_t;
+
+  // clips: Q below, Q above, I below, I above
+  typedef struct packed {
+    logic [3:0] clips;
+    logic [31:0] data;
+  } beam_value_t;
+
+  typedef enum logic [1:0] {
+    SATURATED_LOW,
+    SATURATED_HIGH,
+    SATURATED_EITHER
+  } saturated_expect_t;
+
+  typedef struct packed {
+    logic [63:0] edge_number;
+    saturated_expect_t level;
+  } error_sample_t;
 
   typedef struct packed {
     logic valid;
@@ -147,6 +174,7 @@ module berea_bf_tb;
   int error_count = 0;
   bit checks_armed = 1'b0;
   longint clk_cycle = 0;
+  longint ring_edge = 0;
 
   // random numbers, identical in every simulator
   int unsigned random_state = 32'h2545_F491;
@@ -225,7 +253,10 @@ module berea_bf_tb;
   logic [31:0] weight_source [0:WEIGHT_WORDS-1];
   logic [47:0] stimulus [0:STIMULUS_SLOTS-1][0:FRAME_BEATS-1];
   logic [47:0] workload_beats [0:WORKLOAD_FRAMES*FRAME_BEATS-1];
-  logic [43:0] reference_beams [0:WORKLOAD_FRAMES*FRAME_RESULTS-1];
+  logic [44:0] reference_beams [0:WORKLOAD_FRAMES*FRAME_RESULTS-1];
+  logic [44:0] saturation_beams [0:SATURATION_FRAMES*FRAME_RESULTS-1];
+  logic [47:0] saturation_beats [0:SATURATION_FRAMES*FRAME_BEATS-1];
+  logic [7:0] saturation_settings [0:1];
   logic [7:0] workload_settings [0:1];
   logic [15:0] marker_lines [0:MARKER_LINES-1];
   logic [47:0] model_beats [0:FRAME_BEATS-1];
@@ -242,7 +273,14 @@ module berea_bf_tb;
     return value;
   endfunction
 
-  function automatic logic [31:0] model_beam(input int bin, input int beam, input int shift);
+  function automatic logic [1:0] clip_flags(input longint total, input int shift);
+    longint value = total;
+    if (shift > 0)
+      value = (value + (longint'(1) <<< (shift - 1))) >>> shift;
+    return {value < -32768, value > 32767};
+  endfunction
+
+  function automatic beam_value_t model_beam(input int bin, input int beam, input int shift);
     longint sum_i = 0;
     longint sum_q = 0;
     int lane = beam % LANES;
@@ -271,7 +309,8 @@ module berea_bf_tb;
       sum_i += sample_i * weight_i - sample_q * weight_q;
       sum_q += sample_i * weight_q + sample_q * weight_i;
     end
-    return {16'(output_stage(sum_q, shift)), 16'(output_stage(sum_i, shift))};
+    return '{clips: {clip_flags(sum_q, shift), clip_flags(sum_i, shift)},
+             data: {16'(output_stage(sum_q, shift)), 16'(output_stage(sum_i, shift))}};
   endfunction
 
   function automatic void random_weights();
@@ -309,6 +348,7 @@ module berea_bf_tb;
   int beams_taken = 0;
   int beats_taken = 0;
   longint last_beat_taken_cycle = -1;
+  real last_beat_taken_time = 0.0;
   logic [31:0] writer_errors = '0;
   result_t beam_expect [$];
   marker_check_t marker_checks [$];
@@ -325,8 +365,63 @@ module berea_bf_tb;
   bit engine_disabled = 1'b0;
   bit ready_held_low = 1'b0;
 
+  // SATURATED expectation, counted in ring edges
+  // a result can be stored once at most 16 results stand ahead of it, so the first 17 expected
+  // results form the window in which a clipped result may already have raised its event
+  longint window_edges [$];
+  longint saturated_due_edge = -1;
+  bit saturated_possible = 1'b0;
+  longint saturated_clear_edge = 0;
+  longint saturated_settled_edge = 0;
+  longint last_saturated_edge = -1000;
+  int saturated_taken = 0;
+  longint saturated_taken_cycle = -1;
+  longint saturated_taken_edge = -1;
+  longint last_taken_cycle = -1;
+  error_sample_t error_samples [$];
+  int error_words [3] = '{0, 0, 0};
+
+  function automatic bit window_saturated();
+    foreach (window_edges[i])
+      if (beam_expect[i].saturated)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void saturated_window_fill();
+    while (window_edges.size() < beam_expect.size() && window_edges.size() <= STORED_AHEAD_RESULTS) begin
+      if (beam_expect[window_edges.size()].saturated)
+        saturated_possible = 1'b1;
+      window_edges.push_back(ring_edge);
+    end
+  endfunction
+
+  // a clipped result sets SATURATED within the bound, unless a reset comes first, when it entered
+  // the window after the last clear took effect and after the last ring settle window, because
+  // only then is it known to be stored after both
+  function automatic void saturated_transfer(input longint cycle, input longint window_edge);
+    saturated_taken++;
+    saturated_taken_cycle = cycle;
+    saturated_taken_edge = ring_edge;
+    last_saturated_edge = ring_edge;
+    if (saturated_due_edge < 0 && window_edge >= saturated_clear_edge && window_edge >= saturated_settled_edge)
+      saturated_due_edge = ring_edge + SATURATED_BOUND_RING_CYCLES;
+  endfunction
+
+  function automatic void saturated_restart(input longint edge_number);
+    saturated_due_edge = -1;
+    saturated_possible = window_saturated() || edge_number - last_saturated_edge < SATURATED_BOUND_RING_CYCLES;
+  endfunction
+
+  function automatic saturated_expect_t saturated_expect(input longint edge_number);
+    if (saturated_due_edge >= 0 && edge_number >= saturated_due_edge)
+      return SATURATED_HIGH;
+    return saturated_possible ? SATURATED_EITHER : SATURATED_LOW;
+  endfunction
+
   function automatic void queue_frame_results(input longint cycle);
     int frame = frames_completed;
+    beam_value_t value;
     if (frame >= MAX_FRAMES) begin
       fail("more frames than the bench can record");
       return;
@@ -336,10 +431,12 @@ module berea_bf_tb;
     model_beats = writer_beats;
     for (int result = 0; result < FRAME_RESULTS; result++) begin
       /*verilator unroll_disable*/
-      beam_expect.push_back('{frame: 16'(frame), bin: 6'(result / BEAMS), index: 6'(result % BEAMS),
-                              data: model_beam(result / BEAMS, result % BEAMS, expected_shift)});
+      value = model_beam(result / BEAMS, result % BEAMS, expected_shift);
+      beam_expect.push_back('{frame: 16'(frame), saturated: value.clips != 0, bin: 6'(result / BEAMS),
+                              index: 6'(result % BEAMS), data: value.data});
     end
     frames_completed++;
+    saturated_window_fill();
   endfunction
 
   // outcome bits: 0 stored, 1 frame complete, 2 frame error, 3 bin error
@@ -402,11 +499,17 @@ module berea_bf_tb;
 
   function automatic void check_beam(input longint cycle);
     result_t wanted;
+    longint window_edge;
     if (beam_expect.size() == 0) begin
       fail($sformatf("unexpected beam: index %0d bin %0d data %h", beam_index, beam_bin, beam_data));
       return;
     end
     wanted = beam_expect.pop_front();
+    window_edge = window_edges.pop_front();
+    saturated_window_fill();
+    last_taken_cycle = cycle;
+    if (wanted.saturated)
+      saturated_transfer(cycle, window_edge);
     if (beam_index !== wanted.index || beam_bin !== wanted.bin)
       fail($sformatf("beam order: frame %0d expected beam %0d bin %0d, seen beam %0d bin %0d",
                      wanted.frame, wanted.index, wanted.bin, beam_index, beam_bin));
@@ -460,6 +563,7 @@ module berea_bf_tb;
       outcome = writer_take(snap_frame, snap_bin, snap_data, cycle);
       beats_taken++;
       last_beat_taken_cycle = cycle;
+      last_beat_taken_time = $realtime;
       if (marker_checks.size() != 0) begin
         marker = marker_checks.pop_front();
         if (outcome !== marker.outcome)
@@ -486,6 +590,11 @@ module berea_bf_tb;
   end
 
   always @(negedge rst_n) begin : core_reset_entry
+    if (window_saturated())
+      last_saturated_edge = ring_edge;
+    if (saturated_due_edge > ring_edge)
+      saturated_due_edge = -1;
+    window_edges.delete();
     beam_expect.delete();
     writer_reset();
     beam_held = 1'b0;
@@ -495,7 +604,6 @@ module berea_bf_tb;
   end
 
   // ring domain: port monitor and driver
-  longint ring_edge = 0;
   int ring_release_edges = 0;
   ring_slot_t ring_queue [$];
   forward_t ring_expect [$];
@@ -508,11 +616,13 @@ module berea_bf_tb;
   logic parse_write = 1'b0;
   int parse_count = 0;
   logic [5:0] parse_register = '0;
+  logic [31:0] parse_word = '0;
   real weight_word_times [$];
   real last_packet_end_time = 0.0;
 
   function automatic forward_t ring_parse(input logic [7:0] value);
     forward_t forward;
+    int part;
     forward.edge_number = 64'(ring_edge + 3);
     forward.capture = 1'b0;
     forward.data = value;
@@ -527,9 +637,23 @@ module berea_bf_tb;
       2: parse_count = int'(value);
       default: begin
         forward.capture = parse_destination == NODE_ADDRESS && !parse_write;
-        if (parse_destination == NODE_ADDRESS && parse_write && parse_register == WEIGHT_DATA_REGISTER
-            && (parse_index - 3) % 4 == 3)
+        part = (parse_index - 3) % 4;
+        parse_word[8*part +: 8] = value;
+        if (parse_destination == NODE_ADDRESS && parse_write && parse_register == WEIGHT_DATA_REGISTER && part == 3)
           weight_word_times.push_back($realtime);
+
+        // a read word samples the register at the edge that takes its first byte; a written
+        // word takes effect at the next edge
+        if (parse_destination == NODE_ADDRESS && parse_register == ERROR_REGISTER) begin
+          if (!parse_write && part == 0) begin
+            error_samples.push_back('{edge_number: 64'(ring_edge), level: saturated_expect(ring_edge)});
+            error_words[error_samples[$].level]++;
+          end
+          if (parse_write && part == 3 && parse_word[3]) begin
+            saturated_restart(ring_edge);
+            saturated_clear_edge = ring_edge + 1;
+          end
+        end
       end
     endcase
     parse_index++;
@@ -584,9 +708,16 @@ module berea_bf_tb;
     ring_expect.delete();
     parse_index = 0;
     frame_count_base = frames_finished;
+    saturated_restart(ring_edge);
+    saturated_settled_edge = 64'h7FFF_FFFF_FFFF_FFFF;
     #0.1;
     if (checks_armed && ring_out_valid !== 1'b0)
       fail("ring_out_valid did not fall at once with ring_rst_n");
+  end
+
+  // events raised inside the settle window may be lost, so results stored later oblige again
+  always @(posedge ring_rst_n) begin : ring_reset_exit
+    saturated_settled_edge = ring_edge + RING_SETTLED_EDGES;
   end
 
   // ring tasks
@@ -626,6 +757,7 @@ module berea_bf_tb;
 
   task automatic ring_read(input logic [5:0] address, input int count);
     ring_capture.delete();
+    error_samples.delete();
     ring_packet(NODE_ADDRESS, 1'b0, 1'b0, address, count);
     ring_wait();
     ring_results.delete();
@@ -643,12 +775,35 @@ module berea_bf_tb;
     value = ring_results.size() != 0 ? ring_results[0] : 'x;
   endtask
 
+  // SATURATED in an ERROR read follows the bench's expectation, not the caller's bit 3
   task automatic expect_register(input logic [5:0] address, input logic [31:0] mask,
                                  input logic [31:0] wanted, input string what);
     logic [31:0] value;
+    logic [31:0] expected = wanted;
+    logic [31:0] checked = mask;
     read_register(address, value);
-    if ((value & mask) !== (wanted & mask))
-      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, wanted, mask));
+    if (address == ERROR_REGISTER && mask[3] && error_samples.size() != 0) begin
+      expected[3] = error_samples[0].level == SATURATED_HIGH;
+      checked[3] = error_samples[0].level != SATURATED_EITHER;
+    end
+    if ((value & checked) !== (expected & checked))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, checked));
+  endtask
+
+  // the whole ERROR value, with SATURATED stated by the test and agreed by the bench's expectation
+  task automatic expect_error_value(input logic [31:0] wanted, input string what);
+    logic [31:0] value;
+    saturated_expect_t level;
+    read_register(ERROR_REGISTER, value);
+    if (error_samples.size() == 0) begin
+      fail($sformatf("%s: no ERROR word was read", what));
+      return;
+    end
+    level = error_samples[0].level;
+    if (level != (wanted[3] ? SATURATED_HIGH : SATURATED_LOW))
+      fail($sformatf("%s: the bench cannot hold SATURATED to %b here (%s)", what, wanted[3], level.name()));
+    if (value !== wanted)
+      fail($sformatf("%s: ERROR reads %h, expected %h", what, value, wanted));
   endtask
 
   task automatic wait_ring_cycles(input int count);
@@ -835,6 +990,19 @@ module berea_bf_tb;
     enable_engine(shift);
   endtask
 
+  // one result against the reference line {saturated, bin, index, data}
+  function automatic bit reference_agrees(input int frame, input int result, input int shift,
+                                          input logic [44:0] reference, input int disagreements);
+    beam_value_t value = model_beam(result / BEAMS, result % BEAMS, shift);
+    logic [44:0] bench = {value.clips != 0, 6'(result / BEAMS), 6'(result % BEAMS), value.data};
+    if (bench === reference)
+      return 1'b1;
+    if (disagreements < 5)
+      fail($sformatf("bench and reference models disagree: frame %0d bin %0d beam %0d bench %h reference %h",
+                     frame, result / BEAMS, result % BEAMS, bench, reference));
+    return 1'b0;
+  endfunction
+
   // sustained traffic, both figures and the cross-check against the reference model
   task automatic test_workload();
     int shift;
@@ -844,10 +1012,9 @@ module berea_bf_tb;
     longint latency;
     longint frame_latency = 0;
     longint start;
-    logic [43:0] bench_beam;
-    logic [43:0] reference_beam;
     int frame;
     int result;
+    int clipped = 0;
 
     $readmemh("tests/cases/workload_weights.hex", weight_source);
     $readmemh("tests/cases/workload_frames.hex", workload_beats);
@@ -870,17 +1037,12 @@ module berea_bf_tb;
       result = entry % FRAME_RESULTS;
       if (result == 0)
         model_beats = stimulus[frame];
-      bench_beam = {6'(result / BEAMS), 6'(result % BEAMS), model_beam(result / BEAMS, result % BEAMS, shift)};
-      reference_beam = reference_beams[entry];
-      if (bench_beam !== reference_beam) begin
+      if (!reference_agrees(frame, result, shift, reference_beams[entry], disagreements))
         disagreements++;
-        if (disagreements <= 5)
-          fail($sformatf("bench and reference models disagree: frame %0d bin %0d beam %0d bench %h reference %h",
-                         frame, result / BEAMS, result % BEAMS, bench_beam, reference_beam));
-      end
+      clipped += int'(reference_beams[entry][44]);
     end
-    $display("workload: bench model checked against %0d reference beams, %0d disagree",
-             WORKLOAD_FRAMES * FRAME_RESULTS, disagreements);
+    $display("workload: bench model checked against %0d reference beams, %0d disagree, %0d clipped",
+             WORKLOAD_FRAMES * FRAME_RESULTS, disagreements, clipped);
 
     ready_mode = READY_ALWAYS;
     enable_engine(shift);
@@ -925,7 +1087,7 @@ module berea_bf_tb;
       fail($sformatf("frame latency %0d cycles, limit %0d", frame_latency, FRAME_LATENCY_LIMIT));
 
     expect_frame_count("FRAME_COUNT after the workload");
-    expect_register(ERROR_REGISTER, '1, 32'h0, "ERROR after the workload");
+    expect_error_value(clipped != 0 ? SATURATED : 32'h0, "ERROR after the workload");
     expect_register(STATUS_REGISTER, '1, BUSY, "STATUS with the engine enabled");
   endtask
 
@@ -1599,7 +1761,7 @@ module berea_bf_tb;
       expect_register(SHIFT_REGISTER, '1, 32'd10, $sformatf("SHIFT %0d refused", shift));
     end
     expect_register(ERROR_REGISTER, '1, WRITE_REJECTED, "WRITE_REJECTED for SHIFT above 10");
-    ring_write(ERROR_REGISTER, 32'hFFFF_FFF8);
+    ring_write(ERROR_REGISTER, 32'hFFFF_FFF0);
     expect_register(ERROR_REGISTER, '1, WRITE_REJECTED, "ERROR kept when zeros are written to its bits");
     ring_write(ERROR_REGISTER, WRITE_REJECTED);
     expect_register(ERROR_REGISTER, '1, 32'h0, "ERROR cleared by a one");
@@ -1624,6 +1786,560 @@ module berea_bf_tb;
     expect_register(STATUS_REGISTER, '1, 32'h0, "STATUS idle after the weight words");
   endtask
 
+  // saturation vectors: limits, over and lone frames into stimulus slots, checked against the bench model
+  task automatic load_saturation_vectors(output int shift);
+    int disagreements = 0;
+    int limit_hits [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    logic [3:0] over_clips = '0;
+    int lone_clips;
+    int lone_bad_bins = 0;
+    int entry;
+    beam_value_t value;
+    logic [15:0] part;
+
+    $readmemh("tests/cases/saturation_weights.hex", weight_source);
+    $readmemh("tests/cases/saturation_frames.hex", saturation_beats);
+    $readmemh("tests/cases/saturation_beams.hex", saturation_beams);
+    $readmemh("tests/cases/saturation_settings.hex", saturation_settings);
+    shift = int'(saturation_settings[0]);
+    if (saturation_settings[1] !== 8'(SATURATION_FRAMES))
+      fail($sformatf("saturation vectors hold %0d frames, the bench expects %0d", saturation_settings[1], SATURATION_FRAMES));
+    for (int beat = 0; beat < SATURATION_FRAMES * FRAME_BEATS; beat++) begin
+      /*verilator unroll_disable*/
+      stimulus[beat / FRAME_BEATS][beat % FRAME_BEATS] = saturation_beats[beat];
+    end
+    for (int i = 0; i < WEIGHT_WORDS; i++) begin
+      /*verilator unroll_disable*/
+      weight_model[i] = weight_source[i];
+    end
+
+    for (int frame = 0; frame < SATURATION_FRAMES; frame++) begin
+      model_beats = stimulus[frame];
+      for (int bin = 0; bin < BINS; bin++) begin
+        lone_clips = 0;
+        for (int beam = 0; beam < BEAMS; beam++) begin
+          /*verilator unroll_disable*/
+          entry = frame * FRAME_RESULTS + bin * BEAMS + beam;
+          if (!reference_agrees(frame, bin * BEAMS + beam, shift, saturation_beams[entry], disagreements))
+            disagreements++;
+          value = model_beam(bin, beam, shift);
+          if (frame == LIMITS_FRAME) begin
+            for (int half = 0; half < 2; half++) begin
+              part = value.data[16*half +: 16];
+              limit_hits[4*half] += int'(part == 16'h7FFF);
+              limit_hits[4*half + 1] += int'(part == 16'h8000);
+              limit_hits[4*half + 2] += int'(part == 16'h7FFE);
+              limit_hits[4*half + 3] += int'(part == 16'h8001);
+            end
+            if (value.clips != 0)
+              fail($sformatf("limits frame: bin %0d beam %0d clips", bin, beam));
+          end else if (frame == OVER_FRAME) begin
+            over_clips |= value.clips;
+          end else begin
+            lone_clips += int'(value.clips != 0);
+          end
+        end
+        if (frame == LONE_FRAME && lone_clips != (bin % 2 == 0 ? 1 : 0))
+          lone_bad_bins++;
+      end
+    end
+    $display("saturation: bench model checked against %0d reference beams, %0d disagree",
+             SATURATION_FRAMES * FRAME_RESULTS, disagreements);
+    foreach (limit_hits[i])
+      if (limit_hits[i] == 0)
+        fail($sformatf("limits frame: no %s result of %s", i < 4 ? "I" : "Q",
+                       i % 4 == 0 ? "32767" : i % 4 == 1 ? "-32768" : i % 4 == 2 ? "32766" : "-32767"));
+    if (over_clips !== 4'b1111)
+      fail($sformatf("over frame: clips %b, expected both limits in I and in Q", over_clips));
+    if (lone_bad_bins != 0)
+      fail($sformatf("lone frame: %0d bins without exactly one clipped result in each even bin", lone_bad_bins));
+  endtask
+
+  // back-to-back ERROR reads until the frames have left, each word held to the bench's expectation
+  task automatic poll_error(input int finished, input logic [31:0] others, input string what,
+                            output int high, output int low);
+    high = 0;
+    low = 0;
+    while (frames_finished < finished || beam_expect.size() != 0) begin
+      ring_read(ERROR_REGISTER, 16);
+      foreach (ring_results[i]) begin
+        if (i < error_samples.size() && error_samples[i].level == SATURATED_HIGH) begin
+          high++;
+          if (ring_results[i][3] !== 1'b1)
+            fail($sformatf("%s: ERROR word at ring edge %0d reads %h, SATURATED due from edge %0d",
+                           what, error_samples[i].edge_number, ring_results[i], saturated_due_edge));
+        end else if (i < error_samples.size() && error_samples[i].level == SATURATED_LOW) begin
+          low++;
+          if (ring_results[i][3] !== 1'b0)
+            fail($sformatf("%s: ERROR word at ring edge %0d reads %h with no clipped result stored",
+                           what, error_samples[i].edge_number, ring_results[i]));
+        end
+        if ((ring_results[i] & ~SATURATED) !== others)
+          fail($sformatf("%s: ERROR reads %h, expected %h besides SATURATED", what, ring_results[i], others));
+      end
+    end
+    $display("%s: %0d ERROR words held SATURATED high, %0d low", what, high, low);
+  endtask
+
+  // the ring waits inside an ERROR packet for the next clipped result
+  task automatic park_error_read(input int words);
+    ring_capture.delete();
+    error_samples.delete();
+    ring_send(NODE_ADDRESS);
+    ring_send({2'b00, ERROR_REGISTER});
+    ring_send(8'(words));
+    ring_wait();
+  endtask
+
+  task automatic park_saturated_clear();
+    ring_send(NODE_ADDRESS);
+    ring_send({2'b10, ERROR_REGISTER});
+    ring_send(8'd1);
+    ring_send(SATURATED[7:0]);
+    ring_send(8'h00);
+    ring_send(8'h00);
+    ring_wait();
+  endtask
+
+  // a byte taken the given number of ring edges after the clipped transfer; the byte for
+  // the first edge after it is already on the port, so two edges is the earliest
+  task automatic send_at(input int offset, input logic [7:0] value);
+    if (ring_queue.size() > offset - 2)
+      fail($sformatf("ring byte for edge %0d after the transfer cannot be placed", offset));
+    while (ring_queue.size() < offset - 2)
+      ring_queue.push_back('{valid: 1'b0, data: 8'h00});
+    ring_send(value);
+  endtask
+
+  task automatic wait_saturated_transfer(input int taken_before, input string what);
+    wait (saturated_taken != taken_before);
+    if (saturated_taken != taken_before + 1 || ring_edge != saturated_taken_edge || ring_queue.size() != 0)
+      fail($sformatf("%s: the ring was not parked when the clipped result left", what));
+  endtask
+
+  task automatic clear_between_trials(input logic [31:0] bits, input string what);
+    while (ring_edge < saturated_taken_edge + SATURATED_BOUND_RING_CYCLES + 4)
+      @(negedge ring_clk);
+    ring_write(ERROR_REGISTER, bits);
+    writer_errors = '0;
+    expect_error_value(32'h0, what);
+  endtask
+
+  // the set edge of a lone clipped result, then a clear meeting it in one cycle
+  task automatic saturated_meet_trials();
+    int results [2][16];
+    int taken_before;
+    int offset;
+    int set_offset = -1;
+    int meet_offset;
+    logic [31:0] value;
+    bit meet;
+
+    foreach (results[i, j])
+      results[i][j] = -1;
+    for (int trial = 0; trial < 32; trial++) begin
+      taken_before = saturated_taken;
+      if (trial < 16) begin
+        offset = 2 + trial % 8;
+        park_error_read(1);
+        wait_saturated_transfer(taken_before, "set edge");
+        for (int part = 0; part < 4; part++)
+          send_at(offset + part, 8'h5A);
+        ring_wait();
+        if (ring_capture.size() == 4) begin
+          results[trial / 8][offset] = int'(ring_capture[0][3]);
+          if (error_samples[0].edge_number != 64'(saturated_taken_edge + offset))
+            fail("set edge: the ERROR word was not sampled at the edge placed");
+        end
+        if (trial == 15) begin
+          for (int a = 2; a < 10; a++)
+            if (results[0][a] != results[1][a] || (a > 2 && results[0][a] < results[0][a - 1]))
+              fail($sformatf("set edge: reads after a lone clipped result disagree (offset %0d: %0d and %0d)",
+                             a, results[0][a], results[1][a]));
+          for (int a = 9; a >= 2; a--)
+            if (results[0][a] == 1)
+              set_offset = a;
+          $display("saturation: a lone clipped result sets SATURATED at ring edge %0d after its transfer", set_offset);
+          if (set_offset < 0)
+            fail("no read within 9 ring edges of a lone clipped result returned SATURATED");
+          else if (set_offset < 3)
+            fail($sformatf("set edge %0d after the transfer, too early to place a clear on it", set_offset));
+        end
+      end else begin
+        // a word takes effect one edge after its last byte, so this clear lands on the set edge
+        meet = trial % 2 == 0;
+        meet_offset = set_offset - 1 + (meet ? 0 : 1);
+        park_saturated_clear();
+        wait_saturated_transfer(taken_before, "set and clear");
+        send_at(meet_offset, 8'h00);
+        ring_wait();
+        read_register(ERROR_REGISTER, value);
+        if (meet && value !== SATURATED)
+          fail($sformatf("SATURATED set and cleared in one ring cycle: ERROR reads %h, expected %h", value, SATURATED));
+        if (!meet && value !== 32'h0)
+          fail($sformatf("SATURATED cleared one cycle after it was set: ERROR reads %h, expected 0", value));
+      end
+      clear_between_trials(SATURATED, "SATURATED cleared between trials");
+    end
+  endtask
+
+  // worst latency from the transfer, with another event raised at a swept time before it
+  task automatic saturated_latency_trials(output int worst);
+    int offsets [4][4] = '{'{2, 6, 10, 16}, '{3, 7, 11, 16}, '{4, 8, 12, 16}, '{5, 9, 16, 20}};
+    int taken_before;
+    int rotation;
+    int lead;
+    int first_high;
+    int last_low;
+    int injected = 0;
+    int measured = 0;
+    bit struck;
+    longint predicted;
+    longint strike;
+    logic [31:0] word;
+
+    worst = -1;
+    for (int trial = 0; trial < 32; trial++) begin
+      taken_before = saturated_taken;
+      rotation = trial % 4;
+      lead = trial % 15 - 2;
+      park_error_read(5);
+
+      // the clipped result leaves one group after the same lane's result before it
+      while (!(last_taken_cycle == clk_cycle - 1 && beam_expect.size() > 5 && beam_expect[5].saturated))
+        @(negedge clk);
+      if (saturated_taken != taken_before)
+        fail("latency: a clipped result left before its trial started");
+      predicted = last_taken_cycle + GROUP_CYCLES;
+
+      // the first word is read before the clipped result leaves, so that a late event of an
+      // earlier result cannot pass for this one
+      for (int part = 0; part < 4; part++)
+        ring_send(8'hA5);
+
+      // a frame start taken this many cycles ahead raises a frame error whose handshake
+      // begins one cycle before the clipped result's event is pending, at a lead of 0
+      strike = predicted - 4 - lead;
+      while (clk_cycle < strike - 1)
+        @(negedge clk);
+      struck = clk_cycle == strike - 1;
+      if (struck) begin
+        queue_beat(10'd0, 1'b1, 6'd0, stimulus[LONE_FRAME][0]);
+        injected++;
+      end
+
+      wait_saturated_transfer(taken_before, "latency");
+      if (saturated_taken_cycle != predicted)
+        fail($sformatf("latency: clipped result left at cycle %0d, the schedule gives %0d", saturated_taken_cycle, predicted));
+      for (int i = 0; i < 4; i++)
+        for (int part = 0; part < 4; part++)
+          send_at(offsets[rotation][i] + part, 8'hA5);
+      ring_wait();
+      if (struck && last_beat_taken_cycle != strike)
+        fail($sformatf("latency: the frame start was taken at cycle %0d, not %0d", last_beat_taken_cycle, strike));
+
+      if (ring_capture.size() != 20)
+        fail("latency: the ERROR read returned no data");
+      else if (ring_capture[0][3] !== 1'b0)
+        $display("saturation: lead %0d, SATURATED already set before the transfer", lead);
+      else begin
+        measured++;
+        first_high = 99;
+        last_low = 0;
+        for (int i = 0; i < 4; i++) begin
+          word = {ring_capture[4*i+7], ring_capture[4*i+6], ring_capture[4*i+5], ring_capture[4*i+4]};
+          if (word[3] && first_high == 99)
+            first_high = offsets[rotation][i];
+          else if (!word[3] && first_high != 99)
+            fail($sformatf("latency: SATURATED fell back to 0 %0d ring edges after the transfer", offsets[rotation][i]));
+          else if (!word[3])
+            last_low = offsets[rotation][i];
+          if (offsets[rotation][i] >= SATURATED_BOUND_RING_CYCLES && !word[3])
+            fail($sformatf("latency: SATURATED still 0 at ring edge %0d after the transfer (lead %0d)",
+                           offsets[rotation][i], lead));
+        end
+        // a result still unseen at the last word counts as one edge beyond it
+        if (first_high == 99)
+          first_high = offsets[rotation][3] + 1;
+        $display("saturation: lead %0d, SATURATED set after ring edge %0d and by edge %0d", lead, last_low, first_high);
+        if (first_high > worst)
+          worst = first_high;
+      end
+      clear_between_trials(ALL_ERRORS, "ERROR cleared between latency trials");
+    end
+    if (injected < 24)
+      fail($sformatf("latency: only %0d trials had another event before the clipped result", injected));
+    if (measured < 24)
+      fail($sformatf("latency: only %0d of 32 trials began with SATURATED at 0", measured));
+  endtask
+
+  // the port stalls with a clipped result stored ahead of it and SATURATED is cleared, so that
+  // result may set the bit again or not, and the next one, stored after the clear, must set it
+  task automatic saturated_backlog();
+    int finished = frames_finished;
+    int stored = 0;
+    int taken_before;
+    int high;
+    int low;
+    logic [31:0] value;
+
+    ready_mode = READY_NEVER;
+    queue_frame(LONE_FRAME);
+    wait_beats_taken();
+    while (beam_valid !== 1'b1)
+      @(negedge clk);
+    wait_clk_cycles(4 * GROUP_CYCLES);
+    foreach (window_edges[i])
+      stored += int'(beam_expect[i].saturated);
+    if (stored != 1)
+      fail($sformatf("backlog: %0d clipped results among those that can be stored ahead of the port, expected 1",
+                     stored));
+    read_register(ERROR_REGISTER, value);
+    $display("backlog: ERROR reads %h before the clear", value);
+    ring_write(ERROR_REGISTER, SATURATED);
+
+    // stored before the clear, free either way
+    taken_before = saturated_taken;
+    park_error_read(1);
+    ready_mode = READY_ALWAYS;
+    wait_saturated_transfer(taken_before, "backlog");
+    for (int part = 0; part < 4; part++)
+      send_at(SATURATED_BOUND_RING_CYCLES + part, 8'h5A);
+    ring_wait();
+    if (ring_capture.size() != 4 || error_samples.size() == 0)
+      fail("backlog: the ERROR read returned no data");
+    else if (error_samples[0].level != SATURATED_EITHER)
+      fail($sformatf("backlog: bench expectation %s for a clipped result stored before the clear, where either is allowed",
+                     error_samples[0].level.name()));
+    else
+      $display("backlog: SATURATED reads %b at the bound of the clipped result stored before the clear",
+               ring_capture[0][3]);
+
+    // stored after the clear
+    taken_before = saturated_taken;
+    park_error_read(1);
+    wait_saturated_transfer(taken_before, "backlog");
+    for (int part = 0; part < 4; part++)
+      send_at(SATURATED_BOUND_RING_CYCLES + part, 8'h5A);
+    ring_wait();
+    if (ring_capture.size() != 4 || error_samples.size() == 0)
+      fail("backlog: the ERROR read returned no data");
+    else if (error_samples[0].edge_number != 64'(saturated_taken_edge + SATURATED_BOUND_RING_CYCLES))
+      fail("backlog: the ERROR word was not sampled at the bound");
+    else if (error_samples[0].level != SATURATED_HIGH)
+      fail($sformatf("backlog: bench expectation %s for a clipped result stored after the clear, where it is due",
+                     error_samples[0].level.name()));
+    else if (ring_capture[0][3] !== 1'b1)
+      fail($sformatf("backlog: SATURATED still 0 %0d ring edges after a clipped result stored after the clear was taken",
+                     SATURATED_BOUND_RING_CYCLES));
+
+    poll_error(finished + 1, 32'h0, "backlog frame", high, low);
+    clear_between_trials(SATURATED, "SATURATED cleared after the backlog");
+  endtask
+
+  // exact limits, both limits exceeded, the clear, the other bits, a clear with clipped results
+  // stored at a stalled port, a set meeting a clear, latency
+  task automatic test_saturation();
+    int shift;
+    int high;
+    int low;
+    int worst;
+    int finished;
+
+    load_saturation_vectors(shift);
+    start_up();
+    load_weights("saturation");
+    ready_mode = READY_ALWAYS;
+    enable_engine(shift);
+    clear_errors();
+    frame_spacing = 0;
+
+    // every result within the range, the limits themselves included
+    finished = frames_finished;
+    send_frame(LIMITS_FRAME);
+    poll_error(finished + 1, 32'h0, "limits frame", high, low);
+    if (low == 0)
+      fail("limits frame: no ERROR word was held to SATURATED low");
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(32'h0, "ERROR after results at exactly the limits");
+
+    // beyond both limits in I and in Q
+    send_frame(OVER_FRAME);
+    poll_error(finished + 2, 32'h0, "over frame", high, low);
+    if (high == 0)
+      fail("over frame: no ERROR word fell after the bound of a clipped result");
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(SATURATED, "ERROR after results beyond the limits");
+
+    // each bit cleared alone
+    ring_write(SHIFT_REGISTER, 32'd11);
+    queue_beat(10'd0, 1'b0, 6'd5, stimulus[LIMITS_FRAME][5]);
+    wait_beats_taken();
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(SATURATED | FRAME_ERROR | WRITE_REJECTED, "ERROR with three bits set");
+    ring_write(ERROR_REGISTER, FRAME_ERROR | WRITE_REJECTED);
+    expect_error_value(SATURATED, "SATURATED after the other bits were cleared");
+    ring_write(ERROR_REGISTER, ~SATURATED);
+    expect_error_value(SATURATED, "SATURATED after ones to every other bit");
+    ring_write(SHIFT_REGISTER, 32'd12);
+    ring_write(ERROR_REGISTER, SATURATED);
+    expect_error_value(WRITE_REJECTED, "WRITE_REJECTED after SATURATED was cleared");
+    ring_write(ERROR_REGISTER, WRITE_REJECTED);
+    expect_error_value(32'h0, "ERROR after both clears");
+    writer_errors = '0;
+
+    saturated_backlog();
+
+    // one clipped result in each even bin, one trial each
+    queue_frame(LONE_FRAME);
+    saturated_meet_trials();
+    wait_drained();
+    queue_frame(LONE_FRAME);
+    wait_beats_taken();
+    saturated_latency_trials(worst);
+    wait_drained();
+    $display("FIGURE saturated_latency_ring_cycles %0d", worst);
+    if (worst > SATURATED_BOUND_RING_CYCLES)
+      fail($sformatf("SATURATED latency %0d ring cycles after the transfer, bound %0d", worst, SATURATED_BOUND_RING_CYCLES));
+  endtask
+
+  // ERROR through a core reset and a ring reset while clipped results flow, then the ring settle window
+  task automatic test_saturation_resets();
+    int shift;
+    int high;
+    int low;
+    int finished;
+    logic [31:0] value;
+
+    load_saturation_vectors(shift);
+    start_up();
+    load_weights("saturation resets");
+    ready_mode = READY_ALWAYS;
+    enable_engine(shift);
+    clear_errors();
+
+    // core reset with SATURATED set and clipped results in the FIFO
+    frame_spacing = 0;
+    queue_frame(OVER_FRAME);
+    queue_frame(OVER_FRAME);
+    frame_spacing = 16 * FRAME_BEATS;
+    queue_frame(LIMITS_FRAME);
+    while (!(saturated_due_edge >= 0 && ring_edge >= saturated_due_edge && window_saturated() && writer_inside))
+      @(negedge clk);
+    wait_clk_cycles(random_below(8));
+    inside_clk_cycle(random_below(90) + 5);
+    $display("saturation_resets: rst_n asserted at %s with %0d results pending", now(), beam_expect.size());
+    rst_n = 1'b0;
+    snap_queue.delete();
+    snap_valid = 1'b0;
+    beats_queued = beats_taken;
+    wait_ring_cycles(3);
+    expect_error_value(SATURATED, "ERROR during the core reset");
+
+    // read whose first byte is taken at the first ring edge after the core reset
+    @(posedge ring_clk);
+    #1.0;
+    ring_capture.delete();
+    error_samples.delete();
+    ring_packet(NODE_ADDRESS, 1'b0, 1'b0, ERROR_REGISTER, 1);
+    @(posedge ring_clk);
+    after_clk_fall();
+    rst_n = 1'b1;
+    ring_wait();
+    value = ring_capture.size() == 4 ? {ring_capture[3], ring_capture[2], ring_capture[1], ring_capture[0]} : 'x;
+    if (value !== SATURATED || error_samples.size() == 0 || error_samples[0].level != SATURATED_HIGH)
+      fail($sformatf("first ERROR read after the core reset: %h, expected %h kept", value, SATURATED));
+
+    // nothing sets it again until a clipped result is taken
+    wait_ring_cycles(SATURATED_BOUND_RING_CYCLES);
+    ring_write(ERROR_REGISTER, SATURATED);
+    expect_error_value(32'h0, "ERROR cleared after the core reset");
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(32'h0, "ERROR with no result after the core reset");
+    finished = frames_finished;
+    frame_spacing = 0;
+    send_frame(OVER_FRAME);
+    poll_error(finished + 1, 32'h0, "over frame after the core reset", high, low);
+    if (high == 0)
+      fail("no ERROR word fell after the bound of a clipped result after the core reset");
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(SATURATED, "clipped results after the core reset set SATURATED again");
+
+    // ring reset while clipped results flow, read of ERROR as the first packet
+    queue_frame(OVER_FRAME);
+    queue_frame(OVER_FRAME);
+    frame_spacing = 16 * FRAME_BEATS;
+    queue_frame(LIMITS_FRAME);
+    while (!(window_saturated() && writer_inside && frames_completed > finished + 2))
+      @(negedge clk);
+    inside_clk_cycle(random_below(90) + 5);
+    ring_rst_n = 1'b0;
+    $display("saturation_resets: ring_rst_n asserted at %s with %0d results pending", now(), beam_expect.size());
+    for (int i = 0; i < 12; i++)
+      ring_send(8'(random_word()));
+    ring_wait();
+    for (int i = 0; i < 2; i++)
+      ring_send(8'(random_word()));
+    after_ring_fall();
+    ring_queue.delete();
+    ring_queue.push_back('{valid: 1'b1, data: 8'(random_word())});
+    ring_capture.delete();
+    error_samples.delete();
+    ring_packet(NODE_ADDRESS, 1'b0, 1'b0, ERROR_REGISTER, 1);
+    ring_rst_n = 1'b1;
+    ring_wait();
+    value = ring_capture.size() == 4 ? {ring_capture[3], ring_capture[2], ring_capture[1], ring_capture[0]} : 'x;
+    if (value !== 32'h0)
+      fail($sformatf("first ERROR read after the ring reset: %h, expected 0 with clipped results flowing", value));
+    frame_spacing = 0;
+    poll_error(frames_completed, 32'h0, "clipped results after the ring reset", high, low);
+    if (high == 0)
+      fail("no ERROR word fell after the bound of a clipped result after the ring reset");
+    wait_drained();
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(SATURATED, "clipped results after the ring reset set SATURATED again");
+    ring_write(ERROR_REGISTER, ALL_ERRORS);
+    expect_error_value(32'h0, "ERROR cleared before the settle window trials");
+    wait_not_busy("before the settle window trials");
+
+    // a bin error taken between the second and third ring edges is inside the window,
+    // one taken between the fourth and fifth is counted
+    settle_window_trial(2, 1'b0);
+    settle_window_trial(4, 1'b1);
+  endtask
+
+  task automatic settle_window_trial(input int edges, input bit counted);
+    real edge_time;
+
+    ring_write(CONTROL_REGISTER, 32'h1);
+    frame_spacing = 0;
+    for (int n = 0; n < 100; n++)
+      queue_beat(10'(n), n == 0, 6'(n % BINS), stimulus[LIMITS_FRAME][n]);
+    wait_beats_taken();
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    if (!writer_inside)
+      fail("settle window: the writer is not inside a frame");
+
+    after_ring_fall();
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(3);
+    after_ring_fall();
+    ring_rst_n = 1'b1;
+    repeat (edges) @(posedge ring_clk);
+    edge_time = $realtime;
+    #(10.0 + OFF_GRID_NS);
+    queue_beat(10'(writer_count), 1'b0, 6'(writer_count % BINS) ^ 6'h1, stimulus[LIMITS_FRAME][writer_count]);
+    wait_beats_taken();
+    $display("settle_window: bin error taken %0.3f ns after ring edge %0d of the ring reset release",
+             last_beat_taken_time - edge_time, edges);
+    if (last_beat_taken_time <= edge_time || last_beat_taken_time >= edge_time + RING_PERIOD_NS)
+      fail($sformatf("settle window: the beat was not taken between ring edges %0d and %0d", edges, edges + 1));
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(counted ? BIN_ERROR : 32'h0,
+                       $sformatf("ERROR after a bin error between ring edges %0d and %0d of the release", edges, edges + 1));
+    writer_errors = '0;
+  endtask
+
   initial begin : watchdog
     #(WATCHDOG_NS);
     fail($sformatf("watchdog: the run did not finish within %0.0f ns", WATCHDOG_NS));
@@ -1643,10 +2359,14 @@ module berea_bf_tb;
       "shift_guard": test_shift_guard();
       "markers": test_markers();
       "ring_access": test_ring_access();
+      "saturation": test_saturation();
+      "saturation_resets": test_saturation_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (beam_expect.size() != 0)
       fail($sformatf("%0d expected results never left the block", beam_expect.size()));
+    $display("saturated: %0d ERROR words read with SATURATED held low, %0d held high, %0d free, %0d clipped results taken",
+             error_words[SATURATED_LOW], error_words[SATURATED_HIGH], error_words[SATURATED_EITHER], saturated_taken);
     finish_bench();
   end
 

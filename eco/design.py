@@ -1,19 +1,0 @@
-import json
-import sys
-
-# the patched copy's design description, with its paths from the project's root
-root = sys.argv[1].rstrip("/")
-design = json.load(open(f"{root}/design.json"))
-
-
-def moved(path):
-    return f"{root}/{path}"
-
-
-design["files"] = [moved(path) for path in design["files"]]
-design["inc"] = [moved(path) for path in design["inc"]]
-design["model"] = moved(design["model"])
-for key in ("files", "inc", "data"):
-    design["bench"][key] = [moved(path) for path in design["bench"][key]]
-json.dump(design, sys.stdout, indent=2)
-print()

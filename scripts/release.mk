@@ -1,0 +1,32 @@
+# releases, each rebuilt from its own commit in a work tree of a clean clone of this repository,
+# with the DEF checksum of its release run
+RELEASE ?= 1.1
+RELEASE_COMMIT_1.0 = b6cb919e7dc82bee9dbb03811c98ac57ef245cad
+RELEASE_DEF_MD5_1.0 = d7ab9f3cf2afab652e5ac5577c28ec47
+RELEASE_COMMIT_1.1 = 05af5062c4fa2f70cef6b7b85e6771d3bf755cb7
+RELEASE_DEF_MD5_1.1 = 41694e02b4531212ba51b2844b7aede8
+
+RELEASE_TREE = build/releases/$(RELEASE)
+RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
+  PYTHON_EXE="$(PYTHON_EXE)"
+
+.PHONY: release-rebuild release-signoff
+
+release-rebuild:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "no release $(RELEASE)"; exit 1; }
+	rm -rf $(RELEASE_TREE)
+	git clone --quiet --no-local --no-checkout $(CURDIR) $(RELEASE_TREE)
+	git -C $(RELEASE_TREE) checkout --quiet --detach $(RELEASE_COMMIT_$(RELEASE))
+	cd $(RELEASE_TREE) && $(RELEASE_ENV) $(MAKE) --no-print-directory final > build.log 2>&1 \
+		|| { tail -20 $(RELEASE_TREE)/build.log; exit 1; }
+	@digest=$$(md5sum < $(RELEASE_TREE)/build/flow/final/berea_bf.def | cut -d' ' -f1); \
+	if [ "$$digest" = "$(RELEASE_DEF_MD5_$(RELEASE))" ]; then \
+		echo "release $(RELEASE): DEF md5 $$digest equals the release run's"; \
+	else \
+		echo "release $(RELEASE): DEF md5 $$digest, the release run's is $(RELEASE_DEF_MD5_$(RELEASE))"; exit 1; \
+	fi
+
+# the release's own sign-off configuration and own checks, as its commit runs them
+release-signoff: release-rebuild
+	cd $(RELEASE_TREE) && $(RELEASE_ENV) $(MAKE) --no-print-directory signoff JOBS=$(JOBS) > signoff.log 2>&1; \
+		status=$$?; grep -h "^SIGNOFF\|own check failed" signoff.log; exit $$status

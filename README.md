@@ -35,7 +35,11 @@ Figures come from the whole sign-off run L13 of release 1.1 (`make signoff SIGNO
 
 ## Status
 
-The whole sign-off run L13 of release 1.1 gives **SIGNOFF PASS** (30 checks, the frozen check among them), and every own check of the project passes on it: the floorplan check, the SRAM input drivers, the three manufacturability rule counts at zero, the clock report, the scan shift simulation through all nine chains and the four-state reset simulation. `signoff/pending` is empty. The release run L14 (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout of commit 05af506, which records L13's figures) gives SIGNOFF PASS with 31 checks, the record check among them, on a layout equal to L13's, and every hand-off view passes its read-back check. This is release 1.1 of Berea-BF, tagged v1.1 at commit 05af506. Release 1.0 (runs L11 and L12) stays buildable from its tag v1.0, and from this tree by `make release-1.0`, which `signoff run signoff/berea_bf.toml` judges (run L15 on commit 0a201a0: SIGNOFF PASS, 30 checks, figures within 2% of L11's).
+Release 1.1 is signed off and released: the whole sign-off run L13 gives **SIGNOFF PASS** (30 checks, the frozen check among them) with every own check of the project, and the release run L14 on commit 05af506 gives SIGNOFF PASS with 31 checks and every hand-off view read back. The figures above are those of release 1.1.
+
+Work on release 1.2, a power recovery on a new layout of the same block, has started on this tree. The sources of release 1.1 are now the tree's own: the patches of release 1.1 are folded into `rtl/`, `tb/`, `model/` and `tests/cases/`, the testbench and its vectors equal the locked copies, and `make final` builds a new layout from them. Its sign-off configuration, `signoff/berea_bf.toml`, keeps the outline and pins of release 1.1 by a `[frozen]` table on a pin frame of the 1.1 DEF (`signoff/frames/`, written by `scripts/pin_frame.py`) and sets the power goal of 21.3 mW. No figure of release 1.2 stands yet.
+
+Each release rebuilds from its own commit in a work tree of a clean clone: `make release-rebuild RELEASE=1.0` (commit b6cb919) or `RELEASE=1.1` (commit 05af506) builds its layout under `build/releases/` and compares the DEF with the release run's checksum, and `make release-signoff` then runs that commit's own `make signoff`.
 
 ### Changes since release 1.0
 
@@ -43,9 +47,9 @@ Release 1.1 adds SATURATED, bit 3 of ERROR, because the review of the interface 
 
 The change was made the way a released block is changed, as a functional ECO on the routed release 1.0 database ([record](runs/release_1_1.rst)):
 
-- The 1.0 RTL stays in `rtl/`, so the 1.0 layout rebuilds from it (the same DEF as the release run). The RTL and bench changes are patches in `eco/`, which `make` applies to a copy.
+- The 1.0 RTL stayed in `rtl/`, so the 1.0 layout rebuilt from it (the same DEF as the release run). The RTL and bench changes were patches in `eco/`, which `make` applied to a copy. Since release 1.1 they are folded into the tree.
 - The ECO stage in `make final` adds 11 gates and 4 scan flops, joined to existing nets of the saturation and ring logic whose function it checks first, with each new register on a clock leaf below the fanout limit and stitched into a chain of its own clock. Every other cell is locked, only the 46 touched nets are rerouted, and repair is run only if a finding asks for it (none did), then the fill is redone.
-- `signoff/berea_bf_eco.toml` carries a `[frozen]` table on the 1.0 layout (ports, placement, clock tree, pins, pin order and outline kept; the four new registers excepted as new clock sinks) and goals for unchanged throughput and latency, the SATURATED bound and no moved or removed cell. Frozen figures in L13: 15 cells added, 0 removed, 0 resized, 0 moved, 52 nets rerouted.
+- Its sign-off configuration (`signoff/berea_bf_eco.toml` at commit 05af506) carries a `[frozen]` table on the 1.0 layout (ports, placement, clock tree, pins, pin order and outline kept; the four new registers excepted as new clock sinks) and goals for unchanged throughput and latency, the SATURATED bound and no moved or removed cell. Frozen figures in L13: 15 cells added, 0 removed, 0 resized, 0 moved, 52 nets rerouted.
 - Against release 1.0 (L11): setup slack unchanged at +1.736 ns slow, fast hold +0.087 ns (was +0.082), power 26.63 mW (was 26.61), drop unchanged at 1.33 mV, rule counts 0 / 0 / 0, scan chains 0, 1, 6 and 8 one flop longer (409, 408, 406, 304).
 - The bench gained the `saturation` and `saturation_resets` runs. The extra seeds of `backpressure` and `shift_guard` left the run list to stay within twelve runs, and both still pass when run by hand.
 
@@ -63,13 +67,13 @@ The change was made the way a released block is changed, as a functional ECO on 
 - The Liberty models of the hand-off are optimistic on the reset and `scan_in` ports by the clock insertion delay, because their 8 ns bounds ignore clock latency; the integration notes tell the chip to keep its own bound.
 - A core reset within a weight handover can lose up to two staged words, as the interface states.
 
-RTL freeze: the release 1.0 RTL is frozen at commit 878d3bd and stays in `rtl/`. Release 1.1 changes it only through `eco/rtl.patch`, for the reason above.
+RTL freeze: the release 1.0 RTL was frozen at commit 878d3bd, and release 1.1 changed it only through the patch of its ECO. For release 1.2 the freeze lifts only for changes with a measured reason from the power record.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's self-checks (release 1.0 and 1.1), the sign-off command's lock, design, bench, coverage and mutant checks on the release 1.1 sources, synthesis with the SRAM input check, the flow through placement with scan, equivalence of the placed netlist with the 1.0 RTL, the early sign-off on the placed design, the floorplan check, the flow to GDS with the release 1.1 ECO, and equivalence of the final netlist with the 1.1 RTL. It took about nine minutes on this machine.
+The test command is `make ci`. It runs the reference model's self-checks, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis with the SRAM input check, the flow through placement with scan, equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the floorplan check, the flow to GDS with the routed-stage ECO, and equivalence of the final netlist with the RTL.
 
-`make signoff` rebuilds the level from a clean checkout to GDS, release 1.0 and the release 1.1 ECO on it, runs the whole sign-off command on release 1.1 (`signoff/berea_bf_eco.toml`) and then the project's own checks (floorplan, SRAM input drivers, the three manufacturability rules, clock insertion delay and skew, the scan shift simulation through every chain and the four-state reset simulation), and fails at the end if any of them failed. `make final` stops at the GDS of release 1.1, after both ECO stages on the routed database, `make release-1.0` at the release 1.0 layout, and `make place-report` at placement. `make handoff`, after `make signoff`, builds the hand-off views into `build/handoff` and reads each back. The kit's extra DRC rules run apart, with `signoff run signoff/berea_bf_extra_rules.toml --only drc`.
+`make signoff` rebuilds the level from a clean checkout to GDS, runs the whole sign-off command (`signoff/berea_bf.toml`) and then the project's own checks (floorplan, SRAM input drivers, the three manufacturability rules, clock insertion delay and skew, the scan shift simulation through every chain and the four-state reset simulation), and fails at the end if any of them failed. `make final` stops at the GDS, after the routed-stage ECO, and `make place-report` at placement. `make handoff`, after `make signoff`, builds the hand-off views into `build/handoff` and reads each back. The kit's extra DRC rules run apart, with `signoff run signoff/berea_bf_extra_rules.toml --only drc`.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with OpenROAD, KLayout, Verilator and Yosys, the IHP SG13G2 PDK, and the team's synthesis, place-and-route, simulation and equivalence tools. Everything that names those four tools, with their versions and the step each runs, is in [tools/](tools/README.rst).
 
@@ -77,10 +81,9 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with Ope
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/`, `tests/` | top-level testbench, bit-exact reference model, generated test vectors, scan and reset benches |
-| `eco/` | the release 1.1 change as patches on the RTL and on the bench and model, and the rules that apply them to a copy |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts and settings |
-| `scripts/` | the project's own checks and rule reports, the hand-off views and their checks |
-| `signoff/` | sign-off configuration, the locked limits and the list of open items |
+| `scripts/` | the project's own checks and rule reports, the hand-off views and their checks, the pin frame and the release rebuilds |
+| `signoff/` | sign-off configuration, the locked limits, the pin frame of release 1.1 and the list of open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and the record of each run that decided something |
