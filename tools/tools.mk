@@ -42,10 +42,6 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 
 synth: $(SYNTH_NETLIST)
 
-# synthesis of other sources of the six-lane block into a folder, for eco/eco.mk
-synthesize = rm -rf $(1)/stages && $(GATESYN) tools/synth.tcl 6 $(1) stages $(2) > $(1)/synth.log 2>&1 \
-	|| { tail -20 $(1)/synth.log; exit 1; }
-
 synth-lanes4: tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 	mkdir -p $(SYNTH_DIR)/lanes4
 	$(GATESYN) tools/synth.tcl 4 $(SYNTH_DIR)/lanes4 count $(RTL_FILES) > $(SYNTH_DIR)/lanes4/synth.log 2>&1 \
@@ -101,18 +97,11 @@ equiv-placed: $$(PLACED_DEF) $(SYNTH_NETLIST) $(SYNTH_DIR)/reference_without_sca
 		--constant scan_en=0 --constant test_mode=0
 	cd $(EQCHECK_ROOT)/placed && $(EQCHECK_RUN)
 
-# the release 1.1 final netlist, from the functional ECO on the 1.0 layout, against the patched RTL
-ECO_REFERENCE = build/eco/synth/reference_without_scan.v
-
-$(ECO_REFERENCE): $$(ECO_DESIGN)
-	mkdir -p $(@D)
-	$(GATESYN) ref $(REFERENCE_OPTIONS) --remove-port scan_out --findings $(@D)/reference_without_scan.findings \
-		-o $@ $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
-
-equiv-final: $$(FINAL_NETLIST) $(ECO_REFERENCE)
+# the final netlist, after the clock tree, repairs and the routed-stage ECO
+equiv-final: $$(FINAL_NETLIST) $(SYNTH_DIR)/reference_without_scan.v
 	rm -rf $(EQCHECK_ROOT)/final
 	mkdir -p $(EQCHECK_ROOT)/final/in
-	cp $(ECO_REFERENCE) $(ECO_REFERENCE).boxes $(EQCHECK_ROOT)/final/in/
+	cp $(SYNTH_DIR)/reference_without_scan.v $(SYNTH_DIR)/reference_without_scan.v.boxes $(EQCHECK_ROOT)/final/in/
 	$(PYTHON) tools/eqcheck/remove_port.py $(FINAL_NETLIST) $(EQCHECK_ROOT)/final/in/final.v --port scan_out
 	cd $(EQCHECK_ROOT)/final && $(EQCHECK_JOB) --golden in/reference_without_scan.v \
 		--boxes in/reference_without_scan.v.boxes --candidate in/final.v \
