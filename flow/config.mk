@@ -30,6 +30,8 @@ export OR_SEED = 7
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_UTILIZATION_TOLERANCE = 0.005
+# the chip has placed the block of release 1.1, so its die comes from that release's outline
+export FLOORPLAN_FRAME = signoff/frames/berea_bf_1_1.def
 export FLOORPLAN_ASPECT_RATIO = 1.4
 export FLOORPLAN_CORE_MARGIN = 10
 export FLOORPLAN_MACRO_HALO = 10
@@ -115,6 +117,6 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # extracted parasitics leave only the spread between extractions for the hold margin to cover
 export ROUTED_HOLD_MARGIN = 0.05
 
-# fill cells only, and the chip fills metal itself. decap cells gave no DRC marker (run D1), but they
-# change the base layers across the block, which the release 1.1 ECO keeps
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# decap wherever four sites or more stand free, and fill cells in the rest; the chip fills metal
+# itself. decap in the fill step gave no DRC marker in run D1
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

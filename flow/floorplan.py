@@ -237,6 +237,22 @@ def main():
     core_height = snap_down(height - 2 * margin_y, row_height)
     die_height = grid(core_height + 2 * margin_y)
     die_width = grid(aspect * die_height)
+
+    # a released outline, which the chip has placed, overrides the die that utilization gives
+    frame = settings.get("FLOORPLAN_FRAME", "")
+    if frame:
+        frame_path = Path(args.config).resolve().parent.parent / frame
+        match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;.*?^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;",
+                          frame_path.read_text(), re.S | re.M)
+        if not match:
+            sys.exit(f"floorplan: no units or die area in {frame_path}")
+        units = int(match.group(1))
+        die_width, die_height = int(match.group(2)) / units, int(match.group(3)) / units
+        core_height = snap_down(die_height - 2 * margin_y, row_height)
+        if grid(core_height + 2 * margin_y) != die_height or grid(aspect * die_height) != die_width:
+            sys.exit(f"floorplan: the frame's die {die_width} x {die_height} um is not one of whole rows "
+                     f"at {aspect}:1")
+        print(f"floorplan: die from {frame}, where utilization alone gives a height of {height:.1f} um")
     core_width = snap_down(die_width - 2 * margin_x, site_width)
     core = (grid(margin_x), grid(margin_y), grid(margin_x + core_width), grid(margin_y + core_height))
     keepout = (grid(die_width * 0.8), 0.0, die_width, grid(die_height / 4))
@@ -372,7 +388,7 @@ def main():
     print(f"floorplan: channels N {edge_channel:.2f}, M {middle_channel:.2f}, S {edge_channel:.2f} um")
     print(f"floorplan: cells {cell_area:.0f} + padding {padding_area:.0f} + "
           f"macros {macro_area:.0f} um2 over {free:.0f} um2 = {placed_area / free:.3f} (target {utilization})")
-    if height_for_utilization < width_for_rows / aspect:
+    if height_for_utilization < width_for_rows / aspect and not frame:
         print(f"floorplan: warning: the macro rows need a die {width_for_rows:.0f} um wide, "
               f"so utilization falls to {placed_area / free:.3f}")
 

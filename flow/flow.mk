@@ -67,7 +67,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(call stamp,$(FLOW_NETLIST) $(FLOW_SDC) constraint
 # floorplan
 FLOORPLAN_SCRIPT = $(FLOW_WORK)/floorplan/floorplan.tcl
 
-$(FLOORPLAN_SCRIPT): $(call stamp,flow/floorplan.py $(FLOW_NETLIST) flow/config.mk)
+$(FLOORPLAN_SCRIPT): $(call stamp,flow/floorplan.py $(FLOW_NETLIST) flow/config.mk signoff/frames/berea_bf_1_1.def)
 	$(PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) --config flow/config.mk \
 	  $(addprefix --lef ,$(FLOW_LEFS)) --liberty $(FLOW_LIBERTY) --out $(FLOW_WORK)/floorplan
 
