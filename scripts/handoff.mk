@@ -153,17 +153,22 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_constraints,$(mode),$(corner)))))
 
-# one timing model a corner, each in a session with that corner alone
+# one timing model a corner, each in a session with that corner alone. The arcs of ports under a bound
+# that ignores clock latency are raised by the latency that the timer took off them.
 define handoff_model
 $(call handoff_liberty,$(1)) $(HANDOFF_WORK)/model/$(1).sdc &: $(HANDOFF_ODB) $(call handoff_spef,$(1)) \
-    $(call handoff_sdc,func,$(1)) scripts/handoff/model.tcl scripts/handoff/annotation.tcl
+    $(call handoff_sdc,func,$(1)) scripts/handoff/model.tcl scripts/handoff/annotation.tcl \
+    scripts/handoff/latency_arcs.py
 	mkdir -p $(HANDOFF_WORK)/model
 	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_TOP=$(HANDOFF_TOP) \
 	  HANDOFF_SPEF=$(call handoff_spef,$(1)) HANDOFF_ANNOTATION=$(HANDOFF_WORK)/model/$(1).annotation \
 	  HANDOFF_CHECK_SDC=$(call handoff_sdc,func,$(1)) HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model/$(1).sdc \
-	  HANDOFF_LIBRARY=$(HANDOFF_TOP)_$(1) HANDOFF_LIBERTY=$(call handoff_liberty,$(1)) \
+	  HANDOFF_LIBRARY=$(HANDOFF_TOP)_$(1) HANDOFF_RAW_LIBERTY=$(HANDOFF_WORK)/model/$(1).lib \
+	  HANDOFF_LATENCIES=$(HANDOFF_WORK)/model/$(1).latencies \
 	  $(PNR_EXE) -exit -no_init -threads 4 scripts/handoff/model.tcl > $(HANDOFF_WORK)/model/$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/model/$(1).log; exit 1; }
+	$(PYTHON) scripts/handoff/latency_arcs.py --model $(HANDOFF_WORK)/model/$(1).lib \
+	  --latencies $(HANDOFF_WORK)/model/$(1).latencies --out $(call handoff_liberty,$(1))
 endef
 $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_model,$(corner))))
 
@@ -225,7 +230,7 @@ HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) HAND
     HANDOFF_WRAPPER_SDC=$(HANDOFF_WORK)/check/wrapper_$(1).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/check/model_$(1).slacks \
     $(STA_EXE) -no_splash -exit scripts/handoff/model_check.tcl > $(HANDOFF_WORK)/check/model_$(1).log 2>&1 \
   && $(PYTHON) scripts/handoff/compare_slacks.py --first $(HANDOFF_WORK)/check/routed_$(1).slacks \
-    --second $(HANDOFF_WORK)/check/model_$(1).slacks --names "routed design" "timing model" --bounds-apart \
+    --second $(HANDOFF_WORK)/check/model_$(1).slacks --names "routed design" "timing model" \
     --tolerance $(HANDOFF_MODEL_TOLERANCE) --label "timing model $(1)"
 endef
 

@@ -20,8 +20,6 @@ def main():
     parser.add_argument("--second", required=True)
     parser.add_argument("--names", nargs=2, default=["first", "second"], help="what each table was timed with")
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
-    parser.add_argument("--bounds-apart", action="store_true",
-                        help="list ports whose worst path ends under a path delay bound instead of comparing them")
     parser.add_argument("--label", required=True)
     args = parser.parse_args()
 
@@ -32,7 +30,7 @@ def main():
         print(f"compare_slacks: {error}", file=sys.stderr)
         return 1
 
-    faults, apart, largest, compared = [], [], 0.0, 0
+    faults, differences, bounded = [], [], 0
     for key in sorted(set(first) | set(second)):
         (before, before_kind), (after, after_kind) = first.get(key, ("absent", "")), second.get(key, ("absent", ""))
         if before is None and after is None:
@@ -44,29 +42,26 @@ def main():
             faults.append(f"{where}: {describe(before)} with the {args.names[0]}, {describe(after)} with the "
                           f"{args.names[1]}")
             continue
-        if args.bounds_apart and "bound" in (before_kind, after_kind):
-            apart.append(f"{where}: {before:.4f} ns with the {args.names[0]}, {after:.4f} ns with the "
-                         f"{args.names[1]} ({after - before:+.4f} ns)")
-            continue
-        compared += 1
+        bounded += "bound" in (before_kind, after_kind)
         difference = after - before
-        largest = max(largest, abs(difference))
+        differences.append(difference)
         if abs(difference) > args.tolerance:
             faults.append(f"{where}: {before:.4f} ns with the {args.names[0]}, {after:.4f} ns with the "
                           f"{args.names[1]} ({difference:+.4f} ns)")
 
-    summary = (f"{args.label}: {compared} port slacks compared, largest difference {largest * 1000:.1f} ps "
-               f"(tolerance {args.tolerance * 1000:.1f} ps)")
-    if apart:
-        summary += f"; {len(apart)} ports under a path delay bound listed apart"
+    compared = len(differences)
+    largest = max((abs(difference) for difference in differences), default=0.0)
+    summary = (f"{args.label}: {compared} port slacks compared ({bounded} under a path delay bound), largest "
+               f"difference {largest * 1000:.1f} ps (tolerance {args.tolerance * 1000:.1f} ps)")
+    if differences:
+        summary += (f", the {args.names[1]} from {min(differences) * 1000:+.1f} to {max(differences) * 1000:+.1f} ps "
+                    f"against the {args.names[0]}")
     if faults or compared == 0:
         print(f"{summary}; FAIL, {len(faults)} differ", file=sys.stderr)
         for fault in faults[:10]:
             print(f"  {fault}", file=sys.stderr)
         return 1
     print(summary)
-    for line in apart:
-        print(f"  apart, {line}")
     return 0
 
 
