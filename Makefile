@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/rules.mk
 include scripts/dft.mk
 include scripts/handoff.mk
+include scripts/power.mk
 include scripts/release.mk
 
 .PHONY: all ci model-check vectors lock-bench early check-sram-inputs signoff own-checks clean

@@ -216,6 +216,7 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
 .. _decap: decap.rst
 .. _release 1.1: release_1_1.rst
 
-The mutation check of the testbench is recorded apart, in `mutants`_.
+The mutation check of the testbench is recorded apart, in `mutants`_, and the power of release 1.1 by unit, class, clock gate and tree level, from run L13, in `power 1.1`_.
 
 .. _mutants: mutants.rst
+.. _power 1.1: power_1_1.rst
