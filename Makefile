@@ -37,7 +37,7 @@ early: $(PLACED_DEF)
 check-sram-inputs: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_sram_inputs.py $(SYNTH_NETLIST)
 
-ci: model-check lock-bench synth check-sram-inputs place equiv-placed early check-floorplan final equiv-final
+ci: model-check lock-bench gate-check synth check-sram-inputs place equiv-placed early check-floorplan final equiv-final
 
 # every level to GDS, then the sign-off command and the project's own checks; every step runs,
 # and the rule fails at the end if any of them failed

@@ -1,7 +1,7 @@
 Berea-BF design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,63 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - serious
      - The ECO stage first checks each named net's function by simulation on the 1.0 netlist, and sign-off proves the result against the 1.1 RTL.
      - the ECO stage of ``make final``, sign-off equiv and rtl checks
+   * - G1
+     - A gate is closed when ``scan_en`` rises inside the high phase of ``clk``, and ``scan_en`` falls again after the shift or pulses inside a low phase. A gate that passed part of a pulse would clock its registers on a short edge.
+     - serious
+     - None. Every gate is the kit latch gate behind the ``clock_gate`` wrapper, which takes its enable and its test enable only while the clock is low, so a change of either acts from the next whole pulse.
+     - none, since the testbench holds ``scan_en`` and ``test_mode`` at 0 and the scan shift simulation holds both at 1
+   * - G2
+     - In shift a gate that is not forced open leaves its registers out of the shift, and the chains through them break.
+     - serious
+     - None. All 43 gates, 35 of them new, take ``scan_en`` as test enable.
+     - the scan shift simulation of the final netlist, which fails on the chains of a gate whose test enable is tied low
+   * - G3
+     - With ``test_mode`` = 1 the reset synchronizers are bypassed, so ``rst_n`` reaches the enables of the ``beam_data`` gate and of the ring node's entry gate between clock edges.
+     - moderate
+     - None. The latch takes the new enable at the next low phase, so the registers clear at the same edge as the synchronously reset registers beside them.
+     - none, since no simulation runs the functional mode with ``test_mode`` = 1
+   * - G4
+     - ``rst_n`` falls with beats arriving and results in the lanes and the FIFO. ``snap_ready`` and ``beam_valid`` fall at once, which moves the enables of the beat and output gates between clock edges, and the first weight read, macro read and beam after the reset find the gated registers holding values from before it.
+     - serious
+     - None. A gated register is used only after its own enable has loaded it, and each enable comes from the reset valid and request bits that also mark the later use, so no value from before the reset is used. The latch takes the early fall of ``snap_ready`` or ``beam_valid`` at the next low phase, as the registers beside it take it at the next edge. The entry registers and ``beam_data`` still clear in reset, because their enables include it.
+     - ``core_reset`` (two seeds) and ``saturation_resets`` with the gate check
+   * - G5
+     - ``ring_rst_n`` falls during a weight handover. The request drops at once, and the core can still copy the two head buffers, which must keep their values.
+     - moderate
+     - None. The staging gate opens only for a handover start, a handover end or an accepted word, and each of these is low from the reset until the ring settle window ends.
+     - ``ring_reset``, ``shift_guard`` and ``saturation_resets`` with the gate check, for ring resets with frames in flight. A ring reset within a handover is not in the testbench.
+   * - G6
+     - ENABLE is cleared inside a frame, and a frame start arrives while the core enable is low. A write address register clocked for the discarded start would move the next stored beat.
+     - moderate
+     - None. The write address and data are clocked by ``store``, the same term that sets the macro write, and a start with the enable low is not stored.
+     - ``enable_clear``, ``markers`` and ``shift_guard`` with the gate check
+   * - G7
+     - ERROR is cleared while clipped results and frame events are in flight.
+     - minor
+     - None. No gated register is on the event path. The saturation compare reads the rounded registers only when ``rounded_valid`` is high.
+     - ``saturation`` and ``ring_access``
+   * - G8
+     - After a long idle every new gate has been closed, and the first frame makes the first read of each snapshot macro, the first weight read of each lane and the first beam.
+     - serious
+     - None. A lane clocks its address in the cycle of ``weight_read``, the macro reads at the next edge and the weight is clocked one cycle later, before the sum stage takes the first element of the pair. The reader clocks each macro word in the cycle after its read, one edge before the sample register takes it.
+     - every run of the testbench with the gate check, since each starts its frames from idle
+   * - G9
+     - ``beam_ready`` is low while results stand in the lanes' result chains and in the merge register.
+     - moderate
+     - None. ``beam_data`` is clocked only by a pop, as it was loaded before, and results already in the pipeline move on, because a group starts only when the FIFO has room for it.
+     - ``backpressure`` and ``saturation`` (backlog case) with the gate check
+   * - G10
+     - A weight word arrives over the ring while the lanes compute, so that a write and a read meet in one lane and the address gate loads one of them.
+     - moderate
+     - None. Words are accepted only with ENABLE at 0, BUSY at 0 and CORE_RESET at 0, and the core enables only after WEIGHT_PENDING falls, so a write request and a weight read never meet.
+     - ``enable_clear`` (words refused while busy) and ``workload`` with the gate check
+   * - G11
+     - A handover carries two words, so the core writes on two consecutive cycles and the second entry must move into the write entry.
+     - moderate
+     - None. The entry gate opens for ``second_pending`` as well as for the copy.
+     - ``workload`` and ``core_reset`` (back-to-back loads at the full ring rate) with the gate check
+   * - G12
+     - The product register is gone, so the sum stage takes the products of the input and weight registers directly, and results reach the merge one cycle earlier.
+     - moderate
+     - None. The weight of a pair is loaded one edge before the sum stage takes its first element, and every lane moves by the same cycle, so the merge order is unchanged. The last beam is taken 16,401 cycles after the last beat, within the bound of 16,416.
+     - ``workload`` (figure ``frame_latency_cycles``) and every run, which compares each beam with the model

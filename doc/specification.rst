@@ -67,7 +67,7 @@ The writer stores beat (p, b) of a frame at word address ``{b[4:0], p[3:0]}`` of
 
 The reader takes full halves in order and reads them bin-major. It reads each bin as eight groups of 32 cycles, one 64-bit word every second cycle, and broadcasts one complex sample per cycle with its element index, group, bin and first and last flags. It reads a bin again for each group instead of holding 32 samples in registers. Each read data pin goes straight into a register at the macro pin edge, because the read access takes three quarters of the period.
 
-In group k lane l forms beam 6k + l. The lane reads one weight word every second cycle at address ``{bin[5:4], k[2:0], p[3:0]}`` and forms the full complex product without conjugation. The 12 x 8 products are 20 bits, their sum or difference 21 bits, and the sum over 32 elements fits in a 26-bit accumulator without overflow. The accumulator loop is one cycle, a 26-bit add with its clear select, for I and for Q.
+In group k lane l forms beam 6k + l. The lane reads one weight word every second cycle at address ``{bin[5:4], k[2:0], p[3:0]}`` and forms the full complex product without conjugation. The 12 x 8 products are 20 bits, their sum or difference 21 bits, and the sum over 32 elements fits in a 26-bit accumulator without overflow. The four products and their sum and difference form one pipeline stage, the sum register. The accumulator loop is one cycle, a 26-bit add with its clear select, for I and for Q.
 
 The three lanes of a channel form a result chain. At the end of a group each lane loads its result, and the chain shifts it toward lane 0 in channel N and lane 3 in channel S, so one result bus leaves each channel, from lane 0 and from lane 3. The output stage takes the three north results and then the three south results, one per cycle, which merges the six results of a group in lane order. Beams therefore leave in order within a bin, and bins leave in order. The output stage rounds half up, shifts right arithmetically by the core copy of the shift amount and saturates to 16 bits. When it stores a result whose I or Q value lies outside the 16-bit range, it raises a saturation event for the ring node. The merge FIFO holds 16 results. The sequencer starts a group only when the FIFO has room for that group and for all results still in the pipeline (at most 12). Back-pressure therefore stops the schedule at a group boundary and not inside the pipeline.
 
@@ -108,35 +108,32 @@ For a group whose first read address is registered at edge S, the macro reads wo
    * - lane input register
      - S + e + 4
      -
-   * - product register
+   * - sum register (products and their sum or difference)
      - S + e + 5
      -
-   * - sum register
+   * - accumulator holds element e
      - S + e + 6
      -
-   * - accumulator holds element e
-     - S + e + 7
-     -
    * - accumulator and lane result register hold the group result (e = 31)
-     - S + 38
-     - 16,392
+     - S + 37
+     - 16,391
    * - merge register carries lane l (l = 0 to 5)
-     - S + 39 + l
-     - 16,398 for lane 5
+     - S + 38 + l
+     - 16,397 for lane 5
    * - round register
+     - S + 44
+     - 16,398
+   * - shift, saturate and FIFO write
      - S + 45
      - 16,399
-   * - shift, saturate and FIFO write
+   * - output register, ``beam_valid`` high
      - S + 46
      - 16,400
-   * - output register, ``beam_valid`` high
+   * - last beam taken
      - S + 47
      - 16,401
-   * - last beam taken
-     - S + 48
-     - 16,402
 
-The last beam is taken at edge 16,402, so 18 of the 32 spare cycles are used and 14 remain. The workload run of the testbench measures 16,402 cycles of latency and 16,384 cycles between the last beams of consecutive frames (figures ``frame_latency_cycles`` and ``frame_cycles``).
+The last beam is taken at edge 16,401, so 17 of the 32 spare cycles are used and 15 remain. Up to release 1.1 the products had a register stage of their own, and the last beam was taken at edge 16,402. The workload run of the testbench measures 16,401 cycles of latency and 16,384 cycles between the last beams of consecutive frames (figures ``frame_latency_cycles`` and ``frame_cycles``).
 
 Weight loading
 --------------
@@ -563,7 +560,7 @@ The grid is therefore set by pin access, electromigration and the routing space 
 Clock tree
 ----------
 
-The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Leaf clusters keep to the kit fanout limit of 8, and the tree builder is bounded to 0.15 ns of skew by its own estimate, which extraction widens (0.220 ns at the slow corner in run L11). The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
+The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8, and the tree builder is bounded to 0.15 ns of skew by its own estimate, which extraction widens (0.220 ns at the slow corner in run L11). The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
 
 .. list-table::
    :header-rows: 1

@@ -137,6 +137,7 @@ module berea_bf #(
   corner_turn_writer u_writer (
     .clk(clk),
     .reset_n(core_sync_reset_n),
+    .scan_en(scan_en),
     .async_reset_n(core_async_reset_n),
     .settled(core_settled),
     .enable(core_enable),
@@ -295,6 +296,7 @@ module berea_bf #(
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .clk(clk),
+    .scan_en(scan_en),
     .core_sync_reset_n(core_sync_reset_n),
     .core_settled(core_settled),
     .core_enable_request(core_enable_request),

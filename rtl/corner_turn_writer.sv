@@ -1,6 +1,7 @@
 module corner_turn_writer (
   input clk,
   input reset_n,
+  input scan_en,
   input async_reset_n,
   input settled,
   input enable,
@@ -24,6 +25,8 @@ module corner_turn_writer (
   output logic bin_error
 );
 
+  logic beat_clk;
+  logic store_clk;
   logic beat_valid;
   logic [47:0] beat_data;
   logic beat_frame;
@@ -59,9 +62,20 @@ module corner_turn_writer (
   end
 
   always_ff @(posedge clk) begin
-    beat_data <= snap_data;
     beat_frame <= snap_frame;
     beat_bin <= snap_bin;
+  end
+
+  // beat data is clocked only for a beat taken
+  clock_gate u_beat_clock_gate (
+    .clk(clk),
+    .enable(snap_valid && snap_ready),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= snap_data;
   end
 
   // beat outcome
@@ -135,7 +149,14 @@ module corner_turn_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_store_clock_gate (
+    .clk(clk),
+    .enable(store),
+    .test_enable(scan_en),
+    .gated_clk(store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     memory_address <= {beat_bin[4:0], start_beat ? 4'd0 : count[9:6]};
     memory_write_data <= beat_data;
   end

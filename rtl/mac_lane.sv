@@ -39,8 +39,13 @@ module mac_lane #(
   localparam DONE_DEPTH = SLOT_DELAY + CHANNEL_LANES;
 
   logic lane_clk;
+  logic address_clk;
+  logic write_data_clk;
+  logic weight_clk;
+  logic result_clk;
   logic clock_enable;
   logic write_request;
+  logic weight_loading;
 
   logic [(16 << SELECT_BITS)-1:0] weight;
   logic [15:0] weight_pair;
@@ -54,9 +59,6 @@ module mac_lane #(
   logic input_last;
   logic [SELECT_BITS-1:0] input_select;
 
-  logic product_valid;
-  logic product_first;
-  logic product_last;
   logic signed [19:0] product_ii;
   logic signed [19:0] product_qq;
   logic signed [19:0] product_iq;
@@ -85,9 +87,9 @@ module mac_lane #(
                      || memory_write
                      || weight_read
                      || memory_read
+                     || weight_loading
                      || sample_valid
                      || input_valid
-                     || product_valid
                      || sum_valid
                      || |done;
 
@@ -105,15 +107,46 @@ module mac_lane #(
     if (!reset_n) begin
       memory_read <= 1'b0;
       memory_write <= 1'b0;
+      weight_loading <= 1'b0;
     end else begin
       memory_read <= weight_read;
       memory_write <= write_request;
+      weight_loading <= memory_read;
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  // the address and write data are clocked only for an access, and the weight
+  // only in the cycle after a read
+  clock_gate u_address_clock_gate (
+    .clk(clk),
+    .enable(write_request || weight_read),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     memory_address <= write_request ? weight_write_address : weight_address;
+  end
+
+  clock_gate u_write_data_clock_gate (
+    .clk(clk),
+    .enable(write_request),
+    .test_enable(scan_en),
+    .gated_clk(write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
     memory_write_data <= weight_write_data;
+  end
+
+  clock_gate u_weight_clock_gate (
+    .clk(clk),
+    .enable(weight_loading),
+    .test_enable(scan_en),
+    .gated_clk(weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
     weight <= memory_read_data;
   end
 
@@ -134,42 +167,29 @@ module mac_lane #(
     input_select <= sample_select;
   end
 
-  // products
+  // products and their sums in one stage
   assign weight_pair = weight[{input_select, 4'b0000} +: 16];
   assign weight_i = weight_pair[7:0];
   assign weight_q = weight_pair[15:8];
 
-  always_ff @(posedge lane_clk) begin
-    if (!reset_n) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= input_valid;
-    end
-  end
+  assign product_ii = input_i * weight_i;
+  assign product_qq = input_q * weight_q;
+  assign product_iq = input_i * weight_q;
+  assign product_qi = input_q * weight_i;
 
-  always_ff @(posedge lane_clk) begin
-    product_ii <= input_i * weight_i;
-    product_qq <= input_q * weight_q;
-    product_iq <= input_i * weight_q;
-    product_qi <= input_q * weight_i;
-    product_first <= input_first;
-    product_last <= input_last;
-  end
-
-  // sums
   always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= product_valid;
+      sum_valid <= input_valid;
     end
   end
 
   always_ff @(posedge lane_clk) begin
     sum_i <= product_ii - product_qq;
     sum_q <= product_iq + product_qi;
-    sum_first <= product_first;
-    sum_last <= product_last;
+    sum_first <= input_first;
+    sum_last <= input_last;
   end
 
   // accumulators
@@ -199,10 +219,17 @@ module mac_lane #(
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  clock_gate u_result_clock_gate (
+    .clk(clk),
+    .enable(finish || shift),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (finish) begin
       result <= {total_q, total_i};
-    end else if (shift) begin
+    end else begin
       result <= upstream_result;
     end
   end

@@ -38,7 +38,10 @@ module output_stage #(
   logic signed [25:0] scaled_i;
   logic signed [25:0] scaled_q;
 
+  logic merge_clk;
+  logic rounded_clk;
   logic fifo_clk;
+  logic output_clk;
   logic [31:0] fifo [16];
   logic [4:0] write_pointer;
   logic [4:0] read_pointer;
@@ -71,7 +74,14 @@ module output_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_merge_clock_gate (
+    .clk(clk),
+    .enable(north_valid || south_valid),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
     {merge_q, merge_i} <= north_valid ? north_result : south_result;
   end
 
@@ -86,7 +96,14 @@ module output_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_rounded_clock_gate (
+    .clk(clk),
+    .enable(merge_valid),
+    .test_enable(scan_en),
+    .gated_clk(rounded_clk)
+  );
+
+  always_ff @(posedge rounded_clk) begin
     rounded_i <= merge_i + rounding;
     rounded_q <= merge_q + rounding;
   end
@@ -146,10 +163,17 @@ module output_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_output_clock_gate (
+    .clk(clk),
+    .enable(!reset_n || pop),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (!reset_n) begin
       beam_data <= 32'd0;
-    end else if (pop) begin
+    end else begin
       beam_data <= fifo[read_pointer[3:0]];
     end
   end

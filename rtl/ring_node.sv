@@ -10,6 +10,7 @@ module ring_node #(
     output ring_out_valid,
     output [7:0] ring_out_data,
     input clk,
+    input scan_en,
     input core_sync_reset_n,
     input core_settled,
     output core_enable_request,
@@ -272,6 +273,7 @@ module ring_node #(
     // weight staging
     logic [ENTRY_BITS-1:0] staged [0:3];
     logic handover_two;
+    logic staging_clk;
 
     wire handover_start = ring_settled && !weight_request && !weight_acknowledge_synced && staged_count != 3'd0;
     wire handover_done = weight_request && weight_acknowledge_synced;
@@ -295,7 +297,14 @@ module ring_node #(
     // the buffers and the word count have no reset. a ring reset drops the
     // request at once, but the core can still copy the two head entries for a
     // few of its cycles, so they must keep their value.
-    always_ff @(posedge ring_clk) begin
+    clock_gate u_staging_clock_gate (
+        .clk(ring_clk),
+        .enable(handover_start || handover_done || weight_accepted),
+        .test_enable(scan_en),
+        .gated_clk(staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
         if (handover_start) begin
             handover_two <= staged_count >= 3'd2;
         end
@@ -334,6 +343,7 @@ module ring_node #(
     logic [ENTRY_BITS-1:0] write_entry;
     logic [ENTRY_BITS-1:0] second_entry;
     logic second_pending;
+    logic entry_clk;
 
     logic [4:0] reset_wait;
     wire reset_waited = &reset_wait;
@@ -354,8 +364,6 @@ module ring_node #(
         if (!core_sync_reset_n) begin
             weight_acknowledge <= 1'b0;
             write_valid <= 1'b0;
-            write_entry <= '0;
-            second_entry <= '0;
             second_pending <= 1'b0;
         end else begin
             if (weight_copy) begin
@@ -363,6 +371,24 @@ module ring_node #(
             end else if (!weight_request_synced) begin
                 weight_acknowledge <= 1'b0;
             end
+            write_valid <= weight_copy || second_pending;
+            second_pending <= weight_copy && handover_two;
+        end
+    end
+
+    // the entries are clocked only to copy, to advance or to reset
+    clock_gate u_entry_clock_gate (
+        .clk(clk),
+        .enable(!core_sync_reset_n || weight_copy || second_pending),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+        if (!core_sync_reset_n) begin
+            write_entry <= '0;
+            second_entry <= '0;
+        end else begin
             if (weight_copy) begin
                 write_entry <= staged[0];
             end else if (second_pending) begin
@@ -371,8 +397,6 @@ module ring_node #(
             if (weight_copy && handover_two) begin
                 second_entry <= staged[1];
             end
-            write_valid <= weight_copy || second_pending;
-            second_pending <= weight_copy && handover_two;
         end
     end
 

@@ -53,7 +53,9 @@ module snapshot_reader #(
   logic stage2_valid;
   logic [4:0] stage2_element;
   logic [1:0] stage2_macro;
-  logic [3:0][47:0] read_word;
+  logic [3:0] read_done;
+  logic [3:0] word_clk;
+  logic [47:0] read_word [4];
   logic [47:0] selected_word;
 
   // reader clock
@@ -62,6 +64,7 @@ module snapshot_reader #(
                      || (full[half] && credit_available)
                      || stage1_valid
                      || stage2_valid
+                     || |read_done
                      || sample_valid;
 
   clock_gate u_clock_gate (
@@ -138,15 +141,34 @@ module snapshot_reader #(
   always_ff @(posedge reader_clk) begin
     if (!reset_n) begin
       stage2_valid <= 1'b0;
+      read_done <= 4'b0000;
     end else begin
       stage2_valid <= stage1_valid;
+      read_done <= memory_read;
     end
   end
 
   always_ff @(posedge reader_clk) begin
     stage2_element <= stage1_element;
     stage2_macro <= stage1_macro;
-    read_word <= memory_read_data;
+  end
+
+  // each macro's word is clocked only in the cycle after its read
+  for (genvar index = 0; index < 4; index++) begin : g_word
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(read_done[index]),
+      .test_enable(scan_en),
+      .gated_clk(word_clk[index])
+    );
+
+    logic [47:0] word;
+
+    always_ff @(posedge word_clk[index]) begin
+      word <= memory_read_data[index];
+    end
+
+    assign read_word[index] = word;
   end
 
   // sample broadcast
