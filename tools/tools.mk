@@ -130,6 +130,34 @@ sim: tb/bench.f
 	done; \
 	exit $$failed
 
+# clock gate assertions bound into the bench runs
+GATE_CHECK_DIR ?= build/gates
+GATE_CHECK_LIST ?= tb/bench.f
+GATE_CHECK_FILES := tests/gates/gate_assertions.sv tests/gates/bind.sv
+
+.PHONY: gate-check
+
+gate-check: $(GATE_CHECK_LIST) $(GATE_CHECK_FILES)
+	@test -n "$(BENCH_RUNS)" || { echo "BENCH_RUNS names no run"; exit 1; }
+	mkdir -p $(GATE_CHECK_DIR)
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+		name=$$(echo "$$run" | sed 's/^+//; s/,+/_/g' | tr -c 'A-Za-z0-9=_\n' '_'); \
+		plusargs=$$(echo "$$run" | tr ',' ' '); \
+		log=$(GATE_CHECK_DIR)/$$name.log; \
+		$(POPPY) sim -f $(GATE_CHECK_LIST) $(GATE_CHECK_FILES) --top $(BENCH_TOP) --seed 1 $$plusargs \
+			+period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+		checkers=$$(grep -c '^GATE CHECKS' $$log); \
+		failures=$$(grep -c 'gate check:' $$log); \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+			&& [ $$checkers -ge 5 ] && [ $$failures -eq 0 ]; then \
+			echo "pass  $$run"; \
+		else \
+			echo "FAIL  $$run (exit $$status, $$checkers checkers reported, $$failures gate failures shown)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
 # gate-level simulations of the project's own scan and reset benches
 SIM_EXE ?= $(POPPY)
 GATE_SIM_OPTIONS ?= sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
