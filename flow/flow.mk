@@ -136,3 +136,24 @@ flow-times:
 	@test ! -d $(ECO_LOGS) || $(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(ECO_LOGS)
 
 include flow/eco.mk
+
+# typical-corner power of a stage's database with the activity of a sign-off run's workload, to
+# judge a layout idea before routing: make power-estimate POWER_STAGE=4_cts
+POWER_STAGE ?= 4_cts
+POWER_ACTIVITY ?= build/signoff/berea_bf/activity/activity.tcl
+POWER_ESTIMATE_DIR = $(FLOW_WORK)/power/$(POWER_STAGE)
+FLOW_TYPICAL_LIBERTY = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(MEMORY_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+MEMORY_MASTERS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+.PHONY: power-estimate
+
+# the stage's SDC names the slow library for its port drivers, which the typical session lacks
+power-estimate: $(FLOW_RESULTS)/$(POWER_STAGE).odb $(POWER_ACTIVITY)
+	mkdir -p $(POWER_ESTIMATE_DIR)
+	grep -v set_driving_cell $(FLOW_RESULTS)/$(POWER_STAGE).sdc > $(POWER_ESTIMATE_DIR)/stage.sdc
+	POWER_LIBERTY="$(FLOW_TYPICAL_LIBERTY)" POWER_ODB=$(FLOW_RESULTS)/$(POWER_STAGE).odb \
+	  POWER_SDC=$(POWER_ESTIMATE_DIR)/stage.sdc POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_PROPAGATED='clk*buf*' \
+	  POWER_REPORT_DIR=$(POWER_ESTIMATE_DIR) LAYER_PARASITICS_FILE=$(CURDIR)/flow/parasitics.tcl \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) $(PNR_EXE) -no_init -threads 4 -exit flow/power_estimate.tcl \
+	  | tee $(POWER_ESTIMATE_DIR)/power.log | grep -E "^(activity|Sequential|Combinational|Clock|Macro|Total)"
