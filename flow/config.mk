@@ -117,6 +117,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # extracted parasitics leave only the spread between extractions for the hold margin to cover
 export ROUTED_HOLD_MARGIN = 0.05
 
-# decap wherever four sites or more stand free, and fill cells in the rest; the chip fills metal
-# itself. decap in the fill step gave no DRC marker in run D1
+# decap wherever four sites or more stand free outside the padding, and fill cells in the rest; the
+# chip fills metal itself. decap in the fill step gave no DRC marker in run D1
 export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+# the padding of the manufacturability rules admits fill cells only, not decap
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/decap_padding.tcl

@@ -1,5 +1,5 @@
 # fill cells and the routed database
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(call stamp,flow/decap_padding.tcl flow/padding.tcl)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # routed-stage repairs
@@ -14,7 +14,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 export CLOCK_TRUNK_ACCESS_REACH = 1.0
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb \
-    $(call stamp,flow/eco.tcl flow/clock_trunks.tcl flow/padding.tcl flow/fastroute.tcl)
+    $(call stamp,flow/eco.tcl flow/clock_trunks.tcl flow/padding.tcl flow/decap_padding.tcl flow/fastroute.tcl)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $@
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

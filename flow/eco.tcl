@@ -414,6 +414,7 @@ for { set round 2 } { $round <= 3 } { incr round } {
 }
 
 if { $fillers_removed } {
+  source [file join [file dirname [info script]] decap_padding.tcl]
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
