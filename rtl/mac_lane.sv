@@ -116,9 +116,11 @@ module mac_lane #(
   end
 
   // the address and write data are clocked only for an access, and the weight
-  // only in the cycle after a read
+  // only in the cycle after a read. these gates hang behind the lane gate, so
+  // that the tree delays them with the lane's registers while the weight macro
+  // is clocked early from the lane gate.
   clock_gate u_address_clock_gate (
-    .clk(clk),
+    .clk(lane_clk),
     .enable(write_request || weight_read),
     .test_enable(scan_en),
     .gated_clk(address_clk)
@@ -129,7 +131,7 @@ module mac_lane #(
   end
 
   clock_gate u_write_data_clock_gate (
-    .clk(clk),
+    .clk(lane_clk),
     .enable(write_request),
     .test_enable(scan_en),
     .gated_clk(write_data_clk)
@@ -140,7 +142,7 @@ module mac_lane #(
   end
 
   clock_gate u_weight_clock_gate (
-    .clk(clk),
+    .clk(lane_clk),
     .enable(weight_loading),
     .test_enable(scan_en),
     .gated_clk(weight_clk)
@@ -220,7 +222,7 @@ module mac_lane #(
   end
 
   clock_gate u_result_clock_gate (
-    .clk(clk),
+    .clk(lane_clk),
     .enable(finish || shift),
     .test_enable(scan_en),
     .gated_clk(result_clk)
