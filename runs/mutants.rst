@@ -43,3 +43,66 @@ The settle-window mutant (``settle_count[1]`` inverted) is now caught. The Berea
      - As in release 1.0: the header bytes also pass through the byte assembly register, which the data bytes refill before any word is used. Not checked again for 1.1.
 
 Run: ``make lock-bench`` on commit f9f5c81 (sign-off function checks of ``signoff/berea_bf_eco.toml``), and the same checks on the bench's worktree before it was taken into ``eco/bench.patch``.
+
+Release 1.2
+-----------
+
+The draw in the whole sign-off run L20 on commit e57a954 caught 28 of 30 (93.3%) and 18 of 20 in control logic (90%), above both bars. Mutants 7 and 10 were set aside by the command's rule and redrawn, and so was mutant 108 in control logic, which is the lane 1 ``input_valid`` stuck at 1 of release 1.1. Mutant 103 was proved equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Reason
+   * - 14, ``clock_gate.sv`` line 8, test enable inverted at the SCE pin of lane 2's lane gate
+     - In functional mode the lane gate of lane 2 is always open. The lane's data registers then also load in idle cycles, but each value they take there is used only under a valid flag that stays low, and the accumulator restarts at the first sample of every group. The bench keeps ``scan_en`` low, so the gate's behaviour in shift is not reached.
+   * - 21, ``snapshot_reader.sv`` line 130, ``u_reader.active`` stuck at 1 in the weight read
+     - Once the reader has run a group, the weight read stays high whenever it is idle, so the lane, address and weight gates of every lane stay open and the weight memories are read. The data reaches only the weight registers, which the first read of the next group overwrites before any product uses them.
+   * - 91, ``ring_node.sv`` line 108, ``phase == PHASE_DATA`` stuck at 1
+     - As in releases 1.0 and 1.1. The byte assembly register takes the header bytes too and is refilled by the data bytes before any word is used.
+   * - 111, ``mac_lane.sv`` line 107, lane 5 ``memory_read`` stuck at 1 in the weight load
+     - Lane 5's weight load stays high after the reset, so its lane gate and weight gate open in every cycle and the weight follows the macro's read data, as release 1.1 clocked it. The macro's output holds the last word read, so the weight register reloads the same word.
+
+None of these changes what the ports see, and the sign-off command's bench cannot look inside the block. The project's own gate check (``make gate-check``, which the sign-off command does not count) now judges every clock gate at every edge of its clock. A gate's output must rise exactly when the registers behind it must load, and the reference is built inside the checker on the free-running clock from the unit's inputs and registered state. The lane's reference follows its inputs, the weight gate's follows the lane's macro read, and the reader's weight read must follow the reader's active register. Survivor 91 cannot be reached by a check of this kind. The byte assembly register is clocked by ``ring_clk`` without a gate, and ``data_byte`` reaches a gate enable (the staging gate's accepted word) only through a completed word, which needs a fourth byte that a header never has.
+
+Each mutant below was made by hand in a copy of the RTL, with the change that the sign-off command made, and the gate check ran the bench's twelve runs on it. The release 1.2 check is the gate check of commit e57a954, and the extended check adds the edge checks above. Only the first eight failures of a run are printed, and the last column names the checks among them. The ``ring_access`` run starts no group, so mutants that act only during or after a group pass it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Mutant
+     - Release 1.2 check
+     - Extended check
+     - First assertions to fail
+   * - None (the release 1.2 RTL)
+     - 12 pass
+     - 12 pass
+     - none
+   * - 14, lane 2 gate test enable inverted
+     - 12 pass
+     - 12 fail
+     - lane gate of lane 2
+   * - 21, reader ``active`` stuck at 1
+     - 12 pass
+     - 11 fail
+     - reader weight read
+   * - 111, lane 5 weight load stuck high
+     - 12 pass
+     - 11 fail
+     - lane and weight gates of lane 5
+   * - 108, lane 1 ``input_valid`` stuck at 1
+     - 11 pass, ``saturation_resets`` fails (weight value)
+     - 12 fail
+     - lane gate of lane 1
+   * - Each of the twelve one-enable changes of the release 1.2 record
+     - 11 or 12 fail
+     - 11 or 12 fail
+     - the changed gate's edge check, mostly with a value check
+
+The one-enable changes were run both on their copies of the 679d7e2 sources and again on the e57a954 sources, with the same counts on both. Each fails every run except ``ring_access``. The address and write data changes fail that run too, and the staging gate change fails it under the extended check. With the RTL unchanged, every lane gate was judged closed in about 100,000 cycles of the ``workload`` run, and the reader's weight read was checked in all 199,179 cycles after the first reset.
+
+The bench never raises ``scan_en``, so the gates' test enable is checked only while low, and the check was run with six lanes only.
+
+Run: ``make gate-check`` on e57a954 with the extended checkers, and on each mutant's copy with ``GATE_CHECK_LIST`` naming the copy's file list and ``GATE_CHECK_FILES`` naming the checkers of e57a954 or the extended ones.

@@ -1,9 +1,13 @@
 bind mac_lane lane_gate_check #(
+  .LANES(LANES),
+  .INDEX(INDEX),
   .WORD_BITS(WORD_BITS),
   .WEIGHT_BITS(16 << SELECT_BITS)
 ) u_gate_check (.*);
 
-bind snapshot_reader reader_gate_check u_gate_check (.*);
+bind snapshot_reader reader_gate_check #(
+  .SELECT_BITS(SELECT_BITS)
+) u_gate_check (.*);
 
 bind output_stage output_gate_check u_gate_check (
   .fifo_head(fifo[read_pointer[3:0]]),

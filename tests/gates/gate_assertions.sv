@@ -14,11 +14,70 @@ package gate_check;
 
 endpackage
 
+// the enable is sampled at the rising edge and the gate is judged in the low phase after it, once every gated clock
+// of that edge has risen
+module gate_edge_check (
+  input clk,
+  input gated_clk,
+  input armed,
+  input expected
+);
+
+  logic opened = 1'b0;
+  logic judged = 1'b0;
+  logic should_open;
+  int open_checks = 0;
+  int closed_checks = 0;
+
+  always @(posedge gated_clk) begin
+    opened <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    judged <= armed;
+    should_open <= expected;
+  end
+
+  always @(negedge clk) begin
+    if (judged) begin
+      if (opened !== should_open) begin
+        gate_check::failed($sformatf("%m: gate %s at an edge whose loads gave enable %b",
+                                     opened ? "opened" : "stayed closed", should_open));
+      end
+      if (should_open) begin
+        open_checks++;
+      end else begin
+        closed_checks++;
+      end
+    end
+    opened <= 1'b0;
+  end
+
+  final begin
+    $display("GATE CHECKS %m: open %0d, closed %0d", open_checks, closed_checks);
+  end
+
+endmodule
+
 module lane_gate_check #(
+  parameter LANES = 6,
+  parameter INDEX = 0,
   parameter WORD_BITS = 9,
   parameter WEIGHT_BITS = 32
 ) (
   input clk,
+  input reset_n,
+  input scan_en,
+  input lane_clk,
+  input address_clk,
+  input write_data_clk,
+  input weight_clk,
+  input result_clk,
+  input weight_read,
+  input sample_valid,
+  input sample_last,
+  input weight_write_valid,
+  input [2:0] weight_write_lane,
   input write_request,
   input [WORD_BITS-1:0] weight_write_address,
   input [WORD_BITS-1:0] weight_address,
@@ -47,6 +106,88 @@ module lane_gate_check #(
   int write_data_checks = 0;
   int weight_checks = 0;
   int result_checks = 0;
+
+  // lane state as the lane's inputs build it on the free clock
+  localparam CHANNEL_LANES = LANES / 2;
+  localparam SLOT_DELAY = (INDEX / CHANNEL_LANES) * CHANNEL_LANES;
+  localparam DONE_DEPTH = SLOT_DELAY + CHANNEL_LANES;
+
+  logic reset_seen = 1'b0;
+  logic reference_read;
+  logic reference_write;
+  logic reference_loading;
+  logic reference_input_valid;
+  logic reference_sum_valid;
+  logic reference_input_last;
+  logic reference_sum_last;
+  logic [DONE_DEPTH-1:0] reference_done;
+  logic loading_after_read;
+
+  wire reference_request = weight_write_valid && weight_write_lane == 3'(INDEX);
+  wire reference_finish = reference_sum_valid && reference_sum_last;
+  wire reference_shift = |reference_done[SLOT_DELAY +: CHANNEL_LANES];
+  wire lane_work = !reset_n || reference_request || reference_write || weight_read || reference_read
+                || reference_loading || sample_valid || reference_input_valid || reference_sum_valid
+                || |reference_done;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+      reference_read <= 1'b0;
+      reference_write <= 1'b0;
+      reference_loading <= 1'b0;
+      reference_input_valid <= 1'b0;
+      reference_sum_valid <= 1'b0;
+      reference_done <= '0;
+      loading_after_read <= 1'b0;
+    end else begin
+      reference_read <= weight_read;
+      reference_write <= reference_request;
+      reference_loading <= reference_read;
+      reference_input_valid <= sample_valid;
+      reference_sum_valid <= reference_input_valid;
+      reference_done <= {reference_done[DONE_DEPTH-2:0], reference_finish};
+      loading_after_read <= memory_read;
+    end
+    reference_input_last <= sample_last;
+    reference_sum_last <= reference_input_last;
+  end
+
+  // every gate of the lane against the loads that need it
+  gate_edge_check u_lane_gate (
+    .clk(clk),
+    .gated_clk(lane_clk),
+    .armed(reset_seen),
+    .expected(lane_work || scan_en)
+  );
+
+  gate_edge_check u_address_gate (
+    .clk(clk),
+    .gated_clk(address_clk),
+    .armed(reset_seen),
+    .expected(reference_request || weight_read || scan_en)
+  );
+
+  gate_edge_check u_write_data_gate (
+    .clk(clk),
+    .gated_clk(write_data_clk),
+    .armed(reset_seen),
+    .expected(reference_request || scan_en)
+  );
+
+  gate_edge_check u_weight_gate (
+    .clk(clk),
+    .gated_clk(weight_clk),
+    .armed(reset_seen),
+    .expected(loading_after_read || scan_en)
+  );
+
+  gate_edge_check u_result_gate (
+    .clk(clk),
+    .gated_clk(result_clk),
+    .armed(reset_seen),
+    .expected(reference_finish || reference_shift || scan_en)
+  );
 
   // values of the ungated registers
   always_ff @(posedge clk) begin
@@ -92,8 +233,21 @@ module lane_gate_check #(
 
 endmodule
 
-module reader_gate_check (
+module reader_gate_check #(
+  parameter SELECT_BITS = 1
+) (
   input clk,
+  input reset_n,
+  input scan_en,
+  input reader_clk,
+  input [3:0] word_clk,
+  input active,
+  input [4:0] cycle,
+  input half,
+  input [1:0] full,
+  input credit_available,
+  input [3:0] memory_read,
+  input weight_read,
   input [3:0][47:0] memory_read_data,
   input stage2_valid,
   input [1:0] stage2_macro,
@@ -102,6 +256,56 @@ module reader_gate_check (
 
   logic [47:0] expected_word [4];
   int word_checks = 0;
+
+  // pipeline valids as the sequencer's registers build them on the free clock
+  logic reset_seen = 1'b0;
+  logic reference_stage1;
+  logic reference_stage2;
+  logic [3:0] reference_read_done;
+  logic reference_sample_valid;
+  logic expected_weight_read;
+  int weight_read_checks = 0;
+  int weight_reads = 0;
+
+  wire reader_work = !reset_n || active || (full[half] && credit_available) || reference_stage1 || reference_stage2
+                  || |reference_read_done || reference_sample_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+      reference_stage1 <= 1'b0;
+      reference_stage2 <= 1'b0;
+      reference_read_done <= 4'b0000;
+      reference_sample_valid <= 1'b0;
+    end else begin
+      reference_stage1 <= active;
+      reference_stage2 <= reference_stage1;
+      reference_read_done <= memory_read;
+      reference_sample_valid <= reference_stage2;
+    end
+    expected_weight_read <= reset_n && active && cycle[SELECT_BITS-1:0] == '0;
+  end
+
+  gate_edge_check u_reader_gate (
+    .clk(clk),
+    .gated_clk(reader_clk),
+    .armed(reset_seen),
+    .expected(reader_work || scan_en)
+  );
+
+  for (genvar macro = 0; macro < 4; macro++) begin : g_word
+    gate_edge_check u_word_gate (
+      .clk(clk),
+      .gated_clk(word_clk[macro]),
+      .armed(reset_seen),
+      .expected(reference_read_done[macro] || scan_en)
+    );
+  end
+
+  // weight reads only on the even elements of an active group
+  assert property (@(posedge clk) reset_seen |-> weight_read === expected_weight_read)
+    else gate_check::failed($sformatf("%m: weight read %b, sequencer state of the cycle before gave %b",
+                                      $sampled(weight_read), $sampled(expected_weight_read)));
 
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < 4; macro++) begin
@@ -116,10 +320,12 @@ module reader_gate_check (
 
   always_ff @(posedge clk) begin
     word_checks <= word_checks + int'(stage2_valid);
+    weight_read_checks <= weight_read_checks + int'(reset_seen);
+    weight_reads <= weight_reads + int'(reset_seen && weight_read);
   end
 
   final begin
-    $display("GATE CHECKS %m: word %0d", word_checks);
+    $display("GATE CHECKS %m: word %0d, weight read %0d (%0d high)", word_checks, weight_read_checks, weight_reads);
   end
 
 endmodule
@@ -127,6 +333,11 @@ endmodule
 module output_gate_check (
   input clk,
   input reset_n,
+  input scan_en,
+  input merge_clk,
+  input rounded_clk,
+  input fifo_clk,
+  input output_clk,
   input north_valid,
   input [51:0] north_result,
   input south_valid,
@@ -150,6 +361,41 @@ module output_gate_check (
   int merge_checks = 0;
   int rounded_checks = 0;
   int beam_checks = 0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  gate_edge_check u_merge_gate (
+    .clk(clk),
+    .gated_clk(merge_clk),
+    .armed(reset_seen),
+    .expected(north_valid || south_valid || scan_en)
+  );
+
+  gate_edge_check u_rounded_gate (
+    .clk(clk),
+    .gated_clk(rounded_clk),
+    .armed(reset_seen),
+    .expected(merge_valid || scan_en)
+  );
+
+  gate_edge_check u_fifo_gate (
+    .clk(clk),
+    .gated_clk(fifo_clk),
+    .armed(reset_seen),
+    .expected(rounded_valid || scan_en)
+  );
+
+  gate_edge_check u_output_gate (
+    .clk(clk),
+    .gated_clk(output_clk),
+    .armed(reset_seen),
+    .expected(!reset_n || pop || scan_en)
+  );
 
   always_ff @(posedge clk) begin
     expected_merge <= north_valid ? north_result : south_result;
@@ -186,6 +432,12 @@ endmodule
 
 module writer_gate_check (
   input clk,
+  input reset_n,
+  input scan_en,
+  input beat_clk,
+  input store_clk,
+  input snap_valid,
+  input snap_ready,
   input [47:0] snap_data,
   input store,
   input start_beat,
@@ -202,6 +454,27 @@ module writer_gate_check (
   logic [47:0] expected_write_data;
   int beat_checks = 0;
   int store_checks = 0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  gate_edge_check u_beat_gate (
+    .clk(clk),
+    .gated_clk(beat_clk),
+    .armed(reset_seen),
+    .expected((snap_valid && snap_ready) || scan_en)
+  );
+
+  gate_edge_check u_store_gate (
+    .clk(clk),
+    .gated_clk(store_clk),
+    .armed(reset_seen),
+    .expected(store || scan_en)
+  );
 
   always_ff @(posedge clk) begin
     expected_beat <= snap_data;
@@ -235,7 +508,11 @@ module ring_gate_check #(
 ) (
   input clk,
   input ring_clk,
+  input ring_reset_n,
   input core_sync_reset_n,
+  input scan_en,
+  input staging_clk,
+  input entry_clk,
   input handover_start,
   input handover_done,
   input weight_accepted,
@@ -257,6 +534,34 @@ module ring_gate_check #(
   logic [ENTRY_BITS-1:0] expected_second;
   int staged_checks = 0;
   int entry_checks = 0;
+  logic ring_reset_seen = 1'b0;
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      ring_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_sync_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  gate_edge_check u_staging_gate (
+    .clk(ring_clk),
+    .gated_clk(staging_clk),
+    .armed(ring_reset_seen),
+    .expected(handover_start || handover_done || weight_accepted || scan_en)
+  );
+
+  gate_edge_check u_entry_gate (
+    .clk(clk),
+    .gated_clk(entry_clk),
+    .armed(core_reset_seen),
+    .expected(!core_sync_reset_n || weight_copy || second_pending || scan_en)
+  );
 
   // ring side buffers
   always_ff @(posedge ring_clk) begin
