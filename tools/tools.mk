@@ -162,6 +162,11 @@ gate-check: $(GATE_CHECK_LIST) $(GATE_CHECK_FILES)
 SIM_EXE ?= $(POPPY)
 GATE_SIM_OPTIONS ?= sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
 
+# the timed run of the glitch record keeps the cells' delays and negative check limits, and reports
+# violations without corrupting state, because the synchronizers' first stages are expected to fail
+# their checks
+GLITCH_TIMED_OPTIONS ?= $(filter-out -nospecify,$(GATE_SIM_OPTIONS)) +neg_tchk +no_notifier
+
 # clock tree: the kit's fanout limit of 8 at the leaves, and a skew bound, without which the
 # tree builder trades up to a tenth of the period of skew for setup slack
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
