@@ -12,6 +12,7 @@ include scripts/rules.mk
 include scripts/dft.mk
 include scripts/handoff.mk
 include scripts/power.mk
+include scripts/power/glitch.mk
 include scripts/release.mk
 
 .PHONY: all ci model-check vectors lock-bench early check-sram-inputs signoff own-checks clean
