@@ -1,9 +1,13 @@
 Berea-BF integration notes
 ==========================
 
-Berea-BF is the sub-band beamformer of the sonar chip, delivered as one flat hard block, ``berea_bf``, in IHP SG13G2. The die is 2,079.755 x 1,485.54 um with a keep-out in its south-east corner for the chip's process monitor. The block runs on two asynchronous clocks (``clk`` at 115 MHz and ``ring_clk`` at 25 MHz) and contains ten SRAM macros and 26,103 standard cells, fill cells not counted. The chip carries one instance. The ports and registers are defined in the Berea-BF interface, and the design in the Berea-BF specification.
+Berea-BF is the sub-band beamformer of the sonar chip, delivered as one flat hard block, ``berea_bf``, in IHP SG13G2. The die is 2,079.755 x 1,485.54 um with a keep-out in its south-east corner for the chip's process monitor. The block runs on two asynchronous clocks (``clk`` at 115 MHz and ``ring_clk`` at 25 MHz) and contains ten SRAM macros and 24,878 standard cells, fill and decap cells not counted. The chip carries one instance. The ports and registers are defined in the Berea-BF interface, and the design in the Berea-BF specification.
 
-This is release 1.1, which adds SATURATED to the ERROR register (the Berea-BF interface, Register ring). It was made as a functional ECO on the release 1.0 layout, whose placement, clock tree, pins and outline it keeps apart from 15 added cells, so the pins, views and timing of release 1.0 still hold where these notes give no new figure. Figures come from run L13 of the Runs record, the whole sign-off run of release 1.1 on a clean checkout of commit 47841d3, which gave SIGNOFF PASS with every check run and every own check of the project passed. The few figures marked L9 come from the routed reports of layout run L9, whose placement and clock tree both releases keep. `Figures`_ tells how to print the figures of these notes for a later run.
+This is release 1.2, which lowers the power of release 1.1 on a new layout. Its ports and registers are those of release 1.1. Inside the block 35 more clock gates stop the clock of registers that load only now and then, and the lanes no longer register their products, so the block has 488 flip-flops fewer and the last beam of a frame leaves one cycle earlier (16,401 cycles after its last beat, within the bound of the Berea-BF interface). The block power over the workload falls from 26.63 mW in release 1.1 to 18.83 mW.
+
+The new layout keeps the outline, pins and pin order of release 1.1, which sign-off checks against a frame taken from the release 1.1 layout. The pin tables below are therefore unchanged, and the PINS sections of the final DEFs of runs L13 and L20 are identical. Everything inside the outline is new, and with it the clock insertion delays, the scan chain lengths, the power and static drop, the port delays of the hand-off SDC and the timing models. A chip that placed release 1.1 keeps its floorplan and its wiring to the block, takes every view of `Views`_ anew and traces the scan chains again from the new netlist.
+
+Figures come from run L20 of the Runs record, the whole sign-off run of release 1.2 on a clean checkout of commit e57a954, which gave SIGNOFF PASS with 30 checks and every own check of the project passed. `Figures`_ tells how to print the figures of these notes for a later run.
 
 Views
 -----
@@ -22,13 +26,13 @@ Views
      - the flow's final GDS, SRAM layouts merged, no metal fill, nothing on TopVia2 or TopMetal2
    * - DEF
      - ``berea_bf.def``
-     - routed, with fill cells
+     - routed, with fill and decap cells
    * - LEF
      - ``berea_bf.lef``
      - abstract with pins, supply straps as TopMetal1 pins, and obstructions on Metal1 to Metal5 and TopMetal1, open over the keep-out and 0.31 um either side of every reserved Metal5 track (``DESIGNRULEWIDTH 0.2``). TopMetal2 carries nothing.
    * - Liberty
      - ``berea_bf_slow_1p08V_125C.lib``, ``berea_bf_fast_1p32V_m40C.lib``
-     - ``func`` mode, one corner a session, port arcs with setup and hold at the port registers
+     - ``func`` mode, one corner a session, setup and hold arcs at the port registers, and setup arcs alone on the reset and ``scan_in`` ports (see `Constraints`_)
    * - netlist
      - ``berea_bf.v``, ``berea_bf.pg.v``
      - without and with supply pins
@@ -50,7 +54,7 @@ A LEF view must leave the keep-out free of obstructions below TopMetal1 and must
 Pins
 ----
 
-The 145 signal pins lie on the north, west and east edges, and the south edge has none. West and east pins are Metal3 shapes 0.72 x 0.20 um on a 2.52 um pitch, with centres at x = 0.36 um and x = 2,079.395 um. North pins are Metal4 shapes 0.20 x 0.72 um on a 2.40 um pitch, with centres at y = 1,485.18 um. Every pin shape touches the die edge, and no signal pin uses Metal5. Positions are pin centres in block coordinates, read from the PINS section of the final DEF of run L13. The order runs west to east on the north edge and south to north on the west and east edges.
+The 145 signal pins lie on the north, west and east edges, and the south edge has none. West and east pins are Metal3 shapes 0.72 x 0.20 um on a 2.52 um pitch, with centres at x = 0.36 um and x = 2,079.395 um. North pins are Metal4 shapes 0.20 x 0.72 um on a 2.40 um pitch, with centres at y = 1,485.18 um. Every pin shape touches the die edge, and no signal pin uses Metal5. Positions are pin centres in block coordinates, read from the PINS section of the final DEF of run L20. The order runs west to east on the north edge and south to north on the west and east edges.
 
 The ring pins sit above the ring node in the north-west pocket. The test, reset and clock group sits above the central gap of the macro rows (x = 863.44 to 923.44 um), with ``clk`` at x = 893.28 um, 0.16 um west of the gap centre. The west and east groups are centred on channel M (y = 617.04 to 868.50 um), and the east group lies more than 300 um above the keep-out.
 
@@ -232,48 +236,48 @@ The power pins ``VDD`` and ``VSS`` are the TopMetal1 straps of the block. They a
      - 37.8
      - 11.12 to 1,474.42
 
-The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the pads of the chip to the cell and macro supply pins. The chip grid and the block grid share it, because their drops add. The sign-off IR check of run L13 fed each net from ideal sources at its 54 TopMetal1 pin shapes, with instance powers from the workload run, 26.6 mW in the sign-off power check.
+The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the pads of the chip to the cell and macro supply pins. The chip grid and the block grid share it, because their drops add. The sign-off IR check of run L20 fed each net from ideal sources at its 54 TopMetal1 pin shapes, with instance powers from the workload run, 18.8 mW in the sign-off power check.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 22 28 40
 
    * - Rail
-     - Block drop, run L13
+     - Block drop, run L20
      - Left for the chip grid
      - Worst point
    * - ``VDD``
-     - 1.33 mV (0.110%)
-     - 34.67 mV (2.89%)
-     - clock buffer ``clock_feed6705`` at (902.36, 1,467.09) um
+     - 0.63 mV (0.053%)
+     - 35.37 mV (2.95%)
+     - buffer ``load_slew5436`` at (898.15, 801.08) um
    * - ``VSS``
-     - 1.05 mV (0.088%)
-     - 34.95 mV (2.91%)
-     - clock buffer ``clock_feed6839`` at (895.08, 1,462.48) um
+     - 0.58 mV (0.048%)
+     - 35.42 mV (2.95%)
+     - buffer ``load_slew4723`` at (928.77, 782.67) um
 
-The chip grid may therefore drop at most 34.67 mV (2.89%) from the pads to the TopMetal1 pins of the block. The worst points lie among the clock buffers under the ``clk`` pin.
+The chip grid may therefore drop at most 35.37 mV (2.95%) from the pads to the TopMetal1 pins of the block. Both worst points are repair buffers in channel M beside the central gap.
 
 Reserved Metal5 tracks and metal fill
 -------------------------------------
 
 One horizontal Metal5 track in four is reserved across the whole die for chip routes from the receive front-end to the pad ring. In block coordinates the Metal5 tracks have a pitch of 0.42 um from an offset of 0.42 um above the lower die edge, and every fourth track from the first is reserved. The reserved centre lines therefore lie at y = 0.42 + 1.68k um for k = 0 to 884. That is 885 tracks, the first at y = 0.42 um and the last on the north die edge at y = 1,485.54 um. The chip routes on them with wires up to 0.20 um wide, and they cross the keep-out too.
 
-The block keeps its Metal5 shapes 0.31 um from the centre line of each reserved track (half the chip wire and the kit spacing of 0.21 um). Shapes 0.39 um or wider that run alongside for 1 um or more keep 0.34 um, because the kit spacing for wide metal is 0.24 um. Between two reserved tracks this leaves a band of 1.00 um for a wide shape. The rule report of run L13 checked 57,799 block Metal5 shapes and found none inside these distances.
+The block keeps its Metal5 shapes 0.31 um from the centre line of each reserved track (half the chip wire and the kit spacing of 0.21 um). Shapes 0.39 um or wider that run alongside for 1 um or more keep 0.34 um, because the kit spacing for wide metal is 0.24 um. Between two reserved tracks this leaves a band of 1.00 um for a wide shape. The rule report of run L20 checked 60,441 block Metal5 shapes and found none inside these distances.
 
-The block GDS carries no metal fill and no no-fill markers. The GDS of run L13 has no shape on the kit's fill datatype (22) or no-fill datatype (23), and the sign-off of the block does not judge metal density. The fill of the chip covers the block in the same pass as the rest of the die, and it must keep clear of the reserved tracks by the same distances.
+The block GDS carries no metal fill and no no-fill markers. The GDS of run L20 has no shape on the kit's fill datatype (22) or no-fill datatype (23), and the sign-off of the block does not judge metal density. The fill of the chip covers the block in the same pass as the rest of the die, and it must keep clear of the reserved tracks by the same distances.
 
 Keep-out
 --------
 
-The keep-out is the south-east corner at x = 1,663.805 um or more and y = 371.385 um or less, 415.95 x 371.385 um, which is one fifth of the die width by one quarter of its height. It is meant for the process monitor of the chip. The table gives what the final DEF of run L13 holds inside it.
+The keep-out is the south-east corner at x = 1,663.805 um or more and y = 371.385 um or less, 415.95 x 371.385 um, which is one fifth of the die width by one quarter of its height. It is meant for the process monitor of the chip. The table gives what the final DEF of run L20 holds inside it.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 54
 
    * - Block content
-     - Inside the keep-out, run L13
-   * - cells, including fill and tie cells
+     - Inside the keep-out, run L20
+   * - cells, including fill, decap and tie cells
      - none placed, and the rows end at its west edge
    * - signal and clock wiring, Metal1 to Metal5
      - none
@@ -300,19 +304,19 @@ Clocks
    * - ``clk``
      - 8.695 ns (115 MHz)
      - 50 ns
-     - 1.759
-     - 1.118
-     - 0.757
+     - 2.019
+     - 1.300
+     - 0.890
    * - ``ring_clk``
      - 40 ns (25 MHz), asynchronous to ``clk``
      - 50 ns
-     - 0.488
-     - 0.311
-     - 0.213
+     - 0.753
+     - 0.474
+     - 0.313
 
-The insertion delay is the mean arrival of the rising edge at the register clock pins after it passes the block pin. It comes from the sign-off clock check of run L13 in the ``func`` mode, at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and -40 C (fast). The registers behind the ports lie close to the mean. The 113 port registers of ``clk`` are within 0.081 ns of it at the slow corner and 0.019 ns at the fast corner, and the 18 port registers of ``ring_clk`` within 0.016 ns. Clock slew at the registers is at most 52.4 ps at the typical corner.
+The insertion delay is the mean arrival of the rising edge at the register clock pins after it passes the block pin. It comes from the sign-off clock check of run L20 in the ``func`` mode, at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and -40 C (fast). The registers behind the ports lie close to the mean. The 113 port registers of ``clk`` are within 0.072 ns of it at the slow corner and 0.068 ns at the fast corner, and the 18 port registers of ``ring_clk`` within 0.014 ns. Clock slew at the registers is at most 51.7 ps at the typical corner.
 
-The latest register arrival of ``clk`` is 1.884 ns at the slow corner without derates (the project's clock report on the extracted parasitics of run L13). The ten macro clock pins are taken early from the tree on purpose, because the macro inputs have a long hold time. They lead the registers that drive their inputs by 0.693 to 0.785 ns at the slow corner and 0.292 to 0.368 ns at the fast corner, with a clock slew of at most 0.063 ns at the macro pins (run L9).
+The register arrivals of ``clk`` range from 1.838 to 2.218 ns at the slow corner without derates (the project's clock report on the extracted parasitics of run L20). The ten macro clock pins are taken early from the tree on purpose, because the macro inputs have a long hold time. In the same report they lead the registers that drive their inputs by 0.701 to 0.787 ns at the slow corner and 0.290 to 0.338 ns at the fast corner. The clock slew at the macro pins is not restated for this layout.
 
 The block needs no phase relation between the two clocks. Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns, with a 5% derate on cells and nets.
 
@@ -321,7 +325,7 @@ Port timing
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. Minimum delays are zero. The maximum delays in the table are the budget outside the block. The constraints refer them to the clock arrival at one register clock pin, the one nearest the mean arrival of its clock, which a helper of the sign-off installation chooses for each layout. An input delay of 3.5 ns therefore lets the data reach the pin 3.5 ns after the clock edge reaches the registers of the block. An output delay of 4.0 ns keeps 4.0 ns for the path outside before the next such edge.
 
-Restated against the clock pin, the insertion delay of `Clocks`_ is added to an input delay and subtracted from an output delay. The last two columns do this with the insertion delays of run L13, and they move with each layout. The Berea-BF specification, Timing budgets, gives what the budgets leave inside the block.
+Restated against the clock pin, the insertion delay of `Clocks`_ is added to an input delay and subtracted from an output delay. The last two columns do this with the insertion delays of run L20, and they move with each layout. The Berea-BF specification, Timing budgets, gives what the budgets leave inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -335,23 +339,23 @@ Restated against the clock pin, the insertion delay of `Clocks`_ is added to an 
    * - ``snap_valid``, ``snap_data``, ``snap_frame``, ``snap_bin``, ``beam_ready``
      - ``func``
      - 3.5 ns input delay on ``clk``
-     - 5.26
-     - 4.26
+     - 5.52
+     - 4.39
    * - ``snap_ready``, ``beam_valid``, ``beam_data``, ``beam_index``, ``beam_bin``
      - ``func``
      - 4.0 ns output delay on ``clk``
-     - 2.24
-     - 3.24
+     - 1.98
+     - 3.11
    * - ``ring_in_valid``, ``ring_in_data``
      - ``func``
      - 16 ns input delay on ``ring_clk``
-     - 16.49
-     - 16.21
+     - 16.75
+     - 16.31
    * - ``ring_out_valid``, ``ring_out_data``
      - ``func``
      - 16 ns output delay on ``ring_clk``
-     - 15.51
-     - 15.79
+     - 15.25
+     - 15.69
    * - ``rst_n``, ``ring_rst_n``, ``scan_in``
      - ``func``
      - 8 ns maximum delay into the block, clock latency ignored
@@ -365,23 +369,23 @@ Restated against the clock pin, the insertion delay of `Clocks`_ is added to an 
    * - inputs on ``clk``, with ``rst_n`` and ``scan_in[0..7]``
      - ``shift``
      - 20 ns input delay on ``clk`` at 50 ns
-     - 21.76
-     - 20.76
+     - 22.02
+     - 20.89
    * - outputs on ``clk``, with ``scan_out[0..7]``
      - ``shift``
      - 20 ns output delay on ``clk`` at 50 ns
-     - 18.24
-     - 19.24
+     - 17.98
+     - 19.11
    * - ring inputs, with ``ring_rst_n`` and ``scan_in[8]``
      - ``shift``
      - 20 ns input delay on ``ring_clk`` at 50 ns
-     - 20.49
-     - 20.21
+     - 20.75
+     - 20.31
    * - ring outputs, with ``scan_out[8]``
      - ``shift``
      - 20 ns output delay on ``ring_clk`` at 50 ns
-     - 19.51
-     - 19.79
+     - 19.25
+     - 19.69
 
 ``test_mode`` and ``scan_en`` are held by case analysis in both modes and carry no delay.
 
@@ -414,7 +418,7 @@ The register ring is a byte-wide chain through the blocks of the chip on ``ring_
 Scan and test
 -------------
 
-There are nine scan chains, and each flop is on a chain of its own clock domain, so no lockup latches are needed. The chains are stitched by location after placement, so their lengths and order change with each layout and are traced from the delivered netlist. The lengths below were traced from the netlist of run L13, and all 3,552 scan flops are on a chain. The release 1.1 ECO added one flop each to chains 0, 1, 6 and 8. Each scan port has a buffer at its pin.
+There are nine scan chains, and each flop is on a chain of its own clock domain, so no lockup latches are needed. The chains are stitched by location after placement, so their lengths and order change with each layout and are traced from the delivered netlist. The lengths below were traced from the netlist of run L20, and all 3,064 scan flops are on a chain. Release 1.2 has 488 flops fewer than release 1.1, and its chains were stitched anew, so every length differs from release 1.1 but that of chain 8. Each scan port has a buffer at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -423,39 +427,39 @@ There are nine scan chains, and each flop is on a chain of its own clock domain,
    * - Chain
      - Ports
      - Clock
-     - Flops, run L13
+     - Flops, run L20
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk``
-     - 409
+     - 345
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk``
-     - 408
+     - 350
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
      - ``clk``
-     - 405
+     - 347
    * - 3
      - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk``
-     - 405
+     - 344
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
      - ``clk``
-     - 404
+     - 343
    * - 5
      - ``scan_in[5]`` to ``scan_out[5]``
      - ``clk``
-     - 406
+     - 345
    * - 6
      - ``scan_in[6]`` to ``scan_out[6]``
      - ``clk``
-     - 406
+     - 346
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
-     - 405
+     - 340
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``ring_clk``
@@ -465,15 +469,15 @@ A tester shifts the chains as below. It is the sequence of the project's scan sh
 
 #. With both clocks stopped, hold ``rst_n`` and ``ring_rst_n`` high and set ``test_mode`` to 1. The reset synchronizers are then bypassed, and the reset ports act on the registers directly.
 #. Set ``scan_en`` to 1. The clock gates are forced on and the SRAM enables are held off, so shifting writes no macro.
-#. Run ``clk`` and ``ring_clk`` together from one tester clock at up to 20 MHz. Drive ``scan_in`` and read ``scan_out`` at the falling edge. A bit reaches ``scan_out`` after as many edges as its chain has flops, 409 for the longest chain of run L13.
+#. Run ``clk`` and ``ring_clk`` together from one tester clock at up to 20 MHz. Drive ``scan_in`` and read ``scan_out`` at the falling edge. A bit reaches ``scan_out`` after as many edges as its chain has flops, 350 for the longest chain of run L20.
 #. To return to functional operation, stop the clocks, set ``scan_en`` and ``test_mode`` to 0, and reset both domains as at power-up with the clocks running. The registers that drive the SRAM inputs have a synchronous reset, so a macro can be written with shifted data at the first clock edge. Software loads the weights again after a test.
 
-No constraint mode times a capture cycle (``scan_en`` low with ``test_mode`` high), and the project has generated no test patterns. In such a cycle the SRAM enables follow the logic, so a capture can write a macro. The project's scan shift simulation of the netlist of run L13 shifted a pattern through all nine chains and passed, as did the four-state reset simulation of the same netlist. In functional operation ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` follows the last flop of its chain and toggles.
+No constraint mode times a capture cycle (``scan_en`` low with ``test_mode`` high), and the project has generated no test patterns. In such a cycle the SRAM enables follow the logic, so a capture can write a macro. The project's scan shift simulation of the netlist of run L20 shifted a pattern through all nine chains and passed, as did the four-state reset simulation of the same netlist. In functional operation ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` follows the last flop of its chain and toggles.
 
 SRAM test pins
 --------------
 
-The BIST port of each SRAM macro is tied off inside the block and is not brought to a pin. ``A_BIST_EN`` is low, so each macro always runs from its functional port. In the netlist of run L13 each tied pin has a tie cell of its own, 223 on each snapshot macro and 111 on each weight macro, 1,558 in all.
+The BIST port of each SRAM macro is tied off inside the block and is not brought to a pin. ``A_BIST_EN`` is low, so each macro always runs from its functional port. In the netlist of run L20 each tied pin has a tie cell of its own, 223 on each snapshot macro and 111 on each weight macro, 1,558 in all.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +510,7 @@ A chip memory test therefore cannot reach the macros through their BIST port. Th
 Constraints
 -----------
 
-The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. Read into the timer with the routed netlist and SPEF, it gives the same port slacks as the project's constraints within 0.1 ps over 253 ``func`` and 282 ``shift`` port slacks at every corner (the hand-off check allows 2 ps).
+The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. Read into the timer with the routed netlist and SPEF, the SDC of release 1.1 gave the same port slacks as the project's constraints within 0.1 ps over 253 ``func`` and 282 ``shift`` port slacks at every corner (the hand-off check allows 2 ps). No recorded run has yet read back the views of release 1.2, so this agreement and that of the Liberty models below are not restated for it.
 
 .. list-table::
    :header-rows: 1
@@ -522,14 +526,14 @@ The ``func`` and ``shift`` constraint files are arranged by clock and interface,
      - ``test_mode`` = 1, ``scan_en`` = 1
      - Paths between ``clk`` and ``ring_clk`` bounded to 8 ns each way with no hold check. The reset ports are timed as inputs of their own clock.
 
-The 8 ns bounds ignore clock latency. Every path between the clocks ends at a synchronizer's first stage or at data that a four-phase handshake holds still. A Liberty model cannot state a bound that ignores clock latency, so the models of the hand-off are optimistic on the reset and ``scan_in`` ports by the clock insertion delay (about 1.55 ns for ``rst_n`` and ``scan_in[0..7]`` and 0.39 ns for ``ring_rst_n`` at the slow corner). The chip must keep its own bound of 8 ns on these ports. The models' other port slacks equal those of the routed design within 2.3 ps at the slow corner and 0.8 ps at the fast corner (the hand-off check allows 5 ps). The models also carry arcs to ``scan_out``, which is a false path in ``func``. The layout flow repairs under the ``func`` constraints with the ``shift`` hold checks of the scan and reset ports added, and that combination is not a hand-off view.
+The 8 ns bounds ignore clock latency. Every path between the clocks ends at a synchronizer's first stage or at data that a four-phase handshake holds still. A Liberty model cannot state a bound that ignores clock latency, so on ``rst_n``, ``ring_rst_n`` and ``scan_in[0..8]`` the hand-off models give each setup or recovery check as a setup arc that includes the clock insertion delay to the capturing registers. Each arc therefore states the 8 ns bound of the block without clock latency, as the block's own constraints do. A chip that keeps ``set_max_delay 8.0 -ignore_clock_latency`` on these ports sees the block's own slack within a few picoseconds. A chip that times them against its clock sees them pessimistic by the insertion delay. These ports have no hold arcs. On the views of release 1.1 the models' port slacks, these 11 ports included, equalled those of the routed design within 2.2 ps at the slow corner and 0.8 ps at the fast corner (the hand-off check allows 5 ps). The models also carry arcs to ``scan_out``, which is a false path in ``func``. The layout flow repairs under the ``func`` constraints with the ``shift`` hold checks of the scan and reset ports added, and that combination is not a hand-off view.
 
 Figures
 -------
 
 ``scripts/integration_figures.py`` prints the figures of these notes under the same headings. It reads a layout run's folder (``final/`` and ``routed/``), the sign-off run's folder (``report.json`` and the IR logs) and, with ``--rules``, the layout rule report. It also reads the constraint files and the flow settings of the checkout. With ``--rst`` it prints the pin tables as list tables. For a build from a clean checkout it runs as::
 
-    python3 scripts/integration_figures.py build/flow build/signoff/berea_bf_eco \
+    python3 scripts/integration_figures.py build/flow build/signoff/berea_bf \
       --rules build/rules/report/rules_report.txt --rst
 
-The figures of run L13 were printed from the folders of that run in the same way, in about 15 seconds. The script warns when the sign-off run read a DEF other than that of the layout run.
+The figures of run L20 were printed from the folders of that run in the same way, in about 7 seconds. The script warns when the sign-off run read a DEF other than that of the layout run. It does not print the cell count of the opening paragraph, the arrival range and macro clock lead of `Clocks`_, which come from the clock report in ``build/rules/clock``, or the figures of the hand-off check.

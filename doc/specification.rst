@@ -3,7 +3,7 @@ Berea-BF specification
 
 Berea-BF is the sub-band beamformer of a forward-looking multibeam sonar. It forms 48 receive beams in each of four sub-bands from a 32-element line array. A frame of 64 frequency bins arrives every 256 us (29,440 cycles of the 115 MHz core clock). The block writes it into a ping-pong corner-turn buffer, reads it back bin by bin and multiplies it against stored weights in six complex multiply-accumulate lanes. Each result is rounded, shifted, saturated to 16-bit I/Q and sent on the beam output with its beam and bin tags. A register-ring node on its own 25 MHz clock holds the configuration and status and loads the weights between pings.
 
-The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 26,103 standard cells after routing in release 1.1 (run L13), 15 more than release 1.0 (run L11). The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
+The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 24,878 standard cells after routing in release 1.2 (run L20), against 26,103 in release 1.1 (run L13). Both counts take every component of the final DEF except the macros and the fill and decap cells, so they include the tie cells and the antenna diodes. The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
 
 Units
 -----
@@ -41,7 +41,7 @@ Units
      - macro, clock gate and synchronizer instances
      - 500
 
-The estimates total about 27,000 logic cells. Synthesis (run S1) gave 20,920 cells in total at six lanes, the ten macros included, of which 19,778 are logic cells without buffers and ties (329,010 um2), 3,548 are flip-flops and 8 are clock gates. At four lanes it gave 16,337 cells, and six lanes are kept. Synthesis names only registers, clock gates and macros, so its counts are not split by unit. The layout adds tie cells for the 1,558 tied macro pins, hold delay cells (see `Macro timing`_) and the clock tree. The tied pins are the bit masks, the BIST inputs, ``A_DLY`` (tied high as the macro datasheet requires) and bits 63:48 of the snapshot write data.
+The estimates total about 27,000 logic cells. Synthesis (run S1) gave 20,920 cells in total at six lanes, the ten macros included, of which 19,778 are logic cells without buffers and ties (329,010 um2), 3,548 are flip-flops and 8 are clock gates. At four lanes it gave 16,337 cells, and six lanes are kept. The synthesis of release 1.2 in run L20 gave 20,087 cells in total, of which 19,112 are without buffers and ties (the ten macros and 19,102 standard cells of 301,656 um2), 3,064 are flip-flops and 43 are clock gates. Synthesis names only registers, clock gates and macros, so its counts are not split by unit. The layout adds tie cells for the 1,558 tied macro pins, hold delay cells (see `Macro timing`_) and the clock tree. The tied pins are the bit masks, the BIST inputs, ``A_DLY`` (tied high as the macro datasheet requires) and bits 63:48 of the snapshot write data.
 
 .. list-table::
    :header-rows: 1
@@ -555,12 +555,12 @@ The static drop limit is 3% of the supply on each rail, 36 mV at 1.2 V. It count
      -
      - under 5 mV
 
-The grid is therefore set by pin access, electromigration and the routing space on Metal5 rather than by the drop. With the activity of the workload run, the whole sign-off run L11 gave 26.6 mW over the frames of the workload and a static drop of 0.11% (1.33 mV), and run L13 of release 1.1 gave the same to the figures shown.
+The grid is therefore set by pin access, electromigration and the routing space on Metal5 rather than by the drop. With the activity of the workload run, the whole sign-off run L11 gave 26.6 mW over the frames of the workload and a static drop of 0.11% (1.33 mV), and run L13 of release 1.1 gave the same to the figures shown. Run L20 of release 1.2 gave 18.83 mW and a static drop of 0.05% (0.63 mV on VDD, 0.58 mV on VSS). Its layout places decap cells on free sites outside the cell padding of `Scan`_, 89,953 ``sg13g2_decap_8`` and 5,026 ``sg13g2_decap_4``. They leak 0.073 mW in the sign-off power check, which is 90% of the block's leakage of 0.081 mW and 0.4% of its power.
 
 Clock tree
 ----------
 
-The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8, and the tree builder is bounded to 0.15 ns of skew by its own estimate, which extraction widens (0.220 ns at the slow corner in run L11). The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
+The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8, and the tree builder is bounded to 0.15 ns of skew by its own estimate, which extraction widens (0.220 ns at the slow corner in run L11, and 0.381 ns in run L20, with register arrivals from 1.838 to 2.218 ns). The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
 
 .. list-table::
    :header-rows: 1
@@ -591,6 +591,11 @@ Release 1.1 in the layout
 -------------------------
 
 Release 1.1 adds the saturation flag to the release 1.0 layout as a functional ECO, with four registers and eleven gates and no other cell moved. The flag register stands in the output stage beside ``rounded_valid``. Its data gate takes the four limit compares (I and Q, above and below) from nets of the existing saturation logic, so the shift and compare logic is not built twice. Its output is the one new long wire, about 1.6 mm from the output stage to the core side of the ring node, where the pending and held flags stand beside their siblings. The ERROR bit and its read path stand beside ERROR bit 2. Each new register is on a clock leaf that stays within the fanout limit of 8 and follows the register beside it on that register's chain, so chains 0, 1 and 6 on ``clk`` and chain 8 on ``ring_clk`` are one flop longer. The clock tree is that of release 1.0 with four more sinks. The Runs record gives the ECO's figures.
+
+Release 1.2 in the layout
+-------------------------
+
+Release 1.2 is a new layout, made by the same flow scripts from the release 1.2 netlist on the outline and pins of release 1.1, which the chip has already placed. The floorplan script takes the die from a frame of the release 1.1 DEF (``signoff/frames/berea_bf_1_1.def``, written by ``scripts/pin_frame.py`` and named by ``FLOORPLAN_FRAME`` in the flow settings) instead of deriving it from the utilization target, and derives the keep-out, macro rows and pins from that die as before, so they fall where release 1.1 has them. Sign-off checks the ports, pins, pin order and outline against the same frame. The 35 new clock gates are sinks of the tree like the first eight, and each drives a small tree of its own to its registers. The address, write data, weight and result gates of each lane hang behind the lane gate, so the delay that the tree puts below the lane gate to clock the weight macro early also reaches the registers that drive the macro inputs. The lane gates stand three to five buffer levels below the ``clk`` pin, and every new gate on ``clk`` six to eight. The ring node's staging gate takes ``ring_clk`` at the pin. In run L20 the macro clocks lead the registers that drive their inputs by 0.70 to 0.79 ns at the slow corner and 0.29 to 0.34 ns at the fast corner, within the range of `Macro timing`_. The fill step places decap cells on free sites outside the cell padding, which admits fill cells only, and fill cells in the rest. The smaller netlist on the kept outline gives a starting utilization of 50.9% in run L20 (355,156 um2 of cells with scan flops, 23,979 um2 of padding and 1,078,729 um2 of macros over 2,866,332 um2) against the 52% of `Floorplan`_, and the floorplan check lists this as an open item. The Runs record gives the figures of run L20.
 
 Timing budgets
 --------------

@@ -206,6 +206,66 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 436,741
      - `release 1.1`_
 
+   * - L16
+     - release 1.2, first layout: the new RTL on the release 1.1 outline, with decap (power, slack and electrical checks only)
+     - +1.08
+     - 0
+     - +0.200 / +0.089
+     - 0
+     -
+     -
+     - `release 1.2`_
+
+   * - C1 to C3
+     - release 1.2, clock-tree database of L16: power-aware sizing, a tree of small buffers, level balancing (power estimates)
+     - +0.50 (C1)
+     - 0
+     -
+     -
+     -
+     -
+     - `release 1.2`_
+
+   * - L17
+     - release 1.2, whole sign-off run (commit 301291a): SIGNOFF PASS, rule report failed on decap in 3,818 padding sites
+     - +1.08
+     - 0
+     - +0.200 / +0.089
+     - 0
+     - 0
+     - 401,336
+     - `release 1.2`_
+
+   * - L18
+     - release 1.2, whole sign-off run (commit a4c8a83): SIGNOFF PASS and own checks, weight macro clock lead 0.33 to 0.67 ns
+     - +1.08
+     - 0
+     - +0.200 / +0.089
+     - 0
+     - 0
+     - 401,336
+     - `release 1.2`_
+
+   * - L20
+     - release 1.2, whole sign-off run (commit e57a954): SIGNOFF PASS and every own check, 18.83 mW
+     - +1.11
+     - 0
+     - +0.247 / +0.030
+     - 0
+     - 0
+     - 399,355
+     - `release 1.2`_
+
+   * - B11
+     - release 1.1 rebuilt from commit 05af506 in a clean clone, its own whole sign-off run
+     - +1.74
+     - 0
+     - +0.249 / +0.087
+     - 0
+     - 0
+     - 437,111
+     - `release 1.2`_
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst
@@ -215,8 +275,10 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
 .. _release: release.rst
 .. _decap: decap.rst
 .. _release 1.1: release_1_1.rst
+.. _release 1.2: release_1_2.rst
 
-The mutation check of the testbench is recorded apart, in `mutants`_, and the power of release 1.1 by unit, class, clock gate and tree level, from run L13, in `power 1.1`_.
+The mutation check of the testbench is recorded apart, in `mutants`_, the power of release 1.1 by unit, class, clock gate and tree level, from run L13, in `power 1.1`_, and the glitch power of both releases, from timed simulations, in `glitch 1.2`_.
 
 .. _mutants: mutants.rst
 .. _power 1.1: power_1_1.rst
+.. _glitch 1.2: glitch_1_2.rst
