@@ -23,15 +23,24 @@ write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(HANDO
 # against the clock port with the insertion delay taken off. That latency is measured at every clock
 # slew of the model's tables, so that latency_arcs.py can add it back.
 proc latency_lost {port} {
-  set lost {}
+  set ends {}
   foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     if {![$end is_path_delay]} continue
     set clock_path [$end target_clk_path]
     if {$clock_path eq "NULL"} continue
     set latency [expr {([$clock_path arrival] - [$end target_clk_delay]) * 1e9}]
-    if {$latency < 1e-4} continue
-    set clock [get_name [$end target_clk]]
-    if {![dict exists $lost $clock] || $latency > [dict get $lost $clock]} { dict set lost $clock $latency }
+    dict lappend ends [get_name [$end target_clk]] [list [expr {[$end slack] * 1e9}] $latency]
+  }
+
+  # the model credits each register with its own clock latency, so the port's arc comes from the
+  # register that is worst after that credit, while the bound comes from the register with the
+  # least slack; the arc rises by the difference, which is the largest latency only where one
+  # register is worst both ways
+  set lost {}
+  dict for {clock pairs} $ends {
+    set least [tcl::mathfunc::min {*}[lmap pair $pairs {lindex $pair 0}]]
+    set credited [tcl::mathfunc::min {*}[lmap pair $pairs {expr {[lindex $pair 0] + [lindex $pair 1]}}]]
+    if {$credited - $least > 1e-4} { dict set lost $clock [expr {$credited - $least}] }
   }
   return $lost
 }
