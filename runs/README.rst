@@ -266,6 +266,36 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 437,111
      - `release 1.2`_
 
+   * - L21
+     - release 1.2, release run (commit b9b4201): SIGNOFF PASS with 31 checks, hand-off model read-back failed on rst_n (16.3 ps)
+     - +1.11
+     - 0
+     - +0.247 / +0.030
+     - 0
+     - 0
+     - 399,355
+     - `release 1.2`_
+
+   * - B10
+     - release 1.0 rebuilt from commit b6cb919 in a clean clone, to the final DEF (equal to the release run's)
+     -
+     -
+     -
+     -
+     -
+     - 436,741
+     - `release 1.2`_
+
+   * - X20
+     - the kit's extra DRC rules on the layout of L20, DRC alone
+     -
+     -
+     -
+     -
+     - 0
+     - 399,355
+     - `extra rules`_
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst
@@ -276,6 +306,7 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
 .. _decap: decap.rst
 .. _release 1.1: release_1_1.rst
 .. _release 1.2: release_1_2.rst
+.. _extra rules: extra_rules.rst
 
 The mutation check of the testbench is recorded apart, in `mutants`_, the power of release 1.1 by unit, class, clock gate and tree level, from run L13, in `power 1.1`_, and the glitch power of both releases, from timed simulations, in `glitch 1.2`_.
 

@@ -82,3 +82,13 @@ The main rules, run again in the same run, gave no marker either::
 
     PASS  drc          3 of 3 items passed, 8524 s
 
+
+Release 1.2
+-----------
+
+Run X20 is the same command on the layout of run L20 (commit e57a954), in that run's checkout: ``signoff run signoff/berea_bf_extra_rules.toml --only drc -j 6``. It ran 862 rules, the main rules and the six extra decks, and no deck reported a marker::
+
+    PASS  drc          3 of 3 items passed, 1615 s
+    figures: drc_violations=0
+
+With six jobs the six extra decks ran side by side and the run took 27 minutes, the longest deck (extra0) 20 minutes. The layout of release 1.2 adds about 95,000 decap cells in the fill, which the front-end rules now see as well, and they found nothing.

@@ -182,10 +182,29 @@ Run B11 is ``make release-signoff RELEASE=1.1`` on this tree, which clones the r
 
 The release's own ``make signoff`` ran its configuration and its own checks, all of which passed, and the record check found 20 of 20 figures within 2% of L13's. The lock check had nothing to compare, because the clone lies outside the workspace that holds the lock. The rebuild and sign-off took 20 minutes.
 
+Run B10 is ``make release-rebuild RELEASE=1.0`` on the same tree, the rebuild of release 1.0 from commit b6cb919, which took 3 minutes and printed::
+
+    release 1.0: DEF md5 d7ab9f3cf2afab652e5ac5577c28ec47 equals the release run's
+
+Its sign-off was not run again, since run L15 judged the same DEF.
+
 Release run
 -----------
 
-The release run of release 1.2 has not run yet at this commit.
+Run L21 was the first release run, ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff`` on a clean checkout of commit b9b4201, which holds L20's record. Its layout equals L20's (the same DEF), and the sign-off command gave SIGNOFF PASS with 31 checks, the record check among them (20 of 20 figures within 2% of L20's), with every own check passed::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS berea_bf: 31 passed; not applicable: rebuilt, levels, faults
+
+The hand-off then failed its read-back of the Liberty models on one port::
+
+    timing model slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 16.3 ps (tolerance 5.0 ps), the timing model from -16.3 to +1.0 ps against the routed design; FAIL, 1 differ
+      rst_n setup: 6.3656 ns with the routed design, 6.3493 ns with the timing model (-0.0163 ns)
+
+The models raise the setup arcs of the reset and ``scan_in`` ports so that they carry the 8 ns bound with the clock latency. Each arc rose by the largest latency among the registers behind the port. ``rst_n`` reaches registers on branches of different depth, and the register with the least slack is not the one with the largest latency, so the arc came out 16 ps pessimistic. The arc must rise by the difference between the least slack with the latency credited and the least slack without it, and the model script now takes that (commit 1e01fdf). On the layout of L21 the read-back then passed every check, with the models within 1.6 ps (slow) and 0.9 ps (fast) of the routed design at all 253 port slacks.
+
+Run L22, the release run on the commit that carries that change, has not run yet at this commit.
 
 What went unchecked
 -------------------

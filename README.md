@@ -32,14 +32,14 @@ Figures come from the whole sign-off run L20 of release 1.2 (`make signoff SIGNO
 | Listed cells without padding | 0 | 0 | 0 | L20, rule report |
 | Block shapes on reserved Metal5 tracks | 0 | 0 | 0 | L20, rule report |
 | DRC (kit deck, main rules) and LVS | clean | no marker with the main rules; LVS clean | clean | L20 |
-| DRC, the kit's extra rules | clean | not yet run on the release 1.2 layout | no marker | |
+| DRC, the kit's extra rules | clean | no marker in any of the six decks (sign-off DRC check with the extra rules, 27 minutes) | no marker | X20 on the L20 layout, [record](runs/extra_rules.rst) |
 | Clock skew at the registers, slow (project's clock report) | no limit | 0.381 ns | 0.220 ns | L20 |
 
 The power check measures the activity of a simulation without cell delays, and it weighs the SRAMs' access energies by the average duty of their enable pins. Both leave power out, in release 1.1 and 1.2 alike, so the two releases compare on the same basis but neither figure is the block's whole power. Counted accesses at the Liberty energies give 11.75 mW of SRAM access in both releases, where the check finds 2.59 mW ([power record of release 1.1](runs/power_1_1.rst)), and timed simulations of the busy part of a frame add about 7.3 mW of glitches to release 1.1 and 7.7 mW to release 1.2 over the workload ([glitch record](runs/glitch_1_2.rst)). With both added, release 1.1 takes about 43.1 mW and release 1.2 about 35.7 mW (estimates), 17% less.
 
 ## Status
 
-Release 1.2 is signed off by the sign-off command: the whole sign-off run L20 gives **SIGNOFF PASS** with 30 checks, the power goal (18.83 mW against 21.3 mW) and the frozen check among them, and every own check of the project passes. One target of the statement of work is missed and listed in `signoff/pending`: the 52% starting utilization (50.9%), because the chip keeps the outline of release 1.1. The release run of release 1.2 and the kit's extra DRC rules on its layout have not run yet at this commit. Release 1.1 (runs L13 and L14, commit 05af506) and release 1.0 (runs L11 and L12, commit b6cb919) stay buildable, as below.
+Release 1.2 is signed off by the sign-off command: the whole sign-off run L20 gives **SIGNOFF PASS** with 30 checks, the power goal (18.83 mW against 21.3 mW) and the frozen check among them, and every own check of the project passes. One target of the statement of work is missed and listed in `signoff/pending`: the 52% starting utilization (50.9%), because the chip keeps the outline of release 1.1. The kit's extra DRC rules found no marker on the layout of L20 (run X20). The first release run, L21 on commit b9b4201, gave SIGNOFF PASS with 31 checks at the release bars, but its hand-off read-back found the Liberty model of `rst_n` 16 ps pessimistic; commit 1e01fdf corrects the model, and the release run on it (L22) has not run yet at this commit. Release 1.1 (runs L13 and L14, commit 05af506) and release 1.0 (runs L11 and L12, commit b6cb919) stay buildable, as below.
 
 Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919) or `RELEASE=1.1` (commit 05af506) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Run B11 rebuilt release 1.1 so: its DEF equals that of L14 (md5 41694e02), and its own `make signoff` gave SIGNOFF PASS with 30 checks, the record check among them (20 of 20 figures within 2% of L13), with every own check passed. The lock check was not applicable there, since the clean clone lies outside the workspace that holds the lock.
 
