@@ -276,6 +276,16 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 399,355
      - `release 1.2`_
 
+   * - L22
+     - release 1.2, release run (commit 59d9f6d) and hand-off views: SIGNOFF PASS with 31 checks, every view read back
+     - +1.11
+     - 0
+     - +0.247 / +0.030
+     - 0
+     - 0
+     - 399,355
+     - `release 1.2`_
+
    * - B10
      - release 1.0 rebuilt from commit b6cb919 in a clean clone, to the final DEF (equal to the release run's)
      -

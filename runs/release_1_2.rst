@@ -204,7 +204,17 @@ The hand-off then failed its read-back of the Liberty models on one port::
 
 The models raise the setup arcs of the reset and ``scan_in`` ports so that they carry the 8 ns bound with the clock latency. Each arc rose by the largest latency among the registers behind the port. ``rst_n`` reaches registers on branches of different depth, and the register with the least slack is not the one with the largest latency, so the arc came out 16 ps pessimistic. The arc must rise by the difference between the least slack with the latency credited and the least slack without it, and the model script now takes that (commit 1e01fdf). On the layout of L21 the read-back then passed every check, with the models within 1.6 ps (slow) and 0.9 ps (fast) of the routed design at all 253 port slacks.
 
-Run L22, the release run on the commit that carries that change, has not run yet at this commit.
+Run L22 is the release run of release 1.2: ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff`` on a clean checkout of commit 59d9f6d, which carries that change and L20's record. Its DEF equals L20's again. The sign-off command gave SIGNOFF PASS with 31 checks at the release bars, the record check among them, every own check passed, and every hand-off view was read back, in 26 minutes::
+
+    SIGNOFF PASS berea_bf: 31 passed; not applicable: rebuilt, levels, faults
+    same_layout: build/handoff/berea_bf.def matches the database (144676 instances, 147 ports)
+    check_netlist: 24888 instances and 22 signal ports in both
+    constraints func slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 0.0 ps (tolerance 2.0 ps)
+    timing model slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 1.6 ps (tolerance 5.0 ps)
+    timing model fast_1p32V_m40C: 253 port slacks compared (11 under a path delay bound), largest difference 0.9 ps (tolerance 5.0 ps)
+    == every check passed
+
+The stand-alone SDC agreed with the project's constraints within 0.1 ps at every corner and mode (253 ``func`` and 282 ``shift`` port slacks). The Liberty models agreed with the routed design within 1.6 ps (slow) and 0.9 ps (fast) at every port, the reset and ``scan_in`` ports included, so no port is listed apart any more. This is release 1.2 of Berea-BF, at commit 59d9f6d, tagged v1.2.
 
 What went unchecked
 -------------------

@@ -39,7 +39,9 @@ The power check measures the activity of a simulation without cell delays, and i
 
 ## Status
 
-Release 1.2 is signed off by the sign-off command: the whole sign-off run L20 gives **SIGNOFF PASS** with 30 checks, the power goal (18.83 mW against 21.3 mW) and the frozen check among them, and every own check of the project passes. One target of the statement of work is missed and listed in `signoff/pending`: the 52% starting utilization (50.9%), because the chip keeps the outline of release 1.1. The kit's extra DRC rules found no marker on the layout of L20 (run X20). The first release run, L21 on commit b9b4201, gave SIGNOFF PASS with 31 checks at the release bars, but its hand-off read-back found the Liberty model of `rst_n` 16 ps pessimistic; commit 1e01fdf corrects the model, and the release run on it (L22) has not run yet at this commit. Release 1.1 (runs L13 and L14, commit 05af506) and release 1.0 (runs L11 and L12, commit b6cb919) stay buildable, as below.
+Release 1.2 is signed off and released. The whole sign-off run L20 gives **SIGNOFF PASS** with 30 checks, the power goal (18.83 mW against 21.3 mW) and the frozen check among them, and every own check of the project passes. The release run L22 (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout of commit 59d9f6d, which records L20's figures) gives SIGNOFF PASS with 31 checks at the release bars on the same layout, and every hand-off view passes its read-back check, the Liberty models within 1.6 ps of the routed design at every port. The kit's extra DRC rules found no marker on the layout (run X20). This is release 1.2 of Berea-BF, at commit 59d9f6d, tagged v1.2. One target of the statement of work is missed and listed in `signoff/pending`: the 52% starting utilization (50.9%), because the chip keeps the outline of release 1.1.
+
+The first release run, L21 on commit b9b4201, also gave SIGNOFF PASS, but its hand-off read-back found the Liberty model of `rst_n` 16 ps pessimistic, which commit 1e01fdf corrected. Release 1.1 (runs L13 and L14, commit 05af506) and release 1.0 (runs L11 and L12, commit b6cb919) stay buildable.
 
 Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919) or `RELEASE=1.1` (commit 05af506) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Run B11 rebuilt release 1.1 so: its DEF equals that of L14 (md5 41694e02), and its own `make signoff` gave SIGNOFF PASS with 30 checks, the record check among them (20 of 20 figures within 2% of L13), with every own check passed. The lock check was not applicable there, since the clean clone lies outside the workspace that holds the lock.
 
@@ -50,7 +52,7 @@ Release 1.2 is a power recovery with the same function, ports, interface, outlin
 - 35 more clock gates, each behind the `clock_gate` wrapper with its test enable on `scan_en`, on registers that were clocked in every cycle but load only now and then: in each lane the macro address, the macro write data, the weight and the result (behind the lane gate), in the reader each snapshot macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. L13 measured 4.9 mW in these registers and their clock, and the record estimated about 5.5 uW for each new gate.
 - The lanes' product registers (480, 2.77 mW in L13) are folded into the sum stage, because L13's worst path was not in the lanes. The sum stage is now the worst path (+1.114 ns), and results leave one cycle earlier.
 - The layout is new, from the same scripts, on the die of release 1.1 (`FLOORPLAN_FRAME`, a pin frame of the 1.1 DEF written by `scripts/pin_frame.py`), with decap cells in the fill step outside the padding of the manufacturability rules (95,000 cells, 0.073 mW of leakage). The lanes' new gates for the registers that launch into the weight macros hang behind the lane gate, so the clock scripts' macro taps still give the specification's clock lead of 0.60 to 0.80 ns (0.70 to 0.79 ns at all ten macros).
-- The hand-off Liberty models carry the 8 ns bound of the reset and `scan_in` ports with the clock insertion delay, so they are no longer optimistic there by up to 1.72 ns, and their read-back check compares these 11 ports too (shown on the release 1.1 layout).
+- The hand-off Liberty models carry the 8 ns bound of the reset and `scan_in` ports with the clock insertion delay, so they are no longer optimistic there by up to 1.72 ns, and their read-back check compares these 11 ports too (within 1.6 ps in the release run L22).
 - Two layout ideas were judged on the clock-tree database with the workload's activity and not taken: power-aware sizing (0.13 mW less for 0.65 ns of setup slack) and a tree of small buffers only (0.34 mW more, twice the insertion delay). A third setting, level balancing in the tree builder, changed nothing.
 
 Power by unit and by class, in mW, from the sign-off power check and the project's power record:
