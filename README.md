@@ -43,7 +43,7 @@ Release 1.2 is signed off and released. The whole sign-off run L20 gives **SIGNO
 
 The first release run, L21 on commit b9b4201, also gave SIGNOFF PASS, but its hand-off read-back found the Liberty model of `rst_n` 16 ps pessimistic, which commit 1e01fdf corrected. Release 1.1 (runs L13 and L14, commit 05af506) and release 1.0 (runs L11 and L12, commit b6cb919) stay buildable.
 
-Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919) or `RELEASE=1.1` (commit 05af506) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Run B11 rebuilt release 1.1 so: its DEF equals that of L14 (md5 41694e02), and its own `make signoff` gave SIGNOFF PASS with 30 checks, the record check among them (20 of 20 figures within 2% of L13), with every own check passed. The lock check was not applicable there, since the clean clone lies outside the workspace that holds the lock.
+Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919), `RELEASE=1.1` (commit 05af506) or `RELEASE=1.2` (commit 59d9f6d) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Run B11 rebuilt release 1.1 so: its DEF equals that of L14 (md5 41694e02), and its own `make signoff` gave SIGNOFF PASS with 30 checks, the record check among them (20 of 20 figures within 2% of L13), with every own check passed. The lock check was not applicable there, since the clean clone lies outside the workspace that holds the lock.
 
 ### Changes since release 1.1
 
