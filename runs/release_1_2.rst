@@ -186,7 +186,7 @@ Run B10 is ``make release-rebuild RELEASE=1.0`` on the same tree, the rebuild of
 
     release 1.0: DEF md5 d7ab9f3cf2afab652e5ac5577c28ec47 equals the release run's
 
-Its sign-off was not run again, since run L15 judged the same DEF.
+Its sign-off was not run again, since run L15 judged the same DEF. Once release 1.2 had its release commit, run B12, ``make release-rebuild RELEASE=1.2`` on commit fe8fbb4, rebuilt it from commit 59d9f6d in 3.5 minutes and printed ``release 1.2: DEF md5 d83a4ebc09c5ac1929280974a2c833bb equals the release run's``.
 
 Release run
 -----------
