@@ -176,3 +176,11 @@ export CLOCK_TRUNK_ROUTING_TCL = $(CURDIR)/tools/clock_trunk_routing.tcl
 
 # the routed-stage repairs of flow/eco.tcl leave every cell that they do not change where it stands
 export ECO_REPAIR_ARGS = -skip_cell_moves
+
+# gate-level mode tests start every register at a random value, as silicon does, because a scan shift
+# moves the unknown value of registers that traffic never loaded into control registers; the argument
+# seeds that start
+MODE_GATE_SIM_OPTIONS = $(GATE_SIM_OPTIONS) -initreg random:$(1)
+
+# RTL mode tests take the same options, less the switch for cell timing
+MODE_RTL_SIM_OPTIONS ?= $(filter-out -nospecify,$(GATE_SIM_OPTIONS))
