@@ -1,9 +1,10 @@
 PYTHON ?= /usr/bin/python3
 POWER_OPENROAD ?= openroad
 
-# the sign-off run and layout that the record is taken from
-POWER_SIGNOFF ?= build/signoff/berea_bf
-POWER_NETLIST ?= build/flow/final/berea_bf.v
+# the sign-off run that the record is taken from has no default, because a sign-off folder is empty
+# until its run has ended; the netlist is that run's own final netlist
+POWER_SIGNOFF ?=
+POWER_NETLIST ?= $(POWER_SIGNOFF)/layout/final.v
 POWER_ODB ?= $(POWER_SIGNOFF)/layout/final.odb
 POWER_SPEF ?= $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 POWER_OUT ?= build/power/record
@@ -41,6 +42,8 @@ window_field = $$(awk '$$1 == "$(1)" { print $$$(2) }' $(POWER_WORK)/windows.txt
 .PHONY: power-record
 
 power-record:
+	@test -n "$(POWER_SIGNOFF)" || { echo "usage: make power-record POWER_SIGNOFF=<folder of a whole sign-off run>"; exit 1; }
+	@test -d "$(POWER_SIGNOFF)" || { echo "power: no sign-off folder $(POWER_SIGNOFF)"; exit 1; }
 	@test -n "$(SIM_EXE)" || { echo "SIM_EXE is not set"; exit 1; }
 	@for input in $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/activity/activity.tcl \
 	  $(POWER_SIGNOFF)/report.json $(POWER_NETLIST) $(POWER_ODB) $(POWER_SPEF) $(POWER_BENCH) $(POWER_LIBERTY); do \

@@ -23,6 +23,8 @@ glitch_power = cd $(GLITCH_WORK) && sed -i -e '/^\$$var real /d' -e '/^r/d' $(1)
 .PHONY: glitch-record
 
 glitch-record:
+	@test -n "$(POWER_SIGNOFF)" || { echo "usage: make glitch-record POWER_SIGNOFF=<folder of a whole sign-off run>"; exit 1; }
+	@test -d "$(POWER_SIGNOFF)" || { echo "glitch: no sign-off folder $(POWER_SIGNOFF)"; exit 1; }
 	@test -n "$(SIM_EXE)" || { echo "SIM_EXE is not set"; exit 1; }
 	@for input in $(GLITCH_SIGNOFF_TABLE) $(POWER_NETLIST) $(POWER_ODB) $(POWER_SPEF) $(POWER_BENCH) $(POWER_LIBERTY); do \
 	  test -s $$input || { echo "glitch: missing input $$input"; exit 1; }; \
