@@ -337,3 +337,10 @@ At the ports this gives two windows. ``snap_ready`` is low at the first five ris
 The core domain registers that drive the SRAM inputs, and all logic that feeds them, are reset synchronously, so no SRAM input changes between clock edges when ``rst_n`` falls.
 
 Handshakes between the domains are four-phase. A receiver that finds a request high when its settle window ends acknowledges it, and the ring node discards the events of such a request. After a core reset the core side of the ring node takes no weight request for 31 ``clk`` cycles after its internal reset ends. This is longer than a handshake's round trip. An acknowledge cut short by the reset can still reach the ring node and release its buffers, and without the wait the core could take the request that it still sees high for words that have already left, and write a stale buffer entry over newer weights. A weight request still high after the wait is acknowledged and its words are written, which repeats a write at worst. Neither reset can leave a handshake waiting.
+
+Test modes
+----------
+
+``scan_en`` and ``test_mode`` are held at 0 in functional operation. With ``scan_en`` at 1 every clock gate is open, the macro enables are held off, and the scan chains shift on both clocks. ``test_mode`` at 1 bypasses the reset synchronizers, so that the tester drives the resets directly. Either pin may change at any phase of either clock without a short clock pulse at any register, because each clock gate takes its enable and its test enable only while its clock is low.
+
+A scan operation does not keep the functional state. A shift leaves arbitrary values in every register, those that drive the macro address, write data and enables among them. When ``scan_en`` falls, the macros are written at the next ``clk`` edge with those values, before any reset can act, because the registers that drive the SRAM inputs reset synchronously. No weight or snapshot content survives a scan operation. After one, the chip's test sequence returns ``test_mode`` to 0, asserts both resets, and software loads every setting and weight again over the ring.
