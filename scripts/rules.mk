@@ -45,4 +45,11 @@ clock-report:
 	    $(RULES_OPENROAD) -no_init -exit scripts/clock_report.tcl > $(RULES_DIR)/clock/$$corner.log 2>&1 \
 	    || { tail -20 $(RULES_DIR)/clock/$$corner.log; exit 1; }; \
 	  sed -n '/^clock report,/,$$p' $(RULES_DIR)/clock/$$corner.log | tee $(RULES_DIR)/clock/clock_$$corner.rpt; \
+	  BRANCH_CORNER=$$corner BRANCH_DEF=$(RULES_DIR)/clock/layout.def BRANCH_SDC=constraints/func.sdc BRANCH_SPEF=$$copy \
+	    $(RULES_OPENROAD) -no_init -exit scripts/clock_branches.tcl > $(RULES_DIR)/clock/branches_$$corner.log 2>&1 \
+	    || { tail -20 $(RULES_DIR)/clock/branches_$$corner.log; exit 1; }; \
+	  grep -q '^end of clock branch report' $(RULES_DIR)/clock/branches_$$corner.log \
+	    || { echo "clock branch report incomplete"; exit 1; }; \
+	  sed -n '/^clock branch report,/,$$p' $(RULES_DIR)/clock/branches_$$corner.log > $(RULES_DIR)/clock/branches_$$corner.rpt; \
+	  grep '^clock \|registers (within' $(RULES_DIR)/clock/branches_$$corner.rpt; \
 	done
