@@ -14,6 +14,8 @@ include scripts/handoff.mk
 include scripts/power.mk
 include scripts/power/glitch.mk
 include scripts/release.mk
+include scripts/spares.mk
+include scripts/modes.mk
 
 .PHONY: all ci model-check vectors lock-bench early check-sram-inputs signoff own-checks clean
 
@@ -38,11 +40,19 @@ early: $(PLACED_DEF)
 check-sram-inputs: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_sram_inputs.py $(SYNTH_NETLIST)
 
-ci: model-check lock-bench gate-check synth check-sram-inputs place equiv-placed early check-floorplan final equiv-final
+ci: model-check lock-bench gate-check ring-handover-sim synth check-sram-inputs place equiv-placed early check-floorplan \
+  final equiv-final ci-final-checks
+
+# spare cells and the mode changes on the final layout and netlist
+.PHONY: ci-final-checks
+ci-final-checks: final
+	$(MAKE) --no-print-directory spare-check ROUTED_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory mode-sim NETLIST=$(FINAL_NETLIST)
 
 # every level to GDS, then the sign-off command and the project's own checks; every step runs,
 # and the rule fails at the end if any of them failed
-OWN_CHECKS = check-floorplan check-sram-inputs rules-report clock-report scan-sim reset-sim
+OWN_CHECKS = check-floorplan check-sram-inputs rules-report clock-report scan-sim reset-sim spare-check mode-sim \
+  ring-handover-sim
 
 own-checks: final
 	@status=0; \

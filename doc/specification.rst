@@ -597,6 +597,131 @@ Release 1.2 in the layout
 
 Release 1.2 is a new layout, made by the same flow scripts from the release 1.2 netlist on the outline and pins of release 1.1, which the chip has already placed. The floorplan script takes the die from a frame of the release 1.1 DEF (``signoff/frames/berea_bf_1_1.def``, written by ``scripts/pin_frame.py`` and named by ``FLOORPLAN_FRAME`` in the flow settings) instead of deriving it from the utilization target, and derives the keep-out, macro rows and pins from that die as before, so they fall where release 1.1 has them. Sign-off checks the ports, pins, pin order and outline against the same frame. The 35 new clock gates are sinks of the tree like the first eight, and each drives a small tree of its own to its registers. The address, write data, weight and result gates of each lane hang behind the lane gate, so the delay that the tree puts below the lane gate to clock the weight macro early also reaches the registers that drive the macro inputs. The lane gates stand three to five buffer levels below the ``clk`` pin, and every new gate on ``clk`` six to eight. The ring node's staging gate takes ``ring_clk`` at the pin. In run L20 the macro clocks lead the registers that drive their inputs by 0.70 to 0.79 ns at the slow corner and 0.29 to 0.34 ns at the fast corner, within the range of `Macro timing`_. The fill step places decap cells on free sites outside the cell padding, which admits fill cells only, and fill cells in the rest. The smaller netlist on the kept outline gives a starting utilization of 50.9% in run L20 (355,156 um2 of cells with scan flops, 23,979 um2 of padding and 1,078,729 um2 of macros over 2,866,332 um2) against the 52% of `Floorplan`_, and the floorplan check lists this as an open item. The Runs record gives the figures of run L20.
 
+Spare cells
+-----------
+
+Once the chip's base layers are made, a fix to the block can change only its metal. The layout therefore carries spare cells from release 1.3 on, placed where a late fix is likely to need them and wired so that a fix only has to cut and join metal. A late fix in a block of this kind is usually one of the following, and each needs only a few cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fix
+     - Cells
+   * - a status or error bit with its set and clear terms
+     - one register, one ``sg13g2_a21oi_1`` for set or hold-unless-clear, one or two inverters
+   * - an enable or condition widened, narrowed or inverted
+     - one ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` or ``sg13g2_inv_1``
+   * - a compare bit
+     - one ``sg13g2_xor2_1``, and a NAND or NOR gate to merge it into the compare
+   * - a counter stage
+     - one register, one ``sg13g2_xor2_1`` for the sum, a NAND gate and an inverter for the carry
+   * - a multiplexer on a datapath or read-back bit
+     - one ``sg13g2_mux2_1``
+   * - a buffer for a new long wire
+     - one ``sg13g2_buf_4``
+
+A spare cluster holds one of each: ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_4``, and one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that tie every input of the cluster. A cluster covers the largest fix of the list above, a status bit with its read-back multiplexer, or two or three of the small ones. The tie-low cell drives the register's data input and the inputs of the NOR, inverter, AND-OR and buffer, and the tie-high cell drives the register's reset and the inputs of the NAND, XOR and multiplexer, eight pins each, which is the kit's fanout limit. The outputs of the combinational spares are left open, and they are kept by ``dont_touch`` so that repair never removes them.
+
+A register added by a fix must join the scan chains like every other register. The spare register is therefore the kit's scan flop with reset. It is created after the first global placement, on the clock pin of its domain, so that the tree builder takes it as a sink, with its scan enable on ``scan_en``. The chains are stitched afterwards and take it by location like any flop, but never at a chain's end, which must be a register with a known value in reset and which the checks would otherwise read as a synchronizer's first stage. Spare registers carry no ``dont_touch``, because the tree builder stops on such a register. A fix that uses one cuts its data input from the tie cell and, where it needs a reset, its reset input too, and joins them to the reset net of its domain.
+
+Spares are sized by the state that a fix may touch, one cluster for each 100 registers of a unit or part of one, counted by clock domain. About 1% to 2% of the logic cells is usual for a block of this kind, and the rule gives 288 spare cells, 1.5% of the 19,102 logic cells of the synthesized netlist, and 36 spare registers, 1.2% of 3,064. The regions follow the data flow, so that a fix finds its spares within a short wire of the logic it joins. A lane's spares stand in the channel in front of its weight macro, the writer's and reader's in channel M between the snapshot rows, the output stage's in the strip east of the snapshot rows beside the beam pins, and the ring node's in the pocket west of row 1 below the ring pins. Within a region the clusters are spread evenly along its long side, on its centre line.
+
+.. list-table:: Spare cells by region
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Region
+     - Registers served
+     - Clusters
+     - Spare registers on ``clk``
+     - Spare registers on ``ring_clk``
+     - Combinational spares
+     - Tie cells
+     - Spare cells
+   * - lane0
+     - 257
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - lane1
+     - 257
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - lane2
+     - 257
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - lane3
+     - 260
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - lane4
+     - 260
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - lane5
+     - 260
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - memory
+     - 405
+     - 5
+     - 5
+     - 0
+     - 35
+     - 10
+     - 40
+   * - output
+     - 680
+     - 7
+     - 7
+     - 0
+     - 49
+     - 14
+     - 56
+   * - ring_node
+     - 109 on ``clk``, 304 on ``ring_clk``
+     - 6
+     - 2
+     - 4
+     - 42
+     - 12
+     - 48
+   * - total
+     - 3,049
+     - 36
+     - 32
+     - 4
+     - 252
+     - 72
+     - 288
+
+Spare cells count the registers and combinational spares, not the tie cells. Each combinational spare column of a region holds one cell of each of the seven kinds for each cluster. The project's spare check lists the spares of the final layout by region and type, pin by pin, and compares the counts with this table.
+
 Timing budgets
 --------------
 

@@ -8,4 +8,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# spares join before the chains are stitched, so that their registers are stitched like any flop
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]

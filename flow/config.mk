@@ -82,6 +82,12 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = clk 8 ring_clk 1
+# spare clusters for metal-only fixes by region, one clock domain for each cluster's register, one
+# cluster for each 100 registers of the unit that the region serves
+SPARE_CLK_3 = clk clk clk
+export SPARE_CLUSTERS = lane0 {$(SPARE_CLK_3)} lane1 {$(SPARE_CLK_3)} lane2 {$(SPARE_CLK_3)} \
+  lane3 {$(SPARE_CLK_3)} lane4 {$(SPARE_CLK_3)} lane5 {$(SPARE_CLK_3)} memory {clk clk clk clk clk} \
+  output {clk clk clk clk clk clk clk} ring_node {ring_clk ring_clk ring_clk ring_clk clk clk}
 # resets reach their synchronizers straight from the port, so those first stages are found by the port
 export SCAN_ASYNC_INPUTS = rst_n ring_rst_n
 export SCAN_PORT_BUFFER = sg13g2_buf_2

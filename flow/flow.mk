@@ -91,7 +91,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb \
 # placement
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb \
     $(call stamp,flow/before_global_place.tcl flow/padding.tcl flow/regions.tcl \
-      flow/after_global_place.tcl flow/scan_stitch.tcl)
+      flow/after_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(call stamp,flow/padding.tcl)

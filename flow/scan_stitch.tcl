@@ -183,8 +183,12 @@ if { [llength $unknown] > 0 } {
 # a synchronizer's first stage takes its data from the other domain, from an asynchronous input
 # port or from a constant. It is chained straight into its second stage, so no chain ends on it.
 set second [dict create]
+# a spare register's data input is tied, so it would pass for a first stage
 foreach flops [dict values $domains] {
   foreach flop $flops {
+    if { [string match spare_* [$flop getName]] } {
+      continue
+    }
     set d_net [[$flop findITerm D] getNet]
     set source [driver $d_net]
     set q_net [[$flop findITerm Q] getNet]
@@ -240,6 +244,12 @@ foreach {port value} $restore {
   unset_case_analysis $port
   if { $value in {0 1} } {
     set_case_analysis $value $port
+  }
+}
+# a chain never ends on a spare, which a fix may take for a register without a reset
+foreach flop [dict keys $resets] {
+  if { [string match spare_* [$flop getName]] } {
+    dict unset resets $flop
   }
 }
 puts "scan: [dict size $resets] flops with a known value in reset"
