@@ -163,7 +163,9 @@ proc hang_clock_pin { clock_term measure target } {
       -buffer_name clock_feed -net_name clock_feed]
   }
   if { [load_count $old_net] == 0 } {
-    odb::dbInst_destroy [[driver_term $old_net] getInst]
+    set old_buffer [[driver_term $old_net] getInst]
+    $old_buffer setDoNotTouch 0
+    odb::dbInst_destroy $old_buffer
     odb::dbNet_destroy $old_net
   }
   set_dont_touch $buffers
@@ -210,7 +212,9 @@ estimate_parasitics -placement
 # the macro inputs hold longer than a scan flop's clock to output, so each macro is clocked
 # earlier than the registers that launch into it. Behind a clock gate the gate output is the
 # highest tap. Where that is still too late, the gate's other loads are delayed by a buffer at a
-# time, and the gate itself moves up the tree by as much, so its registers keep their arrival.
+# time, and the gate itself moves up the tree by as much, so its registers keep their arrival. The
+# gate moves as well where the macro's tap alone has moved its registers; in run L20 it did not, and
+# the 0.157 ns that the tap added to lane 5 set the latest registers of the block.
 foreach inst $macros {
   set macro [sta::find_instance [$inst getName]]
   set launch [launch_arrival $macro slow]
@@ -234,8 +238,11 @@ foreach inst $macros {
       -buffer_name clock_delay -net_name clock_delay]
     estimate_parasitics -placement
   }
-  if { [llength $delays] > 0 } {
-    set_dont_touch $delays
+  set shift [expr {[launch_arrival $macro slow] - $launch}]
+  if { [llength $delays] > 0 || ($gated && abs($shift) > $::env(CLOCK_BRANCH_TOLERANCE)) } {
+    if { [llength $delays] > 0 } {
+      set_dont_touch $delays
+    }
     set gate_clock [$gate findITerm CLK]
     set gate_arrival [clock_arrival [sta_pin $gate_clock] slow]
     set shift [expr {[launch_arrival $macro slow] - $launch}]
@@ -267,6 +274,166 @@ foreach bterm $headroom_ports {
 }
 if { [llength $headroom] > 0 } {
   set_dont_touch [lmap inst $headroom {get_cells [$inst getName]}]
+}
+estimate_parasitics -placement
+
+# branch balance
+# the gated branches hang at different depths, and the delay buffers that clock a weight macro early
+# slow the registers behind the same gate. Each gate whose registers' mean arrival lies off the mean
+# of its clock is hung again from the tap that brings them nearest it: later from a buffer below its
+# tap, earlier from a tap higher up where one exists. Placement estimates ranked the branches of run
+# L20 unlike its extracted layout (rank correlation 0.69) and a global route like it (0.83), so each
+# candidate tap is judged on a global route.
+proc is_clock_gate { inst } {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+proc output_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# registers below a net down to the next clock gates, and those gates
+proc clock_subtree { net } {
+  set registers {}
+  set gates {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [input_terms $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [$master isBlock] } {
+          continue
+        } elseif { [is_clock_gate $inst] } {
+          lappend gates $inst
+        } elseif { [$master isSequential] } {
+          lappend registers $iterm
+        } else {
+          lappend next {*}[output_nets $inst]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $registers $gates]
+}
+
+# branches of a clock: pin to hang and its registers. At the top level a branch is a gate on the
+# ungated tree with every register below it, nested gates included; at the gate level each gate
+# with the registers that it clocks itself.
+proc clock_branches { port level } {
+  set branches {}
+  lassign [clock_subtree [[[ord::get_db_block] findBTerm $port] getNet]] root gates
+  while { [llength $gates] > 0 } {
+    set gate [lindex $gates 0]
+    set gates [lrange $gates 1 end]
+    lassign [clock_subtree [[$gate findITerm GCLK] getNet]] registers below
+    if { $level eq "top" } {
+      set nested $below
+      while { [llength $nested] > 0 } {
+        lassign [clock_subtree [[[lindex $nested 0] findITerm GCLK] getNet]] more deeper
+        lappend registers {*}$more
+        set nested [concat [lrange $nested 1 end] $deeper]
+      }
+    } else {
+      lappend gates {*}$below
+    }
+    if { [llength $registers] > 0 } {
+      lappend branches [list [$gate findITerm CLK] $registers]
+    }
+  }
+  return [list $root $branches]
+}
+
+proc input_terms_of { inst } {
+  set terms {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend terms $iterm
+    }
+  }
+  return $terms
+}
+
+proc mean_arrival { terms } {
+  set total 0.0
+  foreach iterm $terms {
+    set total [expr {$total + [clock_arrival [sta_pin $iterm] slow]}]
+  }
+  return [expr {$total / [llength $terms]}]
+}
+
+# mean arrival of registers on a global route; each candidate tap is judged so
+proc routed_mean { registers } {
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set mean [mean_arrival $registers]
+  estimate_parasitics -placement
+  return $mean
+}
+
+# offset of each branch from its clock's mean on a global route, in branch order
+proc branch_offsets { root branches } {
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set all $root
+  foreach branch $branches {
+    lappend all {*}[lindex $branch 1]
+  }
+  set target [mean_arrival $all]
+  set offsets [lmap branch $branches {expr {[mean_arrival [lindex $branch 1]] - $target}}]
+  estimate_parasitics -placement
+  return [list $target $offsets]
+}
+
+# the flow's global route settings name the signal layers, which this stage does not keep
+lassign [split $::env(CLOCK_BALANCE_ROUTING_LAYERS) -] ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
+source $::env(FASTROUTE_TCL)
+set tolerance $::env(CLOCK_BRANCH_TOLERANCE)
+foreach clock {clk ring_clk} {
+  foreach level $::env(CLOCK_BALANCE_LEVELS) {
+    lassign [clock_branches $clock $level] root branches
+    if { [llength $branches] == 0 } {
+      continue
+    }
+    lassign [branch_offsets $root $branches] target offsets
+    set moved 0
+    foreach branch $branches offset $offsets {
+      lassign $branch pin registers
+      if { abs($offset) <= $tolerance } {
+        continue
+      }
+      hang_clock_pin $pin [list routed_mean $registers] $target
+      puts [format "clock branch: %s %s level, %s with %d registers %+.3f ns off %.3f, now %+.3f" $clock \
+        $level [[$pin getInst] getName] [llength $registers] $offset $target \
+        [expr {[routed_mean $registers] - $target}]]
+      incr moved
+    }
+    puts "clock branch: $clock $level level, $moved of [llength $branches] gates hung again"
+  }
+}
+lassign [clock_branches clk gate] root branches
+lassign [branch_offsets $root $branches] target offsets
+puts [format "clock branch: clk, gate branches from %+.3f to %+.3f ns off the mean on a global route" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# macro taps again where the branches moved their launching registers
+foreach inst $macros {
+  set macro [sta::find_instance [$inst getName]]
+  set lead_now [macro_clock_lead $macro slow]
+  if { abs($lead_now - $lead) <= $tolerance } {
+    continue
+  }
+  hang_clock_pin [$inst findITerm A_CLK] [list macro_clock_lead $macro slow] $lead
+  puts [format "macro clock: %s hung again, lead %.3f ns, now %.3f ns slow, %.3f ns fast" [$inst getName] \
+    $lead_now [macro_clock_lead $macro slow] [macro_clock_lead $macro fast]]
 }
 estimate_parasitics -placement
 

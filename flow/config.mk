@@ -104,6 +104,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export MACRO_CLOCK_LEAD = 0.70
+# gates on the ungated tree are hung again, each with every register below it, where their registers'
+# mean arrival lies more than the tolerance off the clock's mean on a global route at the slow corner.
+# Balancing each nested gate as well (level gate) was not tried to its end (run T9).
+export CLOCK_BALANCE_LEVELS = top
+export CLOCK_BRANCH_TOLERANCE = 0.03
+export CLOCK_BALANCE_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export MACRO_CLOCK_SLEW = 0.13
 export MACRO_CLOCK_FEED_DISTANCE = 250
 # buffers between the clock port and the tree, for gates far from the clock pin to hang above
