@@ -341,6 +341,6 @@ Handshakes between the domains are four-phase. A receiver that finds a request h
 Test modes
 ----------
 
-``scan_en`` and ``test_mode`` are held at 0 in functional operation. With ``scan_en`` at 1 every clock gate is open, the macro enables are held off, and the scan chains shift on both clocks. ``test_mode`` at 1 bypasses the reset synchronizers, so that the tester drives the resets directly. Either pin may change at any phase of either clock without a short clock pulse at any register, because each clock gate takes its enable and its test enable only while its clock is low.
+``scan_en`` and ``test_mode`` are held at 0 in functional operation. With ``scan_en`` at 1 every clock gate is open, the macro enables are held off, and the scan chains shift on both clocks. ``test_mode`` at 1 bypasses the reset synchronizers, so that the tester drives the resets directly. Either pin may change inside a high or a low phase of either clock without a short clock pulse at any register, because each clock gate takes its enable and its test enable only while its clock is low. Neither pin is timed, since both are constant in every constraint mode, so a change near a rising clock edge, inside the setup and hold window of the gate latches, is not covered. The chip's test sequence therefore changes ``scan_en`` and ``test_mode`` at least 3 ns away from a rising edge of either clock at the block pins, which covers the difference between the clock insertion delay at the gates (0.7 to 1.6 ns at the slow corner) and the delay of the ``scan_en`` buffer tree.
 
 A scan operation does not keep the functional state. A shift leaves arbitrary values in every register, those that drive the macro address, write data and enables among them. When ``scan_en`` falls, the macros are written at the next ``clk`` edge with those values, before any reset can act, because the registers that drive the SRAM inputs reset synchronously. No weight or snapshot content survives a scan operation. After one, the chip's test sequence returns ``test_mode`` to 0, asserts both resets, and software loads every setting and weight again over the ring.

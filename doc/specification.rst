@@ -623,9 +623,9 @@ Once the chip's base layers are made, a fix to the block can change only its met
 
 A spare cluster holds one of each: ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_4``, and one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that tie every input of the cluster. A cluster covers the largest fix of the list above, a status bit with its read-back multiplexer, or two or three of the small ones. The tie-low cell drives the register's data input and the inputs of the NOR, inverter, AND-OR and buffer, and the tie-high cell drives the register's reset and the inputs of the NAND, XOR and multiplexer, eight pins each, which is the kit's fanout limit. The outputs of the combinational spares are left open, and they are kept by ``dont_touch`` so that repair never removes them.
 
-A register added by a fix must join the scan chains like every other register. The spare register is therefore the kit's scan flop with reset. It is created after the first global placement, on the clock pin of its domain, so that the tree builder takes it as a sink, with its scan enable on ``scan_en``. The chains are stitched afterwards and take it by location like any flop, but never at a chain's end, which must be a register with a known value in reset and which the checks would otherwise read as a synchronizer's first stage. Spare registers carry no ``dont_touch``, because the tree builder stops on such a register. A fix that uses one cuts its data input from the tie cell and, where it needs a reset, its reset input too, and joins them to the reset net of its domain.
+A register added by a fix must join the scan chains like every other register. The spare register is therefore the kit's scan flop with reset. It is created after the first global placement, on the clock pin of its domain, so that the tree builder takes it as a sink, with its scan enable on ``scan_en``. The chains are stitched afterwards and take it by location like any flop, but never at a chain's end, which must be a register with a known value in reset and which the checks would otherwise read as a synchronizer's first stage. Spare registers carry no ``dont_touch``, because the tree builder stops on such a register. A fix that uses one cuts its data input from the tie cell and joins it to its logic. The core resets its registers synchronously, and its only asynchronous reset net runs to the few registers that reset so, far from most clusters, so a core fix that needs a reset takes the synchronized reset into its data term through the cluster's AND-OR spare and leaves the reset input tied. In the ring node the asynchronous reset tree runs within about 65 um of every cluster, and a fix there may join it. A fix in a gated unit clocks its register on the ungated clock and holds its value through the multiplexer. Each fix that takes spares also takes them out of the table below and out of the spare check in the same change.
 
-Spares are sized by the state that a fix may touch, one cluster for each 100 registers of a unit or part of one, counted by clock domain. About 1% to 2% of the logic cells is usual for a block of this kind, and the rule gives 288 spare cells, 1.5% of the 19,102 logic cells of the synthesized netlist, and 36 spare registers, 1.2% of 3,064. The regions follow the data flow, so that a fix finds its spares within a short wire of the logic it joins. A lane's spares stand in the channel in front of its weight macro, the writer's and reader's in channel M between the snapshot rows, the output stage's in the strip east of the snapshot rows beside the beam pins, and the ring node's in the pocket west of row 1 below the ring pins. Within a region the clusters are spread evenly along its long side, on its centre line.
+Spares are sized by the state that a fix may touch, one cluster for each 100 registers of a unit or part of one, counted by clock domain. The 15 registers outside the four kinds of unit (the core's enable and shift copies and the reset synchronizers) are served by the nearest region. About 1% to 2% of the logic cells is usual for a block of this kind, and the rule gives 288 spare cells, 1.5% of the 19,102 logic cells of the synthesized netlist, and 36 spare registers, 1.2% of 3,064. The regions follow the data flow, so that a fix finds its spares within a short wire of the logic it joins. A lane's spares stand in the channel in front of its weight macro, the writer's and reader's in channel M between the snapshot rows, the output stage's in the strip east of the snapshot rows beside the beam pins, and the ring node's in the pocket west of row 1 below the ring pins. Within a region the clusters are spread evenly along its long side, on its centre line.
 
 .. list-table:: Spare cells by region
    :header-rows: 1

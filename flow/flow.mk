@@ -157,3 +157,9 @@ power-estimate: $(FLOW_RESULTS)/$(POWER_STAGE).odb $(POWER_ACTIVITY)
 	  POWER_REPORT_DIR=$(POWER_ESTIMATE_DIR) LAYER_PARASITICS_FILE=$(CURDIR)/flow/parasitics.tcl \
 	  PLATFORM_DIR=$(FLOW_PLATFORM) $(PNR_EXE) -no_init -threads 4 -exit flow/power_estimate.tcl \
 	  | tee $(POWER_ESTIMATE_DIR)/power.log | grep -E "^(activity|Sequential|Combinational|Clock|Macro|Total)"
+
+# placed cell area by channel of the floorplan, for the specification's area table
+.PHONY: channel-areas
+channel-areas: $(PLACED_DEF)
+	$(PYTHON) scripts/channel_areas.py --def $(or $(AREA_DEF),$(PLACED_DEF)) --config flow/config.mk \
+	  $(addprefix --lef ,$(FLOW_LEFS))

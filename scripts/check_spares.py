@@ -35,9 +35,13 @@ WEIGHT_MACRO = "u_lane[{}].u_weight_memory.g_word32.u_macro"
 CLOCK_PORTS = ("clk", "ring_clk")
 SCAN_ENABLE = "scan_en"
 SCAN_IN = re.compile(r"scan_in\[(\d+)\]")
-BUFFER = re.compile(r"sg13g2_buf_\d+")
+# repair sizes a register by its load, and puts inverter pairs on long scan nets, so a spare register
+# may be any drive of the scan flop with reset, and paths may pass inverters in even numbers
+REGISTER_DRIVES = re.compile(r"sg13g2_sdfrbpq_\d+")
+INVERTER = re.compile(r"sg13g2_inv_\d+")
+BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+")
 CLOCK_CELL = re.compile(r"sg13g2_(buf|inv)_\d+")
-CHAIN_CELL = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)")
+CHAIN_CELL = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+)")
 ANY_PATH_CELL = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+)")
 
 TABLE_TITLE = "Spare cells by region"
@@ -335,6 +339,9 @@ class Netlist:
                 return "cell", (inst, pin), cells
         return "open", "a loop", cells
 
+    def inversions(self, cells):
+        return sum(1 for cell in cells if INVERTER.fullmatch(self.layout.components[cell]["master"]))
+
     def domain(self, inst):
         kind, source, _ = self.trace_back(self.layout.pins_of[inst].get("CLK"), ANY_PATH_CELL, through_gates=True)
         return source if kind == "port" else None
@@ -530,7 +537,7 @@ def check(layout, netlist, macros, regions, chain_clocks, failures):
             failures.append(f"{name} ({item['master']}) is named spare_ outside the naming convention")
             continue
         region, cluster, kind = match.group(1), int(match.group(2)), match.group(3)
-        if item["master"] != MASTERS[kind]:
+        if item["master"] != MASTERS[kind] and not (kind == "reg" and REGISTER_DRIVES.fullmatch(item["master"])):
             failures.append(f"{name} is {item['master']}, a {kind} spare must be {MASTERS[kind]}")
             continue
         spares[name] = {"region": region, "cluster": cluster, "kind": kind, "domain": None, "clock_path": ""}
@@ -605,9 +612,14 @@ def check(layout, netlist, macros, regions, chain_clocks, failures):
             continue
         pins = layout.pins_of[name]
         kind, source, cells = netlist.trace_back(pins.get("CLK"), CLOCK_CELL)
-        if kind == "port" and source in CLOCK_PORTS:
+        if kind == "port" and source in CLOCK_PORTS and netlist.inversions(cells) % 2 == 0:
             spare["domain"] = source
             spare["clock_path"] = f"{len(cells)} buffers and inverters"
+        elif kind == "port" and source in CLOCK_PORTS:
+            spare["domain"] = source
+            spare["clock_path"] = "inverted"
+            failures.append(f"{name}/CLK takes {source} through {netlist.inversions(cells)} inverters, "
+                            f"so it is clocked on the falling edge")
         else:
             spare["domain"] = netlist.domain(name)
             spare["clock_path"] = "through other cells"
@@ -615,12 +627,16 @@ def check(layout, netlist, macros, regions, chain_clocks, failures):
                             f"through clock buffers and inverters only")
         domain = spare["domain"]
 
-        kind, source, _ = netlist.trace_back(pins.get("SCE"), BUFFER)
+        kind, source, cells = netlist.trace_back(pins.get("SCE"), BUFFER)
         if (kind, source) != ("port", SCAN_ENABLE):
             failures.append(f"{name}/SCE reaches {source_text(layout, kind, source)}, "
-                            f"not {SCAN_ENABLE} through buffers only")
+                            f"not {SCAN_ENABLE} through buffers and inverters only")
+        elif netlist.inversions(cells) % 2:
+            failures.append(f"{name}/SCE takes {SCAN_ENABLE} through {netlist.inversions(cells)} inverters")
 
-        kind, source, _ = netlist.trace_back(pins.get("SCD"), CHAIN_CELL)
+        kind, source, cells = netlist.trace_back(pins.get("SCD"), CHAIN_CELL)
+        if netlist.inversions(cells) % 2:
+            failures.append(f"{name}/SCD passes {netlist.inversions(cells)} inverters, so the chain inverts there")
         if kind == "port" and SCAN_IN.fullmatch(source):
             index = int(SCAN_IN.fullmatch(source).group(1))
             chain_clock = chain_clocks[index] if index < len(chain_clocks) else None
@@ -635,7 +651,7 @@ def check(layout, netlist, macros, regions, chain_clocks, failures):
             failures.append(f"{name}/SCD comes from {source_text(layout, kind, source)}, not the Q of another "
                             f"scan flop or a scan_in port through buffers and delay cells")
 
-        net, member, problem = pins.get("Q"), (name, "Q"), None
+        net, member, problem, inverted = pins.get("Q"), (name, "Q"), None, 0
         for _ in range(256):
             if net is None:
                 problem = "is open, so the register is on no chain"
@@ -655,11 +671,14 @@ def check(layout, netlist, macros, regions, chain_clocks, failures):
                        if info["direction"] == "OUTPUT" and info["use"] == "SIGNAL"]
             if CHAIN_CELL.fullmatch(master) and inputs == [pin] and len(outputs) == 1:
                 net, member = layout.pins_of[inst].get(outputs[0]), (inst, outputs[0])
+                inverted += 1 if INVERTER.fullmatch(master) else 0
                 continue
             if pin != "SCD" or inst == name or not netlist.is_scan_flop(inst):
                 problem = f"reaches {inst}/{pin} ({master}), not the SCD of another scan flop"
             elif netlist.domain(inst) != domain:
                 problem = f"reaches {inst}/SCD on {netlist.domain(inst)}, the register is on {domain}"
+            elif inverted % 2:
+                problem = f"reaches {inst}/SCD through {inverted} inverters"
             break
         else:
             problem = "runs through a loop of buffers"
