@@ -96,8 +96,10 @@ proc clock_taps { net } {
 
 # hangs a clock pin on a buffer from the tap above it that brings the measured time nearest
 # the target: one buffer at the tap or midway, or for a long way a feed buffer at the tap and
-# the other beside the pin, all within the slew limit at the pin.
-proc hang_clock_pin { clock_term measure target } {
+# the other beside the pin, all within the slew limit at the pin. Where the measure is slow, a
+# screen of a quick measure and its target ranks every candidate first, and the measure judges
+# the best few.
+proc hang_clock_pin { clock_term measure target {screen {}} } {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set cells $::env(MACRO_CLOCK_BUFFERS)
@@ -110,6 +112,7 @@ proc hang_clock_pin { clock_term measure target } {
   lassign [$clock_term getAvgXY] found pin_x pin_y
 
   set best ""
+  set screened {}
   foreach tap $taps {
     if { [load_count $tap] >= 8 && $tap ne [$buffer_input getNet] } {
       continue
@@ -135,6 +138,11 @@ proc hang_clock_pin { clock_term measure target } {
         $buffer_inst swapMaster [$db findMaster $cell]
         estimate_parasitics -placement
         set slow_edge [expr {[get_property [sta_pin $clock_term] slew_max] > $::env(MACRO_CLOCK_SLEW)}]
+        if { $screen ne "" } {
+          lassign $screen quick quick_target
+          lappend screened [list $tap $cell $layout [expr {abs([{*}$quick] - $quick_target) + 10 * $slow_edge}]]
+          continue
+        }
         set miss [expr {abs([{*}$measure] - $target) + 10 * $slow_edge}]
         if { $best eq "" || $miss < [lindex $best 3] } {
           set best [list $tap $cell $layout $miss]
@@ -146,6 +154,35 @@ proc hang_clock_pin { clock_term measure target } {
         odb::dbNet_destroy $feed_net
         $buffer_input connect $tap
       }
+    }
+  }
+
+  # the screen's best candidates, judged by the measure
+  set judged [expr {$screen eq "" ? {} : [lrange [lsort -real -index 3 $screened] 0 [expr {[lindex $screen 2] - 1}]]}]
+  foreach candidate $judged {
+    lassign $candidate tap cell layout
+    lassign $layout x y feed_cell
+    $buffer_input disconnect
+    $buffer_input connect $tap
+    $buffer_inst setLocation $x $y
+    $buffer_inst swapMaster [$db findMaster $cell]
+    if { $feed_cell ne "" } {
+      lassign [tap_location $tap] tap_x tap_y
+      set feed [insert_buffer -load_pins [sta_pin $buffer_input] -buffer_cell $feed_cell \
+        -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
+        -buffer_name clock_feed -net_name clock_feed]
+    }
+    estimate_parasitics -placement
+    set slow_edge [expr {[get_property [sta_pin $clock_term] slew_max] > $::env(MACRO_CLOCK_SLEW)}]
+    set miss [expr {abs([{*}$measure] - $target) + 10 * $slow_edge}]
+    if { $best eq "" || $miss < [lindex $best 3] } {
+      set best [list $tap $cell $layout $miss]
+    }
+    if { $feed_cell ne "" } {
+      set feed_net [$buffer_input getNet]
+      odb::dbInst_destroy [$block findInst [get_full_name $feed]]
+      odb::dbNet_destroy $feed_net
+      $buffer_input connect $tap
     }
   }
 
@@ -410,7 +447,14 @@ foreach clock {clk ring_clk} {
       if { abs($offset) <= $tolerance } {
         continue
       }
-      hang_clock_pin $pin [list routed_mean $registers] $target
+      # a gate hung before this one may have moved it
+      set offset [expr {[routed_mean $registers] - $target}]
+      if { abs($offset) <= $tolerance } {
+        continue
+      }
+      set quick_target [expr {[mean_arrival $registers] - $offset}]
+      hang_clock_pin $pin [list routed_mean $registers] $target \
+        [list [list mean_arrival $registers] $quick_target $::env(CLOCK_BALANCE_CANDIDATES)]
       puts [format "clock branch: %s %s level, %s with %d registers %+.3f ns off %.3f, now %+.3f" $clock \
         $level [[$pin getInst] getName] [llength $registers] $offset $target \
         [expr {[routed_mean $registers] - $target}]]
@@ -424,16 +468,29 @@ lassign [branch_offsets $root $branches] target offsets
 puts [format "clock branch: clk, gate branches from %+.3f to %+.3f ns off the mean on a global route" \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
-# macro taps again where the branches moved their launching registers
+# macro taps again
+# the branches move the registers that launch into the macros, and placement estimates put the
+# leads of run T8 0.04 to 0.11 ns below extraction (snapshot macros 0.81 ns extracted), so each
+# lead is judged on a global route, which came within 0.03 to 0.07 ns of extraction there
+proc routed_lead { macro } {
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set value [macro_clock_lead $macro slow]
+  estimate_parasitics -placement
+  return $value
+}
+
 foreach inst $macros {
   set macro [sta::find_instance [$inst getName]]
-  set lead_now [macro_clock_lead $macro slow]
+  set lead_now [routed_lead $macro]
   if { abs($lead_now - $lead) <= $tolerance } {
     continue
   }
-  hang_clock_pin [$inst findITerm A_CLK] [list macro_clock_lead $macro slow] $lead
-  puts [format "macro clock: %s hung again, lead %.3f ns, now %.3f ns slow, %.3f ns fast" [$inst getName] \
-    $lead_now [macro_clock_lead $macro slow] [macro_clock_lead $macro fast]]
+  set quick_target [expr {[macro_clock_lead $macro slow] - ($lead_now - $lead)}]
+  hang_clock_pin [$inst findITerm A_CLK] [list routed_lead $macro] $lead \
+    [list [list macro_clock_lead $macro slow] $quick_target $::env(CLOCK_BALANCE_CANDIDATES)]
+  puts [format "macro clock: %s hung again, lead %.3f ns, now %.3f ns slow on a global route" [$inst getName] \
+    $lead_now [routed_lead $macro]]
 }
 estimate_parasitics -placement
 

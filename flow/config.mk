@@ -109,6 +109,8 @@ export MACRO_CLOCK_LEAD = 0.70
 # Balancing each nested gate as well (level gate) was not tried to its end (run T9).
 export CLOCK_BALANCE_LEVELS = top
 export CLOCK_BRANCH_TOLERANCE = 0.03
+# candidate taps that the global route judges, of those that placement estimates rank best
+export CLOCK_BALANCE_CANDIDATES = 8
 export CLOCK_BALANCE_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export MACRO_CLOCK_SLEW = 0.13
 export MACRO_CLOCK_FEED_DISTANCE = 250
