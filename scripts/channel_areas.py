@@ -2,10 +2,11 @@
 """Placed standard cell area by channel of the Berea-BF floorplan.
 
 The channels follow the macro rows: channel N between the north weight row and the core's top edge,
-the pocket west of that row, channel M between the two snapshot rows, the strip east of the
-snapshot rows, and channel S between the core's bottom edge and the south weight row, west of the
-keep-out (the east fifth of the die's width). A cell counts in the channel that holds its centre. Fill, decap and tap cells are left out;
-ties, buffers, clock cells and spares count.
+the pocket west of that row, channel M between the two snapshot rows up to their east end, the
+strip east of the snapshot rows, and channel S between the core's bottom edge and the south weight
+row, west of the keep-out (the east fifth of the die's width). A cell counts in the channel that
+holds its centre. Fill, decap and tap cells are left out; ties, buffers, clock cells and spares
+count.
 """
 import argparse
 import sys
@@ -75,7 +76,7 @@ def main():
     channels = {
         "N": (core[0], north_top, core[2], core[3]),
         "pocket west of row 1": (core[0], north_bottom, north_west, north_top),
-        "M": (core[0], max(b[3] for b in lower), core[2], min(b[1] for b in upper)),
+        "M": (core[0], max(b[3] for b in lower), snapshot_east, min(b[1] for b in upper)),
         "strip east of rows 2 and 3": (snapshot_east, min(b[1] for b in lower), core[2], max(b[3] for b in upper)),
         "S": (core[0], core[1], keep_out_west, south_bottom),
     }
