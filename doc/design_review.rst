@@ -1,7 +1,7 @@
 Berea-BF design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. H1 to H18 are the cases that the release 1.3 change (spare cells, the rebuilt clock tree and the mode-change tests) was tried against. H1 to H9 were listed with the change, and H10 to H18 come from a review by an engineer who did not write it, who also tried H1 to H9 on the routed candidate T2. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - A gate is closed when ``scan_en`` rises inside the high phase of ``clk``, and ``scan_en`` falls again after the shift or pulses inside a low phase. A gate that passed part of a pulse would clock its registers on a short edge.
      - serious
      - None. Every gate is the kit latch gate behind the ``clock_gate`` wrapper, which takes its enable and its test enable only while the clock is low, so a change of either acts from the next whole pulse.
-     - none, since the testbench holds ``scan_en`` and ``test_mode`` at 0 and the scan shift simulation holds both at 1
+     - ``make mode-sim`` (``scan``) on the final netlist: ``scan_en`` and ``test_mode`` rise inside high phases of both clocks, pulse inside low phases and fall after a shift during traffic, with a monitor on every latch gate output, then both resets, a full reload and a frame against the model. A copy with an unlatched test enable gave 34 short pulses.
    * - G2
      - In shift a gate that is not forced open leaves its registers out of the shift, and the chains through them break.
      - serious
@@ -216,7 +216,7 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - With ``test_mode`` = 1 the reset synchronizers are bypassed, so ``rst_n`` reaches the enables of the ``beam_data`` gate and of the ring node's entry gate between clock edges.
      - moderate
      - None. The latch takes the new enable at the next low phase, so the registers clear at the same edge as the synchronously reset registers beside them.
-     - none, since no simulation runs the functional mode with ``test_mode`` = 1
+     - ``make mode-sim`` (``test_mode``) on the final netlist: resets fall and rise between edges with ``test_mode`` at 1 during traffic, with the gate monitor. A copy whose gates pass a rising enable in the high phase failed at the reset edges.
    * - G4
      - ``rst_n`` falls with beats arriving and results in the lanes and the FIFO. ``snap_ready`` and ``beam_valid`` fall at once, which moves the enables of the beat and output gates between clock edges, and the first weight read, macro read and beam after the reset find the gated registers holding values from before it.
      - serious
@@ -226,7 +226,7 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - ``ring_rst_n`` falls during a weight handover. The request drops at once, and the core can still copy the two head buffers, which must keep their values.
      - moderate
      - None. The staging gate opens only for a handover start, a handover end or an accepted word, and each of these is low from the reset until the ring settle window ends.
-     - ``ring_reset``, ``shift_guard`` and ``saturation_resets`` with the gate check, for ring resets with frames in flight. A ring reset within a handover is not in the testbench.
+     - ``ring_reset``, ``shift_guard`` and ``saturation_resets`` with the gate check, for ring resets with frames in flight, and ``make ring-handover-sim``: 56 ring resets from 0.4 to 197.5 ns after a weight request rises, each macro write checked by lane, address and data, with the gate assertions bound in. A copy whose staging buffers clear in the ring reset failed it.
    * - G6
      - ENABLE is cleared inside a frame, and a frame start arrives while the core enable is low. A write address register clocked for the discarded start would move the next stored beat.
      - moderate
@@ -262,3 +262,93 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - moderate
      - None. The weight of a pair is loaded one edge before the sum stage takes its first element, and every lane moves by the same cycle, so the merge order is unchanged. The last beam is taken 16,401 cycles after the last beat, within the bound of 16,416.
      - ``workload`` (figure ``frame_latency_cycles``) and every run, which compares each beam with the model
+   * - H1
+     - A spare register's data input is tied, so the scan stitcher takes it for a synchronizer's first stage and chains it into a second stage that does not exist, or the chain ends on it and the checks read that end as a synchronizer.
+     - serious
+     - The stitcher passes over spare registers when it looks for first stages and never ends a chain on one.
+     - the spare check (a spare register's output loads only the scan input of a flop of its domain), the floorplan check's chain rules, the scan shift simulation of the final netlist
+   * - H2
+     - A spare register joins no chain, joins the other clock's chain, or takes its scan enable from elsewhere, and the full-scan rule fails once a fix uses it.
+     - serious
+     - None. Spares are created before stitching, on their domain's clock pin, with the scan enable on ``scan_en``.
+     - the floorplan check (every register a scan flop on one chain of its clock, enable from ``scan_en``), the spare check on the final layout
+   * - H3
+     - The final netlist has 36 registers and 324 cells that neither the RTL nor the synthesized netlist has, and the equivalence checks fail or prove less.
+     - moderate
+     - None. A spare register's output reaches only a scan input, so with ``scan_en`` at 0 it is unobservable, and the combinational spares drive nothing.
+     - CI equivalence of the placed and final netlists with the RTL, sign-off ``equiv`` and ``rtl``, the gate-level bench in sign-off ``gatesim``
+   * - H4
+     - Repair removes or resizes a spare, or buffers a tie net, and a spare register marked ``dont_touch`` stops the tree builder.
+     - serious
+     - Combinational spares, ties and tie nets are ``dont_touch``. Spare registers are not, so the tree builder takes them as sinks, and repair may size one up (``spare_memory_4_reg`` became ``sg13g2_sdfrbpq_2`` in T2), which keeps its function.
+     - the clock tree stage of every flow run, the spare check (cell types and tie loads pin by pin on the final layout, a register of any drive)
+   * - H5
+     - A tie cell drives every input of its cluster, more than the kit's fanout limit of 8.
+     - moderate
+     - Each cluster has a tie-low and a tie-high cell with eight loads each.
+     - sign-off ``electrical`` (fanout), the spare check
+   * - H6
+     - Spare registers stand far from other sinks of their clock, in regions where only gated registers stand, and widen the skew, or a spare in the ring node strip joins ``clk`` where ``ring_clk`` was meant.
+     - moderate
+     - The tree builder takes the spares as sinks at build time, and each cluster names its register's clock.
+     - the clock branch report of the own clock report, the spare check (clock domain by cluster, no clock gate on the way)
+   * - H7
+     - Skew is judged on the clock-tree database, whose wire estimates ranked the branches of run L20 unlike its extracted layout, and a candidate that looks balanced there is worse after routing.
+     - serious
+     - Candidates are screened on a global route of the clock-tree database, which ranked the L20 branches as extraction did (rank correlation 0.83 against 0.69 for placement estimates), and each one taken is judged on the routed layout with the sign-off run's extracted parasitics.
+     - the tree candidates T0 to T11 of the Runs record
+   * - H8
+     - After a scan operation the macros hold values written at the first edge after ``scan_en`` falls, and a test sequence that expects weights to survive loses them.
+     - serious
+     - The interface states, in Test modes, that no macro content survives a scan operation and that software reloads every setting and weight.
+     - ``make mode-sim`` (``scan``): the frame after the return to functional mode is checked only after a full reload
+   * - H9
+     - Spare scan flops and spare cells with five or more signal pins stand in the keep-out, on the reserved Metal5 tracks or without their padding.
+     - moderate
+     - None. Spares are placed inside the unit regions, which end outside the keep-out, and legalized with the padding like every cell. Cells place no Metal5.
+     - the rule report (cell padding, reserved tracks), the floorplan check (keep-out), the spare check (each spare inside its region)
+   * - H10
+     - Repair puts inverter pairs on the long ``scan_en`` and scan data nets, and sizes a spare register up, so a check that follows buffers alone and wants one drive fails a good layout (40 items on T2).
+     - serious
+     - The spare check follows buffers and inverters and fails on an odd count, and takes a spare register of any drive of the scan flop with reset.
+     - the spare check on T8 (pass) and on a copy of it with one scan enable moved behind an odd inverter (fail)
+   * - H11
+     - A spare register's clock pin is moved to an inverted clock net, and the check still passes, so a fix would use a falling-edge register.
+     - moderate
+     - The spare check counts inverters on the clock path and fails on an odd count.
+     - the spare check (the review's mutation went unseen before the parity rule)
+   * - H12
+     - A fix uses spares, and the spare check and the specification's table then fail, with no list of used spares.
+     - moderate
+     - The specification's Spare cells section has the fix take its spares out of the table and the check in the same change. Opens and shorts on tie nets are left to LVS.
+     - sign-off ``lvs``; the table update is a rule for the fix
+   * - H13
+     - A core fix needs a register with a reset, but the core resets synchronously and its asynchronous reset net runs 88 to 779 um from the core clusters.
+     - moderate
+     - A core fix takes the synchronized reset into its data term through the AND-OR spare and leaves the reset input tied, as the Spare cells section states. Ring node clusters stand within about 65 um of the ring reset tree.
+     - none; a rule for the fix
+   * - H14
+     - Stitching by location runs a chain 533 um out to a spare in channel M and back, and in T2 the worst shift hold endpoint of the block is a spare register.
+     - moderate
+     - None. The chains keep every register, and shift hold is met at both corners (+0.079 ns at the fast corner in L25, where the worst hold path starts at a snapshot input port).
+     - sign-off ``slack`` (shift mode, fast corner)
+   * - H15
+     - ``scan_en`` or ``test_mode`` changes within the setup and hold window of a gate latch at a rising clock edge, which no simulation without delays and no constraint mode covers, since both pins are constant in every mode.
+     - moderate
+     - The interface's Test modes section has the chip change both pins at least 3 ns from a rising edge of either clock at the block pins.
+     - none beyond ``make mode-sim``, whose changes fall 0.9 to 2.1 ns inside a phase
+   * - H16
+     - The spare registers and their leaf buffers clock every cycle and add power.
+     - minor
+     - None. The power goal holds.
+     - sign-off ``power`` against 21.3 mW; the README compares releases 1.2 and 1.3
+   * - H17
+     - The spares are not in any hand-off view but the netlist, spare registers start unknown after reset, and test patterns count faults in spare cells as untestable.
+     - moderate
+     - The Berea-BF integration notes list the population, and state that a chip-level unload of the reset state masks the spare registers.
+     - none
+   * - H18
+     - The table's registers served total 3,049 against 3,064 registers, and a cluster has two tie cells where one was asked for.
+     - minor
+     - The 15 other registers are the core's settings copies and the reset synchronizers, served by the nearest region. One tie cell of each polarity keeps each tie at the kit's fanout limit of 8.
+     - the spare check (tie loads)

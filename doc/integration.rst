@@ -1,13 +1,13 @@
 Berea-BF integration notes
 ==========================
 
-Berea-BF is the sub-band beamformer of the sonar chip, delivered as one flat hard block, ``berea_bf``, in IHP SG13G2. The die is 2,079.755 x 1,485.54 um with a keep-out in its south-east corner for the chip's process monitor. The block runs on two asynchronous clocks (``clk`` at 115 MHz and ``ring_clk`` at 25 MHz) and contains ten SRAM macros and 24,878 standard cells, fill and decap cells not counted. The chip carries one instance. The ports and registers are defined in the Berea-BF interface, and the design in the Berea-BF specification.
+Berea-BF is the sub-band beamformer of the sonar chip, delivered as one flat hard block, ``berea_bf``, in IHP SG13G2. The die is 2,079.755 x 1,485.54 um with a keep-out in its south-east corner for the chip's process monitor. The block runs on two asynchronous clocks (``clk`` at 115 MHz and ``ring_clk`` at 25 MHz) and contains ten SRAM macros and 25,247 standard cells, fill and decap cells not counted. The chip carries one instance. The ports and registers are defined in the Berea-BF interface, and the design in the Berea-BF specification.
 
-This is release 1.2, which lowers the power of release 1.1 on a new layout. Its ports and registers are those of release 1.1. Inside the block 35 more clock gates stop the clock of registers that load only now and then, and the lanes no longer register their products, so the block has 488 flip-flops fewer and the last beam of a frame leaves one cycle earlier (16,401 cycles after its last beat, within the bound of the Berea-BF interface). The block power over the workload falls from 26.63 mW in release 1.1 to 18.83 mW.
+This is release 1.3, a new layout of release 1.2. Nothing changes at the ports, in the registers or in the function. The layout adds 36 clusters of spare cells for metal-only fixes (see `Spare cells`_), and its clock tree is rebuilt, which lowers the skew of ``clk`` at the slow corner from 0.381 ns in release 1.2 to 0.229 ns. Release 1.2 had lowered the power of release 1.1 with 35 more clock gates and without the product registers of the lanes, so it has 488 flip-flops fewer than release 1.1 and the last beam of a frame leaves one cycle earlier (16,401 cycles after its last beat, within the bound of the Berea-BF interface). The block power over the workload is 18.83 mW in release 1.2 and 19.28 mW in release 1.3. The sign-off power check puts 0.28 mW of the rise in the clock tree and 0.16 mW in the registers, the spare registers among them.
 
-The new layout keeps the outline, pins and pin order of release 1.1, which sign-off checks against a frame taken from the release 1.1 layout. The pin tables below are therefore unchanged, and the PINS sections of the final DEFs of runs L13 and L20 are identical. Everything inside the outline is new, and with it the clock insertion delays, the scan chain lengths, the power and static drop, the port delays of the hand-off SDC and the timing models. A chip that placed release 1.1 keeps its floorplan and its wiring to the block, takes every view of `Views`_ anew and traces the scan chains again from the new netlist.
+The new layout keeps the outline, pins and pin order of releases 1.1 and 1.2, which sign-off checks against a frame taken from the release 1.1 layout. The pin tables below are therefore unchanged, and the PINS sections of the final DEFs of runs L13, L20 and L25 are identical. Everything inside the outline is new, and with it the clock insertion delays, the scan chain lengths, the power and static drop, the port delays of the hand-off SDC and the timing models. A chip that placed release 1.2 keeps its floorplan and its wiring to the block, takes every view of `Views`_ anew and traces the scan chains again from the new netlist.
 
-Figures come from run L20 of the Runs record, the whole sign-off run of release 1.2 on a clean checkout of commit e57a954, which gave SIGNOFF PASS with 30 checks and every own check of the project passed. `Figures`_ tells how to print the figures of these notes for a later run.
+Figures come from run L25 of the Runs record, the whole sign-off run of release 1.3 on a clean checkout of commit 6d34d9b, which gave SIGNOFF PASS with 30 checks and every own check of the project passed. `Figures`_ tells how to print the figures of these notes for a later run.
 
 Views
 -----
@@ -54,7 +54,7 @@ A LEF view must leave the keep-out free of obstructions below TopMetal1 and must
 Pins
 ----
 
-The 145 signal pins lie on the north, west and east edges, and the south edge has none. West and east pins are Metal3 shapes 0.72 x 0.20 um on a 2.52 um pitch, with centres at x = 0.36 um and x = 2,079.395 um. North pins are Metal4 shapes 0.20 x 0.72 um on a 2.40 um pitch, with centres at y = 1,485.18 um. Every pin shape touches the die edge, and no signal pin uses Metal5. Positions are pin centres in block coordinates, read from the PINS section of the final DEF of run L20. The order runs west to east on the north edge and south to north on the west and east edges.
+The 145 signal pins lie on the north, west and east edges, and the south edge has none. West and east pins are Metal3 shapes 0.72 x 0.20 um on a 2.52 um pitch, with centres at x = 0.36 um and x = 2,079.395 um. North pins are Metal4 shapes 0.20 x 0.72 um on a 2.40 um pitch, with centres at y = 1,485.18 um. Every pin shape touches the die edge, and no signal pin uses Metal5. Positions are pin centres in block coordinates, read from the PINS section of the final DEF of run L25. The order runs west to east on the north edge and south to north on the west and east edges.
 
 The ring pins sit above the ring node in the north-west pocket. The test, reset and clock group sits above the central gap of the macro rows (x = 863.44 to 923.44 um), with ``clk`` at x = 893.28 um, 0.16 um west of the gap centre. The west and east groups are centred on channel M (y = 617.04 to 868.50 um), and the east group lies more than 300 um above the keep-out.
 
@@ -236,47 +236,47 @@ The power pins ``VDD`` and ``VSS`` are the TopMetal1 straps of the block. They a
      - 37.8
      - 11.12 to 1,474.42
 
-The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the pads of the chip to the cell and macro supply pins. The chip grid and the block grid share it, because their drops add. The sign-off IR check of run L20 fed each net from ideal sources at its 54 TopMetal1 pin shapes, with instance powers from the workload run, 18.8 mW in the sign-off power check.
+The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the pads of the chip to the cell and macro supply pins. The chip grid and the block grid share it, because their drops add. The sign-off IR check of run L25 fed each net from ideal sources at its 54 TopMetal1 pin shapes, with instance powers from the workload run, 19.3 mW in the sign-off power check.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 22 28 40
 
    * - Rail
-     - Block drop, run L20
+     - Block drop, run L25
      - Left for the chip grid
      - Worst point
    * - ``VDD``
-     - 0.63 mV (0.053%)
-     - 35.37 mV (2.95%)
-     - buffer ``load_slew5436`` at (898.15, 801.08) um
+     - 1.40 mV (0.117%)
+     - 34.60 mV (2.88%)
+     - clock buffer ``clock_feed6431`` at (887.50, 1,467.13) um
    * - ``VSS``
-     - 0.58 mV (0.048%)
-     - 35.42 mV (2.95%)
-     - buffer ``load_slew4723`` at (928.77, 782.67) um
+     - 0.88 mV (0.073%)
+     - 35.12 mV (2.93%)
+     - clock buffer ``clock_feed6256`` at (891.24, 1,470.80) um
 
-The chip grid may therefore drop at most 35.37 mV (2.95%) from the pads to the TopMetal1 pins of the block. Both worst points are repair buffers in channel M beside the central gap.
+The chip grid may therefore drop at most 34.60 mV (2.88%) from the pads to the TopMetal1 pins of the block. Both worst points are feed buffers of the clock tree just below the ``clk`` pin, at the north end of the central gap.
 
 Reserved Metal5 tracks and metal fill
 -------------------------------------
 
 One horizontal Metal5 track in four is reserved across the whole die for chip routes from the receive front-end to the pad ring. In block coordinates the Metal5 tracks have a pitch of 0.42 um from an offset of 0.42 um above the lower die edge, and every fourth track from the first is reserved. The reserved centre lines therefore lie at y = 0.42 + 1.68k um for k = 0 to 884. That is 885 tracks, the first at y = 0.42 um and the last on the north die edge at y = 1,485.54 um. The chip routes on them with wires up to 0.20 um wide, and they cross the keep-out too.
 
-The block keeps its Metal5 shapes 0.31 um from the centre line of each reserved track (half the chip wire and the kit spacing of 0.21 um). Shapes 0.39 um or wider that run alongside for 1 um or more keep 0.34 um, because the kit spacing for wide metal is 0.24 um. Between two reserved tracks this leaves a band of 1.00 um for a wide shape. The rule report of run L20 checked 60,441 block Metal5 shapes and found none inside these distances.
+The block keeps its Metal5 shapes 0.31 um from the centre line of each reserved track (half the chip wire and the kit spacing of 0.21 um). Shapes 0.39 um or wider that run alongside for 1 um or more keep 0.34 um, because the kit spacing for wide metal is 0.24 um. Between two reserved tracks this leaves a band of 1.00 um for a wide shape. The rule report of run L25 checked 59,945 block Metal5 shapes and found none inside these distances.
 
-The block GDS carries no metal fill and no no-fill markers. The GDS of run L20 has no shape on the kit's fill datatype (22) or no-fill datatype (23), and the sign-off of the block does not judge metal density. The fill of the chip covers the block in the same pass as the rest of the die, and it must keep clear of the reserved tracks by the same distances.
+The block GDS carries no metal fill and no no-fill markers. The GDS of run L25 has no shape on the kit's fill datatype (22) or no-fill datatype (23), and the sign-off of the block does not judge metal density. The fill of the chip covers the block in the same pass as the rest of the die, and it must keep clear of the reserved tracks by the same distances.
 
 Keep-out
 --------
 
-The keep-out is the south-east corner at x = 1,663.805 um or more and y = 371.385 um or less, 415.95 x 371.385 um, which is one fifth of the die width by one quarter of its height. It is meant for the process monitor of the chip. The table gives what the final DEF of run L20 holds inside it.
+The keep-out is the south-east corner at x = 1,663.805 um or more and y = 371.385 um or less, 415.95 x 371.385 um, which is one fifth of the die width by one quarter of its height. It is meant for the process monitor of the chip. The table gives what the final DEF of run L25 holds inside it.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 54
 
    * - Block content
-     - Inside the keep-out, run L20
+     - Inside the keep-out, run L25
    * - cells, including fill, decap and tie cells
      - none placed, and the rows end at its west edge
    * - signal and clock wiring, Metal1 to Metal5
@@ -304,19 +304,19 @@ Clocks
    * - ``clk``
      - 8.695 ns (115 MHz)
      - 50 ns
-     - 2.019
-     - 1.300
-     - 0.890
+     - 1.953
+     - 1.230
+     - 0.830
    * - ``ring_clk``
      - 40 ns (25 MHz), asynchronous to ``clk``
      - 50 ns
-     - 0.753
-     - 0.474
-     - 0.313
+     - 0.653
+     - 0.417
+     - 0.281
 
-The insertion delay is the mean arrival of the rising edge at the register clock pins after it passes the block pin. It comes from the sign-off clock check of run L20 in the ``func`` mode, at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and -40 C (fast). The registers behind the ports lie close to the mean. The 113 port registers of ``clk`` are within 0.072 ns of it at the slow corner and 0.068 ns at the fast corner, and the 18 port registers of ``ring_clk`` within 0.014 ns. Clock slew at the registers is at most 51.7 ps at the typical corner.
+The insertion delay is the mean arrival of the rising edge at the register clock pins after it passes the block pin. It comes from the sign-off clock check of run L25 in the ``func`` mode, at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and -40 C (fast). The registers behind the ports lie close to the mean. The 113 port registers of ``clk`` are within 0.103 ns of it at the slow corner and 0.055 ns at the fast corner, and the 18 port registers of ``ring_clk`` within 0.017 ns. Clock slew at the registers is at most 51.9 ps at the typical corner.
 
-The register arrivals of ``clk`` range from 1.838 to 2.218 ns at the slow corner without derates (the project's clock report on the extracted parasitics of run L20). The ten macro clock pins are taken early from the tree on purpose, because the macro inputs have a long hold time. In the same report they lead the registers that drive their inputs by 0.701 to 0.787 ns at the slow corner and 0.290 to 0.338 ns at the fast corner. The clock slew at the macro pins is not restated for this layout.
+The register arrivals of ``clk`` range from 1.827 to 2.056 ns at the slow corner without derates (the project's clock report on the extracted parasitics of run L25), against 1.838 to 2.218 ns in run L20 of release 1.2. The ten macro clock pins are taken early from the tree on purpose, because the macro inputs have a long hold time. In the same report they lead the registers that drive their inputs by 0.724 to 0.765 ns at the slow corner and 0.303 to 0.368 ns at the fast corner. The clock slew at the macro pins is not restated for this layout.
 
 The block needs no phase relation between the two clocks. Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns, with a 5% derate on cells and nets.
 
@@ -325,7 +325,7 @@ Port timing
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. Minimum delays are zero. The maximum delays in the table are the budget outside the block. The constraints refer them to the clock arrival at one register clock pin, the one nearest the mean arrival of its clock, which a helper of the sign-off installation chooses for each layout. An input delay of 3.5 ns therefore lets the data reach the pin 3.5 ns after the clock edge reaches the registers of the block. An output delay of 4.0 ns keeps 4.0 ns for the path outside before the next such edge.
 
-Restated against the clock pin, the insertion delay of `Clocks`_ is added to an input delay and subtracted from an output delay. The last two columns do this with the insertion delays of run L20, and they move with each layout. The Berea-BF specification, Timing budgets, gives what the budgets leave inside the block.
+Restated against the clock pin, the insertion delay of `Clocks`_ is added to an input delay and subtracted from an output delay. The last two columns do this with the insertion delays of run L25, and they move with each layout. The Berea-BF specification, Timing budgets, gives what the budgets leave inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -339,23 +339,23 @@ Restated against the clock pin, the insertion delay of `Clocks`_ is added to an 
    * - ``snap_valid``, ``snap_data``, ``snap_frame``, ``snap_bin``, ``beam_ready``
      - ``func``
      - 3.5 ns input delay on ``clk``
-     - 5.52
-     - 4.39
+     - 5.45
+     - 4.33
    * - ``snap_ready``, ``beam_valid``, ``beam_data``, ``beam_index``, ``beam_bin``
      - ``func``
      - 4.0 ns output delay on ``clk``
-     - 1.98
-     - 3.11
+     - 2.05
+     - 3.17
    * - ``ring_in_valid``, ``ring_in_data``
      - ``func``
      - 16 ns input delay on ``ring_clk``
-     - 16.75
-     - 16.31
+     - 16.65
+     - 16.28
    * - ``ring_out_valid``, ``ring_out_data``
      - ``func``
      - 16 ns output delay on ``ring_clk``
-     - 15.25
-     - 15.69
+     - 15.35
+     - 15.72
    * - ``rst_n``, ``ring_rst_n``, ``scan_in``
      - ``func``
      - 8 ns maximum delay into the block, clock latency ignored
@@ -369,23 +369,23 @@ Restated against the clock pin, the insertion delay of `Clocks`_ is added to an 
    * - inputs on ``clk``, with ``rst_n`` and ``scan_in[0..7]``
      - ``shift``
      - 20 ns input delay on ``clk`` at 50 ns
-     - 22.02
-     - 20.89
+     - 21.95
+     - 20.83
    * - outputs on ``clk``, with ``scan_out[0..7]``
      - ``shift``
      - 20 ns output delay on ``clk`` at 50 ns
-     - 17.98
-     - 19.11
+     - 18.05
+     - 19.17
    * - ring inputs, with ``ring_rst_n`` and ``scan_in[8]``
      - ``shift``
      - 20 ns input delay on ``ring_clk`` at 50 ns
-     - 20.75
-     - 20.31
+     - 20.65
+     - 20.28
    * - ring outputs, with ``scan_out[8]``
      - ``shift``
      - 20 ns output delay on ``ring_clk`` at 50 ns
-     - 19.25
-     - 19.69
+     - 19.35
+     - 19.72
 
 ``test_mode`` and ``scan_en`` are held by case analysis in both modes and carry no delay.
 
@@ -418,66 +418,80 @@ The register ring is a byte-wide chain through the blocks of the chip on ``ring_
 Scan and test
 -------------
 
-There are nine scan chains, and each flop is on a chain of its own clock domain, so no lockup latches are needed. The chains are stitched by location after placement, so their lengths and order change with each layout and are traced from the delivered netlist. The lengths below were traced from the netlist of run L20, and all 3,064 scan flops are on a chain. Release 1.2 has 488 flops fewer than release 1.1, and its chains were stitched anew, so every length differs from release 1.1 but that of chain 8. Each scan port has a buffer at its pin.
+There are nine scan chains, and each flop is on a chain of its own clock domain, so no lockup latches are needed. The chains are stitched by location after placement, so their lengths and order change with each layout and are traced from the delivered netlist. The lengths below were traced from the netlist of run L25, and all 3,100 scan flops are on a chain, the 36 spare registers of `Spare cells`_ among them. Release 1.3 was placed and stitched anew, so every length differs from release 1.2. Each scan port has a buffer at its pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 20 26
+   :widths: 10 36 16 18 20
 
    * - Chain
      - Ports
      - Clock
-     - Flops, run L20
+     - Flops, run L25
+     - Spare registers among them
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk``
-     - 345
+     - 350
+     - 4
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk``
-     - 350
+     - 354
+     - 5
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
      - ``clk``
-     - 347
+     - 350
+     - 4
    * - 3
      - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk``
-     - 344
+     - 348
+     - 3
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
      - ``clk``
-     - 343
+     - 347
+     - 5
    * - 5
      - ``scan_in[5]`` to ``scan_out[5]``
      - ``clk``
-     - 345
+     - 349
+     - 4
    * - 6
      - ``scan_in[6]`` to ``scan_out[6]``
      - ``clk``
-     - 346
+     - 350
+     - 7
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
-     - 340
+     - 344
+     - 0
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``ring_clk``
-     - 304
+     - 308
+     - 4
 
 A tester shifts the chains as below. It is the sequence of the project's scan shift simulation.
 
 #. With both clocks stopped, hold ``rst_n`` and ``ring_rst_n`` high and set ``test_mode`` to 1. The reset synchronizers are then bypassed, and the reset ports act on the registers directly.
 #. Set ``scan_en`` to 1. The clock gates are forced on and the SRAM enables are held off, so shifting writes no macro.
-#. Run ``clk`` and ``ring_clk`` together from one tester clock at up to 20 MHz. Drive ``scan_in`` and read ``scan_out`` at the falling edge. A bit reaches ``scan_out`` after as many edges as its chain has flops, 350 for the longest chain of run L20.
-#. To return to functional operation, stop the clocks, set ``scan_en`` and ``test_mode`` to 0, and reset both domains as at power-up with the clocks running. The registers that drive the SRAM inputs have a synchronous reset, so a macro can be written with shifted data at the first clock edge. Software loads the weights again after a test.
+#. Run ``clk`` and ``ring_clk`` together from one tester clock at up to 20 MHz. Drive ``scan_in`` and read ``scan_out`` at the falling edge. A bit reaches ``scan_out`` after as many edges as its chain has flops, 354 for the longest chain of run L25.
+#. To return to functional operation, stop the clocks, set ``scan_en`` and ``test_mode`` to 0, and reset both domains as at power-up with the clocks running.
 
-No constraint mode times a capture cycle (``scan_en`` low with ``test_mode`` high), and the project has generated no test patterns. In such a cycle the SRAM enables follow the logic, so a capture can write a macro. The project's scan shift simulation of the netlist of run L20 shifted a pattern through all nine chains and passed, as did the four-state reset simulation of the same netlist. In functional operation ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` follows the last flop of its chain and toggles.
+``scan_en`` and ``test_mode`` are not timed in either constraint mode. Each may also change while the clocks run, inside a high or a low phase of either clock, because each clock gate takes its enables only while its clock is low. A change must lie at least 3 ns away from a rising edge of either clock at the block pins, as the Berea-BF interface, Test modes, requires. A scan operation keeps no functional state. When ``scan_en`` falls, the macros are written at the next ``clk`` edge with the shifted values of the registers that drive their inputs, before any reset can act, because those registers reset synchronously. No weight or snapshot content survives. After a scan operation the test sequence therefore returns ``test_mode`` to 0, asserts both resets, and software loads every setting and weight again over the ring.
+
+The spare registers have their reset input tied inactive and their data input tied low. They start unknown after reset and load the tied value only at a functional clock edge. A chip-level unload of the reset state must therefore mask them, and test patterns count the faults of the spare cells as untestable, since their inputs are tied and the outputs of the combinational spares are open.
+
+No constraint mode times a capture cycle (``scan_en`` low with ``test_mode`` high), and the project has generated no test patterns. In such a cycle the SRAM enables follow the logic, so a capture can write a macro. The project's scan shift simulation of the netlist of run L25 shifted a pattern through all nine chains and passed, as did the four-state reset simulation of the same netlist. Its mode-change simulation of the same netlist changed ``scan_en`` and ``test_mode`` inside high and low phases of both clocks while frames streamed, and the resets with ``test_mode`` high, with three seeds each. It found no short pulse at any of the 43 clock gates, and every beam checked against the model matched, before the shift and after the resets and the reload. In functional operation ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` follows the last flop of its chain and toggles.
 
 SRAM test pins
 --------------
 
-The BIST port of each SRAM macro is tied off inside the block and is not brought to a pin. ``A_BIST_EN`` is low, so each macro always runs from its functional port. In the netlist of run L20 each tied pin has a tie cell of its own, 223 on each snapshot macro and 111 on each weight macro, 1,558 in all.
+The BIST port of each SRAM macro is tied off inside the block and is not brought to a pin. ``A_BIST_EN`` is low, so each macro always runs from its functional port. In the netlist of run L25 each tied pin has a tie cell of its own, 223 on each snapshot macro and 111 on each weight macro, 1,558 in all.
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +521,113 @@ The BIST port of each SRAM macro is tied off inside the block and is not brought
 
 A chip memory test therefore cannot reach the macros through their BIST port. They are written and read only through the functional paths of the block.
 
+Spare cells
+-----------
+
+The block carries 36 clusters of spare cells, which are its capacity for fixes in metal alone once the chip's base layers are made. Each cluster holds one scan flop with reset (``sg13g2_sdfrbpq_1``), seven combinational spares (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_4``), and one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` cell that tie every input of the cluster. The outputs of the combinational spares are left open. Cells are named by region, cluster and kind (``spare_lane0_0_reg`` is the register of cluster 0 of lane 0), and repair sized one spare register up to ``sg13g2_sdfrbpq_2`` (``spare_memory_4_reg`` in run L25). The table gives the population of the final layout of run L25 by region, as the project's spare check lists it pin by pin. It equals the table of the Berea-BF specification, Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 9 9 9 11 9 9
+
+   * - Region
+     - Place
+     - Clusters
+     - Registers on ``clk``
+     - Registers on ``ring_clk``
+     - Combinational spares
+     - Tie cells
+     - Spare cells
+   * - ``lane0``
+     - channel N, in front of the weight macro of lane 0
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - ``lane1``
+     - channel N, in front of the weight macro of lane 1
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - ``lane2``
+     - channel N, in front of the weight macro of lane 2
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - ``lane3``
+     - channel S, in front of the weight macro of lane 3
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - ``lane4``
+     - channel S, in front of the weight macro of lane 4
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - ``lane5``
+     - channel S, in front of the weight macro of lane 5
+     - 3
+     - 3
+     - 0
+     - 21
+     - 6
+     - 24
+   * - ``memory``
+     - channel M between the snapshot rows (writer and reader)
+     - 5
+     - 5
+     - 0
+     - 35
+     - 10
+     - 40
+   * - ``output``
+     - strip east of the snapshot rows, beside the beam pins
+     - 7
+     - 7
+     - 0
+     - 49
+     - 14
+     - 56
+   * - ``ring_node``
+     - west end of channel N above the pocket west of row 1, below the ring pins
+     - 6
+     - 2
+     - 4
+     - 42
+     - 12
+     - 48
+   * - total
+     - 
+     - 36
+     - 32
+     - 4
+     - 252
+     - 72
+     - 288
+
+By type the block holds 36 spare registers, 36 cells of each of the seven combinational kinds and 36 of each tie cell, which makes 288 spare cells and 72 tie cells. Spare cells count the registers and the combinational spares, not the tie cells.
+
+A fix must keep these rules.
+
+- A spare register keeps its scan connection. It stays on its chain, with its scan input, scan enable and clock as stitched, and a fix cuts only its data input from the tie cell and joins it to the new logic.
+- A core fix that needs a reset takes the synchronized reset into its data term through the cluster's ``sg13g2_a21oi_1`` and leaves the register's reset input tied, because the core's only asynchronous reset net runs to a few registers far from most clusters. In the ring node the asynchronous reset tree runs within about 65 um of every cluster, and a fix there may join it.
+- A fix in a unit behind a clock gate clocks its register on the ungated clock and holds its value through the cluster's multiplexer.
+- A fix that uses spares takes them out of the table of the Berea-BF specification, Spare cells, and out of the project's spare check in the same change.
+
 Constraints
 -----------
 
@@ -528,6 +649,8 @@ The ``func`` and ``shift`` constraint files are arranged by clock and interface,
 
 The 8 ns bounds ignore clock latency. Every path between the clocks ends at a synchronizer's first stage or at data that a four-phase handshake holds still. A Liberty model cannot state a bound that ignores clock latency, so on ``rst_n``, ``ring_rst_n`` and ``scan_in[0..8]`` the hand-off models give each setup or recovery check as a setup arc that includes the clock insertion delay to the capturing registers. Each arc therefore states the 8 ns bound of the block without clock latency, as the block's own constraints do. A chip that keeps ``set_max_delay 8.0 -ignore_clock_latency`` on these ports sees the block's own slack within a few picoseconds. A chip that times them against its clock sees them pessimistic by the insertion delay. These ports have no hold arcs. In the release run L22 the models' port slacks, these 11 ports included, equalled those of the routed design within 1.6 ps at the slow corner and 0.9 ps at the fast corner (the hand-off check allows 5 ps). The models also carry arcs to ``scan_out``, which is a false path in ``func``. The layout flow repairs under the ``func`` constraints with the ``shift`` hold checks of the scan and reset ports added, and that combination is not a hand-off view.
 
+The two comparisons of hand-off views in this section were made on release 1.2 in its release run L22. They have not been repeated for the layout of release 1.3, whose release run is still to come.
+
 Figures
 -------
 
@@ -536,4 +659,4 @@ Figures
     python3 scripts/integration_figures.py build/flow build/signoff/berea_bf \
       --rules build/rules/report/rules_report.txt --rst
 
-The figures of run L20 were printed from the folders of that run in the same way, in about 7 seconds. The script warns when the sign-off run read a DEF other than that of the layout run. It does not print the cell count of the opening paragraph, the arrival range and macro clock lead of `Clocks`_, which come from the clock report in ``build/rules/clock``, or the figures of the hand-off check.
+The figures of run L25 were printed from the folders of that run in the same way, in about 5 seconds. The script warns when the sign-off run read a DEF other than that of the layout run. It also prints the reports in ``routed/`` when the layout folder has them, and these must come from the same layout. It does not print the cell count of the opening paragraph, the arrival range and macro clock lead of `Clocks`_, which come from the clock report in ``build/rules/clock``, the spare cells of `Spare cells`_, which come from the spare check in ``build/spares``, the spare registers of each chain, counted in the chain list of the scan shift simulation in ``build/dft/scan``, or the figures of the hand-off check.

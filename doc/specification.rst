@@ -3,7 +3,7 @@ Berea-BF specification
 
 Berea-BF is the sub-band beamformer of a forward-looking multibeam sonar. It forms 48 receive beams in each of four sub-bands from a 32-element line array. A frame of 64 frequency bins arrives every 256 us (29,440 cycles of the 115 MHz core clock). The block writes it into a ping-pong corner-turn buffer, reads it back bin by bin and multiplies it against stored weights in six complex multiply-accumulate lanes. Each result is rounded, shifted, saturated to 16-bit I/Q and sent on the beam output with its beam and bin tags. A register-ring node on its own 25 MHz clock holds the configuration and status and loads the weights between pings.
 
-The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 24,878 standard cells after routing in release 1.2 (run L20), against 26,103 in release 1.1 (run L13). Both counts take every component of the final DEF except the macros and the fill and decap cells, so they include the tie cells and the antenna diodes. The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
+The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 25,247 standard cells after routing in release 1.3 (run L25), against 24,878 in release 1.2 (run L20) and 26,103 in release 1.1 (run L13). Each count takes every component of the final DEF except the macros and the fill and decap cells, so it includes the tie cells and the antenna diodes, and in release 1.3 the 288 spare cells and their 72 tie cells. The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
 
 Units
 -----
@@ -367,7 +367,7 @@ Skew built from buffer delay shrinks at the fast corner by the ratio of the buff
    * - clock slew at ``A_CLK``
      - at most 0.15 ns at the slow corner
 
-At 0.70 ns the slow corner leaves 0.13 ns short on the 48 driven ``A_DIN`` pins of each snapshot macro (192 pins) and 0.02 ns short on ``A_ADDR`` (90 pins). Hold repair puts a delay cell such as ``sg13g2_dlygate4sd1_1`` (0.22 to 0.29 ns at slow, 0.10 to 0.14 ns at fast) in front of each short pin, 282 pins at the target. At the low end of the range (0.60 ns, about 0.32 ns at fast) the weight ``A_DIN`` pins are also short, and the count rises to 474 of the 504 driven macro inputs. A larger skew would take the macro clocks from the trunk and lengthen the unshared clock path that the derate acts on. The range therefore ends at 0.80 ns. In the routed run L11 the macro clocks lead the registers that drive their inputs by 0.69 to 0.79 ns at the slow corner and 0.29 to 0.37 ns at the fast corner (the clock report on the sign-off run's extracted parasitics), and hold repair added 486 buffers after the clock tree, 27 at global routing and 44 after detailed routing.
+At 0.70 ns the slow corner leaves 0.13 ns short on the 48 driven ``A_DIN`` pins of each snapshot macro (192 pins) and 0.02 ns short on ``A_ADDR`` (90 pins). Hold repair puts a delay cell such as ``sg13g2_dlygate4sd1_1`` (0.22 to 0.29 ns at slow, 0.10 to 0.14 ns at fast) in front of each short pin, 282 pins at the target. At the low end of the range (0.60 ns, about 0.32 ns at fast) the weight ``A_DIN`` pins are also short, and the count rises to 474 of the 504 driven macro inputs. A larger skew would take the macro clocks from the trunk and lengthen the unshared clock path that the derate acts on. The range therefore ends at 0.80 ns. In run L25 of release 1.3 the macro clocks lead the registers that drive their inputs by 0.724 to 0.765 ns at the slow corner and 0.303 to 0.368 ns at the fast corner (the clock report on the sign-off run's extracted parasitics), within the range. The four snapshot macros lead by 0.752 to 0.765 ns at the slow corner. The sign-off run meets hold with 0.079 ns of worst slack (fast corner) and setup with 1.275 ns (slow corner). By the repair messages of the flow logs, hold repair added 512 buffers after the clock tree, 51 at global routing and 37 after detailed routing, and the ECO stage added none. The setup repair after the clock tree removed 1,385 buffers and inserted 1,172, and the design repair at global routing inserted 124.
 
 The read path runs from ``A_CLK`` through the access time to a register at the pin edge. At the slow corner with the 5% derate the access time is 6.49 x 1.05 = 6.81 ns for the 512x64 macro and 6.45 x 1.05 = 6.78 ns for the 512x32 macro, at 10 fF of load. The capturing flop needs 0.37 ns of setup.
 
@@ -468,30 +468,40 @@ Each channel's result bus is 53 nets (52 bits and a valid). The north bus leaves
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 20 32
+   :widths: 22 30 20 16 12
 
    * - Channel
      - Free area (um2)
      - Units
-     - Placed cell area in run L9 (um2)
+     - Placed cell area, run L25 (um2)
+     - Share of the free area
    * - N
-     - 2,059.20 x 219.24 = 451,458, and 79,584 in the pocket west of row 1 outside the halos
+     - 2,059.20 x 219.24 = 451,459
      - lanes 0 to 2, ring node
-     - 127,344 and 39,080 (31%)
+     - 135,844
+     - 30.1%
+   * - pocket west of row 1
+     - 426.72 x 191.34 = 81,649
+     - ring node
+     - 23,184
+     - 28.4%
    * - M
-     - 2,059.20 x 251.46 = 517,807
+     - 1,707.84 x 251.46 = 429,453
      - writer, reader
-     - 30,431 (6%)
+     - 43,419
+     - 10.1%
    * - strip east of rows 2 and 3
      - 351.36 x 634.14 = 222,811
      - output stage
-     - 66,991 (30%)
+     - 70,502
+     - 31.6%
    * - S
-     - 1,653.73 x 219.24 = 362,564
+     - 1,653.72 x 219.24 = 362,562
      - lanes 3 to 5
-     - 127,156 (35%)
+     - 116,022
+     - 32.0%
 
-The placed cell area of a unit includes the buffers and ties placed nearest to it. Channel S holds the densest logic, with 120,855 um2 a lane against 150,486 um2 in channel N, because the keep-out takes its east end. The output stage lies in the strip east of rows 2 and 3, where both result buses arrive.
+The project's channel area report (``make channel-areas``) gives these figures from the placed DEF. A cell counts in the channel that holds its centre. Ties, buffers, clock cells and spare cells count, and fill, decap and tap cells do not. Channel M ends where the strip begins, at the east halo of the snapshot rows (x = 1,717.92 um). Another 240 um2 lies in the central gap, the slot and the halos. Channel S holds the densest logic because the keep-out takes its east end. The output stage lies in the strip east of rows 2 and 3, where both result buses arrive.
 
 Each lane sits in front of its weight macro. Global placement is guided by a region for each lane in the channel in front of its macro, by a region for the ring node in the north-west pocket west of row 1 and channel N above it, which is also placement area, and by a region for the output stage in the strip east of rows 2 and 3. The regions are released after global placement.
 
@@ -560,27 +570,66 @@ The grid is therefore set by pin access, electromigration and the routing space 
 Clock tree
 ----------
 
-The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8, and the tree builder is bounded to 0.15 ns of skew by its own estimate, which extraction widens (0.220 ns at the slow corner in run L11, and 0.381 ns in run L20, with register arrivals from 1.838 to 2.218 ns). The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
+The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8. The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
+
+Since release 1.3 the tree builder is bounded to 0.08 ns of skew by its own estimate, against 0.15 ns before, and extraction widens the skew of the routed tree (table below). In run L20 of release 1.2 the lanes set the skew of 0.381 ns. The clock branch report (``scripts/clock_branches.tcl``), which gives the arrivals of the registers behind each clock gate and their offset from the clock mean, puts the registers of lane 5 from 0.166 to 0.199 ns after the mean. Most of this is the 0.157 ns that the tap of the lane's weight macro added to them, because the lane gate was not moved up the tree to make up for it. The registers of lanes 1 and 4 arrived up to 0.164 ns before the mean. The tree of release 1.3 moves a gate up the tree wherever its macro's tap alone has moved its registers, as it already did where delay buffers were needed. Each gate on the ungated tree is then hung again from the tap that brings the mean arrival of its registers nearest the mean of its clock. Placement estimates rank the candidate taps of each gate, and the best eight are judged on a global route, because the estimates alone rank the branches differently from the extracted layout. After this balance each macro clock lead is also judged on a global route, and a macro whose lead misses the target of `Macro timing`_ by more than 0.03 ns is hung again, because placement estimates put the leads below those of the extracted layout (three weight macros in run L25). In run L25 the mean arrivals of the branches lie from 0.111 ns before to 0.099 ns after the mean of ``clk`` at the slow corner, and the skew falls to 0.229 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 36 16 16 16 16
 
-   * - Run L11, extracted, slow corner
-     - ``clk``
-     - ``ring_clk``
-   * - clock nets above the last buffer level, and leaf nets of both clocks
-     - 134 (leaf nets 511 for both)
-     - 8
-   * - insertion delay at the registers, mean and range
-     - 1.759 ns, 1.663 to 1.884 ns (0.757 ns at the fast corner)
-     - 0.488 ns, 0.481 to 0.494 ns
-   * - skew
-     - 0.220 ns (0.092 ns at the fast corner)
-     - 0.013 ns
-   * - macro clock lead over the registers that drive the macro inputs
-     - 0.69 to 0.79 ns (0.29 to 0.37 ns at the fast corner), target 0.70 ns
+   * - Extracted, without derates
+     - ``clk``, run L25
+     - ``clk``, run L20
+     - ``ring_clk``, run L25
+     - ``ring_clk``, run L20
+   * - registers
+     - 2,792
+     - 2,760
+     - 308
+     - 304
+   * - insertion delay at the registers, mean and range, slow corner
+     - 1.953 ns, 1.827 to 2.056 ns
+     - 2.019 ns, 1.838 to 2.218 ns
+     - 0.653 ns, 0.641 to 0.663 ns
+     - 0.753 ns, 0.739 to 0.763 ns
+   * - insertion delay at the registers, mean and range, fast corner
+     - 0.830 ns, 0.761 to 0.897 ns
+     - 0.890 ns, 0.765 to 0.977 ns
+     - 0.281 ns, 0.265 to 0.292 ns
+     - 0.313 ns, 0.302 to 0.322 ns
+   * - skew, slow corner
+     - 0.229 ns
+     - 0.381 ns
+     - 0.022 ns
+     - 0.024 ns
+   * - skew, fast corner
+     - 0.136 ns
+     - 0.212 ns
+     - 0.028 ns
+     - 0.020 ns
+   * - clock nets above the last buffer level
+     - 278
+     - 242
+     - 12
+     - 14
+   * - leaf nets
+     - 442
+     - 465
+     - 40
+     - 45
+   * - macro clock lead over the registers that drive the macro inputs, slow corner (target 0.70 ns)
+     - 0.724 to 0.765 ns
+     - 0.701 to 0.787 ns
      -
+     -
+   * - macro clock lead, fast corner
+     - 0.303 to 0.368 ns
+     - 0.290 to 0.338 ns
+     -
+     -
+
+Run L25 is the sign-off run of release 1.3 and run L20 that of release 1.2. The arrivals and leads come from the project's clock report on the parasitics that each sign-off run extracted. The net counts come from the final DEF as the project's rule report traces it. A leaf net drives only register or macro clock pins, and every other net of the tree lies above the last buffer level. The rule report gives the leaf nets of both clocks together (482 in run L25 and 510 in run L20), and the table splits them by clock. The registers of release 1.3 include the 36 spare registers of `Spare cells`_.
 
 Scan
 ----
@@ -596,6 +645,11 @@ Release 1.2 in the layout
 -------------------------
 
 Release 1.2 is a new layout, made by the same flow scripts from the release 1.2 netlist on the outline and pins of release 1.1, which the chip has already placed. The floorplan script takes the die from a frame of the release 1.1 DEF (``signoff/frames/berea_bf_1_1.def``, written by ``scripts/pin_frame.py`` and named by ``FLOORPLAN_FRAME`` in the flow settings) instead of deriving it from the utilization target, and derives the keep-out, macro rows and pins from that die as before, so they fall where release 1.1 has them. Sign-off checks the ports, pins, pin order and outline against the same frame. The 35 new clock gates are sinks of the tree like the first eight, and each drives a small tree of its own to its registers. The address, write data, weight and result gates of each lane hang behind the lane gate, so the delay that the tree puts below the lane gate to clock the weight macro early also reaches the registers that drive the macro inputs. The lane gates stand three to five buffer levels below the ``clk`` pin, and every new gate on ``clk`` six to eight. The ring node's staging gate takes ``ring_clk`` at the pin. In run L20 the macro clocks lead the registers that drive their inputs by 0.70 to 0.79 ns at the slow corner and 0.29 to 0.34 ns at the fast corner, within the range of `Macro timing`_. The fill step places decap cells on free sites outside the cell padding, which admits fill cells only, and fill cells in the rest. The smaller netlist on the kept outline gives a starting utilization of 50.9% in run L20 (355,156 um2 of cells with scan flops, 23,979 um2 of padding and 1,078,729 um2 of macros over 2,866,332 um2) against the 52% of `Floorplan`_, and the floorplan check lists this as an open item. The Runs record gives the figures of run L20.
+
+Release 1.3 in the layout
+-------------------------
+
+Release 1.3 is a new layout of the release 1.2 netlist on the same outline and pins, made by the same flow scripts with two changes. The spare clusters of `Spare cells`_ are created after the first global placement and stitched into the scan chains with the other flops, so the chains carry 3,100 flops, 36 of them spare registers. The clock tree is rebuilt as `Clock tree`_ describes, with the tree builder bounded to 0.08 ns and the gated branches moved and hung again to bring their registers near the clock mean. The spares come after the floorplan, so the starting utilization of run L25 stays at the 50.9% of release 1.2 (355,160 um2 of cells with scan flops, 23,979 um2 of padding and 1,078,729 um2 of macros over 2,866,332 um2), and the floorplan check still lists it as an open item. The final layout of run L25 has 25,247 standard cells against 24,878 in run L20, which is 360 spare and tie cells and 9 other cells more.
 
 Spare cells
 -----------

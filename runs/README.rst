@@ -306,6 +306,76 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 399,355
      - `extra rules`_
 
+   * - B13
+     - release 1.2 rebuilt from commit 59d9f6d in a clean clone, DEF equal to L20's, its own whole sign-off run: SIGNOFF PASS with 30 checks and every own check
+     - +1.11
+     - 0
+     - +0.247 / +0.030
+     - 0
+     - 0
+     - 399,355
+     - `release 1.3`_
+
+   * - P3
+     - release 1.3, placement with spare cells (commit a038cfa)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 1.3`_
+
+   * - T0 to T11
+     - release 1.3, clock tree candidates on the P3 placement: screened on a global route, T2, T8, T10 and T11 routed and judged with extracted parasitics
+     - +1.21 to +1.34 (routed)
+     - 0
+     - +0.061 to +0.089 (routed, fast)
+     - 0
+     -
+     - 403,604 to 404,326
+     - `release 1.3`_
+
+   * - L23
+     - release 1.3, whole sign-off run of commit 417e392, stopped in the clock tree step (its spare check would have failed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 1.3`_
+
+   * - L24
+     - release 1.3, whole sign-off run of commit 903f56e (tree T8): SIGNOFF PASS and every own check, snapshot macro leads 0.81 ns
+     - +1.22
+     - 0
+     - +0.247 / +0.061
+     - 0
+     - 0
+     - 403,604
+     - `release 1.3`_
+
+   * - L25
+     - release 1.3, whole sign-off run of commit 6d34d9b (tree T10): SIGNOFF PASS with 30 checks and every own check, 19.28 mW
+     - +1.28
+     - 0
+     - +0.248 / +0.079
+     - 0
+     - 0
+     - 404,326
+     - `release 1.3`_
+
+   * - X25
+     - the kit's extra DRC rules on the layout of L25 (rebuilt in L25's checkout, DEF md5 equal), DRC alone: no marker
+     -
+     -
+     -
+     -
+     - 0
+     - 404,326
+     - `extra rules`_
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst
@@ -317,6 +387,7 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
 .. _release 1.1: release_1_1.rst
 .. _release 1.2: release_1_2.rst
 .. _extra rules: extra_rules.rst
+.. _release 1.3: release_1_3.rst
 
 The mutation check of the testbench is recorded apart, in `mutants`_, the power of release 1.1 by unit, class, clock gate and tree level, from run L13, in `power 1.1`_, and the glitch power of both releases, from timed simulations, in `glitch 1.2`_.
 

@@ -92,3 +92,15 @@ Run X20 is the same command on the layout of run L20 (commit e57a954), in that r
     figures: drc_violations=0
 
 With six jobs the six extra decks ran side by side and the run took 27 minutes, the longest deck (extra0) 20 minutes. The layout of release 1.2 adds about 95,000 decap cells in the fill, which the front-end rules now see as well, and they found nothing.
+
+
+Release 1.3
+-----------
+
+Run X25 is the same command on the layout of run L25 (commit 6d34d9b), in that run's checkout: ``signoff run signoff/berea_bf_extra_rules.toml --only drc -j 6``. L25's build folder had been lost with a restart of the machine, so the layout was built again in the same checkout with ``make final``; its DEF md5 5350a35b equals that of L25. The six extra decks and the main rules ran side by side, beside a CI run, and no deck reported a marker::
+
+    PASS  drc          3 of 3 items passed, 3005 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The longest deck, extra0, took 37 minutes, the others 10 to 18. The 288 spare cells and 72 tie cells of release 1.3 are in the checked layout.

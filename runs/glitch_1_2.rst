@@ -3,7 +3,7 @@ Glitch power of releases 1.1 and 1.2
 
 The sign-off power check and the power record take their activity from simulations without delays, so glitches are left out. Release 1.2 folds the lanes' product registers into the sum stage, and the 12 x 8 multipliers then drive the sum and difference adders directly, which is where glitches matter most. This record measures them for both releases over one busy window. The final netlist of each run (L13 for release 1.1, L20 for release 1.2) was simulated twice under the locked testbench (``+test=workload``), once without delays, as the power record does, and once with the typical delays of its layout. Both runs of a release were traced over the same 1,024 cycles of ``clk`` in the bench's frame 4, the first at the nominal spacing, starting 4,096 cycles after the frame's last beat, when every lane is computing. OpenROAD read each trace with ``read_vcd`` on the sign-off database and the typical parasitics (all pins annotated but three antenna diodes in L20 and five in L13). Cells are assigned to units as in the power record of release 1.1.
 
-``make glitch-record`` reruns it (``scripts/power/glitch.mk``), on the release 1.2 sign-off folder by default. Each release took about 20 minutes, 15 of them in the timed run. For L13 it ran with ``POWER_SIGNOFF``, ``POWER_NETLIST``, ``POWER_BENCH`` and ``POWER_BENCH_ROOT`` pointing at that run's folders, as for the power record of release 1.1.
+``make glitch-record`` reruns it (``scripts/power/glitch.mk``), on the sign-off folder that ``POWER_SIGNOFF`` names (up to release 1.2 that of ``build/signoff/berea_bf`` by default). Each release took about 20 minutes, 15 of them in the timed run. For L13 it ran with ``POWER_SIGNOFF``, ``POWER_NETLIST``, ``POWER_BENCH`` and ``POWER_BENCH_ROOT`` pointing at that run's folders, as for the power record of release 1.1.
 
 Delays and the bench
 --------------------

@@ -106,3 +106,10 @@ The one-enable changes were run both on their copies of the 679d7e2 sources and 
 The bench never raises ``scan_en``, so the gates' test enable is checked only while low, and the check was run with six lanes only.
 
 Run: ``make gate-check`` on e57a954 with the extended checkers, and on each mutant's copy with ``GATE_CHECK_LIST`` naming the copy's file list and ``GATE_CHECK_FILES`` naming the checkers of e57a954 or the extended ones.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the RTL and the bench of release 1.2, so its sign-off draw is one of the same mutants. In run L25 the whole draw caught 29 of 30 and the control draw 18 of 20. Three mutants survived: 21 (``u_reader.active`` stuck at 1 in the weight read term, weight reads while the reader is idle), 91 (``phase == PHASE_DATA`` stuck at 1 in the ring node's byte assembly) and 111 (lane 5's ``memory_read`` stuck at 1 in the ``weight_loading`` term). Four were set aside by the sign-off command's rule (7 and 10 on the macros' enables in scan mode, 14 on a gate's test enable, 108 on lane 1's ``input_valid``) and one was found equivalent (103). Mutants 21 and 111 change only when macros are read, and the gate check of the release 1.2 section catches both. Mutant 91 is the ring byte assembly case of release 1.0.
+
+Since release 1.3, ``make mode-sim`` raises ``scan_en`` and ``test_mode`` in a simulation of the final netlist, so the gates' test enables are no longer checked only while low. The gate check itself still runs on the RTL with both held at 0.

@@ -3,7 +3,7 @@ Power of release 1.1
 
 This record splits the power of release 1.1, as measured by its sign-off run L13, by unit, class, clock gate and clock tree level. It was taken before any change for power and is the reason for the RTL changes of release 1.2. L13 reports 26.63 mW at the typical corner (1.20 V, 25 C) with extracted parasitics, over the workload window of the locked testbench (``+test=workload``, 496,448 ns to 1,729,843 ns). That window holds 141,851 cycles of ``clk`` with four frames sent back to back and two at the nominal spacing, so the lanes work 69.3% of it (98,304 cycles). Its parts are 19.33 mW internal, 7.29 mW switching and 0.01 mW leakage.
 
-``make power-record`` reruns everything below. It reads the sign-off folder (``power/instances.tsv``, ``activity/activity.tcl``, ``report.json``), the final netlist and the typical Liberty views, writes the tables to ``build/power/record``, and fails when an input is missing or unreadable or when a total differs from the sign-off figure by more than 0.005 mW. The defaults are the release 1.2 sign-off folder ``build/signoff/berea_bf`` and ``build/flow/final/berea_bf.v``. The figures here came from L13 with these overrides, where ``build/power/l13_root/build`` is a link to the L13 build folder, because the L13 bench reads its vectors below ``build/eco/src``::
+``make power-record`` reruns everything below. It reads the sign-off folder (``power/instances.tsv``, ``activity/activity.tcl``, ``report.json``), the final netlist and the typical Liberty views, writes the tables to ``build/power/record``, and fails when an input is missing or unreadable or when a total differs from the sign-off figure by more than 0.005 mW. Since release 1.3 the sign-off folder has no default and is named with ``POWER_SIGNOFF``, and the netlist defaults to that run's own ``layout/final.v``. Up to release 1.2 the defaults were ``build/signoff/berea_bf`` and ``build/flow/final/berea_bf.v``. The figures here came from L13 with these overrides, where ``build/power/l13_root/build`` is a link to the L13 build folder, because the L13 bench reads its vectors below ``build/eco/src``::
 
     make power-record POWER_SIGNOFF=<L13 build>/signoff/berea_bf_eco \
         POWER_NETLIST=<L13 build>/flow/final/berea_bf.v \

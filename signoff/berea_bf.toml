@@ -12,7 +12,7 @@ gds = "build/flow/final/berea_bf.gds"
 [frozen]
 start = "signoff/frames/berea_bf_1_1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a new layout of the same block, and the chip's wiring to it stays as for release 1.1"
+reason = "releases 1.2 and 1.3 are new layouts of the same block, and the chip's wiring to it stays as for release 1.1"
 
 # power recovery: 20% below the 26.63 mW of release 1.1 (run L13) on the locked workload
 [[goal]]
