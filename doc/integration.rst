@@ -631,7 +631,7 @@ A fix must keep these rules.
 Constraints
 -----------
 
-The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. Read into the timer with the routed netlist and SPEF, the SDC of release 1.2 (release run L22) gave the same port slacks as the project's constraints within 0.1 ps over 253 ``func`` and 282 ``shift`` port slacks at every corner (the hand-off check allows 2 ps).
+The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. Read into the timer with the routed netlist and SPEF, the SDC of release 1.3 (release run L26) gave the same port slacks as the project's constraints within 0.1 ps over 253 ``func`` and 282 ``shift`` port slacks at every corner (the hand-off check allows 2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -647,9 +647,7 @@ The ``func`` and ``shift`` constraint files are arranged by clock and interface,
      - ``test_mode`` = 1, ``scan_en`` = 1
      - Paths between ``clk`` and ``ring_clk`` bounded to 8 ns each way with no hold check. The reset ports are timed as inputs of their own clock.
 
-The 8 ns bounds ignore clock latency. Every path between the clocks ends at a synchronizer's first stage or at data that a four-phase handshake holds still. A Liberty model cannot state a bound that ignores clock latency, so on ``rst_n``, ``ring_rst_n`` and ``scan_in[0..8]`` the hand-off models give each setup or recovery check as a setup arc that includes the clock insertion delay to the capturing registers. Each arc therefore states the 8 ns bound of the block without clock latency, as the block's own constraints do. A chip that keeps ``set_max_delay 8.0 -ignore_clock_latency`` on these ports sees the block's own slack within a few picoseconds. A chip that times them against its clock sees them pessimistic by the insertion delay. These ports have no hold arcs. In the release run L22 the models' port slacks, these 11 ports included, equalled those of the routed design within 1.6 ps at the slow corner and 0.9 ps at the fast corner (the hand-off check allows 5 ps). The models also carry arcs to ``scan_out``, which is a false path in ``func``. The layout flow repairs under the ``func`` constraints with the ``shift`` hold checks of the scan and reset ports added, and that combination is not a hand-off view.
-
-The two comparisons of hand-off views in this section were made on release 1.2 in its release run L22. They have not been repeated for the layout of release 1.3, whose release run is still to come.
+The 8 ns bounds ignore clock latency. Every path between the clocks ends at a synchronizer's first stage or at data that a four-phase handshake holds still. A Liberty model cannot state a bound that ignores clock latency, so on ``rst_n``, ``ring_rst_n`` and ``scan_in[0..8]`` the hand-off models give each setup or recovery check as a setup arc that includes the clock insertion delay to the capturing registers. Each arc therefore states the 8 ns bound of the block without clock latency, as the block's own constraints do. A chip that keeps ``set_max_delay 8.0 -ignore_clock_latency`` on these ports sees the block's own slack within a few picoseconds. A chip that times them against its clock sees them pessimistic by the insertion delay. These ports have no hold arcs. In the release run L26 the models' port slacks, these 11 ports included, equalled those of the routed design within 2.9 ps at the slow corner and 1.0 ps at the fast corner (the hand-off check allows 5 ps). The models also carry arcs to ``scan_out``, which is a false path in ``func``. The layout flow repairs under the ``func`` constraints with the ``shift`` hold checks of the scan and reset ports added, and that combination is not a hand-off view.
 
 Figures
 -------

@@ -376,6 +376,26 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 404,326
      - `extra rules`_
 
+   * - L26
+     - release 1.3, release run (commit 0721713) and hand-off views: DEF equal to L25's, SIGNOFF PASS with 31 checks, every own check, every view read back
+     - +1.28
+     - 0
+     - +0.248 / +0.079
+     - 0
+     - 0
+     - 404,326
+     - `release 1.3`_
+
+   * - B14
+     - release 1.3 rebuilt from commit 0721713 in a clean clone (``make release-rebuild RELEASE=1.3``): DEF equal to L25's and L26's
+     -
+     -
+     -
+     -
+     -
+     - 404,326
+     - `release 1.3`_
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst

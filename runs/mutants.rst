@@ -112,4 +112,6 @@ Release 1.3
 
 Release 1.3 keeps the RTL and the bench of release 1.2, so its sign-off draw is one of the same mutants. In run L25 the whole draw caught 29 of 30 and the control draw 18 of 20. Three mutants survived: 21 (``u_reader.active`` stuck at 1 in the weight read term, weight reads while the reader is idle), 91 (``phase == PHASE_DATA`` stuck at 1 in the ring node's byte assembly) and 111 (lane 5's ``memory_read`` stuck at 1 in the ``weight_loading`` term). Four were set aside by the sign-off command's rule (7 and 10 on the macros' enables in scan mode, 14 on a gate's test enable, 108 on lane 1's ``input_valid``) and one was found equivalent (103). Mutants 21 and 111 change only when macros are read, and the gate check of the release 1.2 section catches both. Mutant 91 is the ring byte assembly case of release 1.0.
 
+The release run L26 of the same layout drew again: 28 of 30 and 18 of 20 caught, with mutants 7 and 10 set aside by the command's rule and redrawn. Its four survivors, 14 (lane 2's gate test enable inverted), 21, 91 and 108 (lane 1's ``input_valid`` stuck at 1), are all survivors of the release 1.2 draws above, with the same verdicts: on the same RTL, the extended gate check of the release 1.2 runs above failed on 14, 21 and 108, and 91 rests on reasoning and simulation as in release 1.0. The draw changes from run to run on the same sources, so each release run's survivors are listed here.
+
 Since release 1.3, ``make mode-sim`` raises ``scan_en`` and ``test_mode`` in a simulation of the final netlist, so the gates' test enables are no longer checked only while low. The gate check itself still runs on the RTL with both held at 0.

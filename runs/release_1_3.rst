@@ -148,6 +148,29 @@ Power
 
 The sign-off power check gives 19.279 mW in L25 against 18.834 mW in L20, inside the goal of 21.3 mW. Clock power rose from 3.460 to 3.739 mW and sequential power from 6.911 to 7.070 mW, combinational and macro power stayed (5.876 to 5.883, 2.587 to 2.587 mW), and leakage stayed at 0.081 mW. The 36 spare registers take 0.177 mW at their clock pins, and the 18 leaf buffers that clock only spare registers 0.099 mW, so the spares cost 0.28 mW of the 0.44 mW rise. The 360 spare and tie cells leak 0.07 uW. The rest is the rebuilt tree, whose balance adds buffers above the early gates.
 
+Release run
+-----------
+
+Run L26 is the release run of release 1.3: ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff`` on a clean clone of commit 0721713, which carries L25's record and the documents of the release, with the build folder under ``/var/cache``. Its DEF equals L25's (md5 5350a35b). The sign-off command gave SIGNOFF PASS with 31 checks at the release bars, the record check among them (each of the recorded figures of L25 within its bound), and every own check passed, the spare check, the clock branch report and the mode-change simulations among them. It took 66 minutes with CI and a release rebuild beside it::
+
+    PASS  frozen       4 of 4 items passed, 236 s
+    PASS  power        4 of 4 items passed, 735 s
+    PASS  drc          3 of 3 items passed, 1552 s
+    PASS  lvs          11 of 11 items passed, 1785 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS berea_bf: 31 passed; not applicable: rebuilt, levels, faults
+    spare check: PASS, 288 spare cells and 72 tie cells in 36 clusters
+    clock clk: 2792 registers in 43 branches, arrivals 1.827 to 2.056 (mean 1.953), skew 0.229
+
+Its figures equal L25's: 19.279 mW, setup +1.275 ns (func, slow), hold +0.079 ns (fast, both modes), skew 0.229 ns slow and 0.136 ns fast. Its mutant draw differs from L25's: 28 of 30 and 18 of 20 caught, survivors 14, 21, 91 and 108, each a survivor of release 1.2's draws whose verdict and project test stand in the `mutants`_ record.
+
+``make handoff`` built the hand-off views into ``build/handoff`` and read each back: the abstract against the GDS, the netlist with 25,257 instances (the 288 spares and 72 ties among them), the hand-off constraints of both modes at the three corners against the project's constraints (largest difference 0.1 ps over 253 ``func`` and 282 ``shift`` port slacks, tolerance 2 ps), and the timing models against the routed design (largest difference 2.9 ps at the slow corner and 1.0 ps at the fast, tolerance 5 ps). The rule report in the views counts 0 / 0 / 0.
+
+Run B14, ``make release-rebuild RELEASE=1.3`` once ``scripts/release.mk`` named the release commit, cloned the repository, checked out commit 0721713 in a work tree of the clone under ``build/releases/1.3``, ran its ``make final`` with a clean environment and printed ``release 1.3: DEF md5 5350a35bb81e86fea1a3d87b54df63bc equals the release run's`` after 16 minutes. CI on commit 0721713 (``.ci/run`` with an empty home) passed in 24 minutes beside L26.
+
+The tag v1.3 names commit 0721713.
+
 Runs
 ----
 
@@ -157,6 +180,9 @@ Runs
 - L23: the first whole run of release 1.3 (commit 417e392), stopped in the clock tree step once the review showed that its spare check would fail (above).
 - L24: whole sign-off run of commit 903f56e (T8's tree): SIGNOFF PASS with 30 checks and every own check, skew 0.205 ns, snapshot macro leads 0.807 to 0.811 ns.
 - L25: whole sign-off run of commit 6d34d9b (T10's tree), the release layout.
+- L26: the release run of commit 0721713, above.
+- B14: release 1.3 rebuilt from commit 0721713, above.
 - X25: the kit's extra DRC rules on the L25 layout (``signoff run signoff/berea_bf_extra_rules.toml --only drc -j 6``): no marker in any deck, drc PASS in 3,005 s (`extra rules`_).
 
 .. _extra rules: extra_rules.rst
+.. _mutants: mutants.rst

@@ -39,11 +39,11 @@ The power check measures the activity of a simulation without cell delays, and i
 
 ## Status
 
-Release 1.3 is signed off in the whole sign-off run L25: **SIGNOFF PASS** with 30 checks, the power goal (19.28 mW against 21.3 mW) and the frozen check among them, and every own check of the project passes, the spare check and the mode-change simulations among them. The rule report counts 0 / 0 / 0 with the spares placed. The release run of this commit (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout) and the rebuild of release 1.3 from its commit follow in the release record. One target of the statement of work is missed and listed in `signoff/pending`: the 52% starting utilization (50.9%), because the chip keeps the outline of release 1.1.
+Release 1.3 is commit 0721713, tagged v1.3. It is signed off in the whole sign-off run L25: **SIGNOFF PASS** with 30 checks, the power goal (19.28 mW against 21.3 mW) and the frozen check among them, and every own check of the project passes, the spare check and the mode-change simulations among them. The rule report counts 0 / 0 / 0 with the spares placed. The release run L26 (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout of commit 0721713) built the same DEF (md5 5350a35b), gave **SIGNOFF PASS** with 31 checks at the release bars, the record check among them, passed every own check, and read back every hand-off view. Run B14 rebuilt release 1.3 from its commit in a clean clone with the same DEF, and the kit's extra DRC rules found no marker on it (X25). One target of the statement of work is missed and listed in `signoff/pending`: the 52% starting utilization (50.9%), because the chip keeps the outline of release 1.1.
 
 The first whole run of release 1.3, L24 on commit 903f56e, also gave SIGNOFF PASS and every own check, with 0.205 ns of skew, but led the four snapshot macros by 0.81 ns, above the specification's range; L25 keeps every lead inside it. Release 1.2 (runs L20 and L22, commit 59d9f6d, tagged v1.2) was rebuilt from its commit in a clean clone in run B13: its DEF equals that of L20 and L22 (md5 d83a4ebc), and its own `make signoff` gave SIGNOFF PASS with 30 checks and every own check.
 
-Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919), `RELEASE=1.1` (commit 05af506) or `RELEASE=1.2` (commit 59d9f6d) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`.
+Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919), `RELEASE=1.1` (commit 05af506), `RELEASE=1.2` (commit 59d9f6d) or `RELEASE=1.3` (commit 0721713) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`.
 
 ## Release 1.2 against release 1.3
 
@@ -104,7 +104,7 @@ The specification's Spare cells section derives the mix and count (one cluster f
 
 - Starting utilization is 50.9% against 52% (`signoff/pending`), as in release 1.2. The chip keeps the outline of release 1.1, the power changes of release 1.2 took cells out, and the spares are sized by what a fix needs, never to move the utilization. The architects must decide whether the target moves.
 - Skew is 0.229 ns at the slow corner, above release 1.1's 0.220 ns and the tree builder's bound of 0.08 ns, with every branch mean within -0.11 to +0.06 ns of the clock's mean on a global route. Balancing each nested gate as well (T9) was stopped for time and not judged.
-- Three mutants survive the sign-off draw of L25 (29 of 30 and 18 of 20 caught, above both bars), the same three as in release 1.2: weight reads while the reader is idle, lane 5's weight load term, and the ring byte assembly. The first two change only when macros are read, which the sign-off bench cannot see, and the project's gate check catches both; the third is as in release 1.0. See the [mutants record](runs/mutants.rst).
+- Three mutants survive the sign-off draw of L25 (29 of 30 and 18 of 20 caught, above both bars), the same three as in release 1.2: weight reads while the reader is idle, lane 5's weight load term, and the ring byte assembly. The first two change only when macros are read, which the sign-off bench cannot see, and the project's gate check catches both; the third is as in release 1.0. The release run L26 drew again (28 of 30 and 18 of 20) and left four, 14, 21, 91 and 108, all survivors of release 1.2's draws with the same verdicts. See the [mutants record](runs/mutants.rst).
 - The spare check finds spares by name and reads the DEF's connectivity; an open or short on a tie net is left to LVS. A fix that uses spares must take them out of the specification's table and the check in the same change. A core fix that needs a reset takes the synchronized reset through a spare AND-OR gate, because the core's asynchronous reset net runs far from most clusters.
 - The spare registers start unknown after reset, so a chip-level unload of the reset state must mask them, and test patterns will count the spare cells' faults as untestable. No test patterns exist.
 - A core reset within a weight handover can lose up to two staged words, as the interface states.
