@@ -108,6 +108,25 @@ equiv-final: $$(FINAL_NETLIST) $(SYNTH_DIR)/reference_without_scan.v
 		--constant scan_en=0 --constant test_mode=0
 	cd $(EQCHECK_ROOT)/final && $(EQCHECK_RUN)
 
+# release 1.4: synthesis and reference of the patched sources
+PATCHED_SYNTH_DIR := build/eco/synth
+PATCHED_SYNTH_NETLIST := $(PATCHED_SYNTH_DIR)/berea_bf.v
+
+.PHONY: eco-synth
+$(PATCHED_SYNTH_NETLIST): $$(PATCHED_DESIGN) tools/synth.tcl constraints/func.sdc
+	mkdir -p $(PATCHED_SYNTH_DIR)
+	rm -rf $(PATCHED_SYNTH_DIR)/stages
+	$(GATESYN) tools/synth.tcl 6 $(PATCHED_SYNTH_DIR) stages $(PATCHED_RTL_FILES) > $(PATCHED_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(PATCHED_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(PATCHED_SYNTH_DIR)/summary.txt
+
+eco-synth: $(PATCHED_SYNTH_NETLIST)
+
+$(PATCHED_SYNTH_DIR)/reference_without_scan.v: $$(PATCHED_DESIGN)
+	mkdir -p $(PATCHED_SYNTH_DIR)
+	$(GATESYN) ref $(REFERENCE_OPTIONS) --remove-port scan_out \
+		--findings $(PATCHED_SYNTH_DIR)/reference_without_scan.findings -o $@ $(PATCHED_RTL_FILES)
+
 # simulation
 # a run is one word of BENCH_RUNS, with commas in place of the blanks between its plusargs
 SIM_DIR := build/sim
