@@ -272,7 +272,7 @@ All registers are 32 bits and reset by the ring domain reset only. Bits that the
    * - 0x04
      - ERROR
      - RW1C
-     - bit 0 WRITE_REJECTED, bit 1 FRAME_ERROR, bit 2 BIN_ERROR, bit 3 SATURATED; sticky, a 1 written clears the bit
+     - bit 0 WRITE_REJECTED, bit 1 FRAME_ERROR, bit 2 BIN_ERROR, bit 3 SATURATED, bit 4 STALLED; sticky, a 1 written clears the bit
    * - 0x05
      - FRAME_COUNT
      - RO
@@ -291,6 +291,10 @@ BUSY is the core's busy state, synchronized: high while the core has the engine 
 FRAME_ERROR and BIN_ERROR follow the writer's errors above. FRAME_COUNT counts frames whose last beam (beam 47 of bin 63) has been taken at the beam output.
 
 SATURATED reports that the output stage clipped a result, so that software can see when its SHIFT setting is too small for the signal. The event is raised when the output stage stores a result with I or Q saturated in its FIFO, which is before the result is presented at the beam port and at most 16 results ahead of it. It travels to the ring node with the frame events, through the same handshake. When a saturated result is taken at the beam port, neither reset is asserted in the next 16 ``ring_clk`` cycles and SATURATED is not cleared after the result was stored, SATURATED is 1 from the 16th rising edge of ``ring_clk`` after that transfer, and a read of ERROR whose command byte is taken at or after that edge returns it. While no result with I or Q outside the range is stored, SATURATED stays 0. Clearing SATURATED does not affect the beam output. A saturated result stored after the clear takes effect sets it again. One that was already stored then, which can be any of the first 17 results taken after the clear, may not, because its event may have been counted before the clear.
+
+STALLED reports that the block held off a beat that the source offered while the engine was running. The source upstream delivers each frame at a fixed rate and holds only a few beats, so a beat that is held off is close to being lost, and this bit lets software see it. A beat is held off at a rising edge of ``clk`` at which ``snap_valid`` is 1 and ``snap_ready`` is 0. It counts when the core's enable (see `Enable and shift`_) was set through both ``clk`` cycles before that edge, and each such edge is one stall event. Within that rule every writer state counts alike: inside a frame, waiting after a core reset, waiting after a complete frame for a free half, and waiting after a marker error, with discards silent or not. This includes the edge after the beat that completes a frame, at which ``snap_ready`` already follows the waiting rule for the other half and is low if that half is full, and the one cycle in which ``snap_ready`` can be low after a marker error on the beat due as beat 1,023 (see `Writer states`_). A beat offered at an edge after any cycle in which the core's enable was clear is never counted: while the core sees ENABLE at 0 (a weight load between pings, or after a ring reset has cleared ENABLE), while WEIGHT_PENDING holds the enable back, and from the fall of ``rst_n`` through the core reset and its settle window until the core sets its enable again. The core sets its enable only when it is idle, and ``snap_ready`` can first rise at the edge after that, so a beat held off before ``snap_ready`` first rises after an enable is never counted, and a source that keeps offering beats while software reconfigures the block leaves STALLED at 0. A held-off beat changes nothing else: the beat is not taken, and the source offers it again.
+
+A stall event travels to the ring node with the frame events, through the same handshake, and follows the rules of SATURATED. When a beat is held off at an edge that counts, neither reset is asserted in the next 16 ``ring_clk`` cycles and STALLED is not cleared after that edge, STALLED is 1 from the 16th rising edge of ``ring_clk`` after that edge, and a read of ERROR whose command byte is taken at or after that edge returns it. While no beat is held off at an edge that counts, STALLED stays 0. A held-off beat after the clear takes effect sets it again. One held off shortly before the clear, within the round trip of the handshake, may not, because its event may have been counted before the clear.
 
 Conditional writes
 ~~~~~~~~~~~~~~~~~~
@@ -328,9 +332,9 @@ At the ports this gives two windows. ``snap_ready`` is low at the first five ris
    * - Case
      - Outcome
    * - ``rst_n`` alone
-     - ``snap_ready`` and ``beam_valid`` fall at once. The writer, both halves, the reader, the lanes, the FIFO and the output are cleared, and every result not yet taken is lost. The core's enable and shift copy are cleared. The ring registers keep their values. CORE_RESET reads 1, and SHIFT and WEIGHT_DATA words are refused with WRITE_REJECTED. After the settle window the writer is waiting, and if ENABLE is 1 the core copies SHIFT and enables (see above). Weight memory contents are kept. Events (errors, frame completions, saturated results) that were not yet handed to the ring node are lost. A saturated result that was stored in the FIFO before the reset and then discarded may or may not have set SATURATED. The ERROR bits keep their values, and a read of ERROR in the first ring cycle after the reset returns them. A core reset that falls within a weight handover can lose the one or two words of that handover without an error, so software that resets the core during a weight load reloads the weights.
+     - ``snap_ready`` and ``beam_valid`` fall at once. The writer, both halves, the reader, the lanes, the FIFO and the output are cleared, and every result not yet taken is lost. The core's enable and shift copy are cleared. The ring registers keep their values. CORE_RESET reads 1, and SHIFT and WEIGHT_DATA words are refused with WRITE_REJECTED. After the settle window the writer is waiting, and if ENABLE is 1 the core copies SHIFT and enables (see above). Weight memory contents are kept. Events (errors, frame completions, saturated results, held-off beats) that were not yet handed to the ring node are lost, and a beat held off at any edge after ``rst_n`` falls is never counted. A saturated result that was stored in the FIFO before the reset and then discarded may or may not have set SATURATED. The ERROR bits keep their values, and a read of ERROR in the first ring cycle after the reset returns them. A core reset that falls within a weight handover can lose the one or two words of that handover without an error, so software that resets the core during a weight load reloads the weights.
    * - ``ring_rst_n`` alone
-     - ``ring_out_valid`` falls at once and bytes are not taken. Every register returns to its reset value, so ENABLE is 0 and the core completes the frames it holds with its current shift copy, and stops. Staged weight words are lost, and a weight word being handed over may or may not be written. After the reset the node expects byte 0 of a packet, and a read of ERROR as its first packet returns 0 in every bit, SATURATED included, unless an event is counted before the read is taken. Events that were pending in the core when the reset arrived, or that the core raised during the reset or the settle window, may or may not be counted. This holds for saturated results as for the frame events. Later events are counted. If the core raised no other event from 16 ``ring_clk`` cycles before ``ring_rst_n`` fell, a frame or bin error raised by a beat that the core takes before the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises is not counted, and one raised by a beat taken after the fourth rising edge is counted. Software reloads the weights after a ring reset.
+     - ``ring_out_valid`` falls at once and bytes are not taken. Every register returns to its reset value, so ENABLE is 0 and the core completes the frames it holds with its current shift copy, and stops. Staged weight words are lost, and a weight word being handed over may or may not be written. After the reset the node expects byte 0 of a packet, and a read of ERROR as its first packet returns 0 in every bit, SATURATED and STALLED included, unless an event is counted before the read is taken. Events that were pending in the core when the reset arrived, or that the core raised during the reset or the settle window, may or may not be counted. This holds for saturated results and held-off beats as for the frame events. Later events are counted. If the core raised no other event from 16 ``ring_clk`` cycles before ``ring_rst_n`` fell, a frame or bin error raised by a beat that the core takes before the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises is not counted, and one raised by a beat taken after the fourth rising edge is counted. Software reloads the weights after a ring reset.
    * - both
      - each domain as above
 
@@ -343,4 +347,4 @@ Test modes
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional operation. With ``scan_en`` at 1 every clock gate is open, the macro enables are held off, and the scan chains shift on both clocks. ``test_mode`` at 1 bypasses the reset synchronizers, so that the tester drives the resets directly. Either pin may change inside a high or a low phase of either clock without a short clock pulse at any register, because each clock gate takes its enable and its test enable only while its clock is low. Neither pin is timed, since both are constant in every constraint mode, so a change near a rising clock edge, inside the setup and hold window of the gate latches, is not covered. The chip's test sequence therefore changes ``scan_en`` and ``test_mode`` at least 3 ns away from a rising edge of either clock at the block pins, which covers the difference between the clock insertion delay at the gates (0.7 to 1.6 ns at the slow corner) and the delay of the ``scan_en`` buffer tree.
 
-A scan operation does not keep the functional state. A shift leaves arbitrary values in every register, those that drive the macro address, write data and enables among them. When ``scan_en`` falls, the macros are written at the next ``clk`` edge with those values, before any reset can act, because the registers that drive the SRAM inputs reset synchronously. No weight or snapshot content survives a scan operation. After one, the chip's test sequence returns ``test_mode`` to 0, asserts both resets, and software loads every setting and weight again over the ring.
+A scan operation does not keep the functional state. A shift leaves arbitrary values in every register, those that drive the macro address, write data and enables among them. When ``scan_en`` falls, the macros are written at the next ``clk`` edge with those values, before any reset can act, because the registers that drive the SRAM inputs reset synchronously. No weight or snapshot content survives a scan operation. After one, the chip's test sequence returns ``test_mode`` to 0, asserts both resets, and software loads every setting and weight again over the ring. A shift also leaves arbitrary values in the event flags, STALLED's among them: the core reset clears the events waiting in the core and the ring reset clears every ERROR bit, so after both resets ERROR reads 0 in every bit until an event is counted. Beats offered while ``scan_en`` is 1 are not defined to count or not.

@@ -134,8 +134,10 @@ $(FLOW_WORK)/routed/summary.rpt: $(FLOW_RESULTS)/5_2_route.odb $(call stamp,flow
 flow-times:
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_LOGS)
 	@test ! -d $(ECO_LOGS) || $(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(ECO_LOGS)
+	@test ! -d $(SPARE_ECO_LOGS) || $(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(SPARE_ECO_LOGS)
 
 include flow/eco.mk
+include eco/eco.mk
 
 # typical-corner power of a stage's database with the activity of a sign-off run's workload, to
 # judge a layout idea before routing: make power-estimate POWER_STAGE=4_cts
