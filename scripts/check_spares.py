@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks the spare cells of a Berea-BF layout pin by pin and against the specification's table."""
+"""Checks the spare cells of a Berea-BF layout pin by pin and against the specification's tables."""
 
 import argparse
 import re
@@ -55,6 +55,12 @@ COLUMNS = {
     "Tie cells": "ties",
     "Spare cells": "cells",
 }
+
+USED_TITLE = "Spare cells in use"
+USED_COLUMNS = {"Instance": "instance", "Region": "region", "Cluster": "cluster", "Release": "release",
+                "Function": "function"}
+RELEASE = re.compile(r"\d+\.\d+")
+
 COUNTS = ["clusters", "clk", "ring_clk", "combinational", "ties", "cells"]
 COUNT_NAMES = {"clusters": "clusters", "clk": "registers on clk", "ring_clk": "registers on ring_clk",
                "combinational": "combinational spares", "ties": "tie cells", "cells": "spare cells"}
@@ -346,20 +352,63 @@ class Netlist:
         kind, source, _ = self.trace_back(self.layout.pins_of[inst].get("CLK"), ANY_PATH_CELL, through_gates=True)
         return source if kind == "port" else None
 
+    def next_in_chain(self, name, shared=False):
+        # a register in use shares its Q with its logic, so only one of its loads needs to lead to the chain
+        pins_of, components = self.layout.pins_of, self.layout.components
+        ends = []
+        stack = [(pins_of[name].get("Q"), (name, "Q"), 0)]
+        seen = set()
+        while stack:
+            net, member, inverted = stack.pop()
+            if net is None:
+                if not shared or member == (name, "Q"):
+                    return None, 0, "is open, so the register is on no chain"
+                continue
+            if net in seen:
+                return None, 0, "runs through a loop of buffers"
+            seen.add(net)
+            loads = self.others(net, member)
+            if not shared and len(loads) != 1:
+                shown = ", ".join(f"{inst}/{pin}" if inst else f"port {pin}" for inst, pin in loads[:4])
+                return None, 0, f"reaches {len(loads)} pins on net {net} ({shown})"
+            for inst, pin in loads:
+                if inst is None:
+                    if not shared:
+                        return None, 0, f"ends a chain at port {pin}"
+                    continue
+                master = components[inst]["master"]
+                inputs = self.inputs(inst)
+                outputs = [p for p, info in self.master(inst)["pins"].items()
+                           if info["direction"] == "OUTPUT" and info["use"] == "SIGNAL"]
+                if CHAIN_CELL.fullmatch(master) and inputs == [pin] and len(outputs) == 1:
+                    step = 1 if INVERTER.fullmatch(master) else 0
+                    stack.append((pins_of[inst].get(outputs[0]), (inst, outputs[0]), inverted + step))
+                elif pin == "SCD" and inst != name and self.is_scan_flop(inst):
+                    ends.append((inst, inverted))
+                elif not shared:
+                    return None, 0, f"reaches {inst}/{pin} ({master}), not the SCD of another scan flop"
+        if len(ends) != 1:
+            shown = ", ".join(inst for inst, _ in ends[:4])
+            return None, 0, f"leads to the SCD of {len(ends)} scan flops{f' ({shown})' if ends else ''}, wanted one"
+        return ends[0][0], ends[0][1], None
+
     def is_scan_flop(self, inst):
         pins = self.master(inst)["pins"]
         return all(pin in pins for pin in ("CLK", "SCD", "SCE", "Q"))
 
 
-def read_table(path):
+def read_spec(path):
     try:
-        lines = Path(path).read_text().splitlines()
+        return Path(path).read_text().splitlines()
     except OSError as error:
         raise InputError(f"cannot read the specification {path}: {error.strerror}")
-    title = re.compile(r"(\s*)\.\. list-table::\s*" + re.escape(TABLE_TITLE) + r"\s*$")
+
+
+def list_table(lines, path, title_text):
+    title = re.compile(r"(\s*)\.\. list-table::\s*" + re.escape(title_text) + r"\s*$")
     starts = [(i, title.match(line)) for i, line in enumerate(lines) if title.match(line)]
     if len(starts) != 1:
-        raise InputError(f"{path}: {len(starts)} list-tables titled '{TABLE_TITLE}', wanted one")
+        raise InputError(f"{path}: {len(starts)} list-tables titled '{title_text}', wanted one")
     first, match = starts[0]
     indent = len(match.group(1))
 
@@ -385,16 +434,27 @@ def read_table(path):
             rows[-1][-1] = f"{rows[-1][-1]} {text}".strip()
         else:
             raise InputError(f"{path}:{number + 1}: cannot read the table line '{text}'")
-    if len(rows) < 2:
-        raise InputError(f"{path}: the table '{TABLE_TITLE}' has no rows")
+    if not rows:
+        raise InputError(f"{path}: the table '{title_text}' has no header")
 
     header = [re.sub(r"\s+", " ", cell.replace("``", "")).strip() for cell in rows[0]]
-    unknown = [cell for cell in header if cell not in COLUMNS]
-    missing = [cell for cell in COLUMNS if cell not in header]
+    return header, rows[1:]
+
+
+def check_header(path, title, header, columns):
+    unknown = [cell for cell in header if cell not in columns]
+    missing = [cell for cell in columns if cell not in header]
     if unknown or missing:
-        raise InputError(f"{path}: table '{TABLE_TITLE}' columns {header}: unknown {unknown}, missing {missing}")
+        raise InputError(f"{path}: table '{title}' columns {header}: unknown {unknown}, missing {missing}")
+
+
+def read_table(lines, path):
+    header, rows = list_table(lines, path, TABLE_TITLE)
+    check_header(path, TABLE_TITLE, header, COLUMNS)
+    if not rows:
+        raise InputError(f"{path}: the table '{TABLE_TITLE}' has no rows")
     table = {}
-    for cells in rows[1:]:
+    for cells in rows:
         if len(cells) != len(header):
             raise InputError(f"{path}: table row {cells} has {len(cells)} cells, the header {len(header)}")
         row = dict(zip(header, cells))
@@ -415,17 +475,52 @@ def read_table(path):
     return table
 
 
-def table_problems(table):
+# a table with its header alone is read as no spare in use
+def read_used(lines, path):
+    header, rows = list_table(lines, path, USED_TITLE)
+    check_header(path, USED_TITLE, header, USED_COLUMNS)
+    used = {}
+    for cells in rows:
+        if len(cells) != len(header):
+            raise InputError(f"{path}: table row {cells} has {len(cells)} cells, the header {len(header)}")
+        row = {USED_COLUMNS[column]: cell.replace("``", "").strip() for column, cell in zip(header, cells)}
+        name = row["instance"]
+        match = SPARE_NAME.fullmatch(name)
+        if not match or match.group(3) in TIES:
+            raise InputError(f"{path}: '{name}' in the table '{USED_TITLE}' is not the name of a spare register "
+                             f"or combinational spare")
+        if name in used:
+            raise InputError(f"{path}: {name} appears twice in the table '{USED_TITLE}'")
+        if (row["region"], row["cluster"]) != (match.group(1), match.group(2)):
+            raise InputError(f"{path}: {name} is listed in region {row['region']}, cluster {row['cluster']}, "
+                             f"its name gives {match.group(1)}, {match.group(2)}")
+        if not RELEASE.fullmatch(row["release"]):
+            raise InputError(f"{path}: release '{row['release']}' of {name} is not a release number")
+        if not row["function"]:
+            raise InputError(f"{path}: {name} has no function in the table '{USED_TITLE}'")
+        used[name] = {"region": match.group(1), "cluster": int(match.group(2)), "kind": match.group(3),
+                      "release": row["release"], "function": row["function"]}
+    return used
+
+
+def table_problems(table, used):
     problems = []
+    in_use = {region: defaultdict(int) for region in REGIONS}
+    for name, spare in used.items():
+        in_use[spare["region"]]["reg" if spare["kind"] == "reg" else "combinational"] += 1
+        if spare["cluster"] >= table[spare["region"]]["clusters"]:
+            problems.append(f"specification tables: {name} is in use, but {spare['region']} has "
+                            f"{table[spare['region']]['clusters']} clusters")
     for region in REGIONS:
         row = table[region]
-        expected = {"clk + ring_clk": (row["clk"] + row["ring_clk"], row["clusters"]),
-                    "combinational": (row["combinational"], 7 * row["clusters"]),
+        expected = {"clk + ring_clk": (row["clk"] + row["ring_clk"], row["clusters"] - in_use[region]["reg"]),
+                    "combinational": (row["combinational"], 7 * row["clusters"] - in_use[region]["combinational"]),
                     "ties": (row["ties"], 2 * row["clusters"]),
                     "cells": (row["cells"], row["clk"] + row["ring_clk"] + row["combinational"])}
         for name, (value, wanted) in expected.items():
             if value != wanted:
-                problems.append(f"specification table, {region}: {name} is {value}, its other columns give {wanted}")
+                problems.append(f"specification table, {region}: {name} is {value}, its other columns and the "
+                                f"spares in use give {wanted}")
     for key in COUNTS:
         total = sum(table[region][key] for region in REGIONS)
         if table["total"][key] != total:
@@ -525,7 +620,7 @@ def source_text(layout, kind, source):
     return f"{source[0]}/{source[1]} ({layout.components[source[0]]['master']})"
 
 
-def check(layout, netlist, macros, regions, chain_clocks, failures):
+def check(layout, netlist, macros, regions, chain_clocks, used, failures):
     um = lambda value: f"{value / layout.dbu:.2f}"
     spares = {}
     clusters = defaultdict(dict)
@@ -540,7 +635,8 @@ def check(layout, netlist, macros, regions, chain_clocks, failures):
         if item["master"] != MASTERS[kind] and not (kind == "reg" and REGISTER_DRIVES.fullmatch(item["master"])):
             failures.append(f"{name} is {item['master']}, a {kind} spare must be {MASTERS[kind]}")
             continue
-        spares[name] = {"region": region, "cluster": cluster, "kind": kind, "domain": None, "clock_path": ""}
+        spares[name] = {"region": region, "cluster": cluster, "kind": kind, "domain": None, "clock_path": "",
+                        "moved": [], "used": False}
         clusters[(region, cluster)][kind] = name
     if not spares:
         failures.append("no spare cells in the layout")
@@ -575,19 +671,51 @@ def check(layout, netlist, macros, regions, chain_clocks, failures):
         source = ", ".join(f"{inst}/{pin}" if inst else f"port {pin}" for inst, pin in drivers) or "nothing"
         return f"net {net} driven by {source}"
 
+    # spares in use against the layout
+    for name in sorted(used):
+        if name not in layout.components:
+            failures.append(f"{name} of the table '{USED_TITLE}' is not in the layout")
+
+    # inputs that have left their tie cell
+    for (region, cluster), members in sorted(clusters.items()):
+        for tie, (output, loads) in TIES.items():
+            if tie not in members:
+                continue
+            net = layout.pins_of[members[tie]].get(output)
+            for kind, pin in loads:
+                if kind in members:
+                    held = layout.pins_of[members[kind]].get(pin)
+                    if net is None or held != net:
+                        spares[members[kind]]["moved"].append((pin, held))
+
+    # a register is in use once its D has left the tie, whatever its reset does
+    for name, spare in sorted(spares.items()):
+        moved = [pin for pin, _ in spare["moved"]]
+        spare["used"] = "D" in moved if spare["kind"] == "reg" else bool(moved)
+        if name in used and not spare["used"]:
+            still = "its D is" if spare["kind"] == "reg" else "every input is"
+            failures.append(f"{name} is in the table '{USED_TITLE}', but {still} still on its tie cell")
+        elif spare["used"] and name not in used:
+            shown = ", ".join(f"{pin} on {describe(held)}" for pin, held in spare["moved"])
+            failures.append(f"{name} has left its ties but is not in the table '{USED_TITLE}': {shown}")
+    in_use = {name for name, spare in spares.items() if spare["used"] or name in used}
+
     # tie cells and the inputs that they hold
     for (region, cluster), members in sorted(clusters.items()):
+        kept = {(inst, pin) for inst in members.values() if inst in in_use for pin in netlist.inputs(inst)}
         for tie, (output, loads) in TIES.items():
             if tie not in members:
                 continue
             tie_name = members[tie]
             net = layout.pins_of[tie_name].get(output)
-            wanted = {(members[kind], pin) for kind, pin in loads if kind in members}
+            wanted = {(members[kind], pin) for kind, pin in loads if kind in members and members[kind] not in in_use}
             if net is None:
-                failures.append(f"{tie_name}/{output} is unconnected")
+                if wanted:
+                    failures.append(f"{tie_name}/{output} is unconnected")
             else:
                 extra = [f"{inst}/{pin}" if inst else f"port {pin}"
-                         for inst, pin in netlist.others(net, (tie_name, output)) if (inst, pin) not in wanted]
+                         for inst, pin in netlist.others(net, (tie_name, output))
+                         if (inst, pin) not in wanted and (inst, pin) not in kept]
                 if extra:
                     failures.append(f"{tie_name} also drives {', '.join(sorted(extra))}")
             for inst, pin in sorted(wanted):
@@ -595,16 +723,31 @@ def check(layout, netlist, macros, regions, chain_clocks, failures):
                 if net is None or held != net:
                     failures.append(f"{inst}/{pin} is on {describe(held)}, not on {tie_name}")
 
-    # combinational outputs stay open
+    # outputs of free spares stay open, those of spares in use drive a load
     for name, spare in spares.items():
-        if spare["kind"] in OUTPUTS:
-            pin = OUTPUTS[spare["kind"]]
+        if spare["kind"] not in OUTPUTS:
+            continue
+        pin = OUTPUTS[spare["kind"]]
+        net = layout.pins_of[name].get(pin)
+        loads = netlist.others(net, (name, pin)) if net is not None else []
+        if spare["used"] and name in used:
+            if not loads:
+                failures.append(f"{name}/{pin} drives nothing, though the spare is in use")
+        elif name not in in_use and loads:
+            shown = ", ".join(f"{inst}/{p}" if inst else f"port {p}" for inst, p in loads[:4])
+            failures.append(f"{name}/{pin} is not open, net {net} also reaches {shown}")
+
+    # inputs of spares in use; the scan pins of a register follow below
+    for name in sorted(in_use):
+        spare = spares[name]
+        if not (spare["used"] and name in used):
+            continue
+        for pin in netlist.inputs(name):
+            if spare["kind"] == "reg" and pin in REGISTER_PINS:
+                continue
             net = layout.pins_of[name].get(pin)
-            if net is not None:
-                loads = netlist.others(net, (name, pin))
-                if loads:
-                    shown = ", ".join(f"{inst}/{p}" if inst else f"port {p}" for inst, p in loads[:4])
-                    failures.append(f"{name}/{pin} is not open, net {net} also reaches {shown}")
+            if net is None or len(netlist.driver_list(net)) != 1:
+                failures.append(f"{name}/{pin} is on {describe(net)}, wanted one driver")
 
     # registers: clock, scan enable, scan data in and out
     for name, spare in sorted(spares.items()):
@@ -651,37 +794,12 @@ def check(layout, netlist, macros, regions, chain_clocks, failures):
             failures.append(f"{name}/SCD comes from {source_text(layout, kind, source)}, not the Q of another "
                             f"scan flop or a scan_in port through buffers and delay cells")
 
-        net, member, problem, inverted = pins.get("Q"), (name, "Q"), None, 0
-        for _ in range(256):
-            if net is None:
-                problem = "is open, so the register is on no chain"
-                break
-            loads = netlist.others(net, member)
-            if len(loads) != 1:
-                shown = ", ".join(f"{inst}/{pin}" if inst else f"port {pin}" for inst, pin in loads[:4])
-                problem = f"reaches {len(loads)} pins on net {net} ({shown})"
-                break
-            inst, pin = loads[0]
-            if inst is None:
-                problem = f"ends a chain at port {pin}"
-                break
-            master = layout.components[inst]["master"]
-            inputs = netlist.inputs(inst)
-            outputs = [p for p, info in netlist.master(inst)["pins"].items()
-                       if info["direction"] == "OUTPUT" and info["use"] == "SIGNAL"]
-            if CHAIN_CELL.fullmatch(master) and inputs == [pin] and len(outputs) == 1:
-                net, member = layout.pins_of[inst].get(outputs[0]), (inst, outputs[0])
-                inverted += 1 if INVERTER.fullmatch(master) else 0
-                continue
-            if pin != "SCD" or inst == name or not netlist.is_scan_flop(inst):
-                problem = f"reaches {inst}/{pin} ({master}), not the SCD of another scan flop"
-            elif netlist.domain(inst) != domain:
-                problem = f"reaches {inst}/SCD on {netlist.domain(inst)}, the register is on {domain}"
+        following, inverted, problem = netlist.next_in_chain(name, shared=name in in_use)
+        if following is not None:
+            if netlist.domain(following) != domain:
+                problem = f"reaches {following}/SCD on {netlist.domain(following)}, the register is on {domain}"
             elif inverted % 2:
-                problem = f"reaches {inst}/SCD through {inverted} inverters"
-            break
-        else:
-            problem = "runs through a loop of buffers"
+                problem = f"reaches {following}/SCD through {inverted} inverters"
         if problem:
             failures.append(f"{name}/Q {problem}")
 
@@ -694,6 +812,9 @@ def counts_by_region(spares, clusters):
         counts[region]["clusters"] += 1
     for spare in spares.values():
         row = counts[spare["region"]]
+        if spare["used"]:
+            row["used"] += 1
+            continue
         row[spare["kind"]] += 1
         if spare["kind"] == "reg":
             row[spare["domain"] if spare["domain"] in CLOCK_PORTS else "unknown"] += 1
@@ -710,21 +831,34 @@ def counts_by_region(spares, clusters):
     return counts
 
 
-def report_table(counts, table):
+# free spares of each kind, and the spares in use, that the two tables give
+def expected_by_kind(table, used):
+    wanted = {region: {kind: table[region]["clusters"] for kind in MASTERS} for region in REGIONS + ["total"]}
+    for region in wanted:
+        wanted[region]["used"] = 0
+    for spare in used.values():
+        for region in (spare["region"], "total"):
+            wanted[region][spare["kind"]] -= 1
+            wanted[region]["used"] += 1
+    return wanted
+
+
+def report_table(counts, table, by_kind):
     columns = [("clusters", "clusters"), ("clk", "reg clk"), ("ring_clk", "reg ring_clk")] + \
         [(kind, kind) for kind in COMBINATIONAL] + [("combinational", "comb"), ("tielo", "tielo"),
-                                                    ("tiehi", "tiehi"), ("ties", "ties"), ("cells", "spare cells")]
+                                                    ("tiehi", "tiehi"), ("ties", "ties"), ("cells", "spare cells"),
+                                                    ("used", "in use")]
     lines = ["  ".join([f"{'region':<10}"] + [f"{title:>{max(len(title), 7)}}" for _, title in columns])]
     for region in REGIONS + ["total"]:
         fields = [f"{region:<10}"]
         for key, title in columns:
             found = counts[region][key]
-            if table is None:
+            if table is None or by_kind is None:
                 wanted = None
             elif key in table[region]:
                 wanted = table[region][key]
             else:
-                wanted = table[region]["clusters"]
+                wanted = by_kind[region][key]
             text = str(found) if wanted is None or wanted == found else f"{found} ({wanted})"
             fields.append(f"{text:>{max(len(title), 7)}}")
         lines.append("  ".join(fields))
@@ -736,7 +870,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--config", required=True, help="flow settings with FLOORPLAN_MACRO_HALO and SCAN_CHAINS")
-    parser.add_argument("--spec", required=True, help="the specification with the table of spare cells by region")
+    parser.add_argument("--spec", required=True,
+                        help="the specification with the tables of spare cells by region and in use")
     parser.add_argument("--out", required=True, help="report file")
     parser.add_argument("--list", dest="list_file", help="file for the list of every spare cell")
     parser.add_argument("--source", help="the DEF's own path where --def is a copy, for the report")
@@ -745,7 +880,7 @@ def main():
     failures = []
     lines = [f"spare cells of {args.source or args.def_file}"]
     counts = None
-    table = None
+    table = by_kind = None
     try:
         settings = read_settings(args.config)
         for key in ("FLOORPLAN_MACRO_HALO", "SCAN_CHAINS"):
@@ -757,45 +892,50 @@ def main():
             halo_um = float(settings["FLOORPLAN_MACRO_HALO"])
         except ValueError:
             raise InputError(f"{args.config}: cannot read SCAN_CHAINS or FLOORPLAN_MACRO_HALO")
-        table = read_table(args.spec)
-        failures += table_problems(table)
+        spec = read_spec(args.spec)
+        table = read_table(spec, args.spec)
+        used = read_used(spec, args.spec)
+        failures += table_problems(table, used)
+        by_kind = expected_by_kind(table, used)
         sites, macros = read_lef(args.lef)
         check_masters(macros)
         layout = read_def(args.def_file)
         netlist = Netlist(layout, macros)
         _, regions = region_boxes(layout, sites, macros, round(halo_um * layout.dbu))
-        spares, clusters = check(layout, netlist, macros, regions, chain_clocks, failures)
+        spares, clusters = check(layout, netlist, macros, regions, chain_clocks, used, failures)
         counts = counts_by_region(spares, clusters)
     except InputError as error:
         failures.append(f"cannot check: {error}")
         counts = None
 
-    # counts against the specification
-    if counts is not None and table is not None:
+    # free spares against the specification
+    if counts is not None and by_kind is not None:
         for region in REGIONS + ["total"]:
             found = counts[region]
             wanted = table[region]
             differ = [f"{COUNT_NAMES[key]} {found[key]} against {wanted[key]}" for key in COUNTS
                       if found[key] != wanted[key]]
-            differ += [f"{kind} {found[kind]} against {wanted['clusters']}" for kind in MASTERS
-                       if found[kind] != wanted["clusters"]]
+            differ += [f"free {kind} {found[kind]} against {by_kind[region][kind]}" for kind in MASTERS
+                       if found[kind] != by_kind[region][kind]]
             if found["unknown"]:
                 differ.append(f"{found['unknown']} registers on no clock port")
             if differ:
                 failures.append(f"{region}: {', '.join(differ)}")
 
     if counts is not None:
-        lines += report_table(counts, table)
+        lines += report_table(counts, table, by_kind)
         lines.append("figures in parentheses are the specification's where they differ")
         if args.list_file:
-            listing = [f"{'cell':<28} {'master':<18} {'region':<10} {'cluster':>7}  {'x um':>9} {'y um':>9}  clock"]
+            listing = [f"{'cell':<28} {'master':<18} {'region':<10} {'cluster':>7}  {'x um':>9} {'y um':>9}  "
+                       f"{'use':<6}  clock"]
             for name in sorted(spares, key=lambda n: (REGIONS.index(spares[n]["region"]), spares[n]["cluster"], n)):
                 spare, item = spares[name], layout.components[name]
                 place = (f"{item['x'] / layout.dbu:9.2f} {item['y'] / layout.dbu:9.2f}" if item["x"] is not None
                          else f"{'unplaced':>19}")
                 clock = f"{spare['domain']} ({spare['clock_path']})" if spare["kind"] == "reg" else ""
+                use = "tie" if spare["kind"] in TIES else "in use" if spare["used"] else "free"
                 listing.append(f"{name:<28} {item['master']:<18} {spare['region']:<10} {spare['cluster']:>7}  "
-                               f"{place}  {clock}".rstrip())
+                               f"{place}  {use:<6}  {clock}".rstrip())
             Path(args.list_file).parent.mkdir(parents=True, exist_ok=True)
             Path(args.list_file).write_text("\n".join(listing) + "\n")
     lines += [f"FAIL  {failure}" for failure in failures]
@@ -803,8 +943,8 @@ def main():
         lines.append(f"spare check: FAIL, {len(failures)} items failed")
     else:
         total = counts["total"]
-        lines.append(f"spare check: PASS, {total['cells']} spare cells and {total['ties']} tie cells "
-                     f"in {total['clusters']} clusters")
+        lines.append(f"spare check: PASS, {total['cells']} free spare cells, {total['used']} in use and "
+                     f"{total['ties']} tie cells in {total['clusters']} clusters")
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
     shown = lines if len(failures) <= 60 else lines[:len(lines) - len(failures) - 1] + \
