@@ -17,7 +17,7 @@ RTL_FILES ?= $(call DESIGN_FIELD,' '.join(d['files']))
 BENCH_TOP ?= $(call DESIGN_FIELD,d['bench']['top'])
 BENCH_PERIOD ?= $(call DESIGN_FIELD,d['clocks'][0]['period_ns'])
 
-.PHONY: synth synth-lanes4 reference equiv-synth equiv-placed equiv-final sim check-tools
+.PHONY: synth synth-lanes4 reference equiv-synth equiv-placed equiv-final equiv-release-1.3 sim check-tools
 
 EQUIVALENCE_DIR = build/eqcheck
 
@@ -97,16 +97,33 @@ equiv-placed: $$(PLACED_DEF) $(SYNTH_NETLIST) $(SYNTH_DIR)/reference_without_sca
 		--constant scan_en=0 --constant test_mode=0
 	cd $(EQCHECK_ROOT)/placed && $(EQCHECK_RUN)
 
-# the final netlist, after the clock tree, repairs and the routed-stage ECO
-equiv-final: $$(FINAL_NETLIST) $(SYNTH_DIR)/reference_without_scan.v
+# the final netlist, after the clock tree, repairs and the routed-stage ECOs, against the release
+# 1.4 RTL (the patched copy)
+FINAL_REFERENCE = build/eco/synth/reference_without_scan.v
+
+equiv-final: $$(FINAL_NETLIST) $$(FINAL_REFERENCE)
 	rm -rf $(EQCHECK_ROOT)/final
 	mkdir -p $(EQCHECK_ROOT)/final/in
-	cp $(SYNTH_DIR)/reference_without_scan.v $(SYNTH_DIR)/reference_without_scan.v.boxes $(EQCHECK_ROOT)/final/in/
+	cp $(FINAL_REFERENCE) $(FINAL_REFERENCE).boxes $(EQCHECK_ROOT)/final/in/
 	$(PYTHON) tools/eqcheck/remove_port.py $(FINAL_NETLIST) $(EQCHECK_ROOT)/final/in/final.v --port scan_out
 	cd $(EQCHECK_ROOT)/final && $(EQCHECK_JOB) --golden in/reference_without_scan.v \
 		--boxes in/reference_without_scan.v.boxes --candidate in/final.v \
 		--constant scan_en=0 --constant test_mode=0
 	cd $(EQCHECK_ROOT)/final && $(EQCHECK_RUN)
+
+# the release 1.3 netlist against the 1.4 RTL must end as not equivalent (exit 1); an undecided end
+# (exit 2) is no evidence and fails the target. the report names the port and frame of the difference
+equiv-release-1.3: $$(RELEASE_1_3_DEF) $$(FINAL_REFERENCE)
+	rm -rf $(EQCHECK_ROOT)/release_1_3
+	mkdir -p $(EQCHECK_ROOT)/release_1_3/in
+	cp $(FINAL_REFERENCE) $(FINAL_REFERENCE).boxes $(EQCHECK_ROOT)/release_1_3/in/
+	$(PYTHON) tools/eqcheck/remove_port.py $(RELEASE_1_3)/berea_bf.v $(EQCHECK_ROOT)/release_1_3/in/final.v \
+		--port scan_out
+	cd $(EQCHECK_ROOT)/release_1_3 && $(EQCHECK_JOB) --golden in/reference_without_scan.v \
+		--boxes in/reference_without_scan.v.boxes --candidate in/final.v \
+		--constant scan_en=0 --constant test_mode=0
+	cd $(EQCHECK_ROOT)/release_1_3 && ( $(EQCHECK_RUN) ); status=$$?; \
+		echo "equivalence of the 1.3 netlist with the 1.4 RTL: exit $$status"; test $$status -eq 1
 
 # release 1.4: synthesis and reference of the patched sources
 PATCHED_SYNTH_DIR := build/eco/synth
@@ -203,3 +220,61 @@ MODE_GATE_SIM_OPTIONS = $(GATE_SIM_OPTIONS) -initreg random:$(1)
 
 # RTL mode tests take the same options, less the switch for cell timing
 MODE_RTL_SIM_OPTIONS ?= $(filter-out -nospecify,$(GATE_SIM_OPTIONS))
+
+# mutant 91 begin
+# mutant 91 against the release rtl, ring node alone
+MUTANT_91_PATCH ?= scripts/mutants/ring_assembly.patch
+MUTANT_91_DIR ?= $(EQCHECK_ROOT)/mutant_91
+MUTANT_91_OPTIONS = --top ring_node -G LANES=6 $(addprefix --lib ,$(SLOW_LIBS))
+MUTANT_91_COMMON = $(addprefix $(PATCHED_SOURCES)/rtl/,synchronizer.sv clock_gate.sv)
+
+# the two assembly registers differ after every header byte, so the proof runs through a witness: the
+# release ring node with the mutant's assembly register beside its own, and invariants that say where the
+# two agree. the checker proves both links and takes nothing in the hints on trust
+MUTANT_91_INVARIANTS = "word phase = witness:phase[1:0]" "word index = witness:byte_index[1:0]" \
+    "word served = witness:served" "word write = witness:write_packet" \
+    "word golden = witness:assembly[23:0]" "word mutant = witness:mutant_assembly[23:0]" \
+    "inv phase == 2'd3 | index == 2'd0" \
+    "inv phase != 2'd3 | index == 2'd0 | golden[23:16] == mutant[23:16]" \
+    "inv phase != 2'd3 | index[1] == 1'b0 | golden[15:8] == mutant[15:8]" \
+    "inv phase != 2'd3 | index != 2'd3 | golden == mutant" \
+    "inv phase != 2'd3 | index == 2'd0 | served == 1'b0 | write == 1'b1 | golden == mutant"
+
+.PHONY: equiv-mutant-91
+
+equiv-mutant-91: EQCHECK_BUDGET = 300
+equiv-mutant-91: eco-sources $(MUTANT_91_PATCH)
+	rm -rf $(MUTANT_91_DIR)
+	mkdir -p $(MUTANT_91_DIR)/in/witness $(MUTANT_91_DIR)/mutant $(MUTANT_91_DIR)/witness
+	cp -r $(PATCHED_SOURCES)/rtl $(MUTANT_91_DIR)/mutant/
+	patch -p1 -s -d $(MUTANT_91_DIR)/mutant < $(MUTANT_91_PATCH)
+	$(GATESYN) ref $(MUTANT_91_OPTIONS) -o $(MUTANT_91_DIR)/in/reference.v \
+		$(MUTANT_91_COMMON) $(PATCHED_SOURCES)/rtl/ring_node.sv > $(MUTANT_91_DIR)/reference.log 2>&1
+	$(GATESYN) $(MUTANT_91_OPTIONS) --threads 4 --same-polarity --registers keep --stages $(MUTANT_91_DIR)/stages \
+		-o $(MUTANT_91_DIR)/in/mutant.v $(MUTANT_91_COMMON) $(MUTANT_91_DIR)/mutant/rtl/ring_node.sv \
+		> $(MUTANT_91_DIR)/synth.log 2>&1
+
+	{ sed '/^endmodule/d' $(PATCHED_SOURCES)/rtl/ring_node.sv; echo '(* keep *) logic [23:0] mutant_assembly;'; \
+		awk '/^    always_ff/ { block = ""; inside = 1 } inside { block = block $$0 "\n" } \
+			inside && /^    end$$/ { inside = 0; if (block ~ /assembly <=/) printf "%s", block } \
+			/wire (data_byte|read_first) =/' $(MUTANT_91_DIR)/mutant/rtl/ring_node.sv \
+			| sed 's/\<\(assembly\|data_byte\|read_first\)\>/mutant_&/g'; \
+		echo endmodule; } > $(MUTANT_91_DIR)/witness/ring_node.sv
+	$(GATESYN) ref $(MUTANT_91_OPTIONS) -o $(MUTANT_91_DIR)/in/witness/witness.v \
+		$(MUTANT_91_COMMON) $(MUTANT_91_DIR)/witness/ring_node.sv > $(MUTANT_91_DIR)/witness.log 2>&1
+	printf '%s\n' "middle witness witness.v ring_node" "chain witness" "link A witness" $(MUTANT_91_INVARIANTS) \
+		"link witness B" $(MUTANT_91_INVARIANTS) "word netlist = B:assembly[23:0]" "map netlist = mutant" \
+		> $(MUTANT_91_DIR)/in/witness/hints.lec
+# registers that the netlist stores inverted, for want of a flip-flop with a set pin
+	awk -F'\t' '$$5 == "inverted" { n++; print "word inverted" n " = B:@q:" $$3; \
+		print "word source" n " = witness:" $$1; print "map inverted" n " = ~source" n }' \
+		$(MUTANT_91_DIR)/stages/ladder.txt >> $(MUTANT_91_DIR)/in/witness/hints.lec
+
+# from a ring reset, because from a state that no reset reaches (a byte index of 3 outside the data phase)
+# the mutant completes a word on a header byte
+	cd $(MUTANT_91_DIR) && $(EQCHECK_JOB) --golden in/reference.v --boxes in/reference.v.boxes \
+		--candidate in/mutant.v --top ring_node --hints in/witness
+	cd $(MUTANT_91_DIR) && sed -i 's/^mode: replace$$/mode: reset/' job.yaml \
+		&& printf '%s\n' 'reset: {ring_reset_n: 0}' 'reset_cycles: 1' >> job.yaml
+	cd $(MUTANT_91_DIR) && $(EQCHECK_RUN)
+# mutant 91 end
