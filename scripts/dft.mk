@@ -24,7 +24,7 @@ DFT_FILE_LIST = { echo "+define+FUNCTIONAL"; for model in $(DFT_MODELS); do echo
 
 # lines of the log that are shown
 SCAN_REPORT = /^chain  length/ { shown = 1 } shown
-RESET_REPORT = / ns |^checks|^at the end|^snap_ready/
+RESET_REPORT = / ns[: ]|^(both|core|ring) resets?: /
 
 # simulation and verdict
 DFT_SIMULATE = start=$$(date +%s.%N); status=0; \
@@ -51,11 +51,19 @@ scan-sim:
 	@$(call DFT_FILE_LIST,$(SCAN_RUN_DIR),tests/scan/scan_shift_tb.sv)
 	@$(call DFT_SIMULATE,$(SCAN_RUN_DIR),SCAN,+chain_lengths=$(SCAN_RUN_DIR)/lengths.hex,$(SCAN_REPORT),scan shift $(NETLIST))
 
+# spare registers that carry event bits in the netlist under test, as group[bit]=instance. release 1.4
+# made bit 4 from spares of the 1.3 layout. the list must match the netlist, so a netlist whose event
+# registers all have their own names takes an empty one
+RESET_SPARE_REGISTERS ?= events_pending[4]=spare_ring_node_5_reg events_held[4]=spare_ring_node_4_reg \
+  error[4]=spare_ring_node_3_reg
+
 reset-sim:
 	@test -n "$(NETLIST)" || { echo "usage: make reset-sim NETLIST=netlist.v"; exit 1; }
 	@test -n "$(SIM_EXE)" || { echo "SIM_EXE is not set"; exit 1; }
 	rm -rf $(RESET_RUN_DIR)
 	mkdir -p $(RESET_RUN_DIR)
 	cp $(NETLIST) $(RESET_RUN_DIR)/netlist.v
+	$(PYTHON) scripts/reset_probes.py $(RESET_RUN_DIR)/netlist.v -o $(RESET_RUN_DIR)/reset_probes.svh \
+	  $(foreach register,$(RESET_SPARE_REGISTERS),--spare '$(register)')
 	@$(call DFT_FILE_LIST,$(RESET_RUN_DIR),tests/reset/reset_x_tb.sv)
-	@$(call DFT_SIMULATE,$(RESET_RUN_DIR),RESET,,$(RESET_REPORT),four-state reset $(NETLIST))
+	@$(call DFT_SIMULATE,$(RESET_RUN_DIR),RESET,+incdir+$(RESET_RUN_DIR),$(RESET_REPORT),four-state reset $(NETLIST))
