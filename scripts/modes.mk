@@ -18,7 +18,8 @@ MODE_SEEDS ?= 1 2 3
 
 # each netlist runs in a folder named after its own folder and file
 MODE_RUN_DIR = $(MODE_DIR)/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))_$(basename $(notdir $(NETLIST)))
-HANDOVER_DIR := $(MODE_DIR)/handover
+HANDOVER_DIR ?= $(MODE_DIR)/handover
+HANDOVER_LIST ?= tb/bench.f
 
 MODE_REPORT = /^(scan|test_mode|gates watched|beams matched|CHECK FAILED|GATE PULSE|MODES PASS)|MODES FAIL/
 
@@ -53,11 +54,11 @@ mode-sim:
 	exit $$failed
 
 # RTL run with the clock gate assertions of the gate check bound in
-ring-handover-sim: tb/bench.f $(GATE_CHECK_FILES) $(MODE_RTL_BENCH)
+ring-handover-sim: $(HANDOVER_LIST) $(GATE_CHECK_FILES) $(MODE_RTL_BENCH)
 	@test -n "$(SIM_EXE)" || { echo "SIM_EXE is not set"; exit 1; }
 	rm -rf $(HANDOVER_DIR)
 	mkdir -p $(HANDOVER_DIR)
-	@{ grep -v 'berea_bf_tb.sv' tb/bench.f; for file in $(GATE_CHECK_FILES) $(MODE_RTL_BENCH); do echo "$$file"; done; } \
+	@{ grep -v 'berea_bf_tb.sv' $(HANDOVER_LIST); for file in $(GATE_CHECK_FILES) $(MODE_RTL_BENCH); do echo "$$file"; done; } \
 	  > $(HANDOVER_DIR)/files.f
 	@failed=0; \
 	for seed in $(MODE_SEEDS); do \
