@@ -147,15 +147,16 @@ $(PATCHED_SYNTH_DIR)/reference_without_scan.v: $$(PATCHED_DESIGN)
 # simulation
 # a run is one word of BENCH_RUNS, with commas in place of the blanks between its plusargs
 SIM_DIR := build/sim
+SIM_LIST ?= tb/bench.f
 
-sim: tb/bench.f
+sim: $(SIM_LIST)
 	@test -n "$(BENCH_RUNS)" || { echo "BENCH_RUNS names no run"; exit 1; }
 	mkdir -p $(SIM_DIR)
 	failed=0; \
 	for run in $(BENCH_RUNS); do \
 		name=$$(echo "$$run" | sed 's/^+//; s/,+/_/g' | tr -c 'A-Za-z0-9=_\n' '_'); \
 		plusargs=$$(echo "$$run" | tr ',' ' '); \
-		$(POPPY) sim -f tb/bench.f --top $(BENCH_TOP) --seed 1 $$plusargs +period_ns=$(BENCH_PERIOD) \
+		$(POPPY) sim -f $(SIM_LIST) --top $(BENCH_TOP) --seed 1 $$plusargs +period_ns=$(BENCH_PERIOD) \
 			> $(SIM_DIR)/$$name.log 2>&1; status=$$?; \
 		last=$$(grep -v '^\s*$$' $(SIM_DIR)/$$name.log | tail -1); \
 		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$name.log; then \
