@@ -292,7 +292,7 @@ FRAME_ERROR and BIN_ERROR follow the writer's errors above. FRAME_COUNT counts f
 
 SATURATED reports that the output stage clipped a result, so that software can see when its SHIFT setting is too small for the signal. The event is raised when the output stage stores a result with I or Q saturated in its FIFO, which is before the result is presented at the beam port and at most 16 results ahead of it. It travels to the ring node with the frame events, through the same handshake. When a saturated result is taken at the beam port, neither reset is asserted in the next 16 ``ring_clk`` cycles and SATURATED is not cleared after the result was stored, SATURATED is 1 from the 16th rising edge of ``ring_clk`` after that transfer, and a read of ERROR whose command byte is taken at or after that edge returns it. While no result with I or Q outside the range is stored, SATURATED stays 0. Clearing SATURATED does not affect the beam output. A saturated result stored after the clear takes effect sets it again. One that was already stored then, which can be any of the first 17 results taken after the clear, may not, because its event may have been counted before the clear.
 
-STALLED reports that the block held off a beat that the source offered while the engine was running. The source upstream delivers each frame at a fixed rate and holds only a few beats, so a beat that is held off is close to being lost, and this bit lets software see it. A beat is held off at a rising edge of ``clk`` at which ``snap_valid`` is 1 and ``snap_ready`` is 0. It counts when the core's enable (see `Enable and shift`_) was set through both ``clk`` cycles before that edge, and each such edge is one stall event. Within that rule every writer state counts alike: inside a frame, waiting after a core reset, waiting after a complete frame for a free half, and waiting after a marker error, with discards silent or not. This includes the edge after the beat that completes a frame, at which ``snap_ready`` already follows the waiting rule for the other half and is low if that half is full, and the one cycle in which ``snap_ready`` can be low after a marker error on the beat due as beat 1,023 (see `Writer states`_). A beat offered at an edge after any cycle in which the core's enable was clear is never counted: while the core sees ENABLE at 0 (a weight load between pings, or after a ring reset has cleared ENABLE), while WEIGHT_PENDING holds the enable back, and from the fall of ``rst_n`` through the core reset and its settle window until the core sets its enable again. The core sets its enable only when it is idle, and ``snap_ready`` can first rise at the edge after that, so a beat held off before ``snap_ready`` first rises after an enable is never counted, and a source that keeps offering beats while software reconfigures the block leaves STALLED at 0. A held-off beat changes nothing else: the beat is not taken, and the source offers it again.
+STALLED reports that the block held off a beat that the source offered while the engine was running. The source upstream delivers each frame at a fixed rate and holds only a few beats, so a beat that is held off is close to being lost, and this bit lets software see it. A beat is held off at a rising edge of ``clk`` at which ``snap_valid`` is 1 and ``snap_ready`` is 0. It counts when the core's enable (see `Enable and shift`_) was set through both ``clk`` cycles before that edge, and each such edge is one stall event. The rule does not depend on the writer's state, and whether discards are silent makes no difference. With the enable set, ``snap_ready`` is low in three cases: while the writer waits for the next half to be read, after a complete frame or after a marker error; at the edge after the beat that completes a frame, where ``snap_ready`` already follows the waiting rule for the other half and is low if that half is full; and for the one cycle after a marker error on the beat due as beat 1,023 (see `Writer states`_). Inside a frame ``snap_ready`` is high. A beat offered at an edge is not counted if the core's enable was clear in either of the two cycles before it. The enable is clear while the core sees ENABLE at 0 (a weight load between pings, or after a ring reset has cleared ENABLE), while WEIGHT_PENDING holds it back, and from the fall of ``rst_n`` through the core reset and its settle window until the core sets it again. The core sets its enable only when it is idle, and ``snap_ready`` can first rise at the edge after that, so a beat held off before ``snap_ready`` first rises after an enable is never counted, and a source that keeps offering beats while software reconfigures the block leaves STALLED at 0. A held-off beat changes nothing else: the beat is not taken, and the source offers it again.
 
 A stall event travels to the ring node with the frame events, through the same handshake, and follows the rules of SATURATED. When a beat is held off at an edge that counts, neither reset is asserted in the next 16 ``ring_clk`` cycles and STALLED is not cleared after that edge, STALLED is 1 from the 16th rising edge of ``ring_clk`` after that edge, and a read of ERROR whose command byte is taken at or after that edge returns it. While no beat is held off at an edge that counts, STALLED stays 0. A held-off beat after the clear takes effect sets it again. One held off shortly before the clear, within the round trip of the handshake, may not, because its event may have been counted before the clear.
 
