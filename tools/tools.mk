@@ -211,6 +211,9 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.08
 # clock trunks on Metal4 and Metal5, sourced by flow/before_global_route.tcl
 export CLOCK_TRUNK_ROUTING_TCL = $(CURDIR)/tools/clock_trunk_routing.tcl
 
+# layers of the nets that the metal-only ECO rewires, sourced by flow/spare_eco.tcl
+export ECO_NET_ROUTING_TCL = $(CURDIR)/tools/eco_net_routing.tcl
+
 # the routed-stage repairs of flow/eco.tcl leave every cell that they do not change where it stands
 export ECO_REPAIR_ARGS = -skip_cell_moves
 
