@@ -9,6 +9,9 @@ SPARE_ECO_ORFS = $(ORFS) FLOW_VARIANT=$(SPARE_ECO_VARIANT)
 # wires within this reach of a touched net's cells are held while the touched nets are routed
 export ECO_HOLD_REACH = 20
 
+# new nets and nets that lose their wires keep to Metal2 and Metal3
+export ECO_ROUTING_LAYERS = Metal2-Metal3
+
 $(SPARE_ECO_RESULTS)/6_1_fill.odb: $(RELEASE_1_3_DEF) \
     $(call stamp,flow/spare_eco.tcl flow/stall_edits.tcl flow/fastroute.tcl scripts/eco_nets.py)
 	$(PYTHON) scripts/eco_nets.py $(RELEASE_1_3)/berea_bf.v flow/stall_edits.tcl

@@ -253,18 +253,46 @@ foreach spare $::eco_spares {
   }
 }
 
-# only the nets whose pins changed lose their wires
+# a net that lost a pin loses its wires, since they still reach that pin; a net that only gained
+# pins keeps them, and the router adds the branches to the new pins
 set touched {}
+set cleared {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] } {
-    lappend touched $net
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+  set pins [net_pins $net]
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins } {
+    continue
+  }
+  lappend touched $net
+  set lost 0
+  if { [dict exists $pins_before $name] } {
+    foreach pin [dict get $pins_before $name] {
+      if { $pin ni $pins } {
+        set lost 1
+      }
     }
+  }
+  if { $lost && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    lappend cleared $name
   }
 }
 puts "eco: [llength $touched] nets with changed pins: [lsort [lmap net $touched {$net getName}]]"
+puts "eco: [llength $cleared] of them lost a pin and are routed anew: [lsort $cleared]"
+
+# the touched nets without wires keep to the layers that ECO_ROUTING_LAYERS names. a net that keeps
+# its wires is left free, since the router would route a net held below its wires anew, wires and all
+if { [env_var_exists_and_non_empty ECO_ROUTING_LAYERS] } {
+  set ::eco_net_layers $::env(ECO_ROUTING_LAYERS)
+  set ::eco_net_names {}
+  foreach net $touched {
+    if { [$net getWire] eq "NULL" } {
+      lappend ::eco_net_names [get_nets [$net getName]]
+    }
+  }
+  source $::env(ECO_NET_ROUTING_TCL)
+  puts "eco: [llength $::eco_net_names] nets without wires on $::eco_net_layers"
+}
 
 # every other wire within reach of the touched nets is held: its shapes become special wiring, which
 # the router treats as fixed, and its own wire is set aside and put back after routing
