@@ -207,7 +207,7 @@ The pattern repeats every eight ring cycles from edge 16. The buffers released a
 Events
 ------
 
-The core raises four events: a frame error, a bin error, a completed frame and a saturated result. Each sets a pending flag in the core side of the ring node. When no handshake is in progress the core copies the pending flags into held flags, clears them and raises the event request. The node acknowledges the request, sets the ERROR bits and counts the frame from the held flags, and the core drops the request. Events raised during a handshake wait in the pending flags for the next one, so each handshake can carry several events, and events of one kind that meet in one handshake count once.
+The core raises five events: a frame error, a bin error, a completed frame, a saturated result and, from release 1.4, a held-off beat. Each sets a pending flag in the core side of the ring node. When no handshake is in progress the core copies the pending flags into held flags, clears them and raises the event request. The node acknowledges the request, sets the ERROR bits and counts the frame from the held flags, and the core drops the request. Events raised during a handshake wait in the pending flags for the next one, so each handshake can carry several events, and events of one kind that meet in one handshake count once.
 
 A saturated result is stored at edge W (``shift, saturate and FIFO write`` in the pipeline table above). The saturation flag register is set at that edge and the pending flag at W + 1. In the worst case another event starts a handshake at W + 1, so the flag waits for that whole handshake. The table counts ring edges from the first ``ring_clk`` edge after that earlier request reaches the node's synchronizer, at most 8.695 + 8 ns after W + 1 with the 8 ns crossing bound. Edge 1 is therefore at most the second ring edge after W. A signal that reaches a synchronizer within 8 ns after a ring edge is caught one edge later (the late case).
 
@@ -235,6 +235,8 @@ A saturated result is stored at edge W (``shift, saturate and FIFO write`` in th
      - 11
 
 SATURATED is therefore set at most 12 ring edges after W. The result is taken at the beam port after W, so the bound of 16 ring edges after the transfer in the Berea-BF interface, Register ring, leaves four ring cycles. With no handshake in progress the flag reaches ERROR at most five ring edges after W.
+
+A held-off beat needs no register of its own. The stall term is formed at the snapshot port from ``snap_valid``, the writer's ``snap_ready`` register, the core enable and ``core_busy``, and it sets the pending flag at the same edge S that holds the beat off. The enable rises only while the core has no work, so ``core_busy`` is high at an edge where the enable is high exactly when the enable was also high at the edge before, which is the interface's two-cycle rule without a further register. From S + 1 the flag follows the table above, so STALLED is set at most 12 ring edges after S, against the interface's bound of 16. The testbench measures 12 over 32 trials behind another event's handshake (figure ``stalled_latency_ring_cycles``).
 
 Clocks, resets and modes
 ------------------------
@@ -776,7 +778,7 @@ Spares are sized by the state that a fix may touch, one cluster for each 100 reg
 
 Spare cells count the free registers and combinational spares, not the tie cells. A region's free combinational spares are seven for each cluster less those in use.
 
-Release 1.4 builds STALLED, bit 4 of ERROR, from 18 spares with metal only. Cluster 1 of the memory region, in channel M, forms the stall event from ``snap_valid``, ``snap_ready`` and the core's enable, and its buffer drives the event to the ring node. There, clusters 5 and 4 add bit 4 to the pending and held flags of the event handshake on ``clk``, and cluster 3, with two gates of cluster 4, holds ``error[4]`` on ``ring_clk`` with its set, clear and read-back terms. Every input that a function does not need keeps its tie, and a multiplexer input that must be 0 moves to the tie-low net of its cluster. The three registers keep their clock, scan enable and place on their chains. ``spare_ring_node_3_reg`` takes the ring's asynchronous reset, the core-side ``events_pending[4]`` is cleared through the AND-OR spare as the core's other flags are, and ``events_held[4]`` needs no reset. The tie cells of these clusters keep their places with fewer loads, and ``spare_ring_node_3_tiehi`` is left with none.
+Release 1.4 builds STALLED, bit 4 of ERROR, from 18 spares with metal only. Cluster 0 of the memory region, at the west end of channel M, forms the stall event from ``snap_valid``, ``snap_ready`` and the core's enable, and its buffer drives the event to the ring node. There, clusters 5 and 4 add bit 4 to the pending and held flags of the event handshake on ``clk``, and cluster 3, with two gates of cluster 4, holds ``error[4]`` on ``ring_clk`` with its set, clear and read-back terms. Every input that a function does not need keeps its tie, and a multiplexer input that must be 0 moves to the tie-low net of its cluster. The three registers keep their clock, scan enable and place on their chains. ``spare_ring_node_3_reg`` takes the ring's asynchronous reset, the core-side ``events_pending[4]`` is cleared through the AND-OR spare as the core's other flags are, and ``events_held[4]`` needs no reset. The tie cells of these clusters keep their places with fewer loads, and ``spare_ring_node_3_tiehi`` is left with none.
 
 .. list-table:: Spare cells in use
    :header-rows: 1
@@ -787,24 +789,24 @@ Release 1.4 builds STALLED, bit 4 of ERROR, from 18 spares with metal only. Clus
      - Cluster
      - Release
      - Function
-   * - ``spare_memory_1_nand2``
+   * - ``spare_memory_0_nand2``
      - memory
-     - 1
+     - 0
      - 1.4
      - core running (its enable set through two cycles), active low
-   * - ``spare_memory_1_nor2``
+   * - ``spare_memory_0_nor2``
      - memory
-     - 1
+     - 0
      - 1.4
      - ``snap_ready`` low while the core runs
-   * - ``spare_memory_1_a21oi``
+   * - ``spare_memory_0_a21oi``
      - memory
-     - 1
+     - 0
      - 1.4
      - stall event, a held-off beat with ``snap_valid`` at 1, active low (B1 stays tied low)
-   * - ``spare_memory_1_buf``
+   * - ``spare_memory_0_buf``
      - memory
-     - 1
+     - 0
      - 1.4
      - stall event buffered for the wire to the ring node
    * - ``spare_ring_node_5_nand2``

@@ -25,13 +25,13 @@ set ::eco_net_functions {
 # net each joins. nets that the start lacks are made here. a pin that is not named keeps its tie.
 # a multiplexer input that must be 0 moves to the cluster's tie-low net.
 set ::eco_spares {
-  {spare_memory_1_nand2 "core enable held two cycles, inverted"
+  {spare_memory_0_nand2 "core enable held two cycles, inverted"
     {A core_enable B core_busy Y stall_running_n}}
-  {spare_memory_1_nor2 "running and snap_ready low"
+  {spare_memory_0_nor2 "running and snap_ready low"
     {A stall_running_n B net4631 Y stall_held_off}}
-  {spare_memory_1_a21oi "held-off beat, inverted (B1 stays low)"
+  {spare_memory_0_a21oi "held-off beat, inverted (B1 stays low)"
     {A1 stall_held_off A2 net4576 Y stalled_n}}
-  {spare_memory_1_buf "drives the held-off beat to the ring node"
+  {spare_memory_0_buf "drives the held-off beat to the ring node"
     {A stalled_n X stalled_n_buffered}}
 
   {spare_ring_node_5_nand2 "pending stall kept while the handshake is busy, inverted"
