@@ -144,6 +144,37 @@ $(PATCHED_SYNTH_DIR)/reference_without_scan.v: $$(PATCHED_DESIGN)
 	$(GATESYN) ref $(REFERENCE_OPTIONS) --remove-port scan_out \
 		--findings $(PATCHED_SYNTH_DIR)/reference_without_scan.findings -o $@ $(PATCHED_RTL_FILES)
 
+# the patched bench's stall run at gate level: it must pass on the final netlist and fail a STALLED
+# check on the release 1.3 netlist, whose equivalence counterexample is no ERROR read
+STALL_GATE_DIR = build/eco/stall_gates
+STALL_GATE_RUN = +test=stalled +seed=2
+STALL_GATE_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+
+.PHONY: stall-gate-sim
+stall-gate-sim: $$(FINAL_NETLIST) $$(RELEASE_1_3_DEF) $$(PATCHED_DESIGN)
+	rm -rf $(STALL_GATE_DIR)
+	@status=0; \
+	for netlist in final:$(FINAL_NETLIST) release_1_3:$(RELEASE_1_3)/berea_bf.v; do \
+	  name=$${netlist%%:*}; dir=$(STALL_GATE_DIR)/$$name; mkdir -p $$dir; cp $${netlist#*:} $$dir/netlist.v; \
+	  { echo "+define+FUNCTIONAL"; for model in $(STALL_GATE_MODELS); do echo "-v $$model"; done; \
+	    echo "$$dir/netlist.v"; echo "$(PATCHED_SOURCES)/tb/berea_bf_tb.sv"; } > $$dir/files.f; \
+	  $(POPPY) $(GATE_SIM_OPTIONS) -f $$dir/files.f --top $(BENCH_TOP) $(STALL_GATE_RUN) +period_ns=$(BENCH_PERIOD) \
+	    > $$dir/sim.log 2>&1; \
+	  stalled=$$(grep -c '^CHECK FAILED.*STALLED' $$dir/sim.log); \
+	  echo "$$name netlist: $$(grep -v '^\s*$$' $$dir/sim.log | tail -1), $$stalled failed STALLED checks"; \
+	  if [ $$name = final ] && ! { grep -q '^BENCH PASS' $$dir/sim.log && ! grep -q 'BENCH FAIL' $$dir/sim.log; }; then \
+	    echo "FAIL  the stall run on the final netlist (log $$dir/sim.log)"; status=1; \
+	  elif [ $$name = release_1_3 ] && { [ $$stalled -eq 0 ] || ! grep -q 'BENCH FAIL' $$dir/sim.log; }; then \
+	    echo "FAIL  the stall run on the 1.3 netlist fails no STALLED check (log $$dir/sim.log)"; status=1; \
+	  else \
+	    echo "pass  the stall run on the $$name netlist"; \
+	  fi; \
+	done; \
+	exit $$status
+
 # simulation
 # a run is one word of BENCH_RUNS, with commas in place of the blanks between its plusargs
 SIM_DIR := build/sim
