@@ -44,7 +44,7 @@ check-sram-inputs: $(PATCHED_SYNTH_NETLIST)
 	$(PYTHON) scripts/check_sram_inputs.py $(PATCHED_SYNTH_NETLIST)
 
 ci: model-check lock-bench eco-gate-check eco-ring-handover-sim synth eco-synth check-sram-inputs place equiv-placed \
-  early check-floorplan final equiv-final equiv-release-1.3 equiv-mutant-91 ci-final-checks
+  early check-floorplan final equiv-final equiv-release-1.3 stall-gate-sim equiv-mutant-91 ci-final-checks
 
 # spare cells and the mode changes on the final layout and netlist
 .PHONY: ci-final-checks
@@ -56,7 +56,7 @@ ci-final-checks: final
 # every level to GDS, then the sign-off command and the project's own checks; every step runs,
 # and the rule fails at the end if any of them failed
 OWN_CHECKS = check-floorplan check-sram-inputs rules-report clock-report scan-sim reset-sim spare-check mode-sim \
-  eco-ring-handover-sim eco-gate-check equiv-final equiv-release-1.3 equiv-mutant-91 stall-paths
+  eco-ring-handover-sim eco-gate-check equiv-final equiv-release-1.3 equiv-mutant-91 stall-gate-sim stall-paths
 
 own-checks: final
 	@status=0; \
