@@ -3,11 +3,11 @@ Berea-BF integration notes
 
 Berea-BF is the sub-band beamformer of the sonar chip, delivered as one flat hard block, ``berea_bf``, in IHP SG13G2. The die is 2,079.755 x 1,485.54 um with a keep-out in its south-east corner for the chip's process monitor. The block runs on two asynchronous clocks (``clk`` at 115 MHz and ``ring_clk`` at 25 MHz) and contains ten SRAM macros and 25,247 standard cells, fill and decap cells not counted. The chip carries one instance. The ports and registers are defined in the Berea-BF interface, and the design in the Berea-BF specification.
 
-This is release 1.3, a new layout of release 1.2. Nothing changes at the ports, in the registers or in the function. The layout adds 36 clusters of spare cells for metal-only fixes (see `Spare cells`_), and its clock tree is rebuilt, which lowers the skew of ``clk`` at the slow corner from 0.381 ns in release 1.2 to 0.229 ns. Release 1.2 had lowered the power of release 1.1 with 35 more clock gates and without the product registers of the lanes, so it has 488 flip-flops fewer than release 1.1 and the last beam of a frame leaves one cycle earlier (16,401 cycles after its last beat, within the bound of the Berea-BF interface). The block power over the workload is 18.83 mW in release 1.2 and 19.28 mW in release 1.3. The sign-off power check puts 0.28 mW of the rise in the clock tree and 0.16 mW in the registers, the spare registers among them.
+This is release 1.4, which adds STALLED, bit 4 of the ERROR register, to release 1.3 in metal alone. STALLED reports a snapshot beat that the source offered while the engine was running and that the block held off (see `Register ring`_). The chip's base layers are made from release 1.3, so the new logic is built from 18 of the 288 spare cells of that layout (see `Spare cells`_). Every cell of release 1.3 stays the same cell in the same place, and the ports, pins, pin order, outline and the cells and sinks of the clock tree are those of release 1.3. Apart from STALLED, the registers and the function are those of release 1.3. The last beam of a frame leaves 16,401 cycles after its last beat, within the bound of the Berea-BF interface, and the block power over the workload is 19.28 mW, as in release 1.3. Release 1.3, a new layout of release 1.2, had added the 36 clusters of spare cells and rebuilt the clock tree.
 
-The new layout keeps the outline, pins and pin order of releases 1.1 and 1.2, which sign-off checks against a frame taken from the release 1.1 layout. The pin tables below are therefore unchanged, and the PINS sections of the final DEFs of runs L13, L20 and L25 are identical. Everything inside the outline is new, and with it the clock insertion delays, the scan chain lengths, the power and static drop, the port delays of the hand-off SDC and the timing models. A chip that placed release 1.2 keeps its floorplan and its wiring to the block, takes every view of `Views`_ anew and traces the scan chains again from the new netlist.
+Eight masks change: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. The base layers, Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of release 1.3. A chip that placed release 1.3 therefore keeps its floorplan, its wiring and supply connections to the block and the scan chains it traced, which keep their order and lengths. It takes the new ERROR bit into its software, and it takes anew the views that change with the new logic: the netlist, the timing models, the DEF and GDS, and the SPEF. The frozen check of the sign-off compared the final DEF of run L27 with the release 1.3 DEF, which the same run rebuilt, and found no change in the ports, pins, pin order, outline, base layers, clock tree, TopVia1 or TopMetal1. The pin tables below are therefore unchanged, and the PINS sections of the final DEFs of runs L13, L20, L25 and L27 are identical.
 
-Figures come from run L25 of the Runs record, the whole sign-off run of release 1.3 on a clean checkout of commit 6d34d9b, which gave SIGNOFF PASS with 30 checks and every own check of the project passed. `Figures`_ tells how to print the figures of these notes for a later run.
+Figures come from run L27 of the Runs record, the whole sign-off run of release 1.4 on a clean checkout of commit 91eff0f, which gave SIGNOFF PASS with 30 checks, the frozen check and the goals of the release among them, and every own check of the project passed. `Figures`_ tells how to print the figures of these notes for a later run.
 
 Views
 -----
@@ -51,10 +51,12 @@ Views
 
 A LEF view must leave the keep-out free of obstructions below TopMetal1 and must not obstruct the reserved Metal5 tracks, because the chip uses both.
 
+The views of release 1.4 have not yet been built and read back, so the hand-off figures of `Constraints`_ are those of release 1.3.
+
 Pins
 ----
 
-The 145 signal pins lie on the north, west and east edges, and the south edge has none. West and east pins are Metal3 shapes 0.72 x 0.20 um on a 2.52 um pitch, with centres at x = 0.36 um and x = 2,079.395 um. North pins are Metal4 shapes 0.20 x 0.72 um on a 2.40 um pitch, with centres at y = 1,485.18 um. Every pin shape touches the die edge, and no signal pin uses Metal5. Positions are pin centres in block coordinates, read from the PINS section of the final DEF of run L25. The order runs west to east on the north edge and south to north on the west and east edges.
+The 145 signal pins lie on the north, west and east edges, and the south edge has none. West and east pins are Metal3 shapes 0.72 x 0.20 um on a 2.52 um pitch, with centres at x = 0.36 um and x = 2,079.395 um. North pins are Metal4 shapes 0.20 x 0.72 um on a 2.40 um pitch, with centres at y = 1,485.18 um. Every pin shape touches the die edge, and no signal pin uses Metal5. Positions are pin centres in block coordinates, read from the PINS section of the final DEF of run L27. The order runs west to east on the north edge and south to north on the west and east edges.
 
 The ring pins sit above the ring node in the north-west pocket. The test, reset and clock group sits above the central gap of the macro rows (x = 863.44 to 923.44 um), with ``clk`` at x = 893.28 um, 0.16 um west of the gap centre. The west and east groups are centred on channel M (y = 617.04 to 868.50 um), and the east group lies more than 300 um above the keep-out.
 
@@ -236,14 +238,14 @@ The power pins ``VDD`` and ``VSS`` are the TopMetal1 straps of the block. They a
      - 37.8
      - 11.12 to 1,474.42
 
-The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the pads of the chip to the cell and macro supply pins. The chip grid and the block grid share it, because their drops add. The sign-off IR check of run L25 fed each net from ideal sources at its 54 TopMetal1 pin shapes, with instance powers from the workload run, 19.3 mW in the sign-off power check.
+The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the pads of the chip to the cell and macro supply pins. The chip grid and the block grid share it, because their drops add. The sign-off IR check of run L27 fed each net from ideal sources at its 54 TopMetal1 pin shapes, with instance powers from the workload run, 19.3 mW in the sign-off power check.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 22 28 40
 
    * - Rail
-     - Block drop, run L25
+     - Block drop, run L27
      - Left for the chip grid
      - Worst point
    * - ``VDD``
@@ -262,21 +264,21 @@ Reserved Metal5 tracks and metal fill
 
 One horizontal Metal5 track in four is reserved across the whole die for chip routes from the receive front-end to the pad ring. In block coordinates the Metal5 tracks have a pitch of 0.42 um from an offset of 0.42 um above the lower die edge, and every fourth track from the first is reserved. The reserved centre lines therefore lie at y = 0.42 + 1.68k um for k = 0 to 884. That is 885 tracks, the first at y = 0.42 um and the last on the north die edge at y = 1,485.54 um. The chip routes on them with wires up to 0.20 um wide, and they cross the keep-out too.
 
-The block keeps its Metal5 shapes 0.31 um from the centre line of each reserved track (half the chip wire and the kit spacing of 0.21 um). Shapes 0.39 um or wider that run alongside for 1 um or more keep 0.34 um, because the kit spacing for wide metal is 0.24 um. Between two reserved tracks this leaves a band of 1.00 um for a wide shape. The rule report of run L25 checked 59,945 block Metal5 shapes and found none inside these distances.
+The block keeps its Metal5 shapes 0.31 um from the centre line of each reserved track (half the chip wire and the kit spacing of 0.21 um). Shapes 0.39 um or wider that run alongside for 1 um or more keep 0.34 um, because the kit spacing for wide metal is 0.24 um. Between two reserved tracks this leaves a band of 1.00 um for a wide shape. The rule report of run L27 checked 59,961 block Metal5 shapes and found none inside these distances.
 
-The block GDS carries no metal fill and no no-fill markers. The GDS of run L25 has no shape on the kit's fill datatype (22) or no-fill datatype (23), and the sign-off of the block does not judge metal density. The fill of the chip covers the block in the same pass as the rest of the die, and it must keep clear of the reserved tracks by the same distances.
+The block GDS carries no metal fill and no no-fill markers. The GDS of run L27 has no shape on the kit's fill datatype (22) or no-fill datatype (23), and the sign-off of the block does not judge metal density. The fill of the chip covers the block in the same pass as the rest of the die, and it must keep clear of the reserved tracks by the same distances.
 
 Keep-out
 --------
 
-The keep-out is the south-east corner at x = 1,663.805 um or more and y = 371.385 um or less, 415.95 x 371.385 um, which is one fifth of the die width by one quarter of its height. It is meant for the process monitor of the chip. The table gives what the final DEF of run L25 holds inside it.
+The keep-out is the south-east corner at x = 1,663.805 um or more and y = 371.385 um or less, 415.95 x 371.385 um, which is one fifth of the die width by one quarter of its height. It is meant for the process monitor of the chip. The table gives what the final DEF of run L27 holds inside it.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 54
 
    * - Block content
-     - Inside the keep-out, run L25
+     - Inside the keep-out, run L27
    * - cells, including fill, decap and tie cells
      - none placed, and the rows end at its west edge
    * - signal and clock wiring, Metal1 to Metal5
@@ -314,9 +316,9 @@ Clocks
      - 0.417
      - 0.281
 
-The insertion delay is the mean arrival of the rising edge at the register clock pins after it passes the block pin. It comes from the sign-off clock check of run L25 in the ``func`` mode, at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and -40 C (fast). The registers behind the ports lie close to the mean. The 113 port registers of ``clk`` are within 0.103 ns of it at the slow corner and 0.055 ns at the fast corner, and the 18 port registers of ``ring_clk`` within 0.017 ns. Clock slew at the registers is at most 51.9 ps at the typical corner.
+The insertion delay is the mean arrival of the rising edge at the register clock pins after it passes the block pin. It comes from the sign-off clock check of run L27 in the ``func`` mode, at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and -40 C (fast). The registers behind the ports lie close to the mean. The 114 port registers of ``clk`` are within 0.103 ns of it at the slow corner and 0.055 ns at the fast corner, and the 18 port registers of ``ring_clk`` within 0.017 ns. The register of ``events_pending[4]`` (``spare_ring_node_5_reg``) is the port register that release 1.4 adds, because ``snap_valid`` reaches it through the stall term. Clock slew at the registers is at most 51.9 ps at the typical corner.
 
-The register arrivals of ``clk`` range from 1.827 to 2.056 ns at the slow corner without derates (the project's clock report on the extracted parasitics of run L25), against 1.838 to 2.218 ns in run L20 of release 1.2. The ten macro clock pins are taken early from the tree on purpose, because the macro inputs have a long hold time. In the same report they lead the registers that drive their inputs by 0.724 to 0.765 ns at the slow corner and 0.303 to 0.368 ns at the fast corner. The clock slew at the macro pins is not restated for this layout.
+The register arrivals of ``clk`` range from 1.827 to 2.056 ns at the slow corner without derates (the project's clock report on the extracted parasitics of run L27), as in run L25 of release 1.3. The ten macro clock pins are taken early from the tree on purpose, because the macro inputs have a long hold time. In the same report they lead the registers that drive their inputs by 0.724 to 0.765 ns at the slow corner and 0.303 to 0.368 ns at the fast corner. The clock slew at the macro pins is not restated for this layout.
 
 The block needs no phase relation between the two clocks. Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns, with a 5% derate on cells and nets.
 
@@ -325,7 +327,7 @@ Port timing
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. Minimum delays are zero. The maximum delays in the table are the budget outside the block. The constraints refer them to the clock arrival at one register clock pin, the one nearest the mean arrival of its clock, which a helper of the sign-off installation chooses for each layout. An input delay of 3.5 ns therefore lets the data reach the pin 3.5 ns after the clock edge reaches the registers of the block. An output delay of 4.0 ns keeps 4.0 ns for the path outside before the next such edge.
 
-Restated against the clock pin, the insertion delay of `Clocks`_ is added to an input delay and subtracted from an output delay. The last two columns do this with the insertion delays of run L25, and they move with each layout. The Berea-BF specification, Timing budgets, gives what the budgets leave inside the block.
+Restated against the clock pin, the insertion delay of `Clocks`_ is added to an input delay and subtracted from an output delay. The last two columns do this with the insertion delays of run L27, and they move with each layout. The Berea-BF specification, Timing budgets, gives what the budgets leave inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -415,10 +417,12 @@ Register ring
 
 The register ring is a byte-wide chain through the blocks of the chip on ``ring_clk``, with no flow control. The block takes a byte at each rising edge at which ``ring_in_valid`` is high and presents each byte on ``ring_out_valid`` and ``ring_out_data`` two edges later, changed only in a packet addressed to it (node address 8'h2A). A packet is 3 + 4N bytes, and the node serves reads and writes of eight 32-bit registers, which hold the ID, the enable, the shift amount, the status, the sticky errors, the frame count and the weight load. Weights are loaded through the ring between pings, at up to one word every four ring cycles. The packet format, the registers and the conditional writes are defined in the Berea-BF interface, Register ring.
 
+ERROR (address 0x04) holds five sticky bits: WRITE_REJECTED (bit 0), FRAME_ERROR (bit 1), BIN_ERROR (bit 2), SATURATED (bit 3) and STALLED (bit 4), which release 1.4 adds. A 1 written to a bit clears it, so a write of 1 to bit 4 alone (0x10) clears STALLED, and a write of all ones clears every bit, STALLED included. STALLED is set when ``snap_ready`` holds off a beat that ``snap_valid`` offers at a ``clk`` edge while the core's enable has been set through both cycles before that edge. The event travels to the ring node with the other core events, and software reads and clears STALLED as it does SATURATED. The Berea-BF interface, Registers, bounds the delay from that edge to STALLED at 16 ``ring_clk`` cycles, and the testbench of run L27 measured at most 12.
+
 Scan and test
 -------------
 
-There are nine scan chains, and each flop is on a chain of its own clock domain, so no lockup latches are needed. The chains are stitched by location after placement, so their lengths and order change with each layout and are traced from the delivered netlist. The lengths below were traced from the netlist of run L25, and all 3,100 scan flops are on a chain, the 36 spare registers of `Spare cells`_ among them. Release 1.3 was placed and stitched anew, so every length differs from release 1.2. Each scan port has a buffer at its pin.
+There are nine scan chains, and each flop is on a chain of its own clock domain, so no lockup latches are needed. The chains are stitched by location after placement, so their lengths and order change with each layout and are traced from the delivered netlist. The lengths below were traced from the netlist of run L27, and all 3,100 scan flops are on a chain, the 36 spare registers of `Spare cells`_ among them, three of which are in use. Release 1.4 moves no cell and keeps the stitching of release 1.3, so the chains have the order and lengths of release 1.3. Each scan port has a buffer at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -427,18 +431,18 @@ There are nine scan chains, and each flop is on a chain of its own clock domain,
    * - Chain
      - Ports
      - Clock
-     - Flops, run L25
+     - Flops, run L27
      - Spare registers among them
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk``
      - 350
-     - 4
+     - 4, one in use (``spare_ring_node_4_reg``)
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk``
      - 354
-     - 5
+     - 5, one in use (``spare_ring_node_5_reg``)
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
      - ``clk``
@@ -473,25 +477,25 @@ There are nine scan chains, and each flop is on a chain of its own clock domain,
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``ring_clk``
      - 308
-     - 4
+     - 4, one in use (``spare_ring_node_3_reg``)
 
 A tester shifts the chains as below. It is the sequence of the project's scan shift simulation.
 
 #. With both clocks stopped, hold ``rst_n`` and ``ring_rst_n`` high and set ``test_mode`` to 1. The reset synchronizers are then bypassed, and the reset ports act on the registers directly.
 #. Set ``scan_en`` to 1. The clock gates are forced on and the SRAM enables are held off, so shifting writes no macro.
-#. Run ``clk`` and ``ring_clk`` together from one tester clock at up to 20 MHz. Drive ``scan_in`` and read ``scan_out`` at the falling edge. A bit reaches ``scan_out`` after as many edges as its chain has flops, 354 for the longest chain of run L25.
+#. Run ``clk`` and ``ring_clk`` together from one tester clock at up to 20 MHz. Drive ``scan_in`` and read ``scan_out`` at the falling edge. A bit reaches ``scan_out`` after as many edges as its chain has flops, 354 for the longest chain of run L27.
 #. To return to functional operation, stop the clocks, set ``scan_en`` and ``test_mode`` to 0, and reset both domains as at power-up with the clocks running.
 
 ``scan_en`` and ``test_mode`` are not timed in either constraint mode. Each may also change while the clocks run, inside a high or a low phase of either clock, because each clock gate takes its enables only while its clock is low. A change must lie at least 3 ns away from a rising edge of either clock at the block pins, as the Berea-BF interface, Test modes, requires. A scan operation keeps no functional state. When ``scan_en`` falls, the macros are written at the next ``clk`` edge with the shifted values of the registers that drive their inputs, before any reset can act, because those registers reset synchronously. No weight or snapshot content survives. After a scan operation the test sequence therefore returns ``test_mode`` to 0, asserts both resets, and software loads every setting and weight again over the ring.
 
-The spare registers have their reset input tied inactive and their data input tied low. They start unknown after reset and load the tied value only at a functional clock edge. A chip-level unload of the reset state must therefore mask them, and test patterns count the faults of the spare cells as untestable, since their inputs are tied and the outputs of the combinational spares are open.
+The 33 free spare registers have their reset input tied inactive and their data input tied low. They start unknown after reset and load the tied value only at a functional clock edge. The three spare registers in use hold the state of STALLED and reset as the Berea-BF specification, Spare cells, gives. ``spare_ring_node_3_reg`` holds ``error[4]``, which is STALLED, and is cleared by ``ring_rst_n`` through the asynchronous reset of the ring node. ``spare_ring_node_5_reg`` holds ``events_pending[4]`` and is cleared at a ``clk`` edge during the core reset, as the other pending event bits are. ``spare_ring_node_4_reg`` holds ``events_held[4]``, which has no reset, like the other held event bits, and stays unknown until the core starts its first event handshake. A chip-level unload of the reset state must therefore mask the free spare registers and the five held event bits. Test patterns count the faults of the free spare cells as untestable, since their inputs are tied and the outputs of the free combinational spares are open. The spares in use are testable with the logic they joined, except at the inputs that stay on their tie cells.
 
-No constraint mode times a capture cycle (``scan_en`` low with ``test_mode`` high), and the project has generated no test patterns. In such a cycle the SRAM enables follow the logic, so a capture can write a macro. The project's scan shift simulation of the netlist of run L25 shifted a pattern through all nine chains and passed, as did the four-state reset simulation of the same netlist. Its mode-change simulation of the same netlist changed ``scan_en`` and ``test_mode`` inside high and low phases of both clocks while frames streamed, and the resets with ``test_mode`` high, with three seeds each. It found no short pulse at any of the 43 clock gates, and every beam checked against the model matched, before the shift and after the resets and the reload. In functional operation ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` follows the last flop of its chain and toggles.
+No constraint mode times a capture cycle (``scan_en`` low with ``test_mode`` high), and the project has generated no test patterns. In such a cycle the SRAM enables follow the logic, so a capture can write a macro. The project's scan shift simulation of the netlist of run L27 shifted a pattern through all nine chains and passed, as did the four-state reset simulation of the same netlist, which checks the five pending event bits, the five ERROR bits and a read of ERROR after each reset. Its mode-change simulation of the same netlist changed ``scan_en`` and ``test_mode`` inside high and low phases of both clocks while frames streamed, and the resets with ``test_mode`` high, with three seeds each. It found no short pulse at any of the 43 clock gates, and every beam checked against the model matched, before the shift and after the resets and the reload. In functional operation ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` follows the last flop of its chain and toggles.
 
 SRAM test pins
 --------------
 
-The BIST port of each SRAM macro is tied off inside the block and is not brought to a pin. ``A_BIST_EN`` is low, so each macro always runs from its functional port. In the netlist of run L25 each tied pin has a tie cell of its own, 223 on each snapshot macro and 111 on each weight macro, 1,558 in all.
+The BIST port of each SRAM macro is tied off inside the block and is not brought to a pin. ``A_BIST_EN`` is low, so each macro always runs from its functional port. In the netlist of run L27 each tied pin has a tie cell of its own, 223 on each snapshot macro and 111 on each weight macro, 1,558 in all.
 
 .. list-table::
    :header-rows: 1
@@ -524,20 +528,23 @@ A chip memory test therefore cannot reach the macros through their BIST port. Th
 Spare cells
 -----------
 
-The block carries 36 clusters of spare cells, which are its capacity for fixes in metal alone once the chip's base layers are made. Each cluster holds one scan flop with reset (``sg13g2_sdfrbpq_1``), seven combinational spares (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_4``), and one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` cell that tie every input of the cluster. The outputs of the combinational spares are left open. Cells are named by region, cluster and kind (``spare_lane0_0_reg`` is the register of cluster 0 of lane 0), and repair sized one spare register up to ``sg13g2_sdfrbpq_2`` (``spare_memory_4_reg`` in run L25). The table gives the population of the final layout of run L25 by region, as the project's spare check lists it pin by pin. It equals the table of the Berea-BF specification, Spare cells.
+The block carries 36 clusters of spare cells, which are its capacity for fixes in metal alone once the chip's base layers are made. Each cluster holds one scan flop with reset (``sg13g2_sdfrbpq_1``), seven combinational spares (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_4``), and one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` cell that tie every input of the cluster. The outputs of the free combinational spares are left open. Cells are named by region, cluster and kind (``spare_lane0_0_reg`` is the register of cluster 0 of lane 0), and repair sized one spare register up to ``sg13g2_sdfrbpq_2`` (``spare_memory_4_reg``, which is still free).
+
+Release 1.4 took 18 of the 288 spare cells for STALLED, from four clusters, and 270 remain free: 33 registers and 237 combinational spares. The table gives the free spares of the final layout of run L27 by region, as the project's spare check lists them pin by pin. It equals the table Spare cells by region of the Berea-BF specification. Every tie cell is counted, since a tie cell stays in place when its loads are taken. Free spare cells count the free registers and combinational spares, not the tie cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 9 9 9 11 9 9
+   :widths: 13 25 8 9 9 10 8 9 9
 
    * - Region
      - Place
      - Clusters
-     - Registers on ``clk``
-     - Registers on ``ring_clk``
-     - Combinational spares
+     - Free registers on ``clk``
+     - Free registers on ``ring_clk``
+     - Free combinational spares
      - Tie cells
-     - Spare cells
+     - Free spare cells
+     - Spare cells in use
    * - ``lane0``
      - channel N, in front of the weight macro of lane 0
      - 3
@@ -546,6 +553,7 @@ The block carries 36 clusters of spare cells, which are its capacity for fixes i
      - 21
      - 6
      - 24
+     - 0
    * - ``lane1``
      - channel N, in front of the weight macro of lane 1
      - 3
@@ -554,6 +562,7 @@ The block carries 36 clusters of spare cells, which are its capacity for fixes i
      - 21
      - 6
      - 24
+     - 0
    * - ``lane2``
      - channel N, in front of the weight macro of lane 2
      - 3
@@ -562,6 +571,7 @@ The block carries 36 clusters of spare cells, which are its capacity for fixes i
      - 21
      - 6
      - 24
+     - 0
    * - ``lane3``
      - channel S, in front of the weight macro of lane 3
      - 3
@@ -570,6 +580,7 @@ The block carries 36 clusters of spare cells, which are its capacity for fixes i
      - 21
      - 6
      - 24
+     - 0
    * - ``lane4``
      - channel S, in front of the weight macro of lane 4
      - 3
@@ -578,6 +589,7 @@ The block carries 36 clusters of spare cells, which are its capacity for fixes i
      - 21
      - 6
      - 24
+     - 0
    * - ``lane5``
      - channel S, in front of the weight macro of lane 5
      - 3
@@ -586,14 +598,16 @@ The block carries 36 clusters of spare cells, which are its capacity for fixes i
      - 21
      - 6
      - 24
+     - 0
    * - ``memory``
      - channel M between the snapshot rows (writer and reader)
      - 5
      - 5
      - 0
-     - 35
+     - 31
      - 10
-     - 40
+     - 36
+     - 4
    * - ``output``
      - strip east of the snapshot rows, beside the beam pins
      - 7
@@ -602,36 +616,66 @@ The block carries 36 clusters of spare cells, which are its capacity for fixes i
      - 49
      - 14
      - 56
+     - 0
    * - ``ring_node``
      - west end of channel N above the pocket west of row 1, below the ring pins
      - 6
-     - 2
-     - 4
-     - 42
+     - 0
+     - 3
+     - 31
      - 12
-     - 48
+     - 34
+     - 14
    * - total
-     - 
+     -
      - 36
-     - 32
-     - 4
-     - 252
+     - 30
+     - 3
+     - 237
      - 72
-     - 288
+     - 270
+     - 18
 
-By type the block holds 36 spare registers, 36 cells of each of the seven combinational kinds and 36 of each tie cell, which makes 288 spare cells and 72 tie cells. Spare cells count the registers and the combinational spares, not the tie cells.
+By kind, the free combinational spares are 32 NAND, 34 NOR, 35 inverter, 33 AND-OR, 35 XOR, 33 multiplexer and 35 buffer cells. The ring node strip has no free register on ``clk`` left, and its three free registers are on ``ring_clk``. A later fix there that needs a register on ``clk`` must take one from another region.
+
+The clusters in use are listed below. The Berea-BF specification, Spare cells in use, gives the function of each of the 18 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 34 26
+
+   * - Cluster
+     - Spares in use
+     - Function
+     - Still free in the cluster
+   * - ``memory_0``
+     - NAND, NOR, AND-OR, buffer
+     - the stall term, and the buffer that drives it to the ring node strip
+     - register, inverter, XOR, multiplexer
+   * - ``ring_node_5``
+     - register on ``clk``, NAND, AND-OR, multiplexer
+     - ``events_pending[4]`` and the no-pending term of the event start
+     - inverter, NOR, XOR, buffer
+   * - ``ring_node_4``
+     - register on ``clk``, multiplexer, NAND, NOR
+     - ``events_held[4]``, the clear of STALLED by a write of ERROR, and STALLED in an ERROR read
+     - inverter, AND-OR, XOR, buffer
+   * - ``ring_node_3``
+     - register on ``ring_clk``, multiplexer, AND-OR, inverter, NAND, XOR
+     - ``error[4]``, which is STALLED, with its set and next-state terms, and bit 4 of the forwarded read byte
+     - NOR, buffer
 
 A fix must keep these rules.
 
 - A spare register keeps its scan connection. It stays on its chain, with its scan input, scan enable and clock as stitched, and a fix cuts only its data input from the tie cell and joins it to the new logic.
 - A core fix that needs a reset takes the synchronized reset into its data term through the cluster's ``sg13g2_a21oi_1`` and leaves the register's reset input tied, because the core's only asynchronous reset net runs to a few registers far from most clusters. In the ring node the asynchronous reset tree runs within about 65 um of every cluster, and a fix there may join it.
 - A fix in a unit behind a clock gate clocks its register on the ungated clock and holds its value through the cluster's multiplexer.
-- A fix that uses spares takes them out of the table of the Berea-BF specification, Spare cells, and out of the project's spare check in the same change.
+- A fix that uses spares adds them to the table Spare cells in use of the Berea-BF specification and takes them out of its table Spare cells by region in the same change. The project's spare check reads both tables, and a spare that has left its ties without an entry in use fails it.
 
 Constraints
 -----------
 
-The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. Read into the timer with the routed netlist and SPEF, the SDC of release 1.3 (release run L26) gave the same port slacks as the project's constraints within 0.1 ps over 253 ``func`` and 282 ``shift`` port slacks at every corner (the hand-off check allows 2 ps).
+The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. Read into the timer with the routed netlist and SPEF, the SDC of release 1.3 (release run L26) gave the same port slacks as the project's constraints within 0.1 ps over 253 ``func`` and 282 ``shift`` port slacks at every corner (the hand-off check allows 2 ps). The hand-off check has not yet been run on release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -652,9 +696,9 @@ The 8 ns bounds ignore clock latency. Every path between the clocks ends at a sy
 Figures
 -------
 
-``scripts/integration_figures.py`` prints the figures of these notes under the same headings. It reads a layout run's folder (``final/`` and ``routed/``), the sign-off run's folder (``report.json`` and the IR logs) and, with ``--rules``, the layout rule report. It also reads the constraint files and the flow settings of the checkout. With ``--rst`` it prints the pin tables as list tables. For a build from a clean checkout it runs as::
+``scripts/integration_figures.py`` prints the figures of these notes under the same headings. It reads a layout run's folder (``final/`` and ``routed/``), the sign-off run's folder (``report.json`` and the IR logs) and, with ``--rules``, the layout rule report. It also reads the constraint files and the flow settings of the checkout. With ``--rst`` it prints the pin tables as list tables. Release 1.4 signs off into ``build/signoff/berea_bf_1_4``, so for a build from a clean checkout it runs as::
 
-    python3 scripts/integration_figures.py build/flow build/signoff/berea_bf \
+    python3 scripts/integration_figures.py build/flow build/signoff/berea_bf_1_4 \
       --rules build/rules/report/rules_report.txt --rst
 
-The figures of run L25 were printed from the folders of that run in the same way, in about 5 seconds. The script warns when the sign-off run read a DEF other than that of the layout run. It also prints the reports in ``routed/`` when the layout folder has them, and these must come from the same layout. It does not print the cell count of the opening paragraph, the arrival range and macro clock lead of `Clocks`_, which come from the clock report in ``build/rules/clock``, the spare cells of `Spare cells`_, which come from the spare check in ``build/spares``, the spare registers of each chain, counted in the chain list of the scan shift simulation in ``build/dft/scan``, or the figures of the hand-off check.
+The figures of run L27 were printed in this way from its checkout, in about 15 seconds, and the script found that the sign-off run had read the DEF of the layout run. It warns when the two differ. It also prints the reports in ``routed/`` when the layout folder has them, and these must come from the same layout. The layout folder of run L27 has none. The script does not print the cell count of the opening paragraph, the arrival range and macro clock lead of `Clocks`_, which come from the clock report in ``build/rules/clock``, the spare cells of `Spare cells`_, which come from the spare check in ``build/spares``, the spare registers of each chain, counted in the chain list of the scan shift simulation in ``build/dft/scan``, or the figures of the hand-off check. The frozen check, the goals and the STALLED delay of the testbench are read from ``report.json`` of the sign-off run, and the added port register from the timing audit of its ``func`` mode.

@@ -3,7 +3,7 @@ Berea-BF specification
 
 Berea-BF is the sub-band beamformer of a forward-looking multibeam sonar. It forms 48 receive beams in each of four sub-bands from a 32-element line array. A frame of 64 frequency bins arrives every 256 us (29,440 cycles of the 115 MHz core clock). The block writes it into a ping-pong corner-turn buffer, reads it back bin by bin and multiplies it against stored weights in six complex multiply-accumulate lanes. Each result is rounded, shifted, saturated to 16-bit I/Q and sent on the beam output with its beam and bin tags. A register-ring node on its own 25 MHz clock holds the configuration and status and loads the weights between pings.
 
-The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 25,247 standard cells after routing in release 1.3 (run L25), against 24,878 in release 1.2 (run L20) and 26,103 in release 1.1 (run L13). Each count takes every component of the final DEF except the macros and the fill and decap cells, so it includes the tie cells and the antenna diodes, and in release 1.3 the 288 spare cells and their 72 tie cells. The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
+The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 25,247 standard cells after routing in releases 1.3 (run L25) and 1.4 (run L27), which changes only metal, against 24,878 in release 1.2 (run L20) and 26,103 in release 1.1 (run L13). Each count takes every component of the final DEF except the macros and the fill and decap cells, so it includes the tie cells and the antenna diodes, and in release 1.3 the 288 spare cells and their 72 tie cells. The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
 
 Units
 -----
@@ -291,7 +291,7 @@ Each path between ``clk`` and ``ring_clk`` ends at a synchronizer first stage or
      - core to ring
      - two-stage synchronizer
      - the core holds it until the request falls
-   * - error events, frame completions and saturated results
+   * - error events, frame completions, saturated results and held-off beats
      - core to ring
      - pending flags sent by a four-phase handshake and cleared when acknowledged
      - the core holds the flags of a request until the acknowledge rises
@@ -652,6 +652,13 @@ Release 1.3 in the layout
 -------------------------
 
 Release 1.3 is a new layout of the release 1.2 netlist on the same outline and pins, made by the same flow scripts with two changes. The spare clusters of `Spare cells`_ are created after the first global placement and stitched into the scan chains with the other flops, so the chains carry 3,100 flops, 36 of them spare registers. The clock tree is rebuilt as `Clock tree`_ describes, with the tree builder bounded to 0.08 ns and the gated branches moved and hung again to bring their registers near the clock mean. The spares come after the floorplan, so the starting utilization of run L25 stays at the 50.9% of release 1.2 (355,160 um2 of cells with scan flops, 23,979 um2 of padding and 1,078,729 um2 of macros over 2,866,332 um2), and the floorplan check still lists it as an open item. The final layout of run L25 has 25,247 standard cells against 24,878 in run L20, which is 360 spare and tie cells and 9 other cells more.
+
+Release 1.4 in the layout
+-------------------------
+
+Release 1.4 adds STALLED to the release 1.3 layout with metal only. Every cell of release 1.3 stays the same cell in the same place, and the 18 spares of the table Spare cells in use (see `Spare cells`_) take the new function. The stall term stands in cluster 0 of channel M, the cluster nearest the logic that it joins: summed over its four inputs (the core enable, ``core_busy``, the writer's ``snap_ready`` register and the input buffer of ``snap_valid``), the nearest cell of each input lies 990 um away, against 1,167 um for cluster 1. Its buffer drives the one long wire, 970 um to cluster 5 of the ring node strip, which holds ``events_pending[4]`` and the no-pending term of the event start beside the core side of the handshake. ``events_held[4]`` takes cluster 4, since cluster 5 has no second register, and ``error[4]`` takes cluster 3, the nearest cluster with a register on ``ring_clk``, with two gates of cluster 4, which lies nearer the ERROR write and read terms.
+
+The change joins 14 nets of the release 1.3 netlist and moves two pins: the no-pending input of the event start and the data input of ``forward_data[4]``. The stage routes only the 41 nets whose pins changed. The ten that lost a pin (eight tie nets and the two nets whose pins moved) lose their wires, and they and the 15 new nets keep to Metal2 and Metal3. The 16 nets that only gained pins keep their wires, and the router adds the new branches, partly on Metal4 and Metal5, since a net held to lower layers than its wires is routed anew, wires and all. Every other wire near the change is held as fixed wiring while the router works, except the wires that cross a used spare, which the router must be free to move to reach the spare's pins. Of those, one moved (``u_ring_node.weight_word[4]``, over ``spare_ring_node_4_mux2``), and no clock net moved. The masks of Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 change; the base layers, Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 do not. The Runs record gives the ECO's figures.
 
 Spare cells
 -----------

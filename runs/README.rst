@@ -396,6 +396,36 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 404,326
      - `release 1.3`_
 
+   * - K1 to K6
+     - release 1.4, trials of the metal-only ECO stage on the rebuilt 1.3 database (K6 is the release layout, DEF md5 3f81a70c): no cell added, removed, resized or moved in any; 41 nets rewired by the edits and one neighbour moved
+     - +1.33 (stage)
+     - 0
+     - +0.191 / +0.094 (stage)
+     -
+     - 0
+     - 404,326
+     - `release 1.4`_
+
+   * - S1
+     - release 1.4, sign-off groups logic, layout and timing on the K2 layout: all pass but crossings (entry for the held bit added)
+     - +1.28
+     - 0
+     - +0.258 / +0.079
+     -
+     - 0
+     - 404,326
+     - `release 1.4`_
+
+   * - L27
+     - release 1.4, whole sign-off run of commit 91eff0f: SIGNOFF PASS with 30 checks and every own check, 19.28 mW, 42 nets rerouted, 8 masks changed
+     - +1.28
+     - 0
+     - +0.248 / +0.079
+     - 0
+     - 0
+     - 404,326
+     - `release 1.4`_
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst
@@ -408,6 +438,7 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
 .. _release 1.2: release_1_2.rst
 .. _extra rules: extra_rules.rst
 .. _release 1.3: release_1_3.rst
+.. _release 1.4: release_1_4.rst
 
 The mutation check of the testbench is recorded apart, in `mutants`_, the power of release 1.1 by unit, class, clock gate and tree level, from run L13, in `power 1.1`_, and the glitch power of both releases, from timed simulations, in `glitch 1.2`_.
 

@@ -115,3 +115,43 @@ Release 1.3 keeps the RTL and the bench of release 1.2, so its sign-off draw is 
 The release run L26 of the same layout drew again: 28 of 30 and 18 of 20 caught, with mutants 7 and 10 set aside by the command's rule and redrawn. Its four survivors, 14 (lane 2's gate test enable inverted), 21, 91 and 108 (lane 1's ``input_valid`` stuck at 1), are all survivors of the release 1.2 draws above, with the same verdicts: on the same RTL, the extended gate check of the release 1.2 runs above failed on 14, 21 and 108, and 91 rests on reasoning and simulation as in release 1.0. The draw changes from run to run on the same sources, so each release run's survivors are listed here.
 
 Since release 1.3, ``make mode-sim`` raises ``scan_en`` and ``test_mode`` in a simulation of the final netlist, so the gates' test enables are no longer checked only while low. The gate check itself still runs on the RTL with both held at 0.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the ring node and the top (STALLED) and the bench, so its draws are of the patched sources in ``build/eco/src``. The first sign-off draw on them, while the bench was written, caught 28 of 30 and 18 of 20, with mutants 7 and 10 set aside by the command's rule and 103 found equivalent. It left 14, 21, 91 and 108, the survivors of the release 1.3 release run, and drew no mutant in the new stall logic, so the bench's STALLED checks were also run against hand-made faults: the 1.3 RTL, a stall term without the enable history, without ``snap_ready`` or without ``snap_valid``, and a clear that wins over a set in the same cycle each fail runs of the patched bench.
+
+The power-only survivors keep their gate-check verdicts on the 1.4 sources and bench. Each of 14, 21, 108 and 111 was made in a copy of the patched RTL (108 applied where the lane reads ``input_valid``, as the sign-off netlist does), and ``make gate-check`` with the copy's file list and the twelve runs of the 1.4 bench failed on each, while an unmutated copy passed all twelve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 38
+
+   * - Mutant
+     - Change
+     - Runs failed
+     - First failure (``workload``)
+   * - 14
+     - lane 2's gate test enable inverted
+     - 12 of 12
+     - lane 2's lane gate opened at an edge whose loads gave enable 0
+   * - 21
+     - ``u_reader.active`` stuck at 1 in the weight read term
+     - 11 of 12
+     - weight read 1 where the sequencer state of the cycle before gave 0
+   * - 108
+     - lane 1's ``input_valid`` stuck at 1
+     - 12 of 12
+     - lane 1's lane gate opened at an edge whose loads gave enable 0
+   * - 111
+     - lane 5's ``memory_read`` stuck at 1 in the ``weight_loading`` term
+     - 11 of 12
+     - lane 5's weight gate opened at an edge whose loads gave enable 0
+
+Every run of every copy still ended with BENCH PASS, so the failures are the gate checkers' alone. ``ring_access`` passes 21 and 111 because it starts no group, so no weight is read.
+
+Mutant 91 (``phase == PHASE_DATA`` stuck at 1 in the ring node's byte assembly, line 109 of the 1.4 ``ring_node.sv``) is now proved equivalent to the RTL at the ring node's ports, from a ring reset, by the project's equivalence checker (``make equiv-mutant-91``, in CI)::
+
+    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free (not paired one to one), assuming the run starts from a reset, no tick of any clock counted: ring_reset_n=0; control_rule: off (glitches on clocks and resets are not looked for)
+
+The two assembly registers differ after every header byte, so no pairing of registers exists. The job passes through a witness design, the release ring node with the mutant's assembly register kept beside its own, and invariants that say when the two registers hold the same bytes: the byte index is 0 outside the data phase, once byte k of a word has arrived the top k bytes agree, all 24 bits agree at byte 3, and all agree after byte 0 of a served read. The checker proves each link, and with the first invariant removed the job ended without a proof (exit 2). From a state that no reset reaches (a byte index of 3 outside the data phase) the mutant does complete a word on a header byte, which is why the job starts from a ring reset. The same job ends not equivalent on two mutants that change a port, ``phase == PHASE_DATA`` stuck at 0 and read bytes 1 to 3 taken from the wrong assembly byte (``ring_out_data[0]`` differs in both). The proof covers the ring node alone with ``LANES`` = 6 and the node address that the top passes, which is enough because the node is instantiated once and nothing else changes. It does not cover glitches, the crossings or scan, and the 1.3 sources were not run. Before release 1.4 the verdict on 91 rested on reasoning and simulation, which this proof replaces.

@@ -17,6 +17,25 @@ berea_bf,setup_slack_ns,1.27511
 berea_bf,synth_cells,20077
 berea_bf,timed_endpoints,13286
 berea_bf,wire_length_um,1.67055e+06
+berea_bf_1_4,bench_frame_cycles,16384
+berea_bf_1_4,bench_frame_latency_cycles,16401
+berea_bf_1_4,bench_saturated_latency_ring_cycles,12
+berea_bf_1_4,bench_stalled_latency_ring_cycles,12
+berea_bf_1_4,bench_workload_end_ns,1.72983e+06
+berea_bf_1_4,bench_workload_start_ns,496448
+berea_bf_1_4,cell_area_um2,404326
+berea_bf_1_4,core_area_um2,3.01232e+06
+berea_bf_1_4,die_area_um2,3.08956e+06
+berea_bf_1_4,excepted_endpoints,523
+berea_bf_1_4,exceptions,17
+berea_bf_1_4,hold_slack_ns,0.079393
+berea_bf_1_4,max_delays_ns,8
+berea_bf_1_4,period_ns,8.695
+berea_bf_1_4,power_mw,19.2777
+berea_bf_1_4,setup_slack_ns,1.27511
+berea_bf_1_4,synth_cells,20120
+berea_bf_1_4,timed_endpoints,13294
+berea_bf_1_4,wire_length_um,1.67419e+06
 berea_bf_eco,bench_frame_cycles,16384
 berea_bf_eco,bench_frame_latency_cycles,16402
 berea_bf_eco,bench_saturated_latency_ring_cycles,12
