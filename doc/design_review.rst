@@ -1,7 +1,7 @@
 Berea-BF design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. H1 to H18 are the cases that the release 1.3 change (spare cells, the rebuilt clock tree and the mode-change tests) was tried against. H1 to H9 were listed with the change, and H10 to H18 come from a review by an engineer who did not write it, who also tried H1 to H9 on the routed candidate T2. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. H1 to H18 are the cases that the release 1.3 change (spare cells, the rebuilt clock tree and the mode-change tests) was tried against. H1 to H9 were listed with the change, and H10 to H18 come from a review by an engineer who did not write it, who also tried H1 to H9 on the routed candidate T2. I1 to I21 are the cases that the release 1.4 change (STALLED, bit 4 of ERROR, built from spare cells with metal only) was tried against by a reviewer who did not write it, on the final layout of DEF md5 3f81a70c, and their covers also name the runs ``stalled`` and ``stalled_resets`` of the patched testbench, make targets of the project and the review's own runs. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +352,108 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - minor
      - The 15 other registers are the core's settings copies and the reset synchronizers, served by the nearest region. One tie cell of each polarity keeps each tie at the kit's fanout limit of 8.
      - the spare check (tie loads)
+   * - I1
+     - The source keeps offering the next frame start while software clears ENABLE, reloads the weights and writes ENABLE again right after the last word, so that WEIGHT_PENDING may still hold the enable back from the core. A beat held off during the reload would set STALLED although the engine was stopped.
+     - moderate
+     - None. The core's enable is clear from the moment the core sees ENABLE at 0 until it is idle with ENABLE seen high and WEIGHT_PENDING low, and ``snap_ready`` first rises one edge later, so no beat held off across the reload counts. In the run the STATUS read just after the ENABLE write already returned WEIGHT_PENDING at 0, so the hold-back itself was not seen.
+     - ``stalled`` (reload with the source running, no held-off beat counted across it). The hold-back by WEIGHT_PENDING is not covered.
+   * - I2
+     - ``ring_rst_n`` falls while the source is held off and STALLED is set. ENABLE returns to 0 at once, but the core sees it through its synchronizer, so beats held off in the next few ``clk`` cycles still meet a set enable and raise events while the node is in reset or in its settle window.
+     - moderate
+     - None. Such events may or may not be counted (Berea-BF interface, Resets), the first ERROR read after the reset returns STALLED at 0 unless one of them was counted, and beats held off once the core's enable has cleared never count.
+     - ``stalled_resets`` (ring reset with beats held off and the first ERROR read after it, 200 ring cycles with ENABLE at 0 and the frame start offered, both resets together)
+   * - I3
+     - ``rst_n`` falls in mid-frame and the source goes on offering beats through the reset, the settle window and the wait for the core's enable. ``snap_ready`` falls at once, but ``core_enable`` and ``core_busy`` clear only at the edge at which the synchronized reset acts, so the stall term is high at one or two edges after the fall.
+     - serious
+     - None. The pending flag can take the term at those edges, but an event start needs ``core_settled``, which falls at once with the asynchronous branch of the reset, and the synchronous reset clears the flag before ``core_settled`` returns. After the reset the enable stays clear until the core sets it, and ``snap_ready`` first rises an edge later. A pulse of 6 ns across one ``clk`` edge set the pending flag at one edge and cleared it at the next, and STALLED stayed 0.
+     - ``stalled_resets`` (49 beats held off from the fall of ``rst_n`` to the first high ``snap_ready``, none counted, and STALLED kept through a core reset), and the review's pulse run on the patched RTL
+   * - I4
+     - A pulse of 1 to 3 ns on ``rst_n`` falls and rises between two rising edges of ``clk`` in mid-frame. The sampling stage of the reset synchronizer never sees it, so the synchronized reset does not assert, while ``snap_ready``, ``beam_valid`` and the settle window clear at once. The writer goes on with its frame, ``core_enable`` and ``core_busy`` stay set, and ``snap_ready`` stays low for five edges until the settle window ends. Each of those held-off beats counts and STALLED reads 1, where the interface says that a beat held off after ``rst_n`` falls is never counted. The 1.3 netlist makes the same partial reset but leaves ERROR at 0, so it went unseen.
+     - moderate
+     - The interface (Resets) now requires ``rst_n`` to stay low across at least two rising edges of ``clk`` and states what a shorter pulse does, and the integration notes repeat the rule. The rule was added after the release commit of 1.4, and the partial reset is as old as release 1.0: on the release 1.3 netlist the same pulse leaves ERROR at 0 only because no event is raised. A metal fix was not tried. Both registers of the sampling stage are scan flops with their reset input tied high, so one could take the asynchronous reset.
+     - not covered by the project's runs. The review's pulse run showed it on the patched RTL and on the final netlist, with STALLED at 1 after pulses of 1, 2 and 3 ns between edges and at 0 after pulses of 6 and 20 ns across one and two edges.
+   * - I5
+     - A core reset cuts the event request after the node's synchronizer has taken it. The core restarts, raises a new event and loads the held flags, STALLED's among them, while the node may still count the old request.
+     - moderate
+     - None. The node takes the held flags at most two ring edges after its first synchronizer stage saw the request, while a new event start needs the synchronizer release, the settle window and a new event, about nine ``clk`` edges after ``rst_n`` rises. A monitor bound into the ring node found the held flags taken no sooner than 80 ns after they last changed, and no count without a new load, in the reset runs and in 400 core reset pulses of 0.2 to 30 ns placed within 120 ns after a request rose.
+     - ``stalled_resets``, ``core_reset`` and ``saturation_resets``, and the review's pulse run, each with the monitor
+   * - I6
+     - ``ring_rst_n`` falls inside an event handshake that carries a stall event, before or after the node has acknowledged it, and the core still holds its request.
+     - moderate
+     - None. STALLED returns to 0 with the other ERROR bits, and a request that the node finds high when its settle window ends is acknowledged and its events dropped (S1), so the handshake ends and STALLED is set again only by a later event. The monitor of I5 saw no count without a new load in these runs.
+     - ``stalled_resets`` (first ERROR read after a ring reset with beats held off), ``ring_reset`` (event request across a ring reset)
+   * - I7
+     - A write of 1 to bit 4 of ERROR takes effect at the ring edge at which a counted stall event sets STALLED, or one edge before or after it.
+     - moderate
+     - None. The next value is ``error & ~clear | set``, so the set wins at the same edge, a clear one edge earlier leaves STALLED set by the event, and a clear one edge later clears it. The spares build the same term, with the set on the OR input of the AND-OR cell.
+     - ``stalled`` (clears placed at ring edges 3 and 4 after a lone stall that sets STALLED at edge 3), ``equiv-final``
+   * - I8
+     - ``events_held[4]`` is a spare register with its reset tied off, so after power-up or a scan shift it holds any value, and it crosses to ``ring_clk``, where ``error[4]`` samples it through a multiplexer.
+     - moderate
+     - None. The node takes it only in a counted handshake, whose event start loaded all five held flags from the pending flags, and a request left from before a reset is dropped at the end of the node's settle window. The register changes only at an event start, which needs the request and the synchronized acknowledge low, so it is still whenever the node counts. The path to ``error[4]`` has 6.42 ns of slack against the 8 ns bound at the slow corner.
+     - ``make reset-sim`` on the final netlist (``events_held`` unknown through all three resets, ERROR read 0 after each), ``make stall-paths``, the monitor of I5
+   * - I9
+     - The sign-off crossing check finds a new path from a ``clk`` register to a ``ring_clk`` register, ``spare_ring_node_4_reg`` to ``spare_ring_node_3_reg``, whose names match no ``[[crossing]]`` entry of release 1.3. A sign-off run before the entry was added failed on it.
+     - moderate
+     - None. The 1.4 configuration lists the spare as a qualified crossing for the reason given for ``events_held``, whose other bits keep their own entry. The check judges structure only and leaves the stability of the data to the bench, which I5 and I8 cover.
+     - sign-off ``crossings`` on the final layout (9 of 9 items)
+   * - I10
+     - The three spare registers that the change takes must stay on the chains of their own clocks, now that their outputs also drive logic.
+     - serious
+     - None. The edits change only their data inputs and the reset input of ``spare_ring_node_3_reg``. The chains traced from the final netlist equal those of release 1.3, with ``spare_ring_node_4_reg`` and ``spare_ring_node_5_reg`` on the ``clk`` chains 0 and 1 and ``spare_ring_node_3_reg`` on the ``ring_clk`` chain 8.
+     - ``make scan-sim`` on the final netlist (9 chains, 3,100 flops, 430 shifts), the spare check
+   * - I11
+     - A scan shift leaves any value in ``error[4]``, ``events_pending[4]`` and ``events_held[4]``, and beats are offered while ``scan_en`` is 1, so STALLED can read 1 after a shift.
+     - moderate
+     - None. In a shift the pending flag takes its scan input, so a held-off beat is not taken, and the interface (Test modes) has the test sequence reset both domains, which clears the pending flag and STALLED. The four-state reset simulation starts from unknown registers and reads ERROR at 0 after both resets. The mode-change simulation reads no ERROR after its shift.
+     - ``make reset-sim`` on the final netlist. ERROR after a shift is not covered by ``make mode-sim``.
+   * - I12
+     - The stall term takes ``snap_valid`` from its input buffer over a 225 um branch to cluster ``memory_0`` and a 970 um wire on Metal2 and Metal3 to ``events_pending[4]``, within the ``clk`` cycle that remains after the 3.5 ns input budget.
+     - moderate
+     - None. On the sign-off parasitics the path has 3.41 ns of setup slack at the slow corner and 4.38 ns at the fast corner, and 0.84 and 0.25 ns of hold slack. The check must run in the timer that its make target names. Run in the router's timer, the script leaves the clock tree mark unset, so the SDC helper times the input against an ideal clock and a hold slack of -0.87 ns is reported that is not real.
+     - ``make stall-paths`` on the final layout (8 paths, none short, at both corners)
+   * - I13
+     - ``error[4]`` takes its reset from ``net8351``, a branch of the ring reset tree that drove five registers, and a slow branch would fail recovery at ``ring_clk``.
+     - minor
+     - None. The branch drives six registers from an ``sg13g2_buf_2`` over 119 um of wire (83 um before). At the slow corner recovery at ``spare_ring_node_3_reg`` has 37.4 ns of slack and removal 2.0 ns.
+     - sign-off ``electrical`` and ``slack`` on the final layout
+   * - I14
+     - ``spare_ring_node_3_xor2`` joins STALLED into bit 4 of the forwarded read byte. As an OR it is wrong wherever release 1.3 could forward a 1 in that bit while an ERROR read takes STALLED.
+     - serious
+     - None. The STALLED term needs the ERROR address and the first data byte of a read, where release 1.3 forwards bit 4 of the ERROR value, which is 0. Bit 4 of FRAME_COUNT and of WEIGHT_ADDRESS reaches that byte only at their own addresses. The ECO stage checks the function of the joined net on the 1.3 netlist before it runs, and the final netlist is proved against the 1.4 RTL.
+     - ``equiv-final`` (equivalent, exit 0), the function check of the ECO stage (4,096 patterns)
+   * - I15
+     - ``spare_ring_node_3_tiehi`` loses all its loads and is left driving a net that nothing else is on.
+     - minor
+     - None. A tie cell alone on its net is legal, keeps its place for a later fix and still counts as a tie in the spare check. The net has no wire, so it adds nothing to routing or LVS.
+     - the spare check (PASS, 18 spares in use, 72 tie cells), sign-off ``drc``, ``lvs`` and ``routing`` on the final layout
+   * - I16
+     - The ECO stage holds every wire within 20 um of a touched net's cells as fixed wiring but leaves free the 66 nets whose wires cross a used spare, eight clock nets among them, so the router may move wires that the edits do not touch.
+     - moderate
+     - None. The stage compares the wiring of every net before and after routing, names each net that moved and stops on a clock net. One net moved, ``u_ring_node.weight_word[4]``, over ``spare_ring_node_4_mux2`` (105.8 um before, 106.7 um after), and no clock net did. A comparison of the final DEF with that of release 1.3 finds 42 nets rewired, the 41 that the edits touch and that one.
+     - the ECO stage's report, ``scripts/wiring_diff.py`` on the 1.3 and final DEFs, sign-off ``frozen`` (8 of 8 items), ``drc``, ``lvs`` and ``routing``
+   * - I17
+     - Nets that only gain pins keep their wires and take their new branches on Metal4 and Metal5 (``net4576`` ran on Metal1 and Metal2 before and reaches Metal5 now, and ``_01004_`` and ``core_enable`` likewise), so the change reaches Metal5 with its reserved tracks.
+     - moderate
+     - None. Eight masks change, Via1 to Metal5, as the specification states, and Metal1 and the top layers do not. No Metal5 shape lies within the keep-away of a reserved track.
+     - ``scripts/mask_diff.py`` on the 1.3 and final GDS (8 of 35 layers differ), the layout rule report on the final layout (no reserved-track item)
+   * - I18
+     - ``equiv-release-1.3`` passes on exit 1 alone. Its counterexample is at ``ring_out_data[2]`` in frame 1504 from a free start state, with an incomplete witness, no trace at a port and 2,577 golden registers unknown, so it shows that the 1.3 netlist differs somewhere, not that STALLED is what differs. A run of the same comparison in another mode ended undecided.
+     - moderate
+     - The target still fails on an undecided end (exit 2), and the gate-level stall run stands as the evidence that the change is what differs, since the ``stalled`` run passes on the final netlist and fails 25 checks on the 1.3 netlist, STALLED among them.
+     - ``equiv-release-1.3`` (exit 1), ``make stall-gate-sim``
+   * - I19
+     - The power goal compares the releases only if the 1.4 workload run has the stimulus and window of release 1.3, while the patched model makes the vectors again and the patched bench counts held-off beats.
+     - moderate
+     - None. The four workload vector files of the patched copy equal those of release 1.3 (only ``markers.hex`` changes), and the window runs from 496,448 ns to 1,729,826 ns in both. The workload holds off 30,721 beats, which now count and keep the event handshake busy, and that is the change's own cost.
+     - sign-off ``power`` of release 1.3 (19.279 mW) and of release 1.4 on the final layout (19.278 mW), over the same window and against 21.3 mW
+   * - I20
+     - While the source is held off, a stall event is pending at every event start, so the handshake runs back to back and a frame completion or a clipped result waits behind a stall handshake.
+     - moderate
+     - None. Pending flags merge, so an event waits for at most the one handshake in progress, as behind any other event. The patched bench measures SATURATED and STALLED at 12 ring edges against the bound of 16, and FRAME_COUNT and ERROR after the workload, which holds off 30,721 beats, read as expected.
+     - ``saturation`` and ``stalled`` (figures ``saturated_latency_ring_cycles`` and ``stalled_latency_ring_cycles``), ``workload``
+   * - I21
+     - The stall term reads the enable history from ``core_busy`` and has no register of its own. If the enable could rise while the core had work, ``core_busy`` would be high at the first edge after the rise and a beat held off there would count.
+     - moderate
+     - None. The enable rises only with ``core_work`` at 0, and ``core_busy`` is the registered OR of the enable and ``core_work``, so it is high at an edge with the enable set only if the enable was also set at the edge before. A copy of the term without the history failed five runs.
+     - ``stalled`` (a frame start held across the enable, none counted), ``enable_clear``, ``core_reset``

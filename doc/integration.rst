@@ -51,7 +51,7 @@ Views
 
 A LEF view must leave the keep-out free of obstructions below TopMetal1 and must not obstruct the reserved Metal5 tracks, because the chip uses both.
 
-The views of release 1.4 have not yet been built and read back, so the hand-off figures of `Constraints`_ are those of release 1.3.
+The views of release 1.4 were built and read back in the release run L28 (commit ad4be28). The stand-alone constraints match the project's constraints within 0.1 ps at every port in both modes at three corners. The timing models match the routed design within 2.9 ps at every port but one: the hold arc of ``snap_valid`` is 26.5 ps optimistic in the slow model and 8.9 ps in the fast one, against the check's tolerance of 5 ps. That port's hold path now ends at ``events_pending[4]`` through the stall term's long wires, and the routed design has +0.840 ns (slow) and +0.246 ns (fast) of hold slack on it. Until the model is mended, the chip takes the hold requirement of ``snap_valid`` from the model and adds 27 ps at the slow corner and 9 ps at the fast one.
 
 Pins
 ----
@@ -394,7 +394,7 @@ Restated against the clock pin, the insertion delay of `Clocks`_ is added to an 
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low and may be asserted at any time. Each is asserted asynchronously and released through a two-stage synchronizer inside the block, so the chip needs no synchronizer of its own. Internal reset ends at the second rising edge of the domain clock after the port rises, and a settle window of three more cycles follows, in which the domain ignores what it receives from the other. The settle window ends at most 43.5 ns after ``rst_n`` rises and at most 200 ns after ``ring_rst_n`` rises. The table sums up the Berea-BF interface, Resets, for each reset asserted alone.
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low and may be asserted at any time. Each is asserted asynchronously and released through a two-stage synchronizer inside the block, so the chip needs no synchronizer of its own. Internal reset ends at the second rising edge of the domain clock after the port rises, and a settle window of three more cycles follows, in which the domain ignores what it receives from the other. The settle window ends at most 43.5 ns after ``rst_n`` rises and at most 200 ns after ``ring_rst_n`` rises. The chip must hold ``rst_n`` low across at least two rising edges of ``clk``, since a shorter pulse resets the core only in part and can set STALLED (Berea-BF interface, Resets). The table sums up the Berea-BF interface, Resets, for each reset asserted alone.
 
 .. list-table::
    :header-rows: 1
@@ -675,7 +675,7 @@ A fix must keep these rules.
 Constraints
 -----------
 
-The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. Read into the timer with the routed netlist and SPEF, the SDC of release 1.3 (release run L26) gave the same port slacks as the project's constraints within 0.1 ps over 253 ``func`` and 282 ``shift`` port slacks at every corner (the hand-off check allows 2 ps). The hand-off check has not yet been run on release 1.4.
+The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. Read into the timer with the routed netlist and SPEF, the SDC of release 1.4 (release run L28) gave the same port slacks as the project's constraints within 0.1 ps over 253 ``func`` and 282 ``shift`` port slacks at every corner (the hand-off check allows 2 ps), as release 1.3's did in run L26.
 
 .. list-table::
    :header-rows: 1
@@ -691,7 +691,7 @@ The ``func`` and ``shift`` constraint files are arranged by clock and interface,
      - ``test_mode`` = 1, ``scan_en`` = 1
      - Paths between ``clk`` and ``ring_clk`` bounded to 8 ns each way with no hold check. The reset ports are timed as inputs of their own clock.
 
-The 8 ns bounds ignore clock latency. Every path between the clocks ends at a synchronizer's first stage or at data that a four-phase handshake holds still. A Liberty model cannot state a bound that ignores clock latency, so on ``rst_n``, ``ring_rst_n`` and ``scan_in[0..8]`` the hand-off models give each setup or recovery check as a setup arc that includes the clock insertion delay to the capturing registers. Each arc therefore states the 8 ns bound of the block without clock latency, as the block's own constraints do. A chip that keeps ``set_max_delay 8.0 -ignore_clock_latency`` on these ports sees the block's own slack within a few picoseconds. A chip that times them against its clock sees them pessimistic by the insertion delay. These ports have no hold arcs. In the release run L26 the models' port slacks, these 11 ports included, equalled those of the routed design within 2.9 ps at the slow corner and 1.0 ps at the fast corner (the hand-off check allows 5 ps). The models also carry arcs to ``scan_out``, which is a false path in ``func``. The layout flow repairs under the ``func`` constraints with the ``shift`` hold checks of the scan and reset ports added, and that combination is not a hand-off view.
+The 8 ns bounds ignore clock latency. Every path between the clocks ends at a synchronizer's first stage or at data that a four-phase handshake holds still. A Liberty model cannot state a bound that ignores clock latency, so on ``rst_n``, ``ring_rst_n`` and ``scan_in[0..8]`` the hand-off models give each setup or recovery check as a setup arc that includes the clock insertion delay to the capturing registers. Each arc therefore states the 8 ns bound of the block without clock latency, as the block's own constraints do. A chip that keeps ``set_max_delay 8.0 -ignore_clock_latency`` on these ports sees the block's own slack within a few picoseconds. A chip that times them against its clock sees them pessimistic by the insertion delay. These ports have no hold arcs. In the release run L28 the models' port slacks, these 11 ports included, equalled those of the routed design within 2.9 ps at the slow corner and 1.0 ps at the fast corner (the hand-off check allows 5 ps), except the hold of ``snap_valid``, which the models state 26.5 ps (slow) and 8.9 ps (fast) optimistic (see `Views`_). The models also carry arcs to ``scan_out``, which is a false path in ``func``. The layout flow repairs under the ``func`` constraints with the ``shift`` hold checks of the scan and reset ports added, and that combination is not a hand-off view.
 
 Figures
 -------

@@ -321,7 +321,7 @@ So a shift amount applies to whole frames only, and after a core reset with ENAB
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The domain's internal reset ends at the second rising edge of its clock after its reset port rises. A settle window of three more cycles of the domain's own clock follows, in which the domain ignores what it receives from the other domain. With ``test_mode`` = 1 the synchronizers are bypassed.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The domain's internal reset ends at the second rising edge of its clock after its reset port rises. ``rst_n`` must stay low across at least two rising edges of ``clk``. A shorter pulse, one that falls and rises between two rising edges of ``clk``, reaches only the asynchronous branch of the core reset: ``snap_ready``, ``beam_valid`` and the settle window clear, but the synchronized reset need not assert, so the writer's frame, the core's enable and the events waiting in the core survive, and beats held off while ``snap_ready`` is low may set STALLED. A settle window of three more cycles of the domain's own clock follows, in which the domain ignores what it receives from the other domain. With ``test_mode`` = 1 the synchronizers are bypassed.
 
 At the ports this gives two windows. ``snap_ready`` is low at the first five rising edges of ``clk`` after ``rst_n`` rises, so no beat is taken at them. In the RTL it can rise at the seventh edge at the earliest, one edge after the core sets its enable. Ring bytes presented at the first two rising edges of ``ring_clk`` after ``ring_rst_n`` rises are not taken and not forwarded, and the node takes bytes from the third edge on.
 

@@ -426,6 +426,36 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 404,326
      - `release 1.4`_
 
+   * - X27
+     - the kit's extra DRC rules on the layout of L27, DRC alone: no marker
+     -
+     -
+     -
+     -
+     - 0
+     - 404,326
+     - `extra rules`_
+
+   * - L28
+     - release 1.4, release run (commit ad4be28) and hand-off views: DEF equal to L27's, SIGNOFF PASS with 31 checks, every own check, every view read back; timing models 26.5 ps optimistic on snap_valid hold (tolerance 5 ps)
+     - +1.28
+     - 0
+     - +0.248 / +0.079
+     - 0
+     - 0
+     - 404,326
+     - `release 1.4`_
+
+   * - B15
+     - release 1.4 rebuilt from commit ad4be28 in a clean clone (``make release-rebuild RELEASE=1.4``): DEF equal to L27's and L28's
+     -
+     -
+     -
+     -
+     -
+     - 404,326
+     - `release 1.4`_
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst

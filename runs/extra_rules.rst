@@ -104,3 +104,15 @@ Run X25 is the same command on the layout of run L25 (commit 6d34d9b), in that r
             note: density was not checked
 
 The longest deck, extra0, took 37 minutes, the others 10 to 18. The 288 spare cells and 72 tie cells of release 1.3 are in the checked layout.
+
+
+Release 1.4
+-----------
+
+Run X27 is the same command on the layout of run L27 (commit 91eff0f, DEF md5 3f81a70c), in that run's checkout, with four jobs: ``signoff run signoff/berea_bf_extra_rules.toml --only drc -j 4``. It ran 862 rules, the main rules and the six extra decks, and found no marker in the layout of the metal-only change::
+
+    PASS  drc          3 of 3 items passed, 2549 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The run took 42 minutes beside the release run L28 and CI.

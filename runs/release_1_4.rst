@@ -194,6 +194,35 @@ The README's table compares L25 with L27. In short: power 19.279 and 19.278 mW; 
 
 The sign-off mutation draw of L27 caught 28 of 30 and 18 of 20, with survivors 14, 21, 91 and 108; the gate check fails 14, 21 and 108 (and 111 of earlier draws) on the 1.4 sources, and 91 is proved equivalent (`mutants`_).
 
+Design review
+-------------
+
+A reviewer who did not write the change tried it against 21 cases (I1 to I21 of the Berea-BF design review), with the runs of the patched bench, the project's checks and runs of the reviewer's own. Twenty hold. One fails (I4): a pulse on ``rst_n`` that falls and rises between two rising edges of ``clk`` reaches only the asynchronous branch of the core reset, because the sampling stage of the reset synchronizer never sees it. ``snap_ready``, ``beam_valid`` and the settle window clear, the writer's frame and the core's enable survive, and the beats held off while ``snap_ready`` is low set STALLED, which the interface said could not happen after ``rst_n`` falls. Pulses of 1, 2 and 3 ns between edges set STALLED on the patched RTL and on the final netlist, and pulses of 6 and 20 ns across one and two edges did not. The partial reset is as old as release 1.0, and on the 1.3 netlist the same pulse leaves ERROR at 0 only because no event is raised. The interface (Resets) and the integration notes now require ``rst_n`` to stay low across at least two rising edges of ``clk`` and say what a shorter pulse does; this was added after the release commit, and no metal fix was tried. The review also left three covers open: the hold-back of the enable by WEIGHT_PENDING is not exercised, ERROR is not read after a scan shift in the mode-change simulation, and a change of the held flags inside the setup window of a ring edge is argued, not simulated.
+
+Release run
+-----------
+
+Run L28 is the release run on a clean clone of the release commit ad4be28 (``make signoff SIGNOFF_ARGS=--release``, then ``make handoff``). It rebuilt release 1.3 with the release DEF (md5 5350a35b), made the same 1.4 DEF as L27 (md5 3f81a70c), and gave **SIGNOFF PASS** with 31 checks at the release bars, the record check against L27's figures among them::
+
+    PASS  frozen       8 of 8 items passed, 279 s
+    PASS  routing      6 of 6 items passed, 2033 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS berea_bf_1_4: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed, in 53 minutes with the sign-off run: the spare check, the scan shift and four-state reset simulations, the mode-change simulations, the gate check and handover run on the 1.4 sources, the three equivalence jobs (the final netlist equal to the 1.4 RTL, the 1.3 netlist not equivalent, mutant 91 equal), the gate-level stall run (BENCH PASS on the final netlist, 10 failed STALLED checks among 25 on the 1.3 netlist) and the new paths by name. The mutation draw left 14, 21, 91 and 108, as in L27.
+
+``make handoff`` built every view and read each back in 8 minutes. The LEF, the GDS against the abstract, the netlist (25,257 instances, 22 signal ports) and the stand-alone constraints (every port slack within 0.1 ps of the project's constraints in both modes at three corners) passed. The timing models failed their comparison with the routed design on one port each, which is a miss of this release::
+
+    timing model slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 26.5 ps (tolerance 5.0 ps), the timing model from -2.9 to +26.5 ps against the routed design; FAIL, 1 differ
+      snap_valid hold: 0.8558 ns with the routed design, 0.8823 ns with the timing model (+0.0265 ns)
+    timing model fast_1p32V_m40C: ... largest difference 8.9 ps ...; FAIL, 1 differ
+      snap_valid hold: 0.2520 ns with the routed design, 0.2609 ns with the timing model (+0.0089 ns)
+
+The hold path of ``snap_valid`` that binds is now the new one, to ``events_pending[4]`` through the stall term's long wires, where in release 1.3 it ended at a register beside the input buffer, and the model states it 26.5 ps (slow) and 8.9 ps (fast) optimistic. The cause was not found: the sign-off timing of the block has the same path with +0.840 ns and +0.246 ns of hold slack, and a run without the timing derates moved it by far more than the difference, so the derates alone do not explain it. The tolerance stays at 5 ps; the integration notes tell the chip to take the block's hold figure for ``snap_valid`` less 27 ps until the model is mended. Every other port is within 2.9 ps, as in release 1.3.
+
+Run B15 rebuilt release 1.4 from commit ad4be28 in a clean clone (``make release-rebuild RELEASE=1.4``): the DEF equals L27's and L28's. Run X27 ran the kit's extra DRC rules on the L27 layout and found no marker (`extra rules`_). CI passed on commit c0d3c21, which holds the release commit and its rebuild entry, in 23 minutes.
+
 Runs
 ----
 
@@ -213,5 +242,12 @@ Runs
      - the same from both resets (mode reset, 900 s budget): undecided, no evidence
    * - L27
      - whole sign-off run of commit 91eff0f, ``--record``: SIGNOFF PASS with 30 checks, every own check, 49 minutes on 8 jobs
+   * - X27
+     - the kit's extra DRC rules on the L27 layout: no marker, 42 minutes
+   * - L28
+     - release run of commit ad4be28: same DEF, SIGNOFF PASS with 31 checks, every own check, every view read back; the timing models miss the 5 ps tolerance on ``snap_valid`` hold (26.5 ps slow, 8.9 ps fast)
+   * - B15
+     - release 1.4 rebuilt from its commit in a clean clone: DEF equal to L27's
 
 .. _mutants: mutants.rst
+.. _extra rules: extra_rules.rst

@@ -34,14 +34,14 @@ Figures come from the whole sign-off run L27 of release 1.4 (`make signoff SIGNO
 | Listed cells without padding (spares among them) | 0 | 0 | 0 | L27, rule report |
 | Block shapes on reserved Metal5 tracks | 0 | 0 | 0 | L27, rule report |
 | DRC (kit deck, main rules) and LVS | clean | no marker with the main rules; LVS clean | clean | L27 |
-| DRC, the kit's extra rules | clean | run X27 on the L27 layout, recorded with the release run | no marker (X25) | X27 |
+| DRC, the kit's extra rules | clean | no marker in any of the six extra decks or the main rules (drc check PASS, 2,549 s) | no marker (X25) | X27 on the L27 layout |
 | Spare cells | the specification's tables | 270 free spare cells and 18 in use, 72 tie cells in 36 clusters, each pin as required (spare check) | 288 free | L27 |
 
 The power check measures the activity of a simulation without cell delays, and it weighs the SRAMs' access energies by the average duty of their enable pins. Both leave power out, in every release alike, so the releases compare on the same basis but no figure is the block's whole power. Counted accesses at the Liberty energies give 11.75 mW of SRAM access where the check finds 2.59 mW ([power record of release 1.1](runs/power_1_1.rst)), and timed simulations of the busy part of a frame add about 7.7 mW of glitches to release 1.2 ([glitch record](runs/glitch_1_2.rst)), which releases 1.3 and 1.4 do not change in logic beyond the stall flag.
 
 ## Status
 
-Release 1.4 is the commit tagged v1.4. Its figures come from the whole sign-off run L27 on commit 91eff0f: **SIGNOFF PASS** with 30 checks, the frozen check and ten goals among them (no cell added, removed, resized or moved, power 19.28 mW against 21.3 mW, SATURATED and STALLED within 12 ring cycles against 16), and every own check of the project passes, the spare check, the four-state reset simulation with the new bits, the gate check and the three equivalence jobs among them. The rebuilt release 1.3 database equalled release 1.3's DEF (md5 5350a35b) before the ECO stage started, and the stage gave the same 1.4 DEF (md5 3f81a70c) in L27 as in the working tree. One target of the statement of work is missed and listed in `signoff/pending`: the 52% starting utilization (50.9%), because the chip keeps the outline of release 1.1.
+Release 1.4 is commit ad4be28, tagged v1.4. Its figures come from the whole sign-off run L27 on commit 91eff0f: **SIGNOFF PASS** with 30 checks, the frozen check and ten goals among them (no cell added, removed, resized or moved, power 19.28 mW against 21.3 mW, SATURATED and STALLED within 12 ring cycles against 16), and every own check of the project passes, the spare check, the four-state reset simulation with the new bits, the gate check and the three equivalence jobs among them. The rebuilt release 1.3 database equalled release 1.3's DEF (md5 5350a35b) before the ECO stage started, and the stage gave the same 1.4 DEF (md5 3f81a70c) in L27 as in the working tree. The release run L28 (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout of commit ad4be28) built the same DEF, gave **SIGNOFF PASS** with 31 checks at the release bars, the record check among them, and passed every own check. `make handoff` built every view and read each back; the LEF, GDS, netlist and stand-alone constraints passed, and the timing models miss the check's 5 ps on one port, `snap_valid` hold, which they state 26.5 ps (slow) and 8.9 ps (fast) optimistic (open, below). Run B15 rebuilt release 1.4 from its commit in a clean clone with the same DEF, and the kit's extra DRC rules found no marker on it (X27). The design review's cases of release 1.4 (I1 to I21) and the reset pulse rule that one of them required were added to the documents after the release commit. One target of the statement of work is missed and listed in `signoff/pending`: the 52% starting utilization (50.9%), because the chip keeps the outline of release 1.1.
 
 Release 1.3 (commit 0721713, tagged v1.3; runs L25, L26, B14) is the start of the ECO, and `make final` rebuilds it on the way to release 1.4.
 
@@ -111,7 +111,9 @@ Every tie cell stays (72). The ring node strip has no free register on `clk` lef
 - A core reset within a weight handover can lose up to two staged words, as the interface states.
 - Power candidates of release 1.2 not taken, as the goal is met.
 - The constraints source the sign-off installation's SDC helper; the hand-off SDC restates it as numbers.
-- The design review's cases of release 1.4 (I1 onward) are being worked by a reviewer who did not write the change and are recorded with the release run.
+- The hand-off timing models state the hold of `snap_valid` 26.5 ps (slow) and 8.9 ps (fast) optimistic against the routed design, above the check's 5 ps (release run L28). The binding hold path of that port now runs through the stall term's long wires to `events_pending[4]`; the cause in the model was not found. The routed design has +0.840 / +0.246 ns of hold slack there, and the integration notes tell the chip to add 27 / 9 ps to the model's hold requirement until the model is mended.
+- A pulse on `rst_n` shorter than a `clk` period, falling and rising between two rising edges, resets the core only in part and can set STALLED (design review I4, found by the reviewer's runs, not by a project run). This is as old as release 1.0. The interface and integration notes now require `rst_n` low across at least two rising edges of `clk`; no metal fix was tried, and no project run covers it.
+- Review covers left open: the hold-back of the core enable by WEIGHT_PENDING is not exercised by the bench, ERROR is not read after a scan shift, and a change of the held flags inside a ring edge's setup window is argued, not simulated (design review I1, I11, I5).
 
 RTL freeze: the RTL of release 1.3 is unchanged in `rtl/`; release 1.4's RTL is `eco/rtl.patch` on it.
 
