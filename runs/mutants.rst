@@ -121,7 +121,7 @@ Release 1.4
 
 Release 1.4 changes the ring node and the top (STALLED) and the bench, so its draws are of the patched sources in ``build/eco/src``. The first sign-off draw on them, while the bench was written, caught 28 of 30 and 18 of 20, with mutants 7 and 10 set aside by the command's rule and 103 found equivalent. It left 14, 21, 91 and 108, the survivors of the release 1.3 release run, and drew no mutant in the new stall logic, so the bench's STALLED checks were also run against hand-made faults: the 1.3 RTL, a stall term without the enable history, without ``snap_ready`` or without ``snap_valid``, and a clear that wins over a set in the same cycle each fail runs of the patched bench.
 
-The power-only survivors keep their gate-check verdicts on the 1.4 sources and bench. Each of 14, 21, 108 and 111 was made in a copy of the patched RTL (108 applied where the lane reads ``input_valid``, as the sign-off netlist does), and ``make gate-check`` with the copy's file list and the twelve runs of the 1.4 bench failed on each, while an unmutated copy passed all twelve:
+The whole sign-off run L27 and the release run L28 drew the same mutants: 28 of 30 and 18 of 20 caught, 7 and 10 set aside by the command's rule, 103 equivalent, and 14, 21, 91 and 108 left. The power-only survivors keep their gate-check verdicts on the 1.4 sources and bench. Each of 14, 21, 108 and 111 was made in a copy of the patched RTL (108 applied where the lane reads ``input_valid``, as the sign-off netlist does), and ``make gate-check`` with the copy's file list and the twelve runs of the 1.4 bench failed on each, while an unmutated copy passed all twelve:
 
 .. list-table::
    :header-rows: 1
