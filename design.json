@@ -58,10 +58,10 @@
       "+test=shift_guard",
       "+test=markers",
       "+test=ring_access",
-      "+test=core_reset +seed=2",
-      "+test=ring_reset +seed=3",
       "+test=saturation",
-      "+test=saturation_resets"
+      "+test=saturation_resets",
+      "+test=stalled +seed=2",
+      "+test=stalled_resets +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,8 +30,6 @@ export OR_SEED = 7
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_UTILIZATION_TOLERANCE = 0.005
-# the chip has placed the block of release 1.1, so its die comes from that release's outline
-export FLOORPLAN_FRAME = signoff/frames/berea_bf_1_1.def
 export FLOORPLAN_ASPECT_RATIO = 1.4
 export FLOORPLAN_CORE_MARGIN = 10
 export FLOORPLAN_MACRO_HALO = 10
@@ -83,11 +81,13 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = clk 8 ring_clk 1
 # spare clusters for metal-only fixes by region, one clock domain for each cluster's register, one
-# cluster for each 100 registers of the unit that the region serves
+# cluster for each 100 registers of the unit that the region serves. An event bit takes two registers
+# on clk in the ring node strip besides one on ring_clk, so that strip has two more clusters on clk
+# than its 111 core-side registers give, enough for two more event bits.
 SPARE_CLK_3 = clk clk clk
 export SPARE_CLUSTERS = lane0 {$(SPARE_CLK_3)} lane1 {$(SPARE_CLK_3)} lane2 {$(SPARE_CLK_3)} \
   lane3 {$(SPARE_CLK_3)} lane4 {$(SPARE_CLK_3)} lane5 {$(SPARE_CLK_3)} memory {clk clk clk clk clk} \
-  output {clk clk clk clk clk clk clk} ring_node {ring_clk ring_clk ring_clk ring_clk clk clk}
+  output {clk clk clk clk clk clk clk} ring_node {ring_clk ring_clk ring_clk ring_clk clk clk clk clk}
 # resets reach their synchronizers straight from the port, so those first stages are found by the port
 export SCAN_ASYNC_INPUTS = rst_n ring_rst_n
 export SCAN_PORT_BUFFER = sg13g2_buf_2

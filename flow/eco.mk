@@ -28,23 +28,16 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_ORFS) do-gds
 
-# release 1.3 database, netlist and layout, the start of the release 1.4 metal-only ECO. It must be
-# the released one, so a DEF that differs from release 1.3's stops the build here.
-RELEASE_1_3 = $(FLOW_WORK)/release_1_3
-RELEASE_1_3_DEF = $(RELEASE_1_3)/berea_bf.def
+# final database, netlist, layout and picture
+$(FINAL_DEF) $(FINAL_NETLIST): $(ECO_RESULTS)/6_final.def
+	mkdir -p $(FLOW_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(ECO_RESULTS)/6_final.v $(FINAL_NETLIST)
 
-$(RELEASE_1_3_DEF): $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
-	@digest=$$(md5sum < $(ECO_RESULTS)/6_final.def | cut -d' ' -f1); \
-	if [ "$$digest" != "$(RELEASE_DEF_MD5_1.3)" ]; then \
-		echo "release 1.3 rebuilt with DEF md5 $$digest, not $(RELEASE_DEF_MD5_1.3): the ECO does not start"; exit 1; \
-	fi; \
-	echo "release 1.3 rebuilt with DEF md5 $$digest, equal to the release run's"
-	mkdir -p $(RELEASE_1_3)
-	cp $(ECO_RESULTS)/6_final.v $(RELEASE_1_3)/berea_bf.v
-	cp $(ECO_RESULTS)/6_final.gds $(RELEASE_1_3)/berea_bf.gds
-	cp $(ECO_RESULTS)/6_final.def $(RELEASE_1_3_DEF)
+$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_FINAL)
+	cp $< $@
 
-.PHONY: release-1.3
-release-1.3: $(RELEASE_1_3_DEF)
-
-include flow/spare_eco.mk
+$(FINAL_IMAGE): $(FINAL_DEF) $(call stamp,flow/image.tcl)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$@ LEF_FILES="$(FLOW_LEFS)" \
+	  $(IMAGE_EXE) -no_init -exit flow/image.tcl

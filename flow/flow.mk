@@ -67,7 +67,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(call stamp,$(FLOW_NETLIST) $(FLOW_SDC) constraint
 # floorplan
 FLOORPLAN_SCRIPT = $(FLOW_WORK)/floorplan/floorplan.tcl
 
-$(FLOORPLAN_SCRIPT): $(call stamp,flow/floorplan.py $(FLOW_NETLIST) flow/config.mk signoff/frames/berea_bf_1_1.def)
+$(FLOORPLAN_SCRIPT): $(call stamp,flow/floorplan.py $(FLOW_NETLIST) flow/config.mk)
 	$(PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) --config flow/config.mk \
 	  $(addprefix --lef ,$(FLOW_LEFS)) --liberty $(FLOW_LIBERTY) --out $(FLOW_WORK)/floorplan
 
@@ -134,10 +134,8 @@ $(FLOW_WORK)/routed/summary.rpt: $(FLOW_RESULTS)/5_2_route.odb $(call stamp,flow
 flow-times:
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_LOGS)
 	@test ! -d $(ECO_LOGS) || $(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(ECO_LOGS)
-	@test ! -d $(SPARE_ECO_LOGS) || $(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(SPARE_ECO_LOGS)
 
 include flow/eco.mk
-include eco/eco.mk
 
 # typical-corner power of a stage's database with the activity of a sign-off run's workload, to
 # judge a layout idea before routing: make power-estimate POWER_STAGE=4_cts

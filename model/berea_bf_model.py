@@ -143,13 +143,16 @@ def frame_beams(beats, words, shift):
 
 
 class Outcome:
-    __slots__ = ("stored", "frame", "frame_error", "bin_error")
+    """What the writer made of a beat. closing is set for a beat taken when beat 1,023 was due, whatever
+    its markers: snap_ready at the next edge then follows the waiting rule for the other half."""
+    __slots__ = ("stored", "frame", "frame_error", "bin_error", "closing")
 
     def __init__(self):
         self.stored = False
         self.frame = None
         self.frame_error = False
         self.bin_error = False
+        self.closing = False
 
 
 class Writer:
@@ -183,6 +186,7 @@ class Writer:
             return outcome
 
         beat = len(self.beats)
+        outcome.closing = beat == FRAME_BEATS - 1
         if frame:
             outcome.frame_error = True
             self.inside = False
@@ -214,6 +218,25 @@ def run_writer(markers):
         frame_errors += outcome.frame_error
         bin_errors += outcome.bin_error
     return frames, frame_errors, bin_errors
+
+
+def counted_stalls(edges):
+    """Numbers of the clk edges that raise a stall event. Each edge is (snap_valid, snap_ready, enable),
+    with enable the core's enable through the cycle that ends at that edge. A held-off beat counts
+    when the enable was set through both cycles before its edge."""
+    counted = []
+    for number in range(1, len(edges)):
+        valid, ready, enable = edges[number]
+        if valid and not ready and enable and edges[number - 1][2]:
+            counted.append(number)
+    return counted
+
+
+def closing_beats(markers):
+    """Positions of the beats taken when beat 1,023 was due."""
+    writer = Writer()
+    return [position for position, (frame, bin_number) in enumerate(markers)
+            if writer.take(frame, bin_number).closing]
 
 
 def good_frame():
@@ -306,6 +329,20 @@ def self_check():
     expect("two restarts", run_writer(frame[:10] + [(1, 0), (1, 0)] + frame[1:]), (1, 2, 0))
     expect("silent after bin error", run_writer([(1, 1), (0, 0), (0, 1)]), (0, 0, 1))
     expect("not silent after frame", run_writer(frame + [(0, 0)] + frame + [(0, 5)]), (2, 2, 0))
+
+    # beats due as beat 1,023, completing or not
+    expect("closing beats", closing_beats(frame + frame), [1023, 2047])
+    expect("closing beat with a bin error", closing_beats(frame[:1023] + [(0, 0)] + frame), [1023, 2047])
+    expect("closing restart", closing_beats(frame[:1023] + frame + frame[1:]), [1023, 2046])
+    expect("no closing after a drop", closing_beats(frame[:600] + [(0, 3)] + frame[1:]), [])
+
+    # stall events: the enable set through both cycles before the held-off edge
+    running = [(1, 1, 1), (1, 0, 1), (1, 0, 1), (1, 1, 1), (0, 0, 1), (1, 0, 1)]
+    expect("stalls while running", counted_stalls(running), [1, 2, 5])
+    enabling = [(1, 0, 0), (1, 0, 0), (1, 0, 1), (1, 1, 1), (1, 1, 1)]
+    expect("no stall at the first edges after an enable", counted_stalls(enabling), [])
+    clearing = [(1, 0, 1), (1, 0, 1), (1, 0, 0), (1, 0, 0), (1, 0, 1), (1, 0, 1)]
+    expect("no stall after the enable clears", counted_stalls(clearing), [1, 5])
 
     for line in failures:
         print("FAIL", line)

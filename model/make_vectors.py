@@ -26,6 +26,7 @@ OUTCOME_FRAME_ERROR = 1 << 10
 OUTCOME_BIN_ERROR = 1 << 11
 SEGMENT_END = 1 << 12
 BACK_TO_BACK = 1 << 13
+CLOSING = 1 << 14
 
 
 def banner(script_name):
@@ -304,7 +305,7 @@ def marker_sequence():
 
     writer = model.Writer()
     lines = []
-    summary = {"frames": 0, "frame errors": 0, "bin errors": 0}
+    summary = {"frames": 0, "frame errors": 0, "bin errors": 0, "closing beats": 0}
     for number, segment in enumerate(segments):
         for position, (frame_marker, bin_number) in enumerate(segment):
             outcome = writer.take(frame_marker, bin_number)
@@ -315,10 +316,12 @@ def marker_sequence():
             line |= OUTCOME_BIN_ERROR if outcome.bin_error else 0
             line |= SEGMENT_END if position == len(segment) - 1 else 0
             line |= BACK_TO_BACK if (number, position) in back_to_back else 0
+            line |= CLOSING if outcome.closing else 0
             lines.append(line)
             summary["frames"] += outcome.frame is not None
             summary["frame errors"] += outcome.frame_error
             summary["bin errors"] += outcome.bin_error
+            summary["closing beats"] += outcome.closing
     return lines, summary
 
 

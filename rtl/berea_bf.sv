@@ -57,6 +57,7 @@ module berea_bf #(
   logic frame_error;
   logic bin_error;
   logic saturated;
+  logic stalled;
 
   logic [3:0] snapshot_write;
   logic [8:0] snapshot_write_address;
@@ -132,6 +133,12 @@ module berea_bf #(
       core_busy <= core_enable || core_work;
     end
   end
+
+  // a beat offered and held off while the engine runs. the core's enable rises only while the core
+  // has no work, so core_busy is high at an edge where the enable is high only if the enable was
+  // already high at the edge before: beats held off before snap_ready first rises after an enable
+  // are not counted
+  assign stalled = snap_valid && !snap_ready && core_enable && core_busy;
 
   // corner turn
   corner_turn_writer u_writer (
@@ -309,7 +316,8 @@ module berea_bf #(
     .event_frame_done(frame_done),
     .event_frame_error(frame_error),
     .event_bin_error(bin_error),
-    .event_saturated(saturated)
+    .event_saturated(saturated),
+    .event_stalled(stalled)
   );
 
   // scan chains are stitched in the layout

@@ -23,7 +23,8 @@ module ring_node #(
     input event_frame_done,
     input event_frame_error,
     input event_bin_error,
-    input event_saturated
+    input event_saturated,
+    input event_stalled
 );
 
     localparam ENTRY_BITS = 3 + WORD_BITS + 32;
@@ -193,7 +194,7 @@ module ring_node #(
     // registers
     logic enable;
     logic [3:0] shift;
-    logic [3:0] error;
+    logic [4:0] error;
     logic [15:0] frame_count;
     logic [2:0] weight_lane;
     logic [WORD_BITS-1:0] weight_word;
@@ -213,14 +214,14 @@ module ring_node #(
     wire weight_accepted = write_weight_data && core_quiet && weight_lane <= LAST_LANE && staged_count != 3'd4;
     wire write_refused = (write_shift && !shift_accepted) || (write_weight_data && !weight_accepted);
 
-    logic [3:0] events_held;
+    logic [4:0] events_held;
     logic event_stale;
     wire event_arrived = ring_settled && event_request_synced && !event_acknowledge;
     wire event_counted = event_arrived && !event_stale;
 
-    wire [3:0] error_set = {event_counted && events_held[3], event_counted && events_held[2], event_counted && events_held[1],
-        write_refused};
-    wire [3:0] error_clear = write_error ? written_word[3:0] : 4'd0;
+    wire [4:0] error_set = {event_counted && events_held[4], event_counted && events_held[3], event_counted && events_held[2],
+        event_counted && events_held[1], write_refused};
+    wire [4:0] error_clear = write_error ? written_word[4:0] : 5'd0;
 
     always_comb begin
         case (register_address)
@@ -228,7 +229,7 @@ module ring_node #(
             ADDRESS_CONTROL: read_value = {31'd0, enable};
             ADDRESS_SHIFT: read_value = {28'd0, shift};
             ADDRESS_STATUS: read_value = {29'd0, weight_pending, core_in_reset, busy};
-            ADDRESS_ERROR: read_value = {28'd0, error};
+            ADDRESS_ERROR: read_value = {27'd0, error};
             ADDRESS_FRAME_COUNT: read_value = {16'd0, frame_count};
             ADDRESS_WEIGHT_ADDRESS: read_value = 32'({weight_lane, weight_word});
             default: read_value = 32'd0;
@@ -239,7 +240,7 @@ module ring_node #(
         if (!ring_reset_n) begin
             enable <= 1'b0;
             shift <= 4'd0;
-            error <= 4'd0;
+            error <= 5'd0;
             frame_count <= 16'd0;
             weight_lane <= 3'd0;
             weight_word <= '0;
@@ -406,13 +407,13 @@ module ring_node #(
     assign weight_write_data = write_entry[31:0];
 
     // core event handover, core side
-    logic [3:0] events_pending;
-    wire [3:0] events_new = {event_saturated, event_bin_error, event_frame_error, event_frame_done};
-    wire event_start = core_settled && !event_request && !event_acknowledge_synced && events_pending != 4'd0;
+    logic [4:0] events_pending;
+    wire [4:0] events_new = {event_stalled, event_saturated, event_bin_error, event_frame_error, event_frame_done};
+    wire event_start = core_settled && !event_request && !event_acknowledge_synced && events_pending != 5'd0;
 
     always_ff @(posedge clk) begin
         if (!core_sync_reset_n) begin
-            events_pending <= 4'd0;
+            events_pending <= 5'd0;
             event_request <= 1'b0;
         end else begin
             if (event_start) begin

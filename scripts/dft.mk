@@ -51,11 +51,10 @@ scan-sim:
 	@$(call DFT_FILE_LIST,$(SCAN_RUN_DIR),tests/scan/scan_shift_tb.sv)
 	@$(call DFT_SIMULATE,$(SCAN_RUN_DIR),SCAN,+chain_lengths=$(SCAN_RUN_DIR)/lengths.hex,$(SCAN_REPORT),scan shift $(NETLIST))
 
-# spare registers that carry event bits in the netlist under test, as group[bit]=instance. release 1.4
-# made bit 4 from spares of the 1.3 layout. the list must match the netlist, so a netlist whose event
-# registers all have their own names takes an empty one
-RESET_SPARE_REGISTERS ?= events_pending[4]=spare_ring_node_5_reg events_held[4]=spare_ring_node_4_reg \
-  error[4]=spare_ring_node_3_reg
+# spare registers that carry event bits in a netlist made with metal only, as group[bit]=instance,
+# since such registers keep the spare's name (release 1.4: events_pending[4]=spare_ring_node_5_reg
+# events_held[4]=spare_ring_node_4_reg error[4]=spare_ring_node_3_reg)
+RESET_SPARE_REGISTERS ?=
 
 reset-sim:
 	@test -n "$(NETLIST)" || { echo "usage: make reset-sim NETLIST=netlist.v"; exit 1; }

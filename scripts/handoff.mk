@@ -4,7 +4,7 @@ HANDOFF_OPENROAD ?= openroad
 # routed layout, its copies and the parasitics of the sign-off run on it
 HANDOFF_FLOW ?= build/flow
 # the variant whose database the flow copies into its final folder
-HANDOFF_VARIANT ?= $(or $(SPARE_ECO_VARIANT),$(ECO_VARIANT),base)
+HANDOFF_VARIANT ?= $(or $(ECO_VARIANT),base)
 HANDOFF_RESULTS ?= $(HANDOFF_FLOW)/results/ihp-sg13g2/berea_bf/$(HANDOFF_VARIANT)
 HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DEF ?= $(HANDOFF_FLOW)/final/berea_bf.def

@@ -29,17 +29,20 @@ set_propagated_clock [all_clocks]
 read_sdc $::env(PATH_SDC)
 set_propagated_clock [all_clocks]
 
-# the new paths of release 1.4, by name: each pair is a start and an end
-set paths {
-  "input compare from snap_valid" {snap_valid spare_ring_node_5_reg/D}
-  "stall term from snap_ready" {u_writer.snap_ready$_DFF_PP0_/CLK spare_ring_node_5_reg/D}
-  "stall term from the core enable" {core_enable$_DFFE_PP_/CLK spare_ring_node_5_reg/D}
-  "pending to held (event handshake bit)" {spare_ring_node_5_reg/CLK spare_ring_node_4_reg/D}
-  "pending to the event start" {spare_ring_node_5_reg/CLK u_ring_node.event_request$_DFFE_PP_/D}
-  "held to ERROR bit 4 (crossing)" {spare_ring_node_4_reg/CLK spare_ring_node_3_reg/D}
-  "ERROR bit 4 kept" {spare_ring_node_3_reg/CLK spare_ring_node_3_reg/D}
-  "ERROR read path to the forwarded byte" {spare_ring_node_3_reg/CLK u_ring_node.forward_data\[4\]$_DFF_PP0_/D}
-}
+# the stall flag's paths: each pair is a start and an end
+set pending {u_ring_node.events_pending\[4\]$_DFF_P_}
+set held {u_ring_node.events_held\[4\]$_DFFE_PP_}
+set stalled {u_ring_node.error\[4\]$_DFF_PP0_}
+set paths [list \
+  "input compare from snap_valid" [list snap_valid $pending/D] \
+  "stall term from snap_ready" [list {u_writer.snap_ready$_DFF_PP0_/CLK} $pending/D] \
+  "stall term from the core enable" [list {core_enable$_DFFE_PP_/CLK} $pending/D] \
+  "pending to held (event handshake bit)" [list $pending/CLK $held/D] \
+  "pending to the event start" [list $pending/CLK {u_ring_node.event_request$_DFFE_PP_/D}] \
+  "held to ERROR bit 4 (crossing)" [list $held/CLK $stalled/D] \
+  "ERROR bit 4 kept" [list $stalled/CLK $stalled/D] \
+  "ERROR read path to the forwarded byte" [list $stalled/CLK {u_ring_node.forward_data\[4\]$_DFF_PP0_/D}] \
+]
 
 proc endpoint { name } {
   set pins [get_pins -quiet $name]

@@ -78,7 +78,7 @@ figure = "bench_frame_latency_cycles"
 max = 16416
 
 # outline: 52% starting utilization at 1.4:1, counted over the core less the keep-out,
-# with the cell area of the netlist frozen at the first full pass
+# with the cell area of the release 1.4 netlist and room for its rounding to whole rows
 [[goal]]
 figure = "die_area_um2"
-max = 3100000
+max = 3035000

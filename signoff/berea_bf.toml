@@ -7,21 +7,25 @@ synth = "build/synth/berea_bf.v"
 def = "build/flow/final/berea_bf.def"
 gds = "build/flow/final/berea_bf.gds"
 
-# the chip keeps the block of release 1.1: its outline and pins stand in a frame written from the
-# release 1.1 DEF by scripts/pin_frame.py
+# the chip places release 2.0 anew, on its own outline, and its wiring keeps each bus on the edge and
+# in the order of release 1.1 (and 1.4); the frame was written from the release 1.1 DEF by scripts/pin_frame.py
 [frozen]
 start = "signoff/frames/berea_bf_1_1.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 1.2 and 1.3 are new layouts of the same block, and the chip's wiring to it stays as for release 1.1"
+keep = ["ports", "pin_order"]
+reason = "release 2.0 is a new layout on a smaller outline, and the chip re-places it with the pin order that its wiring to releases 1.1 to 1.4 has"
 
-# power recovery: 20% below the 26.63 mW of release 1.1 (run L13) on the locked workload
+# the power goal of release 1.2 on the locked workload
 [[goal]]
 figure = "power_mw"
 max = 21.3
 
-# the interface bounds SATURATED at 16 ring cycles after the clipped result is taken
+# the interface bounds SATURATED and STALLED at 16 ring cycles after their event
 [[goal]]
 figure = "bench_saturated_latency_ring_cycles"
+max = 16
+
+[[goal]]
+figure = "bench_stalled_latency_ring_cycles"
 max = 16
 
 # the release setting for IHP blocks of over 10,000 cells, where the kit's extra rules take over an hour on one core

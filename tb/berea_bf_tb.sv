@@ -28,12 +28,15 @@ module berea_bf_tb;
   localparam int OVER_FRAME = 1;
   localparam int LONE_FRAME = 2;
   localparam int SATURATED_BOUND_RING_CYCLES = 16;
+  localparam int STALLED_BOUND_RING_CYCLES = 16;
+  localparam int HALF_FULL_CYCLES = 12288;
   localparam int STORED_AHEAD_RESULTS = 16;
   localparam int RING_SETTLED_EDGES = 5;
   localparam int GROUP_CYCLES = 32;
   localparam int MARKER_LINES = 8192;
   localparam int STIMULUS_SLOTS = 8;
   localparam int MAX_FRAMES = 64;
+  localparam int STALL_TRIAL_CYCLES = 1700;
   localparam real WATCHDOG_NS = 4.0e6;
   localparam real OFF_GRID_NS = 0.000125;
   localparam real RING_PERIOD_NS = 40.0;
@@ -56,7 +59,8 @@ module berea_bf_tb;
   localparam logic [31:0] FRAME_ERROR = 32'h2;
   localparam logic [31:0] BIN_ERROR = 32'h4;
   localparam logic [31:0] SATURATED = 32'h8;
-  localparam logic [31:0] ALL_ERRORS = 32'hF;
+  localparam logic [31:0] STALLED = 32'h10;
+  localparam logic [31:0] ALL_ERRORS = 32'h1F;
 
   localparam int READY_NEVER = 0;
   localparam int READY_ALWAYS = 1;
@@ -67,6 +71,7 @@ module berea_bf_tb;
   localparam logic [15:0] OUTCOME_BIN_ERROR = 16'h0800;
   localparam logic [15:0] SEGMENT_END = 16'h1000;
   localparam logic [15:0] BACK_TO_BACK = 16'h2000;
+  localparam logic [15:0] OUTCOME_CLOSING = 16'h4000;
   localparam logic [15:0] NO_MARKER = 16'hFFFF;
 
   typedef struct packed {
@@ -89,10 +94,32 @@ module berea_bf_tb;
     SATURATED_EITHER
   } saturated_expect_t;
 
+  typedef enum logic [1:0] {
+    STALLED_LOW,
+    STALLED_HIGH,
+    STALLED_EITHER
+  } stalled_expect_t;
+
   typedef struct packed {
     logic [63:0] edge_number;
     saturated_expect_t level;
+    stalled_expect_t stalled;
   } error_sample_t;
+
+  // the core's enable through the two cycles before an edge, as far as the ports tell
+  typedef enum logic [1:0] {
+    HISTORY_CLEAR,
+    HISTORY_SET,
+    HISTORY_UNKNOWN
+  } enable_history_t;
+
+  // what snap_ready at the next edge follows: inside a frame it is high, waiting it needs the
+  // enable and a free half
+  typedef enum logic [1:0] {
+    RULE_NONE,
+    RULE_INSIDE,
+    RULE_WAITING
+  } ready_rule_t;
 
   typedef struct packed {
     logic valid;
@@ -106,7 +133,7 @@ module berea_bf_tb;
   } forward_t;
 
   typedef struct packed {
-    logic [3:0] outcome;
+    logic [4:0] outcome;
     logic back_to_back;
   } marker_check_t;
 
@@ -356,6 +383,7 @@ module berea_bf_tb;
   longint frame_last_beam_cycle [0:MAX_FRAMES-1];
   real frame_last_beam_time [0:MAX_FRAMES-1];
   real frame_first_beat_time [0:MAX_FRAMES-1];
+  longint frame_first_beat_cycle [0:MAX_FRAMES-1];
   int frame_count_base = 0;
   bit frame_idle_at_last_beat [0:MAX_FRAMES-1];
   bit beam_held = 1'b0;
@@ -380,6 +408,89 @@ module berea_bf_tb;
   longint last_taken_cycle = -1;
   error_sample_t error_samples [$];
   int error_words [3] = '{0, 0, 0};
+
+  // STALLED expectation: held-off beats by class, and the ring edge from which the flag is due
+  enable_history_t enable_history = HISTORY_CLEAR;
+  longint enable_unknown_until = 0;
+  bit enable_written = 1'b0;
+  ready_rule_t ready_rule = RULE_NONE;
+  bit ready_half = 1'b0;
+  bit writer_half = 1'b0;
+  bit half_free [2] = '{1'b1, 1'b1};
+  bit frame_half [0:MAX_FRAMES-1];
+  longint frame_first_beam_cycle [0:MAX_FRAMES-1];
+  int frames_reset_below = 0;
+  int stalls_counted = 0;
+  int stalls_free = 0;
+  int stalls_ignored = 0;
+  int stalls_by_half [2] = '{0, 0};
+  longint first_counted_stall_cycle = -1;
+  longint last_counted_stall_cycle = -1;
+  longint last_counted_stall_edge = -1;
+  longint last_ignored_stall_cycle = -1;
+  longint stalled_due_edge = -1;
+  bit stalled_possible = 1'b0;
+  longint stalled_clear_edge = 0;
+  longint stalled_settled_edge = 0;
+  longint last_stall_edge = -1000;
+  int stalled_words [3] = '{0, 0, 0};
+
+  // a beat held off while the core's enable was set through both cycles before the edge is one
+  // stall event, due at the ring node within the bound unless a clear or a reset comes between
+  function automatic void stall_seen(input longint cycle);
+    if (core_held || rst_n !== 1'b1 || enable_history == HISTORY_CLEAR) begin
+      stalls_ignored++;
+      last_ignored_stall_cycle = cycle;
+      return;
+    end
+    last_stall_edge = ring_edge;
+    stalled_possible = 1'b1;
+    if (enable_history == HISTORY_UNKNOWN) begin
+      stalls_free++;
+      return;
+    end
+    stalls_counted++;
+    stalls_by_half[ready_half]++;
+    last_counted_stall_cycle = cycle;
+    last_counted_stall_edge = ring_edge;
+    if (first_counted_stall_cycle < 0)
+      first_counted_stall_cycle = cycle;
+    if (stalled_due_edge < 0 && ring_edge >= stalled_clear_edge && ring_edge >= stalled_settled_edge)
+      stalled_due_edge = ring_edge + STALLED_BOUND_RING_CYCLES;
+  endfunction
+
+  // an event held off within the round trip before a clear or a ring reset may still land after it
+  function automatic void stalled_restart(input longint edge_number);
+    stalled_due_edge = -1;
+    stalled_possible = edge_number - last_stall_edge < STALLED_BOUND_RING_CYCLES;
+  endfunction
+
+  function automatic stalled_expect_t stalled_expect(input longint edge_number);
+    if (stalled_due_edge >= 0 && edge_number >= stalled_due_edge)
+      return STALLED_HIGH;
+    return stalled_possible ? STALLED_EITHER : STALLED_LOW;
+  endfunction
+
+  // ENABLE at 0 reaches the core through a synchronizer, so held-off beats are free for a few ring
+  // cycles after it is cleared
+  function automatic void enable_write(input bit value);
+    if (enable_written && !value) begin
+      enable_history = HISTORY_UNKNOWN;
+      enable_unknown_until = ring_edge + 1 + ENABLE_SETTLE_RING_CYCLES;
+    end
+    enable_written = value;
+  endfunction
+
+  // the frame last completed fills the other half for HALF_FULL_CYCLES after its first beam at the
+  // least, because bins are formed in order and bin 63 of a half is read near the end of its frame
+  function automatic bit other_half_full(input longint until_cycle);
+    int frame = frames_completed - 1;
+    if (frame < frames_reset_below || frame_last_beam_cycle[6'(frame)] >= 0)
+      return 1'b0;
+    if (frame_first_beam_cycle[6'(frame)] < 0)
+      return 1'b1;
+    return until_cycle < frame_first_beam_cycle[6'(frame)] + HALF_FULL_CYCLES;
+  endfunction
 
   function automatic bit window_saturated();
     foreach (window_edges[i])
@@ -428,6 +539,11 @@ module berea_bf_tb;
     end
     frame_last_beat_cycle[frame] = cycle;
     frame_idle_at_last_beat[frame] = beam_expect.size() == 0;
+    frame_first_beam_cycle[frame] = -1;
+    frame_last_beam_cycle[frame] = -1;
+    frame_half[frame] = writer_half;
+    half_free[writer_half] = 1'b0;
+    writer_half = !writer_half;
     model_beats = writer_beats;
     for (int result = 0; result < FRAME_RESULTS; result++) begin
       /*verilator unroll_disable*/
@@ -439,10 +555,11 @@ module berea_bf_tb;
     saturated_window_fill();
   endfunction
 
-  // outcome bits: 0 stored, 1 frame complete, 2 frame error, 3 bin error
-  function automatic logic [3:0] writer_take(input logic frame, input logic [5:0] bin,
+  // outcome bits: 0 stored, 1 frame complete, 2 frame error, 3 bin error, 4 taken when beat 1,023 was due
+  function automatic logic [4:0] writer_take(input logic frame, input logic [5:0] bin,
                                              input logic [47:0] data, input longint cycle);
-    logic [3:0] outcome = '0;
+    logic [4:0] outcome = '0;
+    outcome[4] = writer_inside && writer_count == FRAME_BEATS - 1;
     if (writer_inside && !frame) begin
       if (bin == 6'(writer_count % BINS)) begin
         writer_beats[writer_count] = data;
@@ -473,8 +590,10 @@ module berea_bf_tb;
           writer_beats[0] = data;
           writer_count = 1;
           outcome[0] = 1'b1;
-          if (frames_completed < MAX_FRAMES)
+          if (frames_completed < MAX_FRAMES) begin
             frame_first_beat_time[frames_completed] = $realtime;
+            frame_first_beat_cycle[frames_completed] = cycle;
+          end
         end else begin
           outcome[3] = 1'b1;
           writer_silent = 1'b1;
@@ -495,6 +614,9 @@ module berea_bf_tb;
     writer_inside = 1'b0;
     writer_silent = 1'b0;
     writer_count = 0;
+    writer_half = 1'b0;
+    half_free = '{1'b1, 1'b1};
+    frames_reset_below = frames_completed;
   endfunction
 
   function automatic void check_beam(input longint cycle);
@@ -517,17 +639,24 @@ module berea_bf_tb;
       fail($sformatf("beam value: frame %0d bin %0d beam %0d expected %h, seen %h (shift %0d)",
                      wanted.frame, wanted.bin, wanted.index, wanted.data, beam_data, expected_shift));
     beams_taken++;
+    if (wanted.bin == 6'd0 && wanted.index == 6'd0)
+      frame_first_beam_cycle[6'(wanted.frame)] = cycle;
     if (wanted.bin == 6'(BINS - 1) && wanted.index == 6'(BEAMS - 1)) begin
       frame_last_beam_cycle[6'(wanted.frame)] = cycle;
       frame_last_beam_time[6'(wanted.frame)] = $realtime;
+      half_free[frame_half[6'(wanted.frame)]] = 1'b1;
       frames_finished++;
     end
   endfunction
 
   always @(posedge clk) begin : core_monitor
     longint cycle;
-    logic [3:0] outcome;
+    logic [4:0] outcome;
     marker_check_t marker;
+    bit took;
+    bit inside_before;
+    bit half_before;
+    bit arm;
     cycle = clk_cycle;
     clk_cycle <= clk_cycle + 1;
     if (rst_n !== 1'b1)
@@ -553,7 +682,27 @@ module berea_bf_tb;
                        beam_held_value, beam_valid, {beam_data, beam_index, beam_bin}));
     end
 
-    if (snap_valid === 1'b1 && snap_ready === 1'b1) begin
+    // held-off beats, and snap_ready against the writer state it follows
+    if (enable_history == HISTORY_UNKNOWN && ring_edge >= enable_unknown_until)
+      enable_history = HISTORY_CLEAR;
+    if (checks_armed && !core_held) begin
+      if (ready_rule == RULE_INSIDE && snap_ready !== 1'b1)
+        fail($sformatf("snap_ready low inside a frame, %0d beats written", writer_count));
+      if (ready_rule == RULE_WAITING && snap_ready !== 1'b1 && enable_history == HISTORY_SET && half_free[ready_half])
+        fail($sformatf("snap_ready low with the engine running and half %0d free", ready_half));
+      if (ready_rule == RULE_WAITING && snap_ready === 1'b1 && !enable_written && enable_history == HISTORY_CLEAR)
+        fail("snap_ready high while the writer waits with ENABLE at 0");
+    end
+    if (snap_valid === 1'b1 && snap_ready === 1'b0)
+      stall_seen(cycle);
+    arm = ready_rule == RULE_WAITING && snap_ready === 1'b1 && !core_held && enable_written
+          && enable_history == HISTORY_CLEAR;
+
+    took = snap_valid === 1'b1 && snap_ready === 1'b1;
+    inside_before = writer_inside;
+    half_before = writer_half;
+    outcome = '0;
+    if (took) begin
       if (core_held)
         fail("snapshot beat taken while the core domain is in reset");
       if (last_beat_taken_cycle >= 0 && marker_checks.size() != 0 && marker_checks[0].back_to_back
@@ -571,6 +720,20 @@ module berea_bf_tb;
                          beats_taken - 1, snap_frame, snap_bin, outcome, marker.outcome));
       end
     end
+
+    // a beat taken when beat 1,023 was due turns snap_ready to the other half for one edge, and the
+    // edge after the first high snap_ready of an enable is the first that can count a stall
+    if (took && outcome[4]) begin
+      ready_rule = RULE_WAITING;
+      ready_half = !half_before;
+    end else if (took ? inside_before : writer_inside) begin
+      ready_rule = RULE_INSIDE;
+    end else begin
+      ready_rule = RULE_WAITING;
+      ready_half = half_before;
+    end
+    if (arm)
+      enable_history = HISTORY_SET;
 
     if (beam_valid === 1'b1 && beam_ready === 1'b1) begin
       if (core_held)
@@ -594,6 +757,10 @@ module berea_bf_tb;
       last_saturated_edge = ring_edge;
     if (saturated_due_edge > ring_edge)
       saturated_due_edge = -1;
+    if (stalled_due_edge > ring_edge)
+      stalled_due_edge = -1;
+    enable_history = HISTORY_CLEAR;
+    ready_rule = RULE_NONE;
     window_edges.delete();
     beam_expect.delete();
     writer_reset();
@@ -646,14 +813,22 @@ module berea_bf_tb;
         // word takes effect at the next edge
         if (parse_destination == NODE_ADDRESS && parse_register == ERROR_REGISTER) begin
           if (!parse_write && part == 0) begin
-            error_samples.push_back('{edge_number: 64'(ring_edge), level: saturated_expect(ring_edge)});
+            error_samples.push_back('{edge_number: 64'(ring_edge), level: saturated_expect(ring_edge),
+                                      stalled: stalled_expect(ring_edge)});
             error_words[error_samples[$].level]++;
+            stalled_words[error_samples[$].stalled]++;
           end
           if (parse_write && part == 3 && parse_word[3]) begin
             saturated_restart(ring_edge);
             saturated_clear_edge = ring_edge + 1;
           end
+          if (parse_write && part == 3 && parse_word[4]) begin
+            stalled_restart(ring_edge);
+            stalled_clear_edge = ring_edge + 1;
+          end
         end
+        if (parse_destination == NODE_ADDRESS && parse_register == CONTROL_REGISTER && parse_write && part == 3)
+          enable_write(parse_word[0]);
       end
     endcase
     parse_index++;
@@ -710,6 +885,9 @@ module berea_bf_tb;
     frame_count_base = frames_finished;
     saturated_restart(ring_edge);
     saturated_settled_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    stalled_restart(ring_edge);
+    stalled_settled_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    enable_write(1'b0);
     #0.1;
     if (checks_armed && ring_out_valid !== 1'b0)
       fail("ring_out_valid did not fall at once with ring_rst_n");
@@ -718,6 +896,7 @@ module berea_bf_tb;
   // events raised inside the settle window may be lost, so results stored later oblige again
   always @(posedge ring_rst_n) begin : ring_reset_exit
     saturated_settled_edge = ring_edge + RING_SETTLED_EDGES;
+    stalled_settled_edge = ring_edge + RING_SETTLED_EDGES;
   end
 
   // ring tasks
@@ -775,6 +954,15 @@ module berea_bf_tb;
     value = ring_results.size() != 0 ? ring_results[0] : 'x;
   endtask
 
+  // STALLED is stated by the test from the traffic it made, and the held-off beats that the bench
+  // saw must give the same
+  function automatic void stalled_agrees(input stalled_expect_t level, input logic stated, input string what);
+    if (level == STALLED_EITHER)
+      fail($sformatf("%s: STALLED stated %b where the held-off beats leave it free", what, stated));
+    else if ((level == STALLED_HIGH) != stated)
+      fail($sformatf("%s: STALLED stated %b, the held-off beats give %b", what, stated, level == STALLED_HIGH));
+  endfunction
+
   // SATURATED in an ERROR read follows the bench's expectation, not the caller's bit 3
   task automatic expect_register(input logic [5:0] address, input logic [31:0] mask,
                                  input logic [31:0] wanted, input string what);
@@ -786,6 +974,8 @@ module berea_bf_tb;
       expected[3] = error_samples[0].level == SATURATED_HIGH;
       checked[3] = error_samples[0].level != SATURATED_EITHER;
     end
+    if (address == ERROR_REGISTER && mask[4] && error_samples.size() != 0)
+      stalled_agrees(error_samples[0].stalled, wanted[4], what);
     if ((value & checked) !== (expected & checked))
       fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, checked));
   endtask
@@ -802,8 +992,27 @@ module berea_bf_tb;
     level = error_samples[0].level;
     if (level != (wanted[3] ? SATURATED_HIGH : SATURATED_LOW))
       fail($sformatf("%s: the bench cannot hold SATURATED to %b here (%s)", what, wanted[3], level.name()));
+    stalled_agrees(error_samples[0].stalled, wanted[4], what);
     if (value !== wanted)
       fail($sformatf("%s: ERROR reads %h, expected %h", what, value, wanted));
+  endtask
+
+  // where a reset or a clear leaves STALLED free, it is checked only where the bench can hold it,
+  // and SATURATED likewise
+  task automatic expect_error_free(input logic [31:0] wanted, input string what, output logic [31:0] value);
+    logic [31:0] checked = '1;
+    logic [31:0] expected = wanted;
+    read_register(ERROR_REGISTER, value);
+    if (error_samples.size() == 0) begin
+      fail($sformatf("%s: no ERROR word was read", what));
+      return;
+    end
+    checked[3] = error_samples[0].level != SATURATED_EITHER;
+    expected[3] = error_samples[0].level == SATURATED_HIGH;
+    checked[4] = error_samples[0].stalled != STALLED_EITHER;
+    expected[4] = error_samples[0].stalled == STALLED_HIGH;
+    if ((value & checked) !== (expected & checked))
+      fail($sformatf("%s: ERROR reads %h, expected %h under mask %h", what, value, expected, checked));
   endtask
 
   task automatic wait_ring_cycles(input int count);
@@ -1086,8 +1295,9 @@ module berea_bf_tb;
     if (frame_latency > longint'(FRAME_LATENCY_LIMIT))
       fail($sformatf("frame latency %0d cycles, limit %0d", frame_latency, FRAME_LATENCY_LIMIT));
 
+    // the third and fourth frames wait for a half, so STALLED is read only after the window
     expect_frame_count("FRAME_COUNT after the workload");
-    expect_error_value(clipped != 0 ? SATURATED : 32'h0, "ERROR after the workload");
+    expect_error_value((clipped != 0 ? SATURATED : 32'h0) | STALLED, "ERROR after the workload");
     expect_register(STATUS_REGISTER, '1, BUSY, "STATUS with the engine enabled");
   endtask
 
@@ -1128,7 +1338,7 @@ module berea_bf_tb;
     ready_mode = READY_ALWAYS;
     wait_beats_taken();
     expect_frame_count("FRAME_COUNT after back-pressure");
-    expect_register(ERROR_REGISTER, '1, 32'h0, "ERROR after back-pressure");
+    expect_register(ERROR_REGISTER, '1, STALLED, "ERROR after back-pressure, the input held off");
   endtask
 
   // rst_n alone in mid-traffic, then with the engine disabled
@@ -1493,6 +1703,7 @@ module berea_bf_tb;
     $display("enable_clear: ENABLE written at %0.1f ns, next frame started at %0.1f ns",
              enable_time, frame_first_beat_time[1]);
     expect_frame_count("FRAME_COUNT after ENABLE was set again");
+    expect_register(ERROR_REGISTER, '1, 32'h0, "ERROR after a frame start held off across the enable");
 
     // a bin error with the engine disabled, while a full frame is still being processed
     for (int slot = 2; slot < 5; slot++)
@@ -1520,8 +1731,8 @@ module berea_bf_tb;
     // ready falls one edge late, so the frame start behind the bin error is taken and discarded
     wrong_bin = 6'(error_beat % BINS) ^ 6'(1 + random_below(BINS - 1));
     frame_spacing = 0;
-    marker_checks.push_back('{outcome: 4'b1000, back_to_back: 1'b0});
-    marker_checks.push_back('{outcome: 4'b0100, back_to_back: 1'b1});
+    marker_checks.push_back('{outcome: 5'b01000, back_to_back: 1'b0});
+    marker_checks.push_back('{outcome: 5'b00100, back_to_back: 1'b1});
     queue_beat(10'(error_beat), 1'b0, wrong_bin, stimulus[3][error_beat]);
     queue_beat(10'd0, 1'b1, 6'd0, stimulus[4][FRAME_BEATS - 1]);
     queue_frame(4);
@@ -1651,6 +1862,9 @@ module berea_bf_tb;
     logic [31:0] segment_errors;
     int segment = 0;
     int completed = 0;
+    int first;
+    int held;
+    int held_before;
 
     for (int i = 0; i < MARKER_LINES; i++) begin
       /*verilator unroll_disable*/
@@ -1665,9 +1879,20 @@ module berea_bf_tb;
 
     while (line < MARKER_LINES && marker_lines[line] !== NO_MARKER) begin
       segment_errors = '0;
+      first = line;
+      held = 0;
+      held_before = stalls_counted + stalls_free + stalls_ignored;
       do begin
         marker = marker_lines[line];
-        marker_checks.push_back('{outcome: marker[11:8], back_to_back: (marker & BACK_TO_BACK) != 0});
+        marker_checks.push_back('{outcome: {marker[14], marker[11:8]}, back_to_back: (marker & BACK_TO_BACK) != 0});
+
+        // the beat behind one due as beat 1,023 meets snap_ready for the other half, which still
+        // holds the frame before
+        if ((marker & OUTCOME_CLOSING) != 0 && (marker & SEGMENT_END) == 0) begin
+          if (!other_half_full(clk_cycle + 2 * (line - first + 1)))
+            fail($sformatf("segment %0d: the other half may be free at its beat due as beat 1,023", segment));
+          held++;
+        end
         if ((marker & OUTCOME_FRAME_ERROR) != 0)
           segment_errors |= FRAME_ERROR;
         if ((marker & OUTCOME_BIN_ERROR) != 0)
@@ -1683,7 +1908,10 @@ module berea_bf_tb;
         fail("marker beats left untaken");
       if (segment_errors !== writer_errors)
         fail($sformatf("segment %0d: reference errors %h, bench writer errors %h", segment, segment_errors, writer_errors));
-      expect_errors(segment_errors, $sformatf("ERROR after marker segment %0d", segment));
+      if (stalls_counted + stalls_free + stalls_ignored - held_before != held)
+        fail($sformatf("segment %0d: %0d beats held off, expected %0d", segment,
+                       stalls_counted + stalls_free + stalls_ignored - held_before, held));
+      expect_errors(segment_errors | (held != 0 ? STALLED : 32'h0), $sformatf("ERROR after marker segment %0d", segment));
       clear_errors();
       segment++;
     end
@@ -1761,7 +1989,7 @@ module berea_bf_tb;
       expect_register(SHIFT_REGISTER, '1, 32'd10, $sformatf("SHIFT %0d refused", shift));
     end
     expect_register(ERROR_REGISTER, '1, WRITE_REJECTED, "WRITE_REJECTED for SHIFT above 10");
-    ring_write(ERROR_REGISTER, 32'hFFFF_FFF0);
+    ring_write(ERROR_REGISTER, ~ALL_ERRORS);
     expect_register(ERROR_REGISTER, '1, WRITE_REJECTED, "ERROR kept when zeros are written to its bits");
     ring_write(ERROR_REGISTER, WRITE_REJECTED);
     expect_register(ERROR_REGISTER, '1, 32'h0, "ERROR cleared by a one");
@@ -1874,6 +2102,9 @@ module berea_bf_tb;
             fail($sformatf("%s: ERROR word at ring edge %0d reads %h with no clipped result stored",
                            what, error_samples[i].edge_number, ring_results[i]));
         end
+        if (i < error_samples.size() && error_samples[i].stalled != (others[4] ? STALLED_HIGH : STALLED_LOW))
+          fail($sformatf("%s: STALLED stated %b, the held-off beats give %s", what, others[4],
+                         error_samples[i].stalled.name()));
         if ((ring_results[i] & ~SATURATED) !== others)
           fail($sformatf("%s: ERROR reads %h, expected %h besides SATURATED", what, ring_results[i], others));
       end
@@ -2340,6 +2571,585 @@ module berea_bf_tb;
     writer_errors = '0;
   endtask
 
+  // quiet frames never clip, whatever the weights and the shift
+  function automatic void quiet_frame(input int slot);
+    for (int beat = 0; beat < FRAME_BEATS; beat++) begin
+      /*verilator unroll_disable*/
+      for (int part = 0; part < 4; part++)
+        stimulus[slot][beat][12 * part +: 12] = 12'(random_below(4)) - 12'd2;
+    end
+  endfunction
+
+  // stall trials: a frame of the lone frame's beats runs to beat 1,022 in the free half and the beat
+  // due as beat 1,023 carries a marker error, so the beat behind it meets snap_ready for the other,
+  // full half and is held off for exactly one edge. the closing beat of kind 0 has a wrong bin, of
+  // kind 1 is a frame start (the held beat is then inside the new frame), of kind 2 a frame start
+  // with a bin other than 0
+  longint trial_stall_cycle = -1;
+  bit trial_half = 1'b0;
+  int trial_counted = 0;
+  int trial_held = 0;
+  bit check_pending = 1'b0;
+  bit check_raced = 1'b0;
+  logic [31:0] check_wanted = '0;
+  string check_what = "";
+
+  task automatic trial_body();
+    int first;
+    wait_beats_taken();
+    first = writer_count;
+    if (!writer_inside)
+      fail("stall trial: no trial frame in the writer");
+    for (int n = first; n < FRAME_BEATS - 1; n++) begin
+      /*verilator unroll_disable*/
+      queue_beat(10'(n), n == 0, 6'(n % BINS), stimulus[LONE_FRAME][n]);
+    end
+  endtask
+
+  // a falling clk edge whose trial would hold a beat off the given time after a rising ring edge;
+  // 23 clk cycles step through the ring period in 1.74 ns steps
+  task automatic align_stall(input real after_ns);
+    real phase;
+    int tries = 0;
+    do begin
+      @(negedge clk);
+      phase = $realtime + 5.0 * half_period_ns - ring_phase_ns;
+      phase -= RING_PERIOD_NS * $floor(phase / RING_PERIOD_NS);
+      tries++;
+    end while ((phase < after_ns || phase >= after_ns + 1.75) && tries < 1000);
+  endtask
+
+  task automatic trial_close(input int kind);
+    if (!writer_inside || writer_count != FRAME_BEATS - 1 || snap_queue.size() != 0)
+      fail($sformatf("stall trial: %0d beats written before the closing beat", writer_count));
+    trial_counted = stalls_counted;
+    trial_held = stalls_counted + stalls_free + stalls_ignored;
+    trial_stall_cycle = clk_cycle + 2;
+    trial_half = writer_half;
+    case (kind)
+      0: begin
+        queue_beat(10'(FRAME_BEATS - 1), 1'b0, 6'(random_below(BINS - 1)), stimulus[LONE_FRAME][FRAME_BEATS - 1]);
+        queue_beat(10'd0, 1'b1, 6'd0, stimulus[LONE_FRAME][0]);
+      end
+      1: begin
+        queue_beat(10'd0, 1'b1, 6'd0, stimulus[LONE_FRAME][0]);
+        queue_beat(10'd1, 1'b0, 6'd1, stimulus[LONE_FRAME][1]);
+      end
+      default: begin
+        queue_beat(10'd0, 1'b1, 6'(1 + random_below(BINS - 1)), stimulus[LONE_FRAME][FRAME_BEATS - 1]);
+        queue_beat(10'd0, 1'b1, 6'd0, stimulus[LONE_FRAME][0]);
+      end
+    endcase
+    wait (stalls_counted != trial_counted || clk_cycle > trial_stall_cycle + 4);
+    if (stalls_counted != trial_counted + 1 || last_counted_stall_cycle != trial_stall_cycle)
+      fail($sformatf("stall trial (kind %0d): no counted held-off beat at cycle %0d behind the closing beat",
+                     kind, trial_stall_cycle));
+  endtask
+
+  task automatic trial_settle();
+    wait_beats_taken();
+    if (stalls_counted + stalls_free + stalls_ignored != trial_held + 1)
+      fail($sformatf("stall trial: %0d beats held off, expected one",
+                     stalls_counted + stalls_free + stalls_ignored - trial_held));
+  endtask
+
+  // a trial's ERROR word is read once all its events have landed, during the next trial's body
+  task automatic trial_check();
+    logic [31:0] value;
+    if (!check_pending)
+      return;
+    check_pending = 1'b0;
+    while (ring_edge < last_counted_stall_edge + STALLED_BOUND_RING_CYCLES + 4)
+      @(negedge ring_clk);
+    if (check_raced) begin
+      read_register(ERROR_REGISTER, value);
+      if ((value & ~SATURATED) !== check_wanted)
+        fail($sformatf("%s: ERROR reads %h, expected %h besides SATURATED", check_what, value, check_wanted));
+    end else begin
+      expect_register(ERROR_REGISTER, '1, check_wanted, check_what);
+    end
+    ring_write(ERROR_REGISTER, ALL_ERRORS);
+    writer_errors = '0;
+    expect_register(ERROR_REGISTER, '1, 32'h0, {check_what, ", then cleared"});
+  endtask
+
+  task automatic trial_expect(input logic [31:0] wanted, input bit raced, input string what);
+    check_pending = 1'b1;
+    check_raced = raced;
+    check_wanted = wanted;
+    check_what = what;
+  endtask
+
+  // the trial frame runs to its end, so that the lone frame fills this half, and the next frame
+  // start waits behind it for the other half
+  task automatic trial_complete(input bit another);
+    int counted;
+    wait_beats_taken();
+    counted = stalls_counted;
+    for (int n = writer_count; n < FRAME_BEATS; n++) begin
+      /*verilator unroll_disable*/
+      queue_beat(10'(n), n == 0, 6'(n % BINS), stimulus[LONE_FRAME][n]);
+    end
+    if (another)
+      queue_beat(10'd0, 1'b1, 6'd0, stimulus[LONE_FRAME][0]);
+    trial_check();
+    wait_beats_taken();
+    if (another)
+      trial_expect(stalls_counted != counted ? STALLED : 32'h0, 1'b0, "ERROR after the wait for the other half");
+  endtask
+
+  task automatic park_stalled_clear();
+    ring_send(NODE_ADDRESS);
+    ring_send({2'b10, ERROR_REGISTER});
+    ring_send(8'd1);
+    ring_send(STALLED[7:0]);
+    ring_send(8'h00);
+    ring_send(8'h00);
+    ring_wait();
+  endtask
+
+  // the set edge of a lone stall at one phase of the clocks, then clears landing before it, on it and
+  // after it at the same phase
+  task automatic stalled_meet_trials();
+    localparam real STALL_PHASE_NS = 0.5;
+    int reads [10];
+    int set_offset = -1;
+    int placed;
+    int trial = 0;
+    bit stays;
+
+    foreach (reads[i])
+      reads[i] = -1;
+    while (other_half_full(clk_cycle + STALL_TRIAL_CYCLES)) begin
+      trial_body();
+      trial_check();
+      wait_beats_taken();
+      if (trial < 4) begin
+        park_error_read(2);
+        align_stall(STALL_PHASE_NS);
+        trial_close(0);
+        for (int part = 0; part < 8; part++)
+          send_at(2 + trial + part, 8'h5A);
+        ring_wait();
+        if (ring_capture.size() == 8 && error_samples.size() == 2) begin
+          reads[2 + trial] = int'(ring_capture[0][4]);
+          reads[6 + trial] = int'(ring_capture[4][4]);
+          if (error_samples[0].edge_number != 64'(last_counted_stall_edge + 2 + trial))
+            fail("set edge: the ERROR word was not sampled at the edge placed");
+        end else begin
+          fail("set edge: the ERROR read returned no data");
+        end
+        trial_expect(writer_errors | STALLED, 1'b0, "ERROR after a set edge trial");
+        if (trial == 3) begin
+          for (int offset = 9; offset >= 2; offset--)
+            if (reads[offset] == 1)
+              set_offset = offset;
+          for (int offset = 3; offset <= 9; offset++)
+            if (reads[offset] < reads[offset - 1])
+              fail($sformatf("set edge: STALLED read 1 then 0 after a lone stall (offset %0d)", offset));
+          $display("stalled: a lone stall %0.2f ns after a ring edge sets STALLED at ring edge %0d after it",
+                   STALL_PHASE_NS, set_offset);
+          if (set_offset < 3) begin
+            fail($sformatf("set edge %0d after the stall, too early to place a clear on it", set_offset));
+            set_offset = 4;
+          end
+        end
+      end else begin
+        // a word takes effect one edge after its last byte
+        placed = set_offset - 2 + (trial - 4) % 3;
+        if (placed < 2)
+          placed = set_offset;
+        stays = placed < set_offset;
+        park_stalled_clear();
+        align_stall(STALL_PHASE_NS);
+        trial_close(0);
+        send_at(placed, 8'h00);
+        ring_wait();
+        $display("stalled: clear taking effect at ring edge %0d after the stall, set at edge %0d", placed + 1, set_offset);
+        trial_expect(writer_errors | (stays ? STALLED : 32'h0), 1'b1,
+                     $sformatf("ERROR after a clear at ring edge %0d and a set at edge %0d", placed + 1, set_offset));
+      end
+      trial_settle();
+      trial++;
+    end
+    if (trial < 7)
+      fail($sformatf("meet trials: only %0d trials before the other half could be free", trial));
+  endtask
+
+  // worst latency from a lone held-off beat, placed at a swept lead before a clipped result of the
+  // lone frame in the other half, whose event may hold the handshake
+  task automatic stalled_latency_trials(output int worst);
+    int offsets [4][4] = '{'{2, 6, 10, 16}, '{3, 7, 11, 16}, '{4, 8, 12, 16}, '{5, 9, 16, 20}};
+    int rotation;
+    int lead;
+    int first_high;
+    int last_low;
+    int measured = 0;
+    int windows = 0;
+    longint predicted;
+    logic [31:0] word;
+
+    worst = -1;
+    for (int trial = 0; trial < 32; trial++) begin
+      if (!other_half_full(clk_cycle + STALL_TRIAL_CYCLES)) begin
+        trial_complete(1'b1);
+        windows++;
+        if (!other_half_full(clk_cycle + STALL_TRIAL_CYCLES))
+          fail("latency: the lone frame in the other half leaves no room for a trial");
+      end
+      rotation = trial % 4;
+      lead = (trial * 13) % 32 - 3;
+      trial_body();
+      trial_check();
+      wait_beats_taken();
+
+      // first word before the held-off beat
+      park_error_read(5);
+      for (int part = 0; part < 4; part++)
+        ring_send(8'hA5);
+      ring_wait();
+      while (!(last_taken_cycle == clk_cycle - 1 && beam_expect.size() > 5 && beam_expect[5].saturated))
+        @(negedge clk);
+      predicted = last_taken_cycle + GROUP_CYCLES;
+      while (clk_cycle < predicted - lead - 2)
+        @(negedge clk);
+      trial_close(trial % 3);
+      for (int i = 0; i < 4; i++)
+        for (int part = 0; part < 4; part++)
+          send_at(offsets[rotation][i] + part, 8'hA5);
+      ring_wait();
+
+      if (ring_capture.size() != 20) begin
+        fail("latency: the ERROR read returned no data");
+      end else if (ring_capture[0][4] !== 1'b0) begin
+        $display("stalled: lead %0d, STALLED already set before the held-off beat", lead);
+      end else begin
+        measured++;
+        first_high = 99;
+        last_low = 0;
+        for (int i = 0; i < 4; i++) begin
+          word = {ring_capture[4*i+7], ring_capture[4*i+6], ring_capture[4*i+5], ring_capture[4*i+4]};
+          if (word[4] && first_high == 99)
+            first_high = offsets[rotation][i];
+          else if (!word[4] && first_high != 99)
+            fail($sformatf("latency: STALLED fell back to 0 %0d ring edges after the held-off beat", offsets[rotation][i]));
+          else if (!word[4])
+            last_low = offsets[rotation][i];
+          if (offsets[rotation][i] >= STALLED_BOUND_RING_CYCLES && !word[4])
+            fail($sformatf("latency: STALLED still 0 at ring edge %0d after the held-off beat (lead %0d)",
+                           offsets[rotation][i], lead));
+        end
+        if (first_high == 99)
+          first_high = offsets[rotation][3] + 1;
+        $display("stalled: half %0d, kind %0d, lead %0d, STALLED set after ring edge %0d and by edge %0d",
+                 trial_half, trial % 3, lead, last_low, first_high);
+        if (first_high > worst)
+          worst = first_high;
+      end
+      trial_expect(writer_errors | STALLED, 1'b0, "ERROR after a latency trial");
+      trial_settle();
+    end
+    trial_check();
+    $display("stalled: %0d latency trials in %0d windows, %0d measured", 32, windows + 1, measured);
+    if (measured < 24)
+      fail($sformatf("latency: only %0d of 32 trials began with STALLED at 0", measured));
+  endtask
+
+  // a frame start held across the enable, a weight reload with the source running, waits for each
+  // half, a clear while beats are held off, one-edge stalls of each kind in both halves, clears
+  // meeting sets, latency
+  task automatic test_stalled();
+    int shift;
+    int worst;
+    int counted;
+    int completed;
+    logic [31:0] value;
+
+    load_saturation_vectors(shift);
+    for (int slot = LONE_FRAME + 1; slot < STIMULUS_SLOTS; slot++)
+      quiet_frame(slot);
+    start_up();
+    load_weights("stalled");
+    ready_mode = READY_ALWAYS;
+    frame_spacing = 0;
+
+    // the frame start is offered at every edge up to the first high snap_ready after the enable
+    queue_frame(3);
+    wait_clk_cycles(64);
+    if (snap_valid !== 1'b1 || stalls_ignored < 60)
+      fail("the frame start was not held off before the enable");
+    enable_engine(shift);
+    wait_frames_completed(1);
+    if (last_ignored_stall_cycle != frame_first_beat_cycle[0] - 1 || stalls_counted != 0)
+      fail($sformatf("frame start taken at cycle %0d, last held off at %0d, %0d counted",
+                     frame_first_beat_cycle[0], last_ignored_stall_cycle, stalls_counted));
+    expect_errors(32'h0, "ERROR after a frame start held off across the enable");
+
+    // reload with the source running at a rate the engine keeps up with. ENABLE follows the last
+    // weight word at once, so that WEIGHT_PENDING holds it back from the core
+    frame_spacing = 20 * FRAME_BEATS;
+    queue_frame(4);
+    queue_frame(5);
+    while (!writer_inside || frames_completed < 1 || writer_count < 300)
+      @(negedge clk);
+    ring_write(CONTROL_REGISTER, 32'h0);
+    wait_not_busy("disable before the reload");
+    if (frames_completed != 2 || snap_valid !== 1'b1)
+      fail("the next frame start is not waiting before the reload");
+    counted = stalls_counted;
+    queue_weight_load();
+    ring_words.delete();
+    ring_words.push_back(32'h1);
+    ring_packet(NODE_ADDRESS, 1'b1, 1'b0, CONTROL_REGISTER, 1);
+    ring_capture.delete();
+    ring_packet(NODE_ADDRESS, 1'b0, 1'b0, STATUS_REGISTER, 1);
+    ring_wait();
+    value = ring_capture.size() == 4 ? {ring_capture[3], ring_capture[2], ring_capture[1], ring_capture[0]} : 'x;
+    $display("stalled: STATUS %h just after ENABLE followed the reload, WEIGHT_PENDING %b", value, value[2]);
+    frame_spacing = 0;
+    wait_frames_completed(3);
+    if (stalls_counted != counted)
+      fail($sformatf("%0d held-off beats counted across the reload", stalls_counted - counted));
+    expect_register(WEIGHT_ADDRESS_REGISTER, '1, 32'h0, "WEIGHT_ADDRESS after the reload");
+    expect_errors(32'h0, "ERROR after a reload with the source running");
+
+    // waits for half 0 and then half 1, each from the edge after a completing beat
+    queue_frame(6);
+    queue_frame(7);
+    queue_beat(10'd0, 1'b1, 6'd0, stimulus[LONE_FRAME][0]);
+    completed = frames_completed;
+    wait_frames_completed(completed + 1);
+    first_counted_stall_cycle = -1;
+    wait_clk_cycles(8);
+    if (first_counted_stall_cycle != frame_last_beat_cycle[completed] + 1)
+      fail($sformatf("first counted held-off beat at cycle %0d, the frame completed at %0d",
+                     first_counted_stall_cycle, frame_last_beat_cycle[completed]));
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(STALLED, "STALLED with a frame start held off for half 0");
+    ring_write(ERROR_REGISTER, STALLED);
+    expect_error_free(32'h0, "ERROR just after a clear with beats still held off", value);
+    wait_ring_cycles(STALLED_BOUND_RING_CYCLES);
+    expect_error_value(STALLED, "STALLED set again by beats held off after the clear");
+    wait_frames_completed(completed + 2);
+    first_counted_stall_cycle = -1;
+    wait_clk_cycles(8);
+    if (first_counted_stall_cycle != frame_last_beat_cycle[completed + 1] + 1)
+      fail($sformatf("first counted held-off beat at cycle %0d, the frame completed at %0d",
+                     first_counted_stall_cycle, frame_last_beat_cycle[completed + 1]));
+    wait_beats_taken();
+    if (stalls_by_half[0] == 0 || stalls_by_half[1] == 0)
+      fail($sformatf("held-off beats counted for half 0 and half 1: %0d and %0d", stalls_by_half[0], stalls_by_half[1]));
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(STALLED, "STALLED after the wait for half 1");
+    ring_write(ERROR_REGISTER, ALL_ERRORS);
+    expect_error_value(32'h0, "ERROR cleared after both waits");
+
+    // the quiet frame in half 0 raises no event to hold the handshake
+    stalled_meet_trials();
+    trial_complete(1'b1);
+
+    stalled_latency_trials(worst);
+    $display("FIGURE stalled_latency_ring_cycles %0d", worst);
+    if (worst > STALLED_BOUND_RING_CYCLES)
+      fail($sformatf("STALLED latency %0d ring cycles after the held-off beat, bound %0d", worst, STALLED_BOUND_RING_CYCLES));
+
+    trial_complete(1'b0);
+    wait_drained();
+    expect_errors(32'h0, "ERROR after the last lone frame");
+  endtask
+
+  // rst_n and ring_rst_n, alone and together, with beats held off around and inside them
+  task automatic test_stalled_resets();
+    logic [31:0] value;
+    int counted;
+    int completed;
+    int ignored;
+    longint fall_cycle;
+    longint release_cycle;
+
+    ready_mode = READY_ALWAYS;
+    start_with_weights(0);
+    for (int slot = 0; slot < STIMULUS_SLOTS; slot++)
+      quiet_frame(slot);
+    frame_spacing = 0;
+    clear_errors();
+
+    // core reset in mid-frame with the source running, held off from the first edge after rst_n falls
+    // to the first high snap_ready
+    queue_frame(0);
+    queue_frame(1);
+    while (!writer_inside || writer_count < 300 + random_below(400))
+      @(negedge clk);
+    inside_clk_cycle(random_below(90) + 5);
+    ignored = stalls_ignored;
+    fall_cycle = clk_cycle;
+    rst_n = 1'b0;
+    wait_ring_cycles(4 + random_below(8));
+    after_clk_fall();
+    rst_n = 1'b1;
+    release_cycle = clk_cycle;
+    completed = frames_completed;
+    wait_frames_completed(completed + 1);
+    $display("stalled_resets: %0d beats held off from cycle %0d through the core reset released at %0d, %0d counted",
+             stalls_ignored - ignored, fall_cycle, release_cycle, stalls_counted);
+    if (stalls_ignored - ignored != last_ignored_stall_cycle - fall_cycle + 1
+        || last_ignored_stall_cycle < release_cycle + CORE_HELD_EDGES - 1 || stalls_counted != 0)
+      fail("the source was not held off from the fall of rst_n to the first high snap_ready");
+    expect_errors(FRAME_ERROR, "ERROR after a core reset with the source running");
+    clear_errors();
+
+    // core reset with STALLED set and the beat still offered
+    queue_frame(2);
+    queue_frame(3);
+    wait_frames_completed(completed + 2);
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(STALLED, "STALLED before the core reset");
+    inside_clk_cycle(random_below(90) + 5);
+    rst_n = 1'b0;
+    counted = stalls_counted;
+    wait_ring_cycles(3);
+    expect_error_value(STALLED, "STALLED kept through the core reset");
+
+    // read whose first byte is taken at the first ring edge after the core reset
+    @(posedge ring_clk);
+    #1.0;
+    ring_capture.delete();
+    error_samples.delete();
+    ring_packet(NODE_ADDRESS, 1'b0, 1'b0, ERROR_REGISTER, 1);
+    @(posedge ring_clk);
+    after_clk_fall();
+    rst_n = 1'b1;
+    ring_wait();
+    value = ring_capture.size() == 4 ? {ring_capture[3], ring_capture[2], ring_capture[1], ring_capture[0]} : 'x;
+    if (value !== STALLED || error_samples.size() == 0 || error_samples[0].stalled != STALLED_HIGH)
+      fail($sformatf("first ERROR read after the core reset: %h, expected %h kept", value, STALLED));
+    wait_ring_cycles(STALLED_BOUND_RING_CYCLES);
+    ring_write(ERROR_REGISTER, STALLED);
+    expect_error_value(32'h0, "STALLED cleared after the core reset");
+    wait_frames_completed(completed + 3);
+    if (stalls_counted != counted)
+      fail($sformatf("%0d beats held off after rst_n fell were counted", stalls_counted - counted));
+    expect_errors(32'h0, "ERROR with the frame start held through the core reset");
+
+    // beats held off a few edges before the core reset may be lost
+    queue_frame(4);
+    queue_frame(0);
+    wait_frames_completed(completed + 4);
+    wait_clk_cycles(random_below(4));
+    inside_clk_cycle(random_below(90) + 5);
+    rst_n = 1'b0;
+    $display("stalled_resets: rst_n fell %0d cycles after the first counted held-off beat",
+             clk_cycle - frame_last_beat_cycle[completed + 3] - 1);
+    wait_ring_cycles(3);
+    expect_error_free(32'h0, "ERROR after beats held off just before the core reset", value);
+    $display("stalled_resets: ERROR %h after beats held off just before the core reset", value);
+    after_clk_fall();
+    rst_n = 1'b1;
+    wait_ring_cycles(STALLED_BOUND_RING_CYCLES + 4);
+    ring_write(ERROR_REGISTER, ALL_ERRORS);
+    expect_error_value(32'h0, "ERROR cleared after the second core reset");
+    wait_frames_completed(completed + 5);
+    expect_errors(32'h0, "ERROR after the frame held through the second core reset");
+
+    // ring reset while beats are held off. ENABLE returns to 0, and beats held off before the core
+    // sees it may or may not count
+    queue_frame(1);
+    queue_frame(2);
+    wait_frames_completed(completed + 6);
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(STALLED, "STALLED before the ring reset");
+    after_ring_fall();
+    ring_rst_n = 1'b0;
+    for (int i = 0; i < 12; i++)
+      ring_send(8'(random_word()));
+    ring_wait();
+    for (int i = 0; i < 2; i++)
+      ring_send(8'(random_word()));
+    after_ring_fall();
+    ring_queue.delete();
+    ring_queue.push_back('{valid: 1'b1, data: 8'(random_word())});
+    ring_capture.delete();
+    error_samples.delete();
+    ring_packet(NODE_ADDRESS, 1'b0, 1'b0, ERROR_REGISTER, 1);
+    ring_rst_n = 1'b1;
+    ring_wait();
+    value = ring_capture.size() == 4 ? {ring_capture[3], ring_capture[2], ring_capture[1], ring_capture[0]} : 'x;
+    $display("stalled_resets: first ERROR read after the ring reset %h (%s)", value,
+             error_samples.size() != 0 ? error_samples[0].stalled.name() : "no sample");
+    if ((value & ~STALLED) !== 32'h0 || error_samples.size() == 0
+        || (error_samples[0].stalled != STALLED_EITHER && value[4] !== (error_samples[0].stalled == STALLED_HIGH)))
+      fail($sformatf("first ERROR read after the ring reset: %h", value));
+
+    // held off with ENABLE at 0
+    while (ring_edge < last_stall_edge + STALLED_BOUND_RING_CYCLES + 4)
+      @(negedge ring_clk);
+    counted = stalls_counted;
+    ring_write(ERROR_REGISTER, ALL_ERRORS);
+    expect_error_value(32'h0, "ERROR cleared after the ring reset");
+    wait_ring_cycles(200);
+    if (snap_valid !== 1'b1 || stalls_counted != counted)
+      fail("the frame start was not held off with ENABLE cleared by the ring reset");
+    expect_error_value(32'h0, "ERROR with the frame start held off and ENABLE at 0");
+    expect_register(CONTROL_REGISTER, '1, 32'h0, "CONTROL after the ring reset");
+    ring_write(CONTROL_REGISTER, 32'h1);
+    wait_frames_completed(completed + 7);
+    wait_drained();
+    expect_errors(32'h0, "ERROR after ENABLE was written again");
+    if (stalls_counted != counted)
+      fail($sformatf("%0d held-off beats counted before the enable after the ring reset", stalls_counted - counted));
+
+    // ring reset long after the last held-off beat
+    after_ring_fall();
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(3);
+    after_ring_fall();
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(RING_HELD_EDGES + 1);
+    expect_error_value(32'h0, "first ERROR read after a quiet ring reset");
+    ring_write(CONTROL_REGISTER, 32'h1);
+
+    // both resets while beats are held off
+    queue_frame(3);
+    queue_frame(4);
+    queue_frame(0);
+    wait_frames_completed(completed + 9);
+    wait_ring_cycles(EVENT_SETTLE_RING_CYCLES);
+    expect_error_value(STALLED, "STALLED before both resets");
+    inside_clk_cycle(random_below(90) + 5);
+    if (seed % 2 == 0) begin
+      rst_n = 1'b0;
+      wait_clk_cycles(random_below(20));
+      after_ring_fall();
+      ring_rst_n = 1'b0;
+    end else begin
+      ring_rst_n = 1'b0;
+      wait_clk_cycles(random_below(20));
+      after_clk_fall();
+      rst_n = 1'b0;
+    end
+    wait_ring_cycles(4);
+    after_ring_fall();
+    ring_rst_n = 1'b1;
+    after_clk_fall();
+    rst_n = 1'b1;
+    wait_ring_cycles(RING_HELD_EDGES + 1);
+    expect_error_free(32'h0, "first ERROR read after both resets", value);
+    $display("stalled_resets: first ERROR read after both resets %h", value);
+    while (ring_edge < last_stall_edge + STALLED_BOUND_RING_CYCLES + 4)
+      @(negedge ring_clk);
+    ring_write(ERROR_REGISTER, ALL_ERRORS);
+    counted = stalls_counted;
+    wait_ring_cycles(100);
+    expect_error_value(32'h0, "ERROR after both resets, beats still held off");
+    ring_write(CONTROL_REGISTER, 32'h1);
+    wait_frames_completed(completed + 10);
+    wait_drained();
+    expect_errors(32'h0, "ERROR after the frame held through both resets");
+    if (stalls_counted != counted)
+      fail($sformatf("%0d held-off beats counted after both resets", stalls_counted - counted));
+    expect_frame_count("FRAME_COUNT at the end");
+  endtask
+
   initial begin : watchdog
     #(WATCHDOG_NS);
     fail($sformatf("watchdog: the run did not finish within %0.0f ns", WATCHDOG_NS));
@@ -2361,12 +3171,17 @@ module berea_bf_tb;
       "ring_access": test_ring_access();
       "saturation": test_saturation();
       "saturation_resets": test_saturation_resets();
+      "stalled": test_stalled();
+      "stalled_resets": test_stalled_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (beam_expect.size() != 0)
       fail($sformatf("%0d expected results never left the block", beam_expect.size()));
     $display("saturated: %0d ERROR words read with SATURATED held low, %0d held high, %0d free, %0d clipped results taken",
              error_words[SATURATED_LOW], error_words[SATURATED_HIGH], error_words[SATURATED_EITHER], saturated_taken);
+    $display("stalled: %0d ERROR words read with STALLED held low, %0d held high, %0d free; held-off beats %0d counted, %0d free, %0d not counted",
+             stalled_words[STALLED_LOW], stalled_words[STALLED_HIGH], stalled_words[STALLED_EITHER],
+             stalls_counted, stalls_free, stalls_ignored);
     finish_bench();
   end
 
