@@ -17,7 +17,7 @@ RTL_FILES ?= $(call DESIGN_FIELD,' '.join(d['files']))
 BENCH_TOP ?= $(call DESIGN_FIELD,d['bench']['top'])
 BENCH_PERIOD ?= $(call DESIGN_FIELD,d['clocks'][0]['period_ns'])
 
-.PHONY: synth synth-lanes4 reference equiv-synth equiv-placed equiv-final equiv-release-1.3 sim check-tools
+.PHONY: synth synth-lanes4 reference equiv-synth equiv-placed equiv-final sim check-tools
 
 EQUIVALENCE_DIR = build/eqcheck
 
@@ -97,9 +97,8 @@ equiv-placed: $$(PLACED_DEF) $(SYNTH_NETLIST) $(SYNTH_DIR)/reference_without_sca
 		--constant scan_en=0 --constant test_mode=0
 	cd $(EQCHECK_ROOT)/placed && $(EQCHECK_RUN)
 
-# the final netlist, after the clock tree, repairs and the routed-stage ECOs, against the release
-# 1.4 RTL (the patched copy)
-FINAL_REFERENCE = build/eco/synth/reference_without_scan.v
+# the final netlist, after the clock tree, repairs and the routed-stage ECO, against the RTL
+FINAL_REFERENCE = $(SYNTH_DIR)/reference_without_scan.v
 
 equiv-final: $$(FINAL_NETLIST) $$(FINAL_REFERENCE)
 	rm -rf $(EQCHECK_ROOT)/final
@@ -111,42 +110,9 @@ equiv-final: $$(FINAL_NETLIST) $$(FINAL_REFERENCE)
 		--constant scan_en=0 --constant test_mode=0
 	cd $(EQCHECK_ROOT)/final && $(EQCHECK_RUN)
 
-# the release 1.3 netlist against the 1.4 RTL must end as not equivalent (exit 1); an undecided end
-# (exit 2) is no evidence and fails the target. the report names the port and frame of the difference
-equiv-release-1.3: $$(RELEASE_1_3_DEF) $$(FINAL_REFERENCE)
-	rm -rf $(EQCHECK_ROOT)/release_1_3
-	mkdir -p $(EQCHECK_ROOT)/release_1_3/in
-	cp $(FINAL_REFERENCE) $(FINAL_REFERENCE).boxes $(EQCHECK_ROOT)/release_1_3/in/
-	$(PYTHON) tools/eqcheck/remove_port.py $(RELEASE_1_3)/berea_bf.v $(EQCHECK_ROOT)/release_1_3/in/final.v \
-		--port scan_out
-	cd $(EQCHECK_ROOT)/release_1_3 && $(EQCHECK_JOB) --golden in/reference_without_scan.v \
-		--boxes in/reference_without_scan.v.boxes --candidate in/final.v \
-		--constant scan_en=0 --constant test_mode=0
-	cd $(EQCHECK_ROOT)/release_1_3 && ( $(EQCHECK_RUN) ); status=$$?; \
-		echo "equivalence of the 1.3 netlist with the 1.4 RTL: exit $$status"; test $$status -eq 1
-
-# release 1.4: synthesis and reference of the patched sources
-PATCHED_SYNTH_DIR := build/eco/synth
-PATCHED_SYNTH_NETLIST := $(PATCHED_SYNTH_DIR)/berea_bf.v
-
-.PHONY: eco-synth
-$(PATCHED_SYNTH_NETLIST): $$(PATCHED_DESIGN) tools/synth.tcl constraints/func.sdc
-	mkdir -p $(PATCHED_SYNTH_DIR)
-	rm -rf $(PATCHED_SYNTH_DIR)/stages
-	$(GATESYN) tools/synth.tcl 6 $(PATCHED_SYNTH_DIR) stages $(PATCHED_RTL_FILES) > $(PATCHED_SYNTH_DIR)/synth.log 2>&1 \
-		|| { tail -20 $(PATCHED_SYNTH_DIR)/synth.log; exit 1; }
-	cat $(PATCHED_SYNTH_DIR)/summary.txt
-
-eco-synth: $(PATCHED_SYNTH_NETLIST)
-
-$(PATCHED_SYNTH_DIR)/reference_without_scan.v: $$(PATCHED_DESIGN)
-	mkdir -p $(PATCHED_SYNTH_DIR)
-	$(GATESYN) ref $(REFERENCE_OPTIONS) --remove-port scan_out \
-		--findings $(PATCHED_SYNTH_DIR)/reference_without_scan.findings -o $@ $(PATCHED_RTL_FILES)
-
-# the patched bench's stall run at gate level: it must pass on the final netlist and fail a STALLED
-# check on the release 1.3 netlist, whose equivalence counterexample is no ERROR read
-STALL_GATE_DIR = build/eco/stall_gates
+# the bench's stall run at gate level on the final netlist. The release 1.3 netlist, which has no
+# STALLED, fails ten of its STALLED checks (release 1.4 record)
+STALL_GATE_DIR = build/stall_gates
 STALL_GATE_RUN = +test=stalled +seed=2
 STALL_GATE_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -154,26 +120,21 @@ STALL_GATE_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LI
     $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 
 .PHONY: stall-gate-sim
-stall-gate-sim: $$(FINAL_NETLIST) $$(RELEASE_1_3_DEF) $$(PATCHED_DESIGN)
+stall-gate-sim: $$(FINAL_NETLIST)
 	rm -rf $(STALL_GATE_DIR)
-	@status=0; \
-	for netlist in final:$(FINAL_NETLIST) release_1_3:$(RELEASE_1_3)/berea_bf.v; do \
-	  name=$${netlist%%:*}; dir=$(STALL_GATE_DIR)/$$name; mkdir -p $$dir; cp $${netlist#*:} $$dir/netlist.v; \
-	  { echo "+define+FUNCTIONAL"; for model in $(STALL_GATE_MODELS); do echo "-v $$model"; done; \
-	    echo "$$dir/netlist.v"; echo "$(PATCHED_SOURCES)/tb/berea_bf_tb.sv"; } > $$dir/files.f; \
-	  $(POPPY) $(GATE_SIM_OPTIONS) -f $$dir/files.f --top $(BENCH_TOP) $(STALL_GATE_RUN) +period_ns=$(BENCH_PERIOD) \
-	    > $$dir/sim.log 2>&1; \
-	  stalled=$$(grep -c '^CHECK FAILED.*STALLED' $$dir/sim.log); \
-	  echo "$$name netlist: $$(grep -v '^\s*$$' $$dir/sim.log | tail -1), $$stalled failed STALLED checks"; \
-	  if [ $$name = final ] && ! { grep -q '^BENCH PASS' $$dir/sim.log && ! grep -q 'BENCH FAIL' $$dir/sim.log; }; then \
-	    echo "FAIL  the stall run on the final netlist (log $$dir/sim.log)"; status=1; \
-	  elif [ $$name = release_1_3 ] && { [ $$stalled -eq 0 ] || ! grep -q 'BENCH FAIL' $$dir/sim.log; }; then \
-	    echo "FAIL  the stall run on the 1.3 netlist fails no STALLED check (log $$dir/sim.log)"; status=1; \
-	  else \
-	    echo "pass  the stall run on the $$name netlist"; \
-	  fi; \
-	done; \
-	exit $$status
+	mkdir -p $(STALL_GATE_DIR)
+	cp $(FINAL_NETLIST) $(STALL_GATE_DIR)/netlist.v
+	{ echo "+define+FUNCTIONAL"; for model in $(STALL_GATE_MODELS); do echo "-v $$model"; done; \
+	  echo "$(STALL_GATE_DIR)/netlist.v"; echo "tb/berea_bf_tb.sv"; } > $(STALL_GATE_DIR)/files.f
+	$(POPPY) $(GATE_SIM_OPTIONS) -f $(STALL_GATE_DIR)/files.f --top $(BENCH_TOP) $(STALL_GATE_RUN) \
+	  +period_ns=$(BENCH_PERIOD) > $(STALL_GATE_DIR)/sim.log 2>&1; \
+	stalled=$$(grep -c '^CHECK FAILED.*STALLED' $(STALL_GATE_DIR)/sim.log); \
+	echo "final netlist: $$(grep -v '^\s*$$' $(STALL_GATE_DIR)/sim.log | tail -1), $$stalled failed STALLED checks"; \
+	if grep -q '^BENCH PASS' $(STALL_GATE_DIR)/sim.log && ! grep -q 'BENCH FAIL' $(STALL_GATE_DIR)/sim.log; then \
+	  echo "pass  the stall run on the final netlist"; \
+	else \
+	  echo "FAIL  the stall run on the final netlist (log $(STALL_GATE_DIR)/sim.log)"; exit 1; \
+	fi
 
 # simulation
 # a run is one word of BENCH_RUNS, with commas in place of the blanks between its plusargs
@@ -242,9 +203,6 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.08
 # clock trunks on Metal4 and Metal5, sourced by flow/before_global_route.tcl
 export CLOCK_TRUNK_ROUTING_TCL = $(CURDIR)/tools/clock_trunk_routing.tcl
 
-# layers of the nets that the metal-only ECO rewires, sourced by flow/spare_eco.tcl
-export ECO_NET_ROUTING_TCL = $(CURDIR)/tools/eco_net_routing.tcl
-
 # the routed-stage repairs of flow/eco.tcl leave every cell that they do not change where it stands
 export ECO_REPAIR_ARGS = -skip_cell_moves
 
@@ -257,11 +215,11 @@ MODE_GATE_SIM_OPTIONS = $(GATE_SIM_OPTIONS) -initreg random:$(1)
 MODE_RTL_SIM_OPTIONS ?= $(filter-out -nospecify,$(GATE_SIM_OPTIONS))
 
 # mutant 91 begin
-# mutant 91 against the release rtl, ring node alone
+# mutant 91 against the rtl, ring node alone
 MUTANT_91_PATCH ?= scripts/mutants/ring_assembly.patch
 MUTANT_91_DIR ?= $(EQCHECK_ROOT)/mutant_91
 MUTANT_91_OPTIONS = --top ring_node -G LANES=6 $(addprefix --lib ,$(SLOW_LIBS))
-MUTANT_91_COMMON = $(addprefix $(PATCHED_SOURCES)/rtl/,synchronizer.sv clock_gate.sv)
+MUTANT_91_COMMON = $(addprefix rtl/,synchronizer.sv clock_gate.sv)
 
 # the two assembly registers differ after every header byte, so the proof runs through a witness: the
 # release ring node with the mutant's assembly register beside its own, and invariants that say where the
@@ -278,18 +236,18 @@ MUTANT_91_INVARIANTS = "word phase = witness:phase[1:0]" "word index = witness:b
 .PHONY: equiv-mutant-91
 
 equiv-mutant-91: EQCHECK_BUDGET = 300
-equiv-mutant-91: eco-sources $(MUTANT_91_PATCH)
+equiv-mutant-91: $(MUTANT_91_PATCH)
 	rm -rf $(MUTANT_91_DIR)
 	mkdir -p $(MUTANT_91_DIR)/in/witness $(MUTANT_91_DIR)/mutant $(MUTANT_91_DIR)/witness
-	cp -r $(PATCHED_SOURCES)/rtl $(MUTANT_91_DIR)/mutant/
+	cp -r rtl $(MUTANT_91_DIR)/mutant/
 	patch -p1 -s -d $(MUTANT_91_DIR)/mutant < $(MUTANT_91_PATCH)
 	$(GATESYN) ref $(MUTANT_91_OPTIONS) -o $(MUTANT_91_DIR)/in/reference.v \
-		$(MUTANT_91_COMMON) $(PATCHED_SOURCES)/rtl/ring_node.sv > $(MUTANT_91_DIR)/reference.log 2>&1
+		$(MUTANT_91_COMMON) rtl/ring_node.sv > $(MUTANT_91_DIR)/reference.log 2>&1
 	$(GATESYN) $(MUTANT_91_OPTIONS) --threads 4 --same-polarity --registers keep --stages $(MUTANT_91_DIR)/stages \
 		-o $(MUTANT_91_DIR)/in/mutant.v $(MUTANT_91_COMMON) $(MUTANT_91_DIR)/mutant/rtl/ring_node.sv \
 		> $(MUTANT_91_DIR)/synth.log 2>&1
 
-	{ sed '/^endmodule/d' $(PATCHED_SOURCES)/rtl/ring_node.sv; echo '(* keep *) logic [23:0] mutant_assembly;'; \
+	{ sed '/^endmodule/d' rtl/ring_node.sv; echo '(* keep *) logic [23:0] mutant_assembly;'; \
 		awk '/^    always_ff/ { block = ""; inside = 1 } inside { block = block $$0 "\n" } \
 			inside && /^    end$$/ { inside = 0; if (block ~ /assembly <=/) printf "%s", block } \
 			/wire (data_byte|read_first) =/' $(MUTANT_91_DIR)/mutant/rtl/ring_node.sv \
