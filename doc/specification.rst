@@ -688,7 +688,7 @@ A spare cluster holds one of each: ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``, ``s
 
 A register added by a fix must join the scan chains like every other register. The spare register is therefore the kit's scan flop with reset. It is created after the first global placement, on the clock pin of its domain, so that the tree builder takes it as a sink, with its scan enable on ``scan_en``. The chains are stitched afterwards and take it by location like any flop, but never at a chain's end, which must be a register with a known value in reset and which the checks would otherwise read as a synchronizer's first stage. Spare registers carry no ``dont_touch``, because the tree builder stops on such a register. A fix that uses one cuts its data input from the tie cell and joins it to its logic. The core resets its registers synchronously, and its only asynchronous reset net runs to the few registers that reset so, far from most clusters, so a core fix that needs a reset takes the synchronized reset into its data term through the cluster's AND-OR spare and leaves the reset input tied. In the ring node the asynchronous reset tree runs within about 65 um of every cluster, and a fix there may join it. A fix in a gated unit clocks its register on the ungated clock and holds its value through the multiplexer. A fix that takes spares adds them to the table of spares in use and takes them out of the free counts by region in the same change.
 
-Spares are sized by the state that a fix may touch, one cluster for each 100 registers of a unit or part of one, counted by clock domain. The 15 registers outside the four kinds of unit (the core's enable and shift copies and the reset synchronizers) are served by the nearest region. About 1% to 2% of the logic cells is usual for a block of this kind, and the rule gives 288 spare cells, 1.5% of the 19,102 logic cells of the synthesized netlist, and 36 spare registers, 1.2% of 3,064. The regions follow the data flow, so that a fix finds its spares within a short wire of the logic it joins. A lane's spares stand in the channel in front of its weight macro, the writer's and reader's in channel M between the snapshot rows, the output stage's in the strip east of the snapshot rows beside the beam pins, and the ring node's in the pocket west of row 1 below the ring pins. Within a region the clusters are spread evenly along its long side, on its centre line. The table below counts the spares that are still free in release 1.4, so its registers, combinational spares and spare cells leave out the 18 spares in use. Every tie cell is counted, since a tie cell stays in place when its loads are taken.
+Spares are sized by the state that a fix may touch, one cluster for each 100 registers of a unit or part of one, counted by clock domain. The 15 registers outside the four kinds of unit (the core's enable and shift copies and the reset synchronizers) are served by the nearest region. The ring node strip has two clusters on ``clk`` more than that rule gives, because an event bit of the kind that releases 1.1 and 1.4 added takes two registers on ``clk`` there (the pending and held flags of the event handshake) besides one on ``ring_clk`` (the ERROR bit). Release 1.4 used both of the strip's ``clk`` registers and one on ``ring_clk`` for STALLED, so the strip now holds enough for two more event bits, and a third takes its ``clk`` registers from channel M or the output strip. About 1% to 2% of the logic cells is usual for a block of this kind, and the population is 304 spare cells, 1.6% of the 19,133 logic cells of the synthesized netlist, and 38 spare registers, 1.2% of 3,067. The regions follow the data flow, so that a fix finds its spares within a short wire of the logic it joins. A lane's spares stand in the channel in front of its weight macro, the writer's and reader's in channel M between the snapshot rows, the output stage's in the strip east of the snapshot rows beside the beam pins, and the ring node's in the pocket west of row 1 below the ring pins. Within a region the clusters are spread evenly along its long side, on its centre line. The table below counts the spares that are free in release 2.0, which is all of them. Every tie cell is counted, since a tie cell stays in place when its loads are taken.
 
 .. list-table:: Spare cells by region
    :header-rows: 1
@@ -755,9 +755,9 @@ Spares are sized by the state that a fix may touch, one cluster for each 100 reg
      - 5
      - 5
      - 0
-     - 31
+     - 35
      - 10
-     - 36
+     - 40
    * - output
      - 680
      - 7
@@ -767,25 +767,25 @@ Spares are sized by the state that a fix may touch, one cluster for each 100 reg
      - 14
      - 56
    * - ring_node
-     - 109 on ``clk``, 304 on ``ring_clk``
-     - 6
-     - 0
-     - 3
-     - 31
-     - 12
-     - 34
+     - 111 on ``clk``, 305 on ``ring_clk``
+     - 8
+     - 4
+     - 4
+     - 56
+     - 16
+     - 64
    * - total
-     - 3,049
-     - 36
-     - 30
-     - 3
-     - 237
-     - 72
-     - 270
+     - 3,052
+     - 38
+     - 34
+     - 4
+     - 266
+     - 76
+     - 304
 
 Spare cells count the free registers and combinational spares, not the tie cells. A region's free combinational spares are seven for each cluster less those in use.
 
-Release 1.4 builds STALLED, bit 4 of ERROR, from 18 spares with metal only. Cluster 0 of the memory region, at the west end of channel M, forms the stall event from ``snap_valid``, ``snap_ready`` and the core's enable, and its buffer drives the event to the ring node. There, clusters 5 and 4 add bit 4 to the pending and held flags of the event handshake on ``clk``, and cluster 3, with two gates of cluster 4, holds ``error[4]`` on ``ring_clk`` with its set, clear and read-back terms. Every input that a function does not need keeps its tie, and a multiplexer input that must be 0 moves to the tie-low net of its cluster. The three registers keep their clock, scan enable and place on their chains. ``spare_ring_node_3_reg`` takes the ring's asynchronous reset, the core-side ``events_pending[4]`` is cleared through the AND-OR spare as the core's other flags are, and ``events_held[4]`` needs no reset. The tie cells of these clusters keep their places with fewer loads, and ``spare_ring_node_3_tiehi`` is left with none.
+In release 2.0 STALLED is synthesized logic, and no spare is in use. Release 1.4 built it from 18 spares of the release 1.3 layout with metal only, and its specification lists them.
 
 .. list-table:: Spare cells in use
    :header-rows: 1
@@ -796,96 +796,6 @@ Release 1.4 builds STALLED, bit 4 of ERROR, from 18 spares with metal only. Clus
      - Cluster
      - Release
      - Function
-   * - ``spare_memory_0_nand2``
-     - memory
-     - 0
-     - 1.4
-     - core running (its enable set through two cycles), active low
-   * - ``spare_memory_0_nor2``
-     - memory
-     - 0
-     - 1.4
-     - ``snap_ready`` low while the core runs
-   * - ``spare_memory_0_a21oi``
-     - memory
-     - 0
-     - 1.4
-     - stall event, a held-off beat with ``snap_valid`` at 1, active low (B1 stays tied low)
-   * - ``spare_memory_0_buf``
-     - memory
-     - 0
-     - 1.4
-     - stall event buffered for the wire to the ring node
-   * - ``spare_ring_node_5_nand2``
-     - ring_node
-     - 5
-     - 1.4
-     - ``events_pending[4]`` kept while the event handshake is busy, active low
-   * - ``spare_ring_node_5_a21oi``
-     - ring_node
-     - 5
-     - 1.4
-     - next ``events_pending[4]``, cleared by the synchronous core reset
-   * - ``spare_ring_node_5_reg``
-     - ring_node
-     - 5
-     - 1.4
-     - ``events_pending[4]``, the stall event waiting for the handshake
-   * - ``spare_ring_node_5_mux2``
-     - ring_node
-     - 5
-     - 1.4
-     - no event pending, bit 4 included
-   * - ``spare_ring_node_4_mux2``
-     - ring_node
-     - 4
-     - 1.4
-     - next ``events_held[4]``, loaded at the event start and held otherwise
-   * - ``spare_ring_node_4_reg``
-     - ring_node
-     - 4
-     - 1.4
-     - ``events_held[4]``, without reset
-   * - ``spare_ring_node_4_nand2``
-     - ring_node
-     - 4
-     - 1.4
-     - clear of STALLED by a write of ERROR, active low
-   * - ``spare_ring_node_4_nor2``
-     - ring_node
-     - 4
-     - 1.4
-     - STALLED in the first byte of an ERROR read
-   * - ``spare_ring_node_3_mux2``
-     - ring_node
-     - 3
-     - 1.4
-     - STALLED set by a counted event
-   * - ``spare_ring_node_3_a21oi``
-     - ring_node
-     - 3
-     - 1.4
-     - next ``error[4]``, active low
-   * - ``spare_ring_node_3_inv``
-     - ring_node
-     - 3
-     - 1.4
-     - next ``error[4]``
-   * - ``spare_ring_node_3_reg``
-     - ring_node
-     - 3
-     - 1.4
-     - ``error[4]``, which is STALLED, on the ring reset
-   * - ``spare_ring_node_3_nand2``
-     - ring_node
-     - 3
-     - 1.4
-     - ERROR read with STALLED set, active low
-   * - ``spare_ring_node_3_xor2``
-     - ring_node
-     - 3
-     - 1.4
-     - bit 4 of the forwarded read byte, an OR because that bit of an ERROR read was 0 before
 
 The project's spare check reads both tables and lists the spares of the final layout pin by pin. A free spare must have every input on its tie cell and its output open. A spare in use must be in the table above, with at least one input off its tie (the data input, for a register), every input driven and its output loaded. A spare that has left its ties but is not in the table fails the check. Every spare register, free or in use, must be clocked by ``clk`` or ``ring_clk`` on the rising edge, take ``scan_en`` and stand inside a chain of its own clock. The check counts the free spares of each region against the table by region.
 
