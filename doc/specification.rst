@@ -409,7 +409,7 @@ Floorplan
 
 The outline is a rectangle at 1.4:1. Utilization is counted as standard cell area (with scan flops and padding) plus macro area, over the core area less the keep-out, and the start value is 52%. The macros take 4 x 784.48 x 191.34 + 6 x 416.64 x 191.34 = 1,078,729 um2. The floorplan script derives the die and every coordinate from the synthesized netlist and the flow settings.
 
-Synthesis gave 329,010 um2 of cells (391,468 um2 with scan flops), and the padding adds 25,645 um2, against the estimate of 560,000 um2 in the Berea-BF architecture, Floorplan. The die follows from the 52% target: (391,468 + 25,645 + 1,078,729) / 0.52 = 2,876,619 um2 of free core, which at 1.4:1 with a 10 um core margin and the keep-out taken out needs a die 1,488.1 um tall. The core height is rounded down to whole rows, so the die is never larger than the target gives. The die is 2,079.76 x 1,485.54 um (3,089,559 um2, 1.400:1), the core runs from (10.08, 11.34) to (2,069.28, 1,474.20) um, and the starting utilization is 1,495,842 / 2,866,769 = 52.2%. Utilization counts the synthesized cells only. Placement adds ties and buffers (28,002 um2 in run L6), and the clock tree and repair add more.
+Synthesis of the release 2.0 RTL gives 301,984 um2 of cells (355,421 um2 with scan flops), and the padding adds 24,030 um2, against the estimate of 560,000 um2 in the Berea-BF architecture, Floorplan. The die follows from the 52% target: (355,421 + 24,030 + 1,078,729) / 0.52 = 2,804,192 um2 of free core, which at 1.4:1 with a 10 um core margin and the keep-out taken out needs a die 1,469.4 um tall. The core height is rounded down to whole rows, so the die is never larger than the target gives. The die is 2,053.295 x 1,466.64 um (3,011,445 um2, 1.400:1), the core runs from (10.08, 11.34) to (2,042.88, 1,455.30) um, and the starting utilization is 1,458,180 / 2,793,433 = 52.2%. Utilization counts the synthesized cells only. Placement adds ties, buffers and the spare cells, and the clock tree and repair add more. Release 1.1 had a die of 2,079.76 x 1,485.54 um by the same rule from a larger netlist, and releases 1.2 to 1.4 kept it (`Release 2.0 in the layout`_).
 
 The rows fit this die with room to spare, because only row 4 lies beside the keep-out. Row 4 is three weight macros, a halo and the gap, 1,319.92 um from x = 20.16 um, and must end a halo west of the keep-out at 0.8 W, so W must be at least (20.16 + 1,319.92 + 10) / 0.8 = 1,687.6 um. Row 1 is the longest row (1,746.56 um) and needs W of at least 1,786.8 um with its halo and the core margin. Rows 1 to 3 lie wholly above the keep-out and may run on over it.
 
@@ -425,48 +425,48 @@ The rows fit this die with room to spare, because only row 4 lies beside the kee
    * - Channel N
      - lanes 0 to 2, ring node, north pins
      -
-     - 219.24
-     - 1,254.96
+     - 215.46
+     - 1,239.84
    * - Row 1
      - weight macros of lanes 2, 1 and 0, west to east
      - MX, pins north
      - 191.34
-     - 1,063.62
+     - 1,048.50
    * - Row 2
      - snapshot macros 0 and 1
      - R0, pins south
      - 191.34
-     - 868.50
+     - 853.38
    * - Channel M
      - writer, reader, and the output stage in the strip east of rows 2 and 3
      -
-     - 251.46
-     - 617.04
+     - 240.12
+     - 613.26
    * - Row 3
      - snapshot macros 2 and 3
      - MX, pins north
      - 191.34
-     - 425.70
+     - 421.92
    * - Row 4
      - weight macros of lanes 5, 4 and 3, west to east
      - R0, pins south
      - 191.34
-     - 230.58
+     - 226.80
    * - Channel S
      - lanes 3 to 5
      -
-     - 219.24
+     - 215.46
      - 11.34
 
-The core is 1,462.86 um tall (387 rows of 3.78 um). Channels N and S each take 15% of the core height rounded to whole rows (219.24 um). Rows 1 and 2, and rows 3 and 4, stand back to back with one row (3.78 um) between them, because their pins face the channels. Channel M takes the remaining 251.46 um, since its logic needs the least area. Halos lie inside the channels.
+The core is 1,443.96 um tall (382 rows of 3.78 um). Channels N and S each take 15% of the core height rounded to whole rows (215.46 um). Rows 1 and 2, and rows 3 and 4, stand back to back with one row (3.78 um) between them, because their pins face the channels. Channel M takes the remaining 240.12 um, since its logic needs the least area. Halos lie inside the channels.
 
-All four snapshot macros face channel M. The corner turn is therefore compact, with the input pins at its west end and the output stage at its east end next to the output pins. The central gap is 60 um wide, at x = 863.44 to 923.44 um (43% of the width). Its place is set by row 4, which must hold two weight macros west of the gap so that its third macro ends well west of the keep-out. Row 4 holds lanes 5 and 4 west of the gap and lane 3 east of it, and ends at x = 1,340.08 um, 323.7 um west of the keep-out. The snapshot rows run from x = 78.96 um to the gap and from the gap to x = 1,707.92 um, which is 44.1 um east of the keep-out's west edge, with row 3's bottom 54.3 um above the keep-out's top. Row 1 holds lane 2 west of the gap and lanes 1 and 0 east of it, and ends at x = 1,766.72 um. The lanes stand in reverse order (lanes 2, 1 and 0 in row 1, lanes 5, 4 and 3 in row 4, from west to east), so that lanes 0 and 3, where the result buses leave their channels, are at the east end nearest the output stage.
+All four snapshot macros face channel M. The corner turn is therefore compact, with the input pins at its west end and the output stage at its east end next to the output pins. The central gap is 60 um wide, at x = 863.44 to 923.44 um (44% of the width). Its place is set by row 4, which must hold two weight macros west of the gap so that its third macro ends well west of the keep-out. Row 4 holds lanes 5 and 4 west of the gap and lane 3 east of it, and ends at x = 1,340.08 um, 302.6 um west of the keep-out. The snapshot rows run from x = 78.96 um to the gap and from the gap to x = 1,707.92 um, which is 65.3 um east of the keep-out's west edge, with row 3's bottom 55.3 um above the keep-out's top. Row 1 holds lane 2 west of the gap and lanes 1 and 0 east of it, and ends at x = 1,766.72 um. The lanes stand in reverse order (lanes 2, 1 and 0 in row 1, lanes 5, 4 and 3 in row 4, from west to east), so that lanes 0 and 3, where the result buses leave their channels, are at the east end nearest the output stage.
 
 The central gap carries everything that crosses the macro rows between channel M and channels N and S, and the clock trunk. The only other way into channel S is the east route through the slot under row 3, over 1.5 mm longer for nets from the reader or the ring node, because row 4 starts at the west halo. The crossing into channel S carries the lane inputs (sample, valid, first, last and select, 28 nets), the weight read (10 nets), the weight writes from the ring node (valid, lane, address and data, 45 nets) and about ten scan, reset and enable nets, 93 nets. Because the ring node lies in channel N, the weight writes to channel S pass through both halves of the gap, so the crossing into channel N carries about the same number. The clock trunk takes one Metal4 wire at double width and spacing, about three tracks. The gap holds no cell rows, so it has no rails and no via stacks under the TopMetal1 straps that cross it, and every vertical track is free for routing. The south result bus can also pass through the gap (below), which would add up to 53 nets.
 
 The gap width follows from these counts. The global router keeps 35% of the Metal2 tracks and 85% of the Metal4 tracks for signal routing (the global-route layer adjustments of the flow settings, 0.65 on Metal2 and 0.15 on Metal4), so a gap of W um offers W / 0.48 x 1.2 = 2.5 W vertical nets. At 50 um that is 125, and the first layout with this floorplan (run L6) put 110 nets through the south half and left one gcell edge at the gap's north mouth one track over. At 60 um the gap offers 150. Run L7 routed about 106 nets through each half (71%), the south bus among them, with no edge over, and run L9, with the south bus in the slot, 81 through the south half and 98 through the north half.
 
-Each channel's result bus is 53 nets (52 bits and a valid). The north bus leaves lane 0 at the east end of channel N and runs south past the east end of rows 1 and 2 (x = 1,776.72 um and x = 1,717.92 um with their halos) into the east end of channel M. The south bus leaves lane 3 and has two routes to the output stage. One runs east in channel S to the 323.7 um between row 4 and the keep-out, rises, and passes under the east end of row 3 in the slot between the keep-out's top (y = 371.39 um) and row 3's halo (y = 415.70 um). The slot is 44.3 um tall and 54.1 um long and holds 11 cell rows. Their rails reach the TopMetal1 straps that cross the slot by via stacks, and each stack blocks two or three Metal3 tracks and a whole Metal5 band. Of 105 horizontal tracks on Metal3 about 76 remain, and of the Metal5 tracks about 39, so the whole bus would take 70% of Metal3 alone. The other runs through the gap beside the broadcast. Global placement guides the output stage into the strip east of the snapshot rows, beside the beam pins, so that the route through the slot is the shorter one. Placed at the west end of that strip's channel instead, the output stage drew the bus into the gap (run L8), and with the region 39 nets cross the slot and none of the bus crosses the gap (run L9). East of row 3 the strip to the core edge is 351.4 um wide, with 732 vertical tracks on each of Metal2 and Metal4.
+Each channel's result bus is 53 nets (52 bits and a valid). The north bus leaves lane 0 at the east end of channel N and runs south past the east end of rows 1 and 2 (x = 1,776.72 um and x = 1,717.92 um with their halos) into the east end of channel M. The south bus leaves lane 3 and has two routes to the output stage. One runs east in channel S to the 302.6 um between row 4 and the keep-out, rises, and passes under the east end of row 3 in the slot between the keep-out's top (y = 366.66 um) and row 3's halo (y = 411.92 um). The slot is 45.3 um tall and 65.3 um long and holds 11 cell rows. Their rails reach the TopMetal1 straps that cross the slot by via stacks, and each stack blocks two or three Metal3 tracks and a whole Metal5 band, so the whole bus would take most of the 107 horizontal Metal3 tracks that the slot holds. The other runs through the gap beside the broadcast. Global placement guides the output stage into the strip east of the snapshot rows, beside the beam pins, so that the route through the slot is the shorter one. Placed at the west end of that strip's channel instead, the output stage drew the bus into the gap (run L8), and with the region 39 nets cross the slot and none of the bus crosses the gap (run L9). East of row 3 the strip to the core edge is 325.0 um wide, with 677 vertical tracks on each of Metal2 and Metal4.
 
 .. list-table::
    :header-rows: 1
@@ -475,39 +475,84 @@ Each channel's result bus is 53 nets (52 bits and a valid). The north bus leaves
    * - Channel
      - Free area (um2)
      - Units
-     - Placed cell area, run L25 (um2)
+     - Placed cell area, run L29 (um2)
      - Share of the free area
    * - N
-     - 2,059.20 x 219.24 = 451,459
+     - 2,032.80 x 215.46 = 437,987
      - lanes 0 to 2, ring node
-     - 135,844
-     - 30.1%
+     - 138,139
+     - 31.5%
    * - pocket west of row 1
      - 426.72 x 191.34 = 81,649
      - ring node
-     - 23,184
-     - 28.4%
+     - 21,290
+     - 26.1%
    * - M
-     - 1,707.84 x 251.46 = 429,453
+     - 1,707.84 x 240.12 = 410,087
      - writer, reader
-     - 43,419
-     - 10.1%
+     - 42,452
+     - 10.4%
    * - strip east of rows 2 and 3
-     - 351.36 x 634.14 = 222,811
+     - 324.96 x 622.80 = 202,385
      - output stage
-     - 70,502
-     - 31.6%
+     - 70,537
+     - 34.9%
    * - S
-     - 1,653.72 x 219.24 = 362,562
+     - 1,632.56 x 215.46 = 351,751
      - lanes 3 to 5
-     - 116,022
-     - 32.0%
+     - 116,049
+     - 33.0%
 
-The project's channel area report (``make channel-areas``) gives these figures from the placed DEF. A cell counts in the channel that holds its centre. Ties, buffers, clock cells and spare cells count, and fill, decap and tap cells do not. Channel M ends where the strip begins, at the east halo of the snapshot rows (x = 1,717.92 um). Another 240 um2 lies in the central gap, the slot and the halos. Channel S holds the densest logic because the keep-out takes its east end. The output stage lies in the strip east of rows 2 and 3, where both result buses arrive.
+Against the outline of releases 1.1 to 1.4 every channel is shorter or narrower, and the table gives what each lost. The figures of release 1.4 are those of run L25, whose placement release 1.4 kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 14 14 14
+
+   * - Channel
+     - Size, release 1.4 (um)
+     - Size, release 2.0 (um)
+     - Free area lost (um2)
+     - Share, release 1.4
+     - Share, release 2.0
+   * - N
+     - 2,059.20 x 219.24
+     - 2,032.80 x 215.46
+     - 13,472 (3.0%)
+     - 30.1%
+     - 31.5%
+   * - pocket west of row 1
+     - 426.72 x 191.34
+     - 426.72 x 191.34
+     - 0
+     - 28.4%
+     - 26.1%
+   * - M
+     - 1,707.84 x 251.46
+     - 1,707.84 x 240.12
+     - 19,366 (4.5%)
+     - 10.1%
+     - 10.4%
+   * - strip east of rows 2 and 3
+     - 351.36 x 634.14
+     - 324.96 x 622.80
+     - 20,426 (9.2%)
+     - 31.6%
+     - 34.9%
+   * - S
+     - 1,653.72 x 219.24
+     - 1,632.56 x 215.46
+     - 10,811 (3.0%)
+     - 32.0%
+     - 33.0%
+
+The strip east of the snapshot rows loses most, because both the die width and the height between the keep-out and channel N shrink there while the snapshot rows keep their length. Channel S loses its east end to the keep-out, which moves west with the die edge. The macro rows, the central gap and the pocket keep their places and sizes, since they are set from the west core edge.
+
+The project's channel area report (``make channel-areas``) gives these figures from the placed DEF. A cell counts in the channel that holds its centre. Ties, buffers, clock cells and spare cells count, and fill, decap and tap cells do not. Channel M ends where the strip begins, at the east halo of the snapshot rows (x = 1,717.92 um). Another 513 um2 lies in the central gap, the slot and the halos in run L29. Channel S holds the densest logic because the keep-out takes its east end. The output stage lies in the strip east of rows 2 and 3, where both result buses arrive.
 
 Each lane sits in front of its weight macro. Global placement is guided by a region for each lane in the channel in front of its macro, by a region for the ring node in the north-west pocket west of row 1 and channel N above it, which is also placement area, and by a region for the output stage in the strip east of rows 2 and 3. The regions are released after global placement.
 
-The keep-out is the south-east corner, one fifth of the die width by one quarter of the height (x at or above 1,663.805 um and y at or below 371.385 um). It holds no cells and no block signal or clock wiring on any layer. Row 4 and channel S end west of it. Row 3 starts 54.3 um above it, and the slot under row 3 carries the south result bus. The floorplan script stops if row 4 comes within a halo of the keep-out or if that slot is less than 40 um tall, where the bus still fits on Metal3 beside the stacks.
+The keep-out is the south-east corner, one fifth of the die width by one quarter of the height (x at or above 1,642.635 um and y at or below 366.66 um). It holds no cells and no block signal or clock wiring on any layer. Row 4 and channel S end west of it. Row 3 starts 55.3 um above it, and the slot under row 3 carries the south result bus. The floorplan script stops if row 4 comes within a halo of the keep-out or if that slot is less than 40 um tall, where the bus still fits on Metal3 beside the stacks.
 
 The snapshot input pins are on the west edge at channel M, the beam output pins on the east edge at channel M above the keep-out, and the ring, clock, reset and test pins on the north edge. ``clk`` is above the central gap and ``ring_clk`` and the ring pins are above the ring node. Pins use Metal3 on the west and east edges and Metal4 on the north edge, and none use Metal5. The Berea-BF integration notes give the pin order.
 
@@ -557,7 +602,7 @@ The static drop limit is 3% of the supply on each rail, 36 mV at 1.2 V. It count
    * - via stack, two cuts per level (about 42 ohm)
      - 12 uA
      - 0.5 mV
-   * - TopMetal1 strap fed only at its ends (0.021 ohm/sq over 2.2 um, 0.0095 ohm/um, 1,485.5 um)
+   * - TopMetal1 strap fed only at its ends (0.021 ohm/sq over 2.2 um, 0.0095 ohm/um, 1,466.6 um)
      - 1.5 mA
      - 2.7 mV
    * - Metal5 straps over a snapshot macro, 38.4 um to a TopMetal1 strap
