@@ -153,16 +153,26 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_constraints,$(mode),$(corner)))))
 
-# one timing model a corner, each in a session with that corner alone. The arcs of ports under a bound
-# that ignores clock latency are raised by the latency that the timer took off them.
+# one timing model a corner, each in a session with that corner alone, under constraints without the
+# driving cells, which would be counted into every arc of the model. The router's timer leaves arcs from
+# inputs held by tie cells or case analysis out of the early slews, and sign-off's timer does not, so
+# sign-off's timer measures those slews on the netlist and the model's session assigns them. The arcs of
+# ports under a bound that ignores clock latency are raised by the latency that the timer took off them.
 define handoff_model
-$(call handoff_liberty,$(1)) $(HANDOFF_WORK)/model/$(1).sdc &: $(HANDOFF_ODB) $(call handoff_spef,$(1)) \
-    $(call handoff_sdc,func,$(1)) scripts/handoff/model.tcl scripts/handoff/annotation.tcl \
-    scripts/handoff/latency_arcs.py
+$(call handoff_liberty,$(1)) $(HANDOFF_WORK)/model/$(1).sdc $(HANDOFF_WORK)/model/$(1).held.sdc &: $(HANDOFF_ODB) \
+    $(HANDOFF_NETLIST) $(call handoff_spef,$(1)) $(call handoff_sdc,func,$(1)) scripts/handoff/model.tcl \
+    scripts/handoff/held_slews.tcl $(HANDOFF_SESSION) scripts/handoff/latency_arcs.py
 	mkdir -p $(HANDOFF_WORK)/model
+	grep -v '^set_driving_cell' $(call handoff_sdc,func,$(1)) > $(HANDOFF_WORK)/model/$(1).sdc
+	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_TOP=$(HANDOFF_TOP) \
+	  HANDOFF_SPEF=$(call handoff_spef,$(1)) HANDOFF_ANNOTATION=$(HANDOFF_WORK)/model/$(1).held.annotation \
+	  HANDOFF_CHECK_SDC=$(HANDOFF_WORK)/model/$(1).sdc HANDOFF_HELD_SLEWS=$(HANDOFF_WORK)/model/$(1).held.sdc \
+	  $(STA_EXE) -no_splash -exit scripts/handoff/held_slews.tcl > $(HANDOFF_WORK)/model/$(1).held.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/model/$(1).held.log; exit 1; }
+	grep -h "^held slews:" $(HANDOFF_WORK)/model/$(1).held.log
 	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_TOP=$(HANDOFF_TOP) \
 	  HANDOFF_SPEF=$(call handoff_spef,$(1)) HANDOFF_ANNOTATION=$(HANDOFF_WORK)/model/$(1).annotation \
-	  HANDOFF_CHECK_SDC=$(call handoff_sdc,func,$(1)) HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model/$(1).sdc \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model/$(1).sdc HANDOFF_HELD_SLEWS=$(HANDOFF_WORK)/model/$(1).held.sdc \
 	  HANDOFF_LIBRARY=$(HANDOFF_TOP)_$(1) HANDOFF_RAW_LIBERTY=$(HANDOFF_WORK)/model/$(1).lib \
 	  HANDOFF_LATENCIES=$(HANDOFF_WORK)/model/$(1).latencies \
 	  $(PNR_EXE) -exit -no_init -threads 4 scripts/handoff/model.tcl > $(HANDOFF_WORK)/model/$(1).log 2>&1 \
