@@ -271,3 +271,9 @@ equiv-mutant-91: $(MUTANT_91_PATCH)
 		&& printf '%s\n' 'reset: {ring_reset_n: 0}' 'reset_cycles: 1' >> job.yaml
 	cd $(MUTANT_91_DIR) && $(EQCHECK_RUN)
 # mutant 91 end
+
+# the smallest case of the hand-off model's hold miss of release 1.4: an input held by a tie cell sets
+# the early slew of its gate in sign-off's timer and not in the router's
+.PHONY: held-slew-case
+held-slew-case:
+	tools/held_slew_case/run.sh $(CURDIR)/build/held_slew_case
