@@ -120,6 +120,8 @@ export MACRO_CLOCK_HEADROOM = 4
 export MACRO_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_TRUNK_SMALL_BUFFERS = sg13g2_buf_1 sg13g2_buf_2
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_4
+# a trunk buffer whose input breaks an antenna rule after routing takes the next size of this list
+export CLOCK_TRUNK_ANTENNA_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # hold into the SRAMs needed 0.1 ns of margin to survive extraction
 export HOLD_SLACK_MARGIN = 0.1
 

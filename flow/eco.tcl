@@ -269,16 +269,69 @@ proc destroy_wires { names } {
   }
 }
 
+# buffers on clock trunks whose input breaks an antenna rule, each with the next larger buffer. The
+# router's own antenna cure would route the trunk again on lower layers, so a trunk's long Metal4 wire
+# into a small buffer is cured by the buffer's larger gate instead
+proc trunk_antenna_loads {} {
+  set sizes $::env(CLOCK_TRUNK_ANTENNA_BUFFERS)
+  set report $::env(REPORTS_DIR)/6_eco_trunk_antennas.log
+  set found {}
+  foreach net [clock_trunk_nets] {
+    if { [check_antennas -net [$net getName] -report_file $report] == 0 } {
+      continue
+    }
+    set stream [open $report]
+    set pin ""
+    foreach line [split [read $stream] \n] {
+      if { [regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> name term] } {
+        set pin $name
+      } elseif { [string match *VIOLATED* $line] && $pin ne "" } {
+        set inst [[ord::get_db_block] findInst $pin]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if { $index >= 0 && $index + 1 < [llength $sizes] && ![dict exists $found $inst] } {
+          dict set found $inst [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+          puts "eco: [$net getName] breaks an antenna rule at $pin/$term; [lindex $sizes $index] sized up to [lindex $sizes [expr {$index + 1}]]"
+        }
+        set pin ""
+      }
+    }
+    close $stream
+  }
+  return $found
+}
+
 proc route {} {
   global route_args
   global_route -end_incremental
-  detailed_route {*}$route_args
+  detailed_route {*}$route_args -skip_antennas
   for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
     remove_fill
     set before [cell_state]
-    repair_antennas
-    legalize $before
-    detailed_route {*}$route_args
+    set resized [trunk_antenna_loads]
+    if { [dict size $resized] > 0 } {
+      global_route -start_incremental
+      dict for {inst master} $resized {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch $kept
+      }
+      legalize $before
+      set nets {}
+      dict for {inst master} $resized {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+            lappend nets [[$iterm getNet] getName]
+          }
+        }
+      }
+      destroy_wires $nets
+      global_route -end_incremental
+    } else {
+      repair_antennas
+      legalize $before
+    }
+    detailed_route {*}$route_args -skip_antennas
   }
 }
 
@@ -407,6 +460,21 @@ for { set round 2 } { $round <= 3 } { incr round } {
     }
   }
   set around [neighbours $strays [expr {$round - 1}]]
+
+  # a trunk beside a stray holds the tracks over the stray's pin with its own rule, so in the last
+  # round the trunks around a stray give up their rule too
+  if { $round == 3 } {
+    set trunk_names [lmap net [clock_trunk_nets] {$net getName}]
+    foreach name $around {
+      set net [$block findNet $name]
+      set rule [$net getNonDefaultRule]
+      if { $name in $trunk_names && $rule ne "NULL" } {
+        puts "eco round $round: $name, beside a stray, routed without its rule [$rule getName]"
+        $net setNonDefaultRule NULL
+        incr unruled
+      }
+    }
+  }
   global_route -start_incremental
   destroy_wires [concat [lmap net [dict keys $strays] {$net getName}] $around]
   puts "eco round $round: [dict size $strays] clock trunks and [llength $around] nets around them rerouted"
