@@ -65,6 +65,7 @@ export POST_TAPCELL_TCL = $(FLOW_DIR)/scan_swap.tcl
 # power grid
 export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/grid_connections.tcl
+export RAIL_WIDTH = 0.44
 export METAL5_STRAP_WIDTH = 0.9
 export METAL5_STRAP_BANDS = 6
 export METAL4_STRAP_WIDTH = 0.7

@@ -16,11 +16,14 @@ puts "keepout: x from [ord::dbu_to_microns $keepout_x] um, y up to [ord::dbu_to_
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# cut_rows leaves placement blockages alone, so the rows under the keep-out are shortened here
+# cut_rows leaves placement blockages alone, so the rows under the keep-out are shortened here. A
+# row's rails lie on its edges and reach half their width below it, so a row that starts on or just
+# above the keep-out's top edge is shortened too
+set rail_reach [ord::microns_to_dbu [expr {$::env(RAIL_WIDTH) / 2}]]
 set trimmed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box xMax] <= $keepout_x || [$box yMin] >= $keepout_y } {
+  if { [$box xMax] <= $keepout_x || [$box yMin] - $rail_reach >= $keepout_y } {
     continue
   }
   set site [$row getSite]

@@ -26,7 +26,7 @@ set top_offset 20.0
 set metal4_width $::env(METAL4_STRAP_WIDTH)
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $metal4_width -pitch $top_pitch \
   -spacing [expr {$top_pitch / 2 - $metal4_width}] -offset $top_offset -starts_with POWER
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch [expr {2 * $strap_step}] \

@@ -308,6 +308,14 @@ def main():
         check(any(k == kind and covers(box, keepout) for k, box in layout["blockages"]),
               f"keep-out has a {kind.lower() if kind == 'PLACEMENT' else kind} blockage")
 
+    # the Metal1 rails of a row and of its cells lie on the row's edges, half of them beyond it
+    reach = round(number("RAIL_WIDTH") / 2 * dbu)
+    row_span = round(sites[args.site][1] * dbu)
+    railed = [(x1, y1) for x1, y1, x2 in layout["rows"]
+              if x2 > keepout[0] and y1 - reach < keepout[3] and y1 + row_span + reach > keepout[1]]
+    check(not railed, f"no row reaches the keep-out with its rails ({um(reach):.2f} um beyond its edges): "
+          f"{len(railed)} rows {[(um(x), um(y)) for x, y in railed[:3]]}")
+
     # pins by prefix
     misplaced = []
     for name, pin in layout["pins"].items():
