@@ -13,7 +13,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 # the pin access reach of the clock trunk rule report
 export CLOCK_TRUNK_ACCESS_REACH = 1.0
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb \
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(call setting,ECO_REPAIR_ARGS CLOCK_TRUNK_ACCESS_REACH) \
     $(call stamp,flow/eco.tcl flow/clock_trunks.tcl flow/padding.tcl flow/decap_padding.tcl flow/fastroute.tcl)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $@

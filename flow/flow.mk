@@ -39,6 +39,14 @@ $(FLOW_STAMPS)/%.md5: /$$* FORCE
 
 FORCE:
 
+# settings that a stage reads from the environment and that no stamped file holds, each as a file
+# rewritten only when its value changes
+setting = $(patsubst %,$(FLOW_WORK)/settings/%.txt,$(1))
+
+$(FLOW_WORK)/settings/%.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$($*)' | cmp -s - $@ || echo '$($*)' > $@
+
 # the stamps name files by absolute path; this one is built under its relative name
 $(abspath $(FLOW_NETLIST)): $(FLOW_NETLIST) ;
 
@@ -107,7 +115,7 @@ $(PLACED_IMAGE): $(PLACED_DEF) $(call stamp,flow/image.tcl)
 	  $(IMAGE_EXE) -no_init -exit flow/image.tcl
 
 # clock tree
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_5_place_dp.odb \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_5_place_dp.odb $(call setting,CTS_ARGS) \
     $(call stamp,flow/clock_tree.tcl flow/clock_arrival.tcl flow/clock_trunks.tcl flow/padding.tcl)
 	$(ORFS) do-4_1_cts do-4_cts
 
@@ -117,7 +125,8 @@ $(FLOW_WORK)/cts/summary.rpt: $(FLOW_RESULTS)/4_cts.odb $(call stamp,flow/report
 
 # routing
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb \
-    $(call stamp,flow/before_global_route.tcl flow/padding.tcl flow/fastroute.tcl flow/clock_trunks.tcl)
+    $(call stamp,flow/before_global_route.tcl flow/padding.tcl flow/fastroute.tcl flow/clock_trunks.tcl \
+      $(CLOCK_TRUNK_ROUTING_TCL))
 	$(ORFS) do-5_1_grt
 
 $(FLOW_WORK)/grt/summary.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,flow/reports.tcl flow/clock_report.tcl flow/clock_arrival.tcl)
