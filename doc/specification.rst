@@ -617,7 +617,7 @@ The grid is therefore set by pin access, electromigration and the routing space 
 Clock tree
 ----------
 
-The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8. The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
+The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10), and in its last round the trunks beside such a stray too, whose rule can hold the tracks over the stray's pin. The router's own antenna cure would route a trunk again on lower layers, so the stage routes without it and sizes a trunk buffer up one step where its input breaks an antenna rule (``clock_feed6243``, ``sg13g2_buf_4`` to ``sg13g2_buf_8``, in run L30). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8. The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
 
 Since release 1.3 the tree builder is bounded to 0.08 ns of skew by its own estimate, against 0.15 ns before, and extraction widens the skew of the routed tree (table below). In run L20 of release 1.2 the lanes set the skew of 0.381 ns. The clock branch report (``scripts/clock_branches.tcl``), which gives the arrivals of the registers behind each clock gate and their offset from the clock mean, puts the registers of lane 5 from 0.166 to 0.199 ns after the mean. Most of this is the 0.157 ns that the tap of the lane's weight macro added to them, because the lane gate was not moved up the tree to make up for it. The registers of lanes 1 and 4 arrived up to 0.164 ns before the mean. The tree of release 1.3 moves a gate up the tree wherever its macro's tap alone has moved its registers, as it already did where delay buffers were needed. Each gate on the ungated tree is then hung again from the tap that brings the mean arrival of its registers nearest the mean of its clock. Placement estimates rank the candidate taps of each gate, and the best eight are judged on a global route, because the estimates alone rank the branches differently from the extracted layout. After this balance each macro clock lead is also judged on a global route, and a macro whose lead misses the target of `Macro timing`_ by more than 0.03 ns is hung again, because placement estimates put the leads below those of the extracted layout (three weight macros in run L25). In run L25 the mean arrivals of the branches lie from 0.111 ns before to 0.099 ns after the mean of ``clk`` at the slow corner, and the skew falls to 0.229 ns.
 
@@ -841,6 +841,11 @@ In release 2.0 STALLED is synthesized logic, and no spare is in use. Release 1.4
      - Cluster
      - Release
      - Function
+   * - none
+     -
+     -
+     -
+     -
 
 The project's spare check reads both tables and lists the spares of the final layout pin by pin. A free spare must have every input on its tie cell and its output open. A spare in use must be in the table above, with at least one input off its tie (the data input, for a register), every input driven and its output loaded. A spare that has left its ties but is not in the table fails the check. Every spare register, free or in use, must be clocked by ``clk`` or ``ring_clk`` on the rising edge, take ``scan_en`` and stand inside a chain of its own clock. The check counts the free spares of each region against the table by region.
 

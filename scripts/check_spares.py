@@ -475,11 +475,16 @@ def read_table(lines, path):
     return table
 
 
-# a table with its header alone is read as no spare in use
+# a table whose one row names the instance "none", with every other cell empty, lists no spare in use
 def read_used(lines, path):
     header, rows = list_table(lines, path, USED_TITLE)
     check_header(path, USED_TITLE, header, USED_COLUMNS)
     used = {}
+    if len(rows) == 1 and rows[0][0] == "none":
+        if len(rows[0]) != len(header) or any(rows[0][1:]):
+            raise InputError(f"{path}: the row 'none' of the table '{USED_TITLE}' must have {len(header)} cells, "
+                             f"all but the first empty")
+        return used
     for cells in rows:
         if len(cells) != len(header):
             raise InputError(f"{path}: table row {cells} has {len(cells)} cells, the header {len(header)}")
