@@ -1,7 +1,7 @@
 Berea-BF design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. H1 to H18 are the cases that the release 1.3 change (spare cells, the rebuilt clock tree and the mode-change tests) was tried against. H1 to H9 were listed with the change, and H10 to H18 come from a review by an engineer who did not write it, who also tried H1 to H9 on the routed candidate T2. I1 to I21 are the cases that the release 1.4 change (STALLED, bit 4 of ERROR, built from spare cells with metal only) was tried against by a reviewer who did not write it, on the final layout of DEF md5 3f81a70c, and their covers also name the runs ``stalled`` and ``stalled_resets`` of the patched testbench, make targets of the project and the review's own runs. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. H1 to H18 are the cases that the release 1.3 change (spare cells, the rebuilt clock tree and the mode-change tests) was tried against. H1 to H9 were listed with the change, and H10 to H18 come from a review by an engineer who did not write it, who also tried H1 to H9 on the routed candidate T2. I1 to I21 are the cases that the release 1.4 change (STALLED, bit 4 of ERROR, built from spare cells with metal only) was tried against by a reviewer who did not write it, on the final layout of DEF md5 3f81a70c, and their covers also name the runs ``stalled`` and ``stalled_resets`` of the patched testbench, make targets of the project and the review's own runs. J1 to J18 are the cases that the release 2.0 change (a new layout of the release 1.4 function on the smaller outline that the 52% rule gives, with STALLED in synthesized logic and every spare free) was tried against by a reviewer who did not write it, on the final layout of run L29 (DEF md5 2e1e39e1), and their covers also name the review's own runs on copies of that layout and of its sign-off parasitics. J4, J6, J7, J15 and J18 were fixed after the review, and their fixes were judged on the release candidate L31. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +457,93 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - moderate
      - None. The enable rises only with ``core_work`` at 0, and ``core_busy`` is the registered OR of the enable and ``core_work``, so it is high at an edge with the enable set only if the enable was also set at the edge before. A copy of the term without the history failed five runs.
      - ``stalled`` (a frame start held across the enable, none counted), ``enable_clear``, ``core_reset``
+   * - J1
+     - The smaller die packs the channels tighter, and the densest one overflows the global route. On the final layout of L29 the strip east of rows 2 and 3 holds 35.2% of its free area in cells (31.9% on the final layout of L27), channel S 34.8% (33.4%) and channel N 33.0% (31.4%). The route guides ask up to 0.88 of the Metal3 tracks of a gcell in channel N and 0.82 in channel S, against 0.82 and 0.76 in L27.
+     - minor
+     - None. The router ends with one gcell edge one track over its adjusted capacity, with free tracks left, on Metal3 just above the halo of lane 1's macro at (1,058, 1,246) um, where L27 ended with two edges two tracks over. Its tightest area, at (1,454, 1,368) um in channel N, is 82% full, as in L27. The placed areas of L29 equal the specification's table.
+     - the router's report of L29 (``5_1_grt.log``), ``make channel-areas`` on the placed and final DEFs of L29 and on the final DEF of L27, ``scripts/congestion_map.py`` on the route guides of both runs, sign-off ``routing`` (no router violation)
+   * - J2
+     - The central gap and the slot under row 3 keep their widths while the lanes and the output stage move closer together, and more nets may crowd through them.
+     - minor
+     - None. A line across each half of the gap at the height of the macro rows is crossed by the guides of 86 nets in the south half and 90 in the north half (63 and 72 in L27), against the 150 that 60 um offers. The slot is 45.26 um tall (44.32 um in release 1.4) and carries 53 nets, 42 of them on Metal3 and 11 on Metal5 (46 nets in L27), which are the south result bits, the buffers that repair put on them and one scan net. The guides fill the slot's Metal3 to at most 0.41 of its tracks.
+     - the review's guide count on the route guides of L29 and L27, ``scripts/congestion_map.py`` (gap and slot areas), the router's report of L29
+   * - J3
+     - The snapshot bus and the lane channels lose width, and the wires from the snapshot macros to the reader and from the reader to the six lanes change length. Setup and hold of those paths could move against release 1.4.
+     - moderate
+     - None, but hold margins shrink at the fast corner. On the sign-off parasitics of L29 against those of L27, the read data paths from the snapshot macros keep 1.52 to 1.65 ns of setup at the slow corner (1.53 to 1.70 ns), and the broadcast into the lane input registers 5.17 to 5.69 ns (5.03 to 5.38 ns). The weight address paths from the reader into the lanes lose 0.57 to 0.89 ns of setup and keep 4.79 to 5.33 ns. At the fast corner the hold into the snapshot macro inputs falls to 0.053 ns at ``u_snapshot_memory[0]`` ``A_DIN[26]`` (0.097 ns) and to 0.139 ns on ``A_ADDR`` (0.254 ns), just above the 0.05 ns routed hold margin. The block's worst hold is 0.028 ns, from ``snap_bin[4]`` to ``u_writer.beat_bin[4]`` (0.079 ns in L27), and its worst setup 1.427 ns (1.275 ns).
+     - sign-off ``slack`` of L29 and L27, the review's path groups (macro to reader, reader to each lane, lane to macro, result chain) on both runs' sign-off parasitics at both corners
+   * - J4
+     - The keep-out's top edge falls on a row boundary on the new die (1,466.64 / 4 = 366.66 um = 11.34 + 94 x 3.78 um), which never happened on the release 1.1 outline, where it lay inside row 95 (371.385 um). Row 94 starts on that edge and runs east over the keep-out to the core edge, and the 120 decap and fill cells placed there east of x = 1,642.64 um bring the lower half of their Metal1 ``VSS`` rail into the keep-out, a shape 399.76 x 0.22 um at (1,642.64, 366.44) to (2,042.40, 366.66) um. The hand-off LEF leaves the keep-out open on Metal1, so the chip's process monitor may draw there, and the hand-off check fails.
+     - serious
+     - Fixed after the review. Rows whose rails reach the keep-out are shortened at its west edge like the rows beside it (95 rows on this die), and the floorplan check now fails a row whose rails reach the keep-out (it fails on the layout of L30 and passes on that of L27).
+     - ``make check-floorplan`` in ``make signoff`` and CI (passes in L31), ``make handoff`` on the L31 layout (run H2, GDS check passes) and in the release run
+   * - J5
+     - The reserved Metal5 tracks are counted from the lower die edge, and the new die ends 1.26 um above the last one, where the old die ended on a reserved track.
+     - moderate
+     - None. The floorplan makes 873 reserved tracks, at y = 0.42 + 1.68k um for k = 0 to 872, the last at 1,465.38 um. No Metal5 shape of 57,838 lies within the keep-away of a reserved track, every track is a 0.2 um obstruction across the die, and the hand-off LEF leaves all 873 open for a 0.2 um wire. The chip must align the block to its own track grid as before, now with 873 tracks (885 in release 1.4).
+     - the layout rule report on the final layout of L29 (reserved tracks 0), ``make check-floorplan``, the LEF check of the review's ``make handoff``
+   * - J6
+     - The clock trunk through the central gap, ``clknet_1_0_0_clk`` from ``clkbuf_1_0_0_clk`` at the north mouth of the gap to ``clkbuf_2_0_0_clk`` in channel M, is left on Metal2 and Metal3 for about 625 um, in 9 segments of 664.92 um in all with 6 vias, and an antenna diode (``ANTENNA_3``) hangs on it. The ECO stage found five trunk nets off Metal4 and Metal5, routed three of them again without the non-default rule, and ended with this one still off its layers, but it does not stop on it. The rule report counts 15 items, so the project's own checks of ``make signoff`` fail although the sign-off command passes.
+     - moderate
+     - Fixed after the review. The router's own antenna cure had routed the trunk again on lower layers after a Metal4 wire of 343 times the gate area of ``clock_feed6243`` (``sg13g2_buf_4``). The ECO stage now routes without that cure, sizes a trunk buffer up one step where its input breaks an antenna rule, and in its last round drops the rule of the trunks beside a stray. L30 and L31 end with no trunk off its layers and no diode on a clock net in L31. The stage still does not stop on a stray, and the rule report of ``make signoff`` remains the check.
+     - the ECO stage's log and the layout rule report of L30 and L31 (clock trunk layers 0), trials E1 to E9 of the release record
+   * - J7
+     - The integration notes are those of release 1.4, and the chip places the block from their numbers. They give the die as 2,079.755 x 1,485.54 um, the keep-out from x = 1,663.805 um and y = 371.385 um, 885 reserved tracks with the last on the north edge, 54 ``VSS`` straps up to x = 2,052.38 um and y = 1,474.42 um, and pin positions that every pin has left. On the final DEF of L29 the die is 2,053.295 x 1,466.64 um, the keep-out starts at x = 1,642.635 um and y = 366.66 um, the tracks are 873, ``VSS`` has 53 straps up to x = 2,014.58 um, the straps end at y = 1,455.52 um, and the pins sit as J8 gives.
+     - serious
+     - Fixed after the review. The notes were printed again from run L31 (``scripts/integration_figures.py`` and the own checks' reports), with STALLED as synthesized logic, the spare tables of the spare check and the keep-out at x = 1,642.64 um as built. The Clock tree and Macro timing sections of the specification now give L31.
+     - the integration notes and the specification at the release commit
+   * - J8
+     - The pin order is kept while the pins move to the new die edges, and the frozen check compares only ports and order, so it holds no position.
+     - moderate
+     - None. The 145 signal pins of L29 have the edge, order, layer and shape of the release 1.1 frame and of L27 on all three edges, and each edge moves by one offset: the west pins 9.24 um down, the east pins 26.46 um west and 9.24 um down, and the north pins 18.9 um down to the new edge. Every pitch is kept, so the chip can move each bus end as a whole. The chip must place the block anew, route to the new positions, feed 54 ``VDD`` and 53 ``VSS`` TopMetal1 straps, and take every view again.
+     - sign-off ``frozen`` of L29 (ports and pin order, 0 changes), the review's comparison of the PINS sections of the frame and the final DEFs of L27 and L29
+   * - J9
+     - The spare population is placed again on the new die with two more clusters on ``clk`` in the ring node strip, and a cluster could fall outside its region, off its clock or off a chain.
+     - minor
+     - None. The spare check of L29 passes with 38 clusters, 304 free spare cells and 76 tie cells, every cluster inside its region, every spare register on the rising edge of its own clock (``clk`` through 16 or 17 buffers and inverters, ``ring_clk`` through 3) and on a chain of that clock. The next event bit takes its pending and held registers from clusters 4 to 7 of the ring node strip at y = 1,251 um, about 170 um north of ``events_pending`` in the pocket, and its ERROR bit from clusters 0 to 3, about 150 um from ``error[1..4]``. The strip holds two such bits.
+     - ``make spare-check`` on the final layout of L29 (PASS, 304 free, 0 in use)
+   * - J10
+     - The power goal compares release 2.0 with release 1.4 only if the stimulus and the workload window are the same.
+     - minor
+     - None. The nine vector files equal those of the patched copy that L27 ran, the bench differs only in their paths, the run list of ``design.json`` is the same, and the workload window is 496,448 ns to 1,729,826 ns in both runs. The power rises from 19.278 mW to 19.474 mW (1.0%), most of it in logic and clock cells, against the goal of 21.3 mW.
+     - sign-off ``power`` and ``goals`` of L29 and L27
+   * - J11
+     - The TopMetal1 pins follow the new width, and ``VSS`` loses one strap, so the east end of the output strip lies 28 um from the nearest ``VSS`` strap.
+     - minor
+     - None. The static drop is 1.03 mV on ``VDD`` and 0.92 mV on ``VSS`` (1.40 and 0.88 mV in L27), both worst at clock feed buffers at the north end of the gap, and no cell east of x = 2,015 um drops more than 0.24 mV.
+     - sign-off ``ir`` of L29 (54 ``VDD`` and 53 ``VSS`` pin shapes), the review's reading of its voltage tables
+   * - J12
+     - The hand-off timing models of release 1.4 were 26.5 ps optimistic on the hold of ``snap_valid``, and the new layout could keep or widen that.
+     - moderate
+     - None. The hold path of ``snap_valid`` still ends at ``events_pending[4]``, now synthesized. The models state 0.5423 ns against 0.5429 ns of the routed design at the slow corner and 0.1370 against 0.1369 ns at the fast corner, and every one of the 253 port slacks is within 1.8 ps (slow) and 0.9 ps (fast). The stand-alone constraints match within 0.1 ps.
+     - the review's ``make handoff`` on L29 with its sign-off parasitics (models and constraints pass, the GDS check fails as J4 gives). The release run has not built the views.
+   * - J13
+     - The clock tree is built anew on the smaller floorplan, and the skew and the macro clock leads may leave the ranges of release 1.4.
+     - moderate
+     - None against a limit. On the sign-off parasitics of L29 the ``clk`` skew is 0.277 ns slow and 0.181 ns fast (0.229 and 0.136 ns in L25), with the lanes 4 and 5 earliest and the reader, the writer and the output stage latest. The macro clocks lead by 0.648 to 0.790 ns at the slow corner and 0.242 to 0.325 ns at the fast corner (0.724 to 0.765 and 0.303 to 0.368 ns). Snapshot macros 0 and 1 lead by 0.650 and 0.648 ns, under the 0.70 ns target and inside the accepted 0.60 to 0.80 ns, and the tree step could not bring macro 1 nearer on a global route. J3 gives the hold that remains at their inputs. On the release candidate L31, whose rows above the keep-out changed after the review, the skew is 0.418 ns slow and 0.233 ns fast, and snapshot macro 1 leads by 0.427 ns, below the accepted range, with +0.574 ns (slow) and +0.192 ns (fast) of hold slack at its inputs. Both are open in the README.
+     - ``make clock-report`` on the final layout of L29 with its sign-off parasitics (own check of ``make signoff``), the clock tree step's log of L29, sign-off ``clocks`` and ``slack``
+   * - J14
+     - A late stage is restarted from its saved database after one of its inputs changed, and the result may differ from a run from scratch, or make may rerun too much or too little.
+     - minor
+     - None. In a copy of the L29 build, a comment in ``flow/reports.tcl`` made ``make final`` do nothing (2 s) and ``make place-report`` rerun only the placed report, with the same placed DEF (md5 6e8ccd44). A comment in ``flow/route_repair.tcl`` made ``make final`` rerun detailed routing, fill, the ECO stage, its report and the GDS (59 s), and gave the same ``5_2_route.odb`` as L29 and the same final DEF (md5 2e1e39e1).
+     - the review's runs in its own build copy, 4 threads each
+   * - J15
+     - Some inputs of the layout stages have no checksum stamp, so a change to them reruns nothing and leaves the layout stale. ``tools/clock_trunk_routing.tcl`` is read by the global route stage through ``CLOCK_TRUNK_ROUTING_TCL``, and ``CTS_ARGS`` and ``ECO_REPAIR_ARGS`` in ``tools/tools.mk`` and ``CLOCK_TRUNK_ACCESS_REACH`` in ``flow/eco.mk`` are read by the clock tree and ECO stages. A comment added to ``tools/clock_trunk_routing.tcl`` made ``make final`` rerun no stage.
+     - moderate
+     - Fixed after the review. The clock tree, global route and ECO stages now take ``CTS_ARGS``, the clock trunk routing script, ``ECO_REPAIR_ARGS`` and ``CLOCK_TRUNK_ACCESS_REACH`` as inputs, the settings through files in ``build/flow/settings`` that are rewritten only when a value changes.
+     - a setting file rewritten only when its value changes (``CTS_ARGS`` changed on the make command line and back, in a copy of the L31 build), and each file or stamp a prerequisite of its stage (``make -p``); no stage was rerun for it, and it is not in CI
+   * - J16
+     - A build copied into another checkout, as this review did, reruns the whole flow, because the stamps are named by absolute path and the RTL of a new clone is newer than the copied netlist. ``make -n`` lists every stage whatever changed, since each stamp has a forced rule.
+     - minor
+     - None for the layout. The full rerun took 8 min 55 s at 4 threads and gave the DEF and netlist of L29 bit for bit (md5 2e1e39e1 and 11b4bc9f) and a GDS that ``strmcmp`` finds equal. A copy must have its stamps copied under the new path and ``make -o build/synth/berea_bf.v``.
+     - the review's runs in its own build copy
+   * - J17
+     - The output strip loses 9.2% of its free area, and the output stage, its merge FIFO and seven spare clusters must still fit beside the beam pins.
+     - minor
+     - None. The final layout fills 35.2% of the strip. The result buses reach the merge with 4.64 ns of setup (3.64 ns in L27), the beam outputs leave with 3.04 ns (3.46 ns) at the slow corner, and the output hold at the fast corner is 0.24 ns (0.20 ns).
+     - ``make channel-areas`` on the final DEF of L29, the review's path groups, sign-off ``slack``
+   * - J18
+     - The specification names a section ``Release 2.0 in the layout`` that does not exist, and its table Spare cells in use has a header and no row, which docutils rejects, so the table is dropped from the built document.
+     - minor
+     - Fixed after the review. The section is written, and the table Spare cells in use has one row ``none``, which the spare check reads as no spare in use and fails when any other cell of that row is filled.
+     - ``make spare-check`` (passes in L31, fails on a specification with a filled ``none`` row), docutils on the specification

@@ -3,7 +3,7 @@ Berea-BF specification
 
 Berea-BF is the sub-band beamformer of a forward-looking multibeam sonar. It forms 48 receive beams in each of four sub-bands from a 32-element line array. A frame of 64 frequency bins arrives every 256 us (29,440 cycles of the 115 MHz core clock). The block writes it into a ping-pong corner-turn buffer, reads it back bin by bin and multiplies it against stored weights in six complex multiply-accumulate lanes. Each result is rounded, shifted, saturated to 16-bit I/Q and sent on the beam output with its beam and bin tags. A register-ring node on its own 25 MHz clock holds the configuration and status and loads the weights between pings.
 
-The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 25,247 standard cells after routing in releases 1.3 (run L25) and 1.4 (run L27), which changes only metal, against 24,878 in release 1.2 (run L20) and 26,103 in release 1.1 (run L13). Each count takes every component of the final DEF except the macros and the fill and decap cells, so it includes the tie cells and the antenna diodes, and in release 1.3 the 288 spare cells and their 72 tie cells. The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
+The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 25,569 standard cells after routing in release 2.0 (run L31), against 25,247 in releases 1.3 (run L25) and 1.4 (run L27), which changes only metal, 24,878 in release 1.2 (run L20) and 26,103 in release 1.1 (run L13). Each count takes every component of the final DEF except the macros and the fill and decap cells, so it includes the tie cells and the antenna diodes, and from release 1.3 on the spare cells and their tie cells (304 and 76 in release 2.0). The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
 
 Units
 -----
@@ -369,7 +369,7 @@ Skew built from buffer delay shrinks at the fast corner by the ratio of the buff
    * - clock slew at ``A_CLK``
      - at most 0.15 ns at the slow corner
 
-At 0.70 ns the slow corner leaves 0.13 ns short on the 48 driven ``A_DIN`` pins of each snapshot macro (192 pins) and 0.02 ns short on ``A_ADDR`` (90 pins). Hold repair puts a delay cell such as ``sg13g2_dlygate4sd1_1`` (0.22 to 0.29 ns at slow, 0.10 to 0.14 ns at fast) in front of each short pin, 282 pins at the target. At the low end of the range (0.60 ns, about 0.32 ns at fast) the weight ``A_DIN`` pins are also short, and the count rises to 474 of the 504 driven macro inputs. A larger skew would take the macro clocks from the trunk and lengthen the unshared clock path that the derate acts on. The range therefore ends at 0.80 ns. In run L25 of release 1.3 the macro clocks lead the registers that drive their inputs by 0.724 to 0.765 ns at the slow corner and 0.303 to 0.368 ns at the fast corner (the clock report on the sign-off run's extracted parasitics), within the range. The four snapshot macros lead by 0.752 to 0.765 ns at the slow corner. The sign-off run meets hold with 0.079 ns of worst slack (fast corner) and setup with 1.275 ns (slow corner). By the repair messages of the flow logs, hold repair added 512 buffers after the clock tree, 51 at global routing and 37 after detailed routing, and the ECO stage added none. The setup repair after the clock tree removed 1,385 buffers and inserted 1,172, and the design repair at global routing inserted 124.
+At 0.70 ns the slow corner leaves 0.13 ns short on the 48 driven ``A_DIN`` pins of each snapshot macro (192 pins) and 0.02 ns short on ``A_ADDR`` (90 pins). Hold repair puts a delay cell such as ``sg13g2_dlygate4sd1_1`` (0.22 to 0.29 ns at slow, 0.10 to 0.14 ns at fast) in front of each short pin, 282 pins at the target. At the low end of the range (0.60 ns, about 0.32 ns at fast) the weight ``A_DIN`` pins are also short, and the count rises to 474 of the 504 driven macro inputs. A larger skew would take the macro clocks from the trunk and lengthen the unshared clock path that the derate acts on. The range therefore ends at 0.80 ns. In run L25 of release 1.3 the macro clocks lead the registers that drive their inputs by 0.724 to 0.765 ns at the slow corner and 0.303 to 0.368 ns at the fast corner (the clock report on the sign-off run's extracted parasitics), within the range. The four snapshot macros lead by 0.752 to 0.765 ns at the slow corner. The sign-off run meets hold with 0.079 ns of worst slack (fast corner) and setup with 1.275 ns (slow corner). In run L31 of release 2.0 the leads are 0.427 to 0.789 ns at the slow corner and 0.202 to 0.349 ns at the fast corner, and snapshot macro 1 at 0.427 ns is below the range (see `Clock tree`_). That run meets hold with 0.059 ns of worst slack (``shift``, fast corner) and setup with 1.326 ns (slow corner). By the repair messages of the flow logs, hold repair added 512 buffers after the clock tree, 51 at global routing and 37 after detailed routing, and the ECO stage added none. The setup repair after the clock tree removed 1,385 buffers and inserted 1,172, and the design repair at global routing inserted 124.
 
 The read path runs from ``A_CLK`` through the access time to a register at the pin edge. At the slow corner with the 5% derate the access time is 6.49 x 1.05 = 6.81 ns for the 512x64 macro and 6.45 x 1.05 = 6.78 ns for the 512x32 macro, at 10 fF of load. The capturing flop needs 0.37 ns of setup.
 
@@ -409,7 +409,7 @@ Floorplan
 
 The outline is a rectangle at 1.4:1. Utilization is counted as standard cell area (with scan flops and padding) plus macro area, over the core area less the keep-out, and the start value is 52%. The macros take 4 x 784.48 x 191.34 + 6 x 416.64 x 191.34 = 1,078,729 um2. The floorplan script derives the die and every coordinate from the synthesized netlist and the flow settings.
 
-Synthesis of the release 2.0 RTL gives 301,984 um2 of cells (355,421 um2 with scan flops), and the padding adds 24,030 um2, against the estimate of 560,000 um2 in the Berea-BF architecture, Floorplan. The die follows from the 52% target: (355,421 + 24,030 + 1,078,729) / 0.52 = 2,804,192 um2 of free core, which at 1.4:1 with a 10 um core margin and the keep-out taken out needs a die 1,469.4 um tall. The core height is rounded down to whole rows, so the die is never larger than the target gives. The die is 2,053.295 x 1,466.64 um (3,011,445 um2, 1.400:1), the core runs from (10.08, 11.34) to (2,042.88, 1,455.30) um, and the starting utilization is 1,458,180 / 2,793,433 = 52.2%. Utilization counts the synthesized cells only. Placement adds ties, buffers and the spare cells, and the clock tree and repair add more. Release 1.1 had a die of 2,079.76 x 1,485.54 um by the same rule from a larger netlist, and releases 1.2 to 1.4 kept it (`Release 2.0 in the layout`_).
+Synthesis of the release 2.0 RTL gives 301,984 um2 of cells (355,421 um2 with scan flops), and the padding adds 24,030 um2, against the estimate of 560,000 um2 in the Berea-BF architecture, Floorplan. The die follows from the 52% target: (355,421 + 24,030 + 1,078,729) / 0.52 = 2,804,192 um2 of free core, which at 1.4:1 with a 10 um core margin and the keep-out taken out needs a die 1,469.4 um tall. The core height is rounded down to whole rows, so the die is never larger than the target gives. The die is 2,053.295 x 1,466.64 um (3,011,445 um2, 1.400:1), the core runs from (10.08, 11.34) to (2,042.88, 1,455.30) um, and the starting utilization is 1,458,180 / 2,793,433 = 52.2%. The floorplan check counts the same 52.2% on the placed layout of run L31 (355,352 um2 of synthesized cells with scan flops, 24,030 um2 of padding and the macros over 2,793,069 um2), since it finds the cells in the layout and the core from the rows. Utilization counts the synthesized cells only. Placement adds ties, buffers and the spare cells, and the clock tree and repair add more. Release 1.1 had a die of 2,079.76 x 1,485.54 um by the same rule from a larger netlist, and releases 1.2 to 1.4 kept it (`Release 2.0 in the layout`_).
 
 The rows fit this die with room to spare, because only row 4 lies beside the keep-out. Row 4 is three weight macros, a halo and the gap, 1,319.92 um from x = 20.16 um, and must end a halo west of the keep-out at 0.8 W, so W must be at least (20.16 + 1,319.92 + 10) / 0.8 = 1,687.6 um. Row 1 is the longest row (1,746.56 um) and needs W of at least 1,786.8 um with its halo and the core margin. Rows 1 to 3 lie wholly above the keep-out and may run on over it.
 
@@ -475,32 +475,32 @@ Each channel's result bus is 53 nets (52 bits and a valid). The north bus leaves
    * - Channel
      - Free area (um2)
      - Units
-     - Placed cell area, run L29 (um2)
+     - Placed cell area, run L31 (um2)
      - Share of the free area
    * - N
      - 2,032.80 x 215.46 = 437,987
      - lanes 0 to 2, ring node
-     - 138,139
-     - 31.5%
+     - 139,290
+     - 31.8%
    * - pocket west of row 1
      - 426.72 x 191.34 = 81,649
      - ring node
-     - 21,290
-     - 26.1%
+     - 20,265
+     - 24.8%
    * - M
      - 1,707.84 x 240.12 = 410,087
      - writer, reader
-     - 42,452
+     - 42,499
      - 10.4%
    * - strip east of rows 2 and 3
      - 324.96 x 622.80 = 202,385
      - output stage
-     - 70,537
+     - 70,595
      - 34.9%
    * - S
      - 1,632.56 x 215.46 = 351,751
      - lanes 3 to 5
-     - 116,049
+     - 116,221
      - 33.0%
 
 Against the outline of releases 1.1 to 1.4 every channel is shorter or narrower, and the table gives what each lost. The figures of release 1.4 are those of run L25, whose placement release 1.4 kept.
@@ -520,13 +520,13 @@ Against the outline of releases 1.1 to 1.4 every channel is shorter or narrower,
      - 2,032.80 x 215.46
      - 13,472 (3.0%)
      - 30.1%
-     - 31.5%
+     - 31.8%
    * - pocket west of row 1
      - 426.72 x 191.34
      - 426.72 x 191.34
      - 0
      - 28.4%
-     - 26.1%
+     - 24.8%
    * - M
      - 1,707.84 x 251.46
      - 1,707.84 x 240.12
@@ -548,11 +548,11 @@ Against the outline of releases 1.1 to 1.4 every channel is shorter or narrower,
 
 The strip east of the snapshot rows loses most, because both the die width and the height between the keep-out and channel N shrink there while the snapshot rows keep their length. Channel S loses its east end to the keep-out, which moves west with the die edge. The macro rows, the central gap and the pocket keep their places and sizes, since they are set from the west core edge.
 
-The project's channel area report (``make channel-areas``) gives these figures from the placed DEF. A cell counts in the channel that holds its centre. Ties, buffers, clock cells and spare cells count, and fill, decap and tap cells do not. Channel M ends where the strip begins, at the east halo of the snapshot rows (x = 1,717.92 um). Another 513 um2 lies in the central gap, the slot and the halos in run L29. Channel S holds the densest logic because the keep-out takes its east end. The output stage lies in the strip east of rows 2 and 3, where both result buses arrive.
+The project's channel area report (``make channel-areas``) gives these figures from the placed DEF. A cell counts in the channel that holds its centre. Ties, buffers, clock cells and spare cells count, and fill, decap and tap cells do not. Channel M ends where the strip begins, at the east halo of the snapshot rows (x = 1,717.92 um). Another 472 um2 lies in the central gap, the slot and the halos in run L31. Channel S holds the densest logic because the keep-out takes its east end. The output stage lies in the strip east of rows 2 and 3, where both result buses arrive.
 
 Each lane sits in front of its weight macro. Global placement is guided by a region for each lane in the channel in front of its macro, by a region for the ring node in the north-west pocket west of row 1 and channel N above it, which is also placement area, and by a region for the output stage in the strip east of rows 2 and 3. The regions are released after global placement.
 
-The keep-out is the south-east corner, one fifth of the die width by one quarter of the height (x at or above 1,642.635 um and y at or below 366.66 um). It holds no cells and no block signal or clock wiring on any layer. Row 4 and channel S end west of it. Row 3 starts 55.3 um above it, and the slot under row 3 carries the south result bus. The floorplan script stops if row 4 comes within a halo of the keep-out or if that slot is less than 40 um tall, where the bus still fits on Metal3 beside the stacks.
+The keep-out is the south-east corner, one fifth of the die width by one quarter of the height (x at or above 1,642.64 um and y at or below 366.66 um). It holds no cells and no block signal or clock wiring on any layer. Row 4 and channel S end west of it. Row 3 starts 55.3 um above it, and the slot under row 3 carries the south result bus. The floorplan script stops if row 4 comes within a halo of the keep-out or if that slot is less than 40 um tall, where the bus still fits on Metal3 beside the stacks.
 
 The snapshot input pins are on the west edge at channel M, the beam output pins on the east edge at channel M above the keep-out, and the ring, clock, reset and test pins on the north edge. ``clk`` is above the central gap and ``ring_clk`` and the ring pins are above the ring node. Pins use Metal3 on the west and east edges and Metal4 on the north edge, and none use Metal5. The Berea-BF integration notes give the pin order.
 
@@ -619,64 +619,61 @@ Clock tree
 
 The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10), and in its last round the trunks beside such a stray too, whose rule can hold the tracks over the stray's pin. The router's own antenna cure would route a trunk again on lower layers, so the stage routes without it and sizes a trunk buffer up one step where its input breaks an antenna rule (``clock_feed6243``, ``sg13g2_buf_4`` to ``sg13g2_buf_8``, in run L30). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8. The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
 
-Since release 1.3 the tree builder is bounded to 0.08 ns of skew by its own estimate, against 0.15 ns before, and extraction widens the skew of the routed tree (table below). In run L20 of release 1.2 the lanes set the skew of 0.381 ns. The clock branch report (``scripts/clock_branches.tcl``), which gives the arrivals of the registers behind each clock gate and their offset from the clock mean, puts the registers of lane 5 from 0.166 to 0.199 ns after the mean. Most of this is the 0.157 ns that the tap of the lane's weight macro added to them, because the lane gate was not moved up the tree to make up for it. The registers of lanes 1 and 4 arrived up to 0.164 ns before the mean. The tree of release 1.3 moves a gate up the tree wherever its macro's tap alone has moved its registers, as it already did where delay buffers were needed. Each gate on the ungated tree is then hung again from the tap that brings the mean arrival of its registers nearest the mean of its clock. Placement estimates rank the candidate taps of each gate, and the best eight are judged on a global route, because the estimates alone rank the branches differently from the extracted layout. After this balance each macro clock lead is also judged on a global route, and a macro whose lead misses the target of `Macro timing`_ by more than 0.03 ns is hung again, because placement estimates put the leads below those of the extracted layout (three weight macros in run L25). In run L25 the mean arrivals of the branches lie from 0.111 ns before to 0.099 ns after the mean of ``clk`` at the slow corner, and the skew falls to 0.229 ns.
+Since release 1.3 the tree builder is bounded to 0.08 ns of skew by its own estimate, against 0.15 ns before, and extraction widens the skew of the routed tree (table below). In run L20 of release 1.2 the lanes set the skew of 0.381 ns. The clock branch report (``scripts/clock_branches.tcl``), which gives the arrivals of the registers behind each clock gate and their offset from the clock mean, puts the registers of lane 5 from 0.166 to 0.199 ns after the mean. Most of this is the 0.157 ns that the tap of the lane's weight macro added to them, because the lane gate was not moved up the tree to make up for it. The registers of lanes 1 and 4 arrived up to 0.164 ns before the mean. The tree of release 1.3 moves a gate up the tree wherever its macro's tap alone has moved its registers, as it already did where delay buffers were needed. Each gate on the ungated tree is then hung again from the tap that brings the mean arrival of its registers nearest the mean of its clock. Placement estimates rank the candidate taps of each gate, and the best eight are judged on a global route, because the estimates alone rank the branches differently from the extracted layout. After this balance each macro clock lead is also judged on a global route, and a macro whose lead misses the target of `Macro timing`_ by more than 0.03 ns is hung again, because placement estimates put the leads below those of the extracted layout (three weight macros in run L25). In run L25 the mean arrivals of the branches lie from 0.111 ns before to 0.099 ns after the mean of ``clk`` at the slow corner, and the skew falls to 0.229 ns. In run L31 of release 2.0 they lie from 0.125 ns before to 0.143 ns after it, and the skew is 0.418 ns.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 16 16 16 16
 
    * - Extracted, without derates
+     - ``clk``, run L31
      - ``clk``, run L25
-     - ``clk``, run L20
+     - ``ring_clk``, run L31
      - ``ring_clk``, run L25
-     - ``ring_clk``, run L20
    * - registers
+     - 2,796
      - 2,792
-     - 2,760
+     - 309
      - 308
-     - 304
    * - insertion delay at the registers, mean and range, slow corner
+     - 1.930 ns, 1.795 to 2.213 ns
      - 1.953 ns, 1.827 to 2.056 ns
-     - 2.019 ns, 1.838 to 2.218 ns
+     - 0.693 ns, 0.676 to 0.705 ns
      - 0.653 ns, 0.641 to 0.663 ns
-     - 0.753 ns, 0.739 to 0.763 ns
    * - insertion delay at the registers, mean and range, fast corner
+     - 0.825 ns, 0.732 to 0.966 ns
      - 0.830 ns, 0.761 to 0.897 ns
-     - 0.890 ns, 0.765 to 0.977 ns
+     - 0.291 ns, 0.279 to 0.301 ns
      - 0.281 ns, 0.265 to 0.292 ns
-     - 0.313 ns, 0.302 to 0.322 ns
    * - skew, slow corner
+     - 0.418 ns
      - 0.229 ns
-     - 0.381 ns
+     - 0.029 ns
      - 0.022 ns
-     - 0.024 ns
    * - skew, fast corner
+     - 0.233 ns
      - 0.136 ns
-     - 0.212 ns
+     - 0.022 ns
      - 0.028 ns
-     - 0.020 ns
    * - clock nets above the last buffer level
+     - 328
      - 278
-     - 242
-     - 12
      - 14
-   * - leaf nets
-     - 442
-     - 465
-     - 40
-     - 45
+     - 12
    * - macro clock lead over the registers that drive the macro inputs, slow corner (target 0.70 ns)
+     - 0.427 to 0.789 ns
      - 0.724 to 0.765 ns
-     - 0.701 to 0.787 ns
      -
      -
    * - macro clock lead, fast corner
+     - 0.202 to 0.349 ns
      - 0.303 to 0.368 ns
-     - 0.290 to 0.338 ns
      -
      -
 
-Run L25 is the sign-off run of release 1.3 and run L20 that of release 1.2. The arrivals and leads come from the project's clock report on the parasitics that each sign-off run extracted. The net counts come from the final DEF as the project's rule report traces it. A leaf net drives only register or macro clock pins, and every other net of the tree lies above the last buffer level. The rule report gives the leaf nets of both clocks together (482 in run L25 and 510 in run L20), and the table splits them by clock. The registers of release 1.3 include the 36 spare registers of `Spare cells`_.
+Run L31 is the sign-off run of release 2.0 and run L25 that of release 1.3, whose tree release 1.4 kept. The arrivals and leads come from the project's clock report on the parasitics that each sign-off run extracted. The net counts come from the final DEF as the project's rule report traces it, which gives 445 leaf nets of both clocks in run L31 and 482 in run L25. The registers include the spare registers of `Spare cells`_ (38 in release 2.0, 36 in release 1.3).
+
+The tree of release 2.0 misses what the tree of release 1.3 reached in two ways, and neither was worked on for the release. The ungated registers of the output stage in the strip east of the snapshot rows, with some ungated registers of channel M (the core's enable and shift copies among them), arrive latest (up to 2.213 ns at the slow corner), and the registers of lanes 4 and 5 in the west half of channel S earliest (from 1.795 ns), so the skew is 0.418 ns. The tree builder also chose larger buffers than in release 1.3 (300 ``sg13g2_buf_8`` and 42 ``sg13g2_buf_16`` among 742 clock cells, against 165 and 26 among 727), which is most of the rise in clock power. Snapshot macro 1 is clocked 0.427 ns ahead of its drivers at the slow corner, below the 0.60 ns of `Macro timing`_, because the macro tap step found no tap on its path to the clock port that brings it nearer on a global route (0.476 ns after it was hung again). Hold repair covers its inputs, which keep +0.574 ns of hold slack at the slow corner and +0.192 ns at the fast corner, more than those of snapshot macros 0 and 2 (+0.294 and +0.282 ns, +0.122 and +0.121 ns).
 
 Scan
 ----
@@ -704,6 +701,13 @@ Release 1.4 in the layout
 Release 1.4 adds STALLED to the release 1.3 layout with metal only. Every cell of release 1.3 stays the same cell in the same place, and the 18 spares of the table Spare cells in use (see `Spare cells`_) take the new function. The stall term stands in cluster 0 of channel M, the cluster nearest the logic that it joins: summed over its four inputs (the core enable, ``core_busy``, the writer's ``snap_ready`` register and the input buffer of ``snap_valid``), the nearest cell of each input lies 990 um away, against 1,167 um for cluster 1. Its buffer drives the one long wire, 970 um to cluster 5 of the ring node strip, which holds ``events_pending[4]`` and the no-pending term of the event start beside the core side of the handshake. ``events_held[4]`` takes cluster 4, since cluster 5 has no second register, and ``error[4]`` takes cluster 3, the nearest cluster with a register on ``ring_clk``, with two gates of cluster 4, which lies nearer the ERROR write and read terms.
 
 The change joins 14 nets of the release 1.3 netlist and moves two pins: the no-pending input of the event start and the data input of ``forward_data[4]``. The stage routes only the 41 nets whose pins changed. The ten that lost a pin (eight tie nets and the two nets whose pins moved) lose their wires, and they and the 15 new nets keep to Metal2 and Metal3. The 16 nets that only gained pins keep their wires, and the router adds the new branches, partly on Metal4 and Metal5, since a net held to lower layers than its wires is routed anew, wires and all. Every other wire near the change is held as fixed wiring while the router works, except the wires that cross a used spare, which the router must be free to move to reach the spare's pins. Of those, one moved (``u_ring_node.weight_word[4]``, over ``spare_ring_node_4_mux2``), and no clock net moved. The masks of Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 change; the base layers, Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 do not. The Runs record gives the ECO's figures.
+
+Release 2.0 in the layout
+-------------------------
+
+Release 2.0 is a new layout of the release 1.4 function, made by the same flow scripts on the outline that the 52% starting utilization of `Floorplan`_ gives for the release 1.4 netlist. Releases 1.2 to 1.4 kept the outline of release 1.1 (2,079.76 x 1,485.54 um, 50.9% in release 1.4), because the chip had placed that block. The floorplan script derives the die from its utilization rule again, with no frame, and the keep-out, pin places, macro rows, channels, reserved tracks, power grid and clock trunks follow from the new die. The pins keep the edges and the order of release 1.1 and move with the die edges. STALLED is synthesized logic, and every spare cell of `Spare cells`_ is free.
+
+Two steps of the flow changed for the new die. Its keep-out's top edge falls on a row boundary (1,466.64 / 4 = 366.66 um = 11.34 + 94 x 3.78 um), where the row above the keep-out would bring half of its Metal1 rail into the keep-out, so rows whose rails reach the keep-out are now shortened at its west edge like the rows beside it (95 rows in all). In the central gap the router's own antenna cure once routed a trunk on Metal2, and the ECO stage now sizes the trunk's buffer up instead (`Clock tree`_). The final layout of run L31 has 25,569 standard cells, against 25,247 in release 1.4, and the Runs record gives its figures.
 
 Spare cells
 -----------

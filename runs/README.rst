@@ -456,6 +456,86 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 404,326
      - `release 1.4`_
 
+   * - P4
+     - release 2.0, global route on the die from 52% (commit 6705e9a): placement and global route judged
+     - +1.18 (after the tree)
+     - 0
+     - +0.248 / +0.066 (after the tree)
+     - 1 edge over the reduced capacity
+     -
+     - 406,270
+     - `release 2.0`_
+
+   * - L29
+     - release 2.0, whole sign-off run of commit 2f724db: SIGNOFF PASS, the rule report counted a clock trunk on Metal2 through the central gap
+     - +1.43
+     - 0
+     - +0.263 / +0.098 (stage)
+     - 0
+     - 0
+     -
+     - `release 2.0`_
+
+   * - E1 to E10
+     - release 2.0, the ECO stage (E1 to E9) and the tree step (E10) alone on copies of the L29 and L31 databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.0`_
+
+   * - H1
+     - release 1.4, hand-off model step and check on a copy of the L28 build: cause of the snap_valid hold miss found
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.0`_
+
+   * - L30
+     - release 2.0, whole sign-off run of commit b684c4e: SIGNOFF PASS and every own check; a row's Metal1 rail reached the keep-out
+     - +1.43
+     - 0
+     - +0.258 / +0.098 (stage)
+     - 0
+     - 0
+     -
+     - `release 2.0`_
+
+   * - L31
+     - release 2.0, whole sign-off run of commit 1662de2: SIGNOFF PASS with 30 checks and every own check, 52.2%, 20.12 mW
+     - +1.33
+     - 0
+     - +0.268 / +0.078 (func); +0.059 (shift, fast)
+     - 0
+     - 0
+     - 408,712
+     - `release 2.0`_
+
+   * - X31
+     - the kit's extra DRC rules on the layout of L31, DRC alone: no marker
+     -
+     -
+     -
+     -
+     - 0
+     - 408,712
+     - `release 2.0`_
+
+   * - H2
+     - release 2.0, hand-off views of the L31 layout in a copy of its build: every view read back
+     -
+     -
+     -
+     -
+     -
+     - 408,712
+     - `release 2.0`_
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst
@@ -469,6 +549,7 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
 .. _extra rules: extra_rules.rst
 .. _release 1.3: release_1_3.rst
 .. _release 1.4: release_1_4.rst
+.. _release 2.0: release_2_0.rst
 
 The mutation check of the testbench is recorded apart, in `mutants`_, the power of release 1.1 by unit, class, clock gate and tree level, from run L13, in `power 1.1`_, and the glitch power of both releases, from timed simulations, in `glitch 1.2`_.
 
