@@ -58,7 +58,7 @@ Views
 
 A LEF view must leave the keep-out free of obstructions below TopMetal1 and must not obstruct the reserved Metal5 tracks, because the chip uses both.
 
-The views of release 2.0 are built and read back in its release run (release run to come). The stand-alone constraints match the project's constraints within 0.1 ps at every port in both modes at three corners (release run to come). The timing models match the routed design within 2.9 ps at every port (release run to come).
+The views of release 2.0 were built and read back in the release run L32 (commit ccca15b), and every check passed. The stand-alone constraints match the project's constraints within 0.1 ps at every port in both modes at three corners. The timing models match the routed design within 2.4 ps at the slow corner and 0.7 ps at the fast corner at every port.
 
 The models of release 1.4 stated the hold of ``snap_valid`` 26.5 ps (slow) and 8.9 ps (fast) optimistic, and the chip added 27 ps and 9 ps to it. The cause was the router's timer, which leaves the arcs of inputs held by tie cells or case analysis out of its early slews, where sign-off's timer keeps them (``tools/README.rst``, Hand-off timing models). The hand-off now measures those early slews with sign-off's timer and assigns them before the model is written, so the hold of ``snap_valid`` is taken from the models of release 2.0 like that of every other port.
 
@@ -661,7 +661,7 @@ A fix must keep these rules.
 Constraints
 -----------
 
-The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. Read into the timer with the routed netlist and SPEF, the SDC of release 2.0 gave the same port slacks as the project's constraints within 0.1 ps over 253 ``func`` and 282 ``shift`` port slacks at every corner, where the hand-off check allows 2 ps (release run to come).
+The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. Read into the timer with the routed netlist and SPEF, the SDC of release 2.0 gave the same port slacks as the project's constraints within 0.1 ps over 253 ``func`` and 282 ``shift`` port slacks at every corner in the release run L32, where the hand-off check allows 2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -677,7 +677,7 @@ The ``func`` and ``shift`` constraint files are arranged by clock and interface,
      - ``test_mode`` = 1, ``scan_en`` = 1
      - Paths between ``clk`` and ``ring_clk`` bounded to 8 ns each way with no hold check. The reset ports are timed as inputs of their own clock.
 
-The 8 ns bounds ignore clock latency. Every path between the clocks ends at a synchronizer's first stage or at data that a four-phase handshake holds still. A Liberty model cannot state a bound that ignores clock latency, so on ``rst_n``, ``ring_rst_n`` and ``scan_in[0..8]`` the hand-off models give each setup or recovery check as a setup arc that includes the clock insertion delay to the capturing registers. Each arc therefore states the 8 ns bound of the block without clock latency, as the block's own constraints do. A chip that keeps ``set_max_delay 8.0 -ignore_clock_latency`` on these ports sees the block's own slack within a few picoseconds. A chip that times them against its clock sees them pessimistic by the insertion delay. These ports have no hold arcs. In the release run of release 2.0 the models' port slacks, these 11 ports included, equalled those of the routed design within 2.9 ps at the slow corner and 1.0 ps at the fast corner, where the hand-off check allows 5 ps (release run to come). The models also carry arcs to ``scan_out``, which is a false path in ``func``. The layout flow repairs under the ``func`` constraints with the ``shift`` hold checks of the scan and reset ports added, and that combination is not a hand-off view.
+The 8 ns bounds ignore clock latency. Every path between the clocks ends at a synchronizer's first stage or at data that a four-phase handshake holds still. A Liberty model cannot state a bound that ignores clock latency, so on ``rst_n``, ``ring_rst_n`` and ``scan_in[0..8]`` the hand-off models give each setup or recovery check as a setup arc that includes the clock insertion delay to the capturing registers. Each arc therefore states the 8 ns bound of the block without clock latency, as the block's own constraints do. A chip that keeps ``set_max_delay 8.0 -ignore_clock_latency`` on these ports sees the block's own slack within a few picoseconds. A chip that times them against its clock sees them pessimistic by the insertion delay. These ports have no hold arcs. In the release run L32 of release 2.0 the models' port slacks, these 11 ports included, equalled those of the routed design within 2.4 ps at the slow corner and 0.7 ps at the fast corner, where the hand-off check allows 5 ps. The models also carry arcs to ``scan_out``, which is a false path in ``func``. The layout flow repairs under the ``func`` constraints with the ``shift`` hold checks of the scan and reset ports added, and that combination is not a hand-off view.
 
 Figures
 -------

@@ -735,7 +735,7 @@ Once the chip's base layers are made, a fix to the block can change only its met
 
 A spare cluster holds one of each: ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_4``, and one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that tie every input of the cluster. A cluster covers the largest fix of the list above, a status bit with its read-back multiplexer, or two or three of the small ones. The tie-low cell drives the register's data input and the inputs of the NOR, inverter, AND-OR and buffer, and the tie-high cell drives the register's reset and the inputs of the NAND, XOR and multiplexer, eight pins each, which is the kit's fanout limit. The outputs of the combinational spares are left open, and they are kept by ``dont_touch`` so that repair never removes them.
 
-A register added by a fix must join the scan chains like every other register. The spare register is therefore the kit's scan flop with reset. It is created after the first global placement, on the clock pin of its domain, so that the tree builder takes it as a sink, with its scan enable on ``scan_en``. The chains are stitched afterwards and take it by location like any flop, but never at a chain's end, which must be a register with a known value in reset and which the checks would otherwise read as a synchronizer's first stage. Spare registers carry no ``dont_touch``, because the tree builder stops on such a register. A fix that uses one cuts its data input from the tie cell and joins it to its logic. The core resets its registers synchronously, and its only asynchronous reset net runs to the few registers that reset so, far from most clusters, so a core fix that needs a reset takes the synchronized reset into its data term through the cluster's AND-OR spare and leaves the reset input tied. In the ring node the asynchronous reset tree runs within about 65 um of every cluster, and a fix there may join it. A fix in a gated unit clocks its register on the ungated clock and holds its value through the multiplexer. A fix that takes spares adds them to the table of spares in use and takes them out of the free counts by region in the same change.
+A register added by a fix must join the scan chains like every other register. The spare register is therefore the kit's scan flop with reset. It is created after the first global placement, on the clock pin of its domain, so that the tree builder takes it as a sink, with its scan enable on ``scan_en``. The chains are stitched afterwards and take it by location like any flop, but never at a chain's end, which must be a register with a known value in reset and which the checks would otherwise read as a synchronizer's first stage. Spare registers carry no ``dont_touch``, because the tree builder stops on such a register. A fix that uses one cuts its data input from the tie cell and joins it to its logic. The core resets its registers synchronously, and its only asynchronous reset net runs to the few registers that reset so, far from most clusters, so a core fix that needs a reset takes the synchronized reset into its data term through the cluster's AND-OR spare and leaves the reset input tied. In the ring node the asynchronous reset tree of ``ring_clk`` runs within 45 um of the four clusters with a register on ``ring_clk`` in run L31, and a fix there may join it. The clusters on ``clk`` lie 96 to 153 um from it and take their reset through the data term like any other core fix. A fix in a gated unit clocks its register on the ungated clock and holds its value through the multiplexer. A fix that takes spares adds them to the table of spares in use and takes them out of the free counts by region in the same change.
 
 Spares are sized by the state that a fix may touch, one cluster for each 100 registers of a unit or part of one, counted by clock domain. The 15 registers outside the four kinds of unit (the core's enable and shift copies and the reset synchronizers) are served by the nearest region. The ring node strip has two clusters on ``clk`` more than that rule gives, because an event bit of the kind that releases 1.1 and 1.4 added takes two registers on ``clk`` there (the pending and held flags of the event handshake) besides one on ``ring_clk`` (the ERROR bit). Release 1.4 used both of the strip's ``clk`` registers and one on ``ring_clk`` for STALLED, so the strip now holds enough for two more event bits, and a third takes its ``clk`` registers from channel M or the output strip. About 1% to 2% of the logic cells is usual for a block of this kind, and the population is 304 spare cells, 1.6% of the 19,133 logic cells of the synthesized netlist, and 38 spare registers, 1.2% of 3,067. The regions follow the data flow, so that a fix finds its spares within a short wire of the logic it joins. A lane's spares stand in the channel in front of its weight macro, the writer's and reader's in channel M between the snapshot rows, the output stage's in the strip east of the snapshot rows beside the beam pins, and the ring node's in the pocket west of row 1 below the ring pins. Within a region the clusters are spread evenly along its long side, on its centre line. The table below counts the spares that are free in release 2.0, which is all of them. Every tie cell is counted, since a tie cell stays in place when its loads are taken.
 

@@ -536,6 +536,26 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 408,712
      - `release 2.0`_
 
+   * - L32
+     - release 2.0, release run (commit ccca15b) and hand-off views: DEF equal to L31's, SIGNOFF PASS with 31 checks, every own check, every view read back, timing models within 2.4 ps
+     - +1.33
+     - 0
+     - +0.268 / +0.078 (func); +0.059 (shift, fast)
+     - 0
+     - 0
+     - 408,712
+     - `release 2.0`_
+
+   * - B16
+     - release 2.0 rebuilt from commit ccca15b in a clean clone (``make release-rebuild RELEASE=2.0``): DEF equal to L31's and L32's
+     -
+     -
+     -
+     -
+     -
+     - 408,712
+     - `release 2.0`_
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst

@@ -179,6 +179,25 @@ The skew is the one figure that moved far. Run L30, whose flow differed from L31
 
 The kit's extra DRC rules found no marker on the L31 layout (run X31, ``signoff run signoff/berea_bf_extra_rules.toml --only drc``, 1,988 s). Run H2 built the hand-off views of the L31 layout in a copy of its build, with its sign-off parasitics, and read each back: the GDS agrees with the abstract (the keep-out open on Metal1 to Metal5 holds no block shape), and the timing models match the routed design within 2.4 ps (slow) and 0.7 ps (fast) at every port.
 
+Release
+-------
+
+The release commit ccca15b holds the record of L31 in ``runs/signoff.csv`` and the documents of the release. The release run L32 (``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff`` on a clean checkout of that commit) rebuilt the DEF of L31 (md5 adf86006) and gave::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS berea_bf: 31 passed; not applicable: rebuilt, levels, faults
+    constraints func slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 0.1 ps (tolerance 2.0 ps), ...
+    timing model slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 2.4 ps (tolerance 5.0 ps), ...
+    timing model fast_1p32V_m40C: 253 port slacks compared (11 under a path delay bound), largest difference 0.7 ps (tolerance 5.0 ps), ...
+    == every check passed
+
+Every own check of ``make signoff`` passed as well. Run B16 (``make release-rebuild RELEASE=2.0`` with the commit and checksum on the command line, before they joined ``scripts/release.mk``) rebuilt the same DEF from the release commit in a clean clone::
+
+    release 2.0: DEF md5 adf8600697adaa702e83014c3aef1a6d equals the release run's
+
+The extra DRC rules ran once, on the layout of L31 (X31), which is the release layout. CI (``.ci/run`` with an empty home folder) passed on the release commit in about 18 minutes.
+
 Runs
 ----
 
@@ -216,3 +235,9 @@ Runs
    * - H2
      - ``make handoff`` on a copy of the L31 build
      - every view built and read back
+   * - L32
+     - release run on a clean checkout of commit ccca15b, then ``make handoff``
+     - same DEF as L31, SIGNOFF PASS with 31 checks, every own check, every hand-off view read back
+   * - B16
+     - ``make release-rebuild RELEASE=2.0`` from commit ccca15b in a clean clone
+     - same DEF as L31 and L32

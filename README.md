@@ -39,11 +39,11 @@ The power check measures the activity of a simulation without cell delays, and i
 
 ## Status
 
-Release 2.0 is recorded from the whole sign-off run L31 on a clean checkout of commit 1662de2: **SIGNOFF PASS** with 30 checks, the frozen check of ports and pin order against the pin frame of release 1.1 and the goals among them (die 3,011,445 um2 against at most 3,035,000 um2, power 20.12 mW against 21.3 mW, SATURATED and STALLED within 12 ring cycles against 16), and every own check of the project passes: the floorplan check (52.2%, the keep-out and its rails), the SRAM input drivers, the rule report (0 / 0 / 0), the clock report, the scan shift and four-state reset simulations, the spare check, the mode-change simulations, the gate check and handover run, equivalence of the final netlist with the RTL, the proof of mutant 91, the gate-level stall run and the stall paths by name. The kit's extra DRC rules found no marker on the L31 layout (X31). A hand-off of the L31 layout in a copy of its build (run H2) built every view and read each back, the timing models within 2.4 ps (slow) and 0.7 ps (fast) of the routed design at every port. The release run on the release commit, with the record check and `make handoff`, and the rebuild of release 2.0 from its commit follow. The starting utilization of 52% is met, so `signoff/pending` is empty.
+Release 2.0 is commit ccca15b, tagged v2.0. Its figures come from the whole sign-off run L31 on a clean checkout of commit 1662de2: **SIGNOFF PASS** with 30 checks, the frozen check of ports and pin order against the pin frame of release 1.1 and the goals among them (die 3,011,445 um2 against at most 3,035,000 um2, power 20.12 mW against 21.3 mW, SATURATED and STALLED within 12 ring cycles against 16), and every own check of the project passes: the floorplan check (52.2%, the keep-out and its rails), the SRAM input drivers, the rule report (0 / 0 / 0), the clock report, the scan shift and four-state reset simulations, the spare check, the mode-change simulations, the gate check and handover run, equivalence of the final netlist with the RTL, the proof of mutant 91, the gate-level stall run and the stall paths by name. The release run L32 (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout of commit ccca15b) built the same DEF (md5 adf86006), gave **SIGNOFF PASS** with 31 checks at the release bars, the record check among them, passed every own check, and built and read back every hand-off view: the stand-alone constraints within 0.1 ps of the project's at every port, the timing models within 2.4 ps (slow) and 0.7 ps (fast) of the routed design, the GDS in agreement with the abstract over the keep-out and the reserved tracks. Run B16 rebuilt release 2.0 from its commit in a clean clone with the same DEF, and the kit's extra DRC rules found no marker on that layout (X31). The starting utilization of 52% is met, so `signoff/pending` is empty. What stays open is listed below: the skew of 0.418 ns and the clock lead of snapshot macro 1 among them.
 
 Release 1.4 (commit ad4be28, tagged v1.4; runs L27, L28, B15) is the layout of release 1.3 with STALLED made in metal; release 2.0 is its function on a new layout.
 
-Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919), `RELEASE=1.1` (commit 05af506), `RELEASE=1.2` (commit 59d9f6d), `RELEASE=1.3` (commit 0721713) or `RELEASE=1.4` (commit ad4be28) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Release 1.4 rebuilds release 1.3 on the way, since it is a metal-only change on that layout.
+Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919), `RELEASE=1.1` (commit 05af506), `RELEASE=1.2` (commit 59d9f6d), `RELEASE=1.3` (commit 0721713), `RELEASE=1.4` (commit ad4be28) or `RELEASE=2.0` (commit ccca15b) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Release 1.4 rebuilds release 1.3 on the way, since it is a metal-only change on that layout.
 
 ## Release 1.4 against release 2.0
 
