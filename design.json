@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 7.143,
+      "target_ns": 7.143
     },
     {
       "port": "ring_clk",

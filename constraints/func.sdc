@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period 7.143 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -49,16 +49,16 @@ set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
 # resets
 # both resets are asserted at any time and released through a two-stage synchronizer in their own domain,
 # so only the wire from the port is bounded, to less than one core period
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # a reset port has no clock, so hold against it means nothing and the synchronizer takes care of release
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
 # every such path ends at a synchronizer's first stage or at data that a four-phase handshake holds still,
 # so the path is bounded to less than one core period instead of timed against either clock
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound for the ring to core direction
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # the clocks have no phase relation, so a hold check across them means nothing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same for the ring to core direction
@@ -71,7 +71,7 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_output_delay {*}$core_arrival 0.0 $core_scan_out
 set_output_delay {*}$ring_arrival 0.0 [get_ports scan_out[8]]
 # scan_in reaches only the scan data pins, which scan_en low deselects, so it is bounded like a static input
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports scan_in[*]]
 # a static input has no hold requirement
 set_false_path -hold -from [get_ports scan_in[*]]
 # the chains only shift with scan_en high, which case analysis rules out above, so scan_out carries nothing

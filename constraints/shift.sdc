@@ -46,9 +46,9 @@ set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
 # crossings between clk and ring_clk
 # the tester's two clocks have no stated phase, and every functional path between the domains ends at a
 # synchronizer's first stage or at handshake data, so it keeps the functional bound instead of a timed check
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound for the ring to core direction
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # the clocks have no phase relation, so a hold check across them means nothing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same for the ring to core direction

@@ -24,7 +24,7 @@ POWER_MODELS := $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 
 # a nominal frame: the lanes are busy 16,384 of its 29,440 cycles
-POWER_PERIOD_NS ?= 8.695
+POWER_PERIOD_NS ?= 7.143
 POWER_FRAME_CYCLES ?= 29440
 POWER_BUSY_CYCLES ?= 16384
 

@@ -23,7 +23,7 @@ read_liberty $platform/lib/$cell_lib.lib
 read_def $::env(PATH_DEF)
 read_spef $::env(PATH_SPEF)
 # the port budgets of the constraints follow the clock arrival, which needs the parasitics first
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period 7.143 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 read_sdc $::env(PATH_SDC)

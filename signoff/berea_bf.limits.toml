@@ -11,13 +11,13 @@ top_layer = "Metal5"           # TopMetal2 belongs to the chip
 top_supply_layer = "TopMetal1"
 
 [timing]
-max_delay_ns = 8.0             # crossings and asynchronous inputs, under one core period
+max_delay_ns = 7.0             # crossings and asynchronous inputs, under one core period at 140 MHz
 
 # clocks, functional mode
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.695              # 115 MHz
+period_ns = 7.143              # 140 MHz speed grade (the product clock of 115 MHz is 8.695 ns)
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]

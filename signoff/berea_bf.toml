@@ -7,17 +7,18 @@ synth = "build/synth/berea_bf.v"
 def = "build/flow/final/berea_bf.def"
 gds = "build/flow/final/berea_bf.gds"
 
-# the chip places release 2.0 anew, on its own outline, and its wiring keeps each bus on the edge and
-# in the order of release 1.1 (and 1.4); the frame was written from the release 1.1 DEF by scripts/pin_frame.py
+# release 2.1 is a drop-in for release 2.0, so the chip keeps its floorplan and wiring; the frame
+# was written from the release 2.0 DEF by scripts/pin_frame.py
 [frozen]
-start = "signoff/frames/berea_bf_1_1.def"
-keep = ["ports", "pin_order"]
-reason = "release 2.0 is a new layout on a smaller outline, and the chip re-places it with the pin order that its wiring to releases 1.1 to 1.4 has"
+start = "signoff/frames/berea_bf_2_0.def"
+keep = ["ports", "pins", "outline"]
+reason = "release 2.1 is the 140 MHz grade of release 2.0 and takes its outline, pin shapes and ports unchanged"
 
-# the power goal of release 1.2 on the locked workload
+# the energy per cycle of release 1.2's goal of 21.3 mW at 115 MHz, at 140 MHz (21.3 x 140 / 115),
+# over the cycles of the locked workload that the bench marks
 [[goal]]
 figure = "power_mw"
-max = 21.3
+max = 25.9
 
 # the interface bounds SATURATED and STALLED at 16 ring cycles after their event
 [[goal]]

@@ -10,7 +10,7 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(GLITCH_SPEF)] 1]
 read_spef $::env(GLITCH_SPEF)
 sta::set_path_divider /
 
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period 7.143 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

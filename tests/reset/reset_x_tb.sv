@@ -2,7 +2,7 @@
 
 module reset_x_tb;
 
-  localparam real CLK_PERIOD = 8.695;
+  localparam real CLK_PERIOD = 7.143;
   localparam real RING_PERIOD = 40.0;
   localparam real RING_PHASE = 3.1;
   localparam int CHECK_FROM_RING_CYCLES = 4;
