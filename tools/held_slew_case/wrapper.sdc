@@ -1,4 +1,4 @@
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period 7.143 [get_ports clk]
 set_clock_uncertainty -hold 0.05 clk
 set_propagated_clock [get_clocks clk]
 set_input_delay 1.855 -clock clk -min [get_ports {d_in en_in}]
