@@ -78,7 +78,6 @@ module berea_bf #(
   logic [23:0] sample;
   logic sample_first;
   logic sample_last;
-  logic [SELECT_BITS-1:0] sample_select;
 
   logic weight_write_valid;
   logic [2:0] weight_write_lane;
@@ -199,8 +198,7 @@ module berea_bf #(
     .sample_valid(sample_valid),
     .sample(sample),
     .sample_first(sample_first),
-    .sample_last(sample_last),
-    .sample_select(sample_select)
+    .sample_last(sample_last)
   );
 
   // lanes
@@ -236,7 +234,6 @@ module berea_bf #(
       .sample(sample),
       .sample_first(sample_first),
       .sample_last(sample_last),
-      .sample_select(sample_select),
       .weight_write_valid(weight_write_valid),
       .weight_write_lane(weight_write_lane),
       .weight_write_address(weight_write_address),

@@ -14,7 +14,6 @@ module mac_lane #(
   input [23:0] sample,
   input sample_first,
   input sample_last,
-  input [SELECT_BITS-1:0] sample_select,
 
   input weight_write_valid,
   input [2:0] weight_write_lane,
@@ -57,7 +56,6 @@ module mac_lane #(
   logic signed [11:0] input_q;
   logic input_first;
   logic input_last;
-  logic [SELECT_BITS-1:0] input_select;
 
   logic signed [19:0] product_ii;
   logic signed [19:0] product_qq;
@@ -76,6 +74,7 @@ module mac_lane #(
   logic signed [25:0] total_q;
 
   logic finish;
+  logic finished;
   logic shift;
   logic [DONE_DEPTH-1:0] done;
 
@@ -91,6 +90,7 @@ module mac_lane #(
                      || sample_valid
                      || input_valid
                      || sum_valid
+                     || finished
                      || |done;
 
   clock_gate u_clock_gate (
@@ -116,7 +116,7 @@ module mac_lane #(
   end
 
   // the address and write data are clocked only for an access, and the weight
-  // only in the cycle after a read. these gates hang behind the lane gate, so
+  // only while the lane takes inputs. these gates hang behind the lane gate, so
   // that the tree delays them with the lane's registers while the weight macro
   // is clocked early from the lane gate.
   clock_gate u_address_clock_gate (
@@ -141,15 +141,22 @@ module mac_lane #(
     memory_write_data <= weight_write_data;
   end
 
+  // the weight register loads a word with the first element of its pairs, and moves the next
+  // pair down for each element after it, so the multiplies take a fixed pair and the pair select
+  // sits ahead of the register instead of on the multiply path
   clock_gate u_weight_clock_gate (
     .clk(lane_clk),
-    .enable(weight_loading),
+    .enable(weight_loading || input_valid),
     .test_enable(scan_en),
     .gated_clk(weight_clk)
   );
 
   always_ff @(posedge weight_clk) begin
-    weight <= memory_read_data;
+    if (weight_loading) begin
+      weight <= memory_read_data;
+    end else begin
+      weight <= weight >> 16;
+    end
   end
 
   // lane input
@@ -166,11 +173,10 @@ module mac_lane #(
     input_q <= sample[23:12];
     input_first <= sample_first;
     input_last <= sample_last;
-    input_select <= sample_select;
   end
 
   // products and their sums in one stage
-  assign weight_pair = weight[{input_select, 4'b0000} +: 16];
+  assign weight_pair = weight[15:0];
   assign weight_i = weight_pair[7:0];
   assign weight_q = weight_pair[15:8];
 
@@ -204,16 +210,20 @@ module mac_lane #(
   end
 
   // result chain
+  // the result loads from the accumulators one cycle after the last sum, so the accumulator add
+  // and its clear select end at the accumulators alone
   assign finish = sum_valid && sum_last;
   assign shift = |done[SLOT_DELAY +: CHANNEL_LANES];
 
   always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
+      finished <= 1'b0;
       done <= '0;
       result_valid <= 1'b0;
     end else begin
-      done <= {done[DONE_DEPTH-2:0], finish};
-      if (finish) begin
+      finished <= finish;
+      done <= {done[DONE_DEPTH-2:0], finished};
+      if (finished) begin
         result_valid <= 1'b1;
       end else if (shift) begin
         result_valid <= upstream_valid;
@@ -223,14 +233,14 @@ module mac_lane #(
 
   clock_gate u_result_clock_gate (
     .clk(lane_clk),
-    .enable(finish || shift),
+    .enable(finished || shift),
     .test_enable(scan_en),
     .gated_clk(result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    if (finish) begin
-      result <= {total_q, total_i};
+    if (finished) begin
+      result <= {accumulator_q, accumulator_i};
     end else begin
       result <= upstream_result;
     end

@@ -31,7 +31,7 @@ module output_stage #(
   logic signed [25:0] merge_i;
   logic signed [25:0] merge_q;
 
-  logic signed [25:0] rounding;
+  logic [14:0] rounding;
   logic rounded_valid;
   logic signed [25:0] rounded_i;
   logic signed [25:0] rounded_q;
@@ -81,12 +81,14 @@ module output_stage #(
     .gated_clk(merge_clk)
   );
 
+  // the rounding step is decoded from the shift as each result is merged, so the decode is off
+  // the rounding add; the shift changes only while the core is idle
   always_ff @(posedge merge_clk) begin
     {merge_q, merge_i} <= north_valid ? north_result : south_result;
+    rounding <= 15'((16'd1 << shift) >> 1);
   end
 
   // round half up
-  assign rounding = (26'd1 << shift) >> 1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -104,8 +106,8 @@ module output_stage #(
   );
 
   always_ff @(posedge rounded_clk) begin
-    rounded_i <= merge_i + rounding;
-    rounded_q <= merge_q + rounding;
+    rounded_i <= merge_i + $signed({11'd0, rounding});
+    rounded_q <= merge_q + $signed({11'd0, rounding});
   end
 
   // shift, saturate and store

@@ -23,8 +23,7 @@ module snapshot_reader #(
   output logic sample_valid,
   output logic [23:0] sample,
   output logic sample_first,
-  output logic sample_last,
-  output logic [SELECT_BITS-1:0] sample_select
+  output logic sample_last
 );
 
   localparam [GROUP_BITS-1:0] LAST_GROUP = GROUP_BITS'(48 / LANES - 1);
@@ -186,7 +185,6 @@ module snapshot_reader #(
     sample <= stage2_element[0] ? selected_word[47:24] : selected_word[23:0];
     sample_first <= stage2_element == 5'd0;
     sample_last <= stage2_element == 5'd31;
-    sample_select <= stage2_element[SELECT_BITS-1:0];
   end
 
 endmodule
