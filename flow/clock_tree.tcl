@@ -494,6 +494,59 @@ foreach inst $macros {
 }
 estimate_parasitics -placement
 
+# capture leads
+# a macro read takes about 6.85 ns of the 7.143 ns cycle, so each macro's clock must lead the registers
+# that capture its read data, timed at the slow corner with the derates and the common path credit.
+# Where the lead is short, the gate that clocks those registers gets one delay buffer at a time at its
+# output, since the registers' own loads have time to spare.
+proc capture_lead { macro } {
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set name [get_full_name $macro]
+  set clock_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  set path_end [lindex [find_timing_paths -path_delay max -from [get_pins $name/A_CLK] -group_path_count 1] 0]
+  set capture_pin [get_full_name [$path_end pin]]
+  set period [expr {[get_property [get_clocks clk] period] * 1e-9}]
+  set capture [expr {[$path_end data_required_time] - $period + $::env(CLOCK_SETUP_UNCERTAINTY) * 1e-9
+    + [$path_end margin]}]
+  estimate_parasitics -placement
+  return [list [expr {$capture * 1e9 - $clock_arrival}] $capture_pin]
+}
+
+# the clock gate above a register: the driver of the highest net that carries its edge
+proc register_gate { pin_name } {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+  set taps [clock_taps [[$inst findITerm CLK] getNet]]
+  set driver [driver_term [lindex $taps end]]
+  if { $driver eq "" || ![is_clock_gate [$driver getInst]] } {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+set capture_target $::env(MACRO_CAPTURE_LEAD)
+set capture_buffer [lindex $::env(MACRO_CLOCK_BUFFERS) 0]
+foreach inst $macros {
+  set macro [sta::find_instance [$inst getName]]
+  lassign [capture_lead $macro] lead_before capture_pin
+  set gate [register_gate $capture_pin]
+  set delays 0
+  set lead $lead_before
+  while { $gate ne "" && $lead < $capture_target && $delays < $::env(MACRO_CAPTURE_DELAYS) } {
+    set output [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [input_terms $output] {sta_pin $iterm}]
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $capture_buffer \
+      -location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}] \
+      -buffer_name clock_capture -net_name clock_capture]
+    set_dont_touch $buffer
+    incr delays
+    lassign [capture_lead $macro] lead
+  }
+  puts [format "capture lead: %s, %.3f ns to %.3f ns on a global route at slow with %d delay buffers after %s" \
+    [$inst getName] $lead_before $lead $delays [expr {$gate eq "" ? "no gate" : [$gate getName]}]]
+}
+estimate_parasitics -placement
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)

@@ -105,6 +105,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export MACRO_CLOCK_LEAD = 0.70
+# lead of each macro's clock over the registers that capture its read data, timed at slow with the
+# derates on a global route: the read needs about 0.54 ns at 7.143 ns, the specification asks for 0.64,
+# and the global route put leads 0.03 to 0.07 ns off extraction before
+export MACRO_CAPTURE_LEAD = 0.72
+export MACRO_CAPTURE_DELAYS = 4
+# setup uncertainty of the constraints, which the capture lead takes back out of the required time
+export CLOCK_SETUP_UNCERTAINTY = 0.26
 # gates on the ungated tree are hung again, each with every register below it, where their registers'
 # mean arrival lies more than the tolerance off the clock's mean on a global route at the slow corner.
 # Balancing each nested gate as well (level gate) was not tried to its end (run T9).
