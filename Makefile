@@ -17,6 +17,7 @@ include scripts/release.mk
 include scripts/spares.mk
 include scripts/modes.mk
 include scripts/stall_paths.mk
+include scripts/endpoint_classes.mk
 
 .PHONY: all ci model-check vectors lock-bench early check-sram-inputs signoff own-checks clean
 
@@ -54,7 +55,7 @@ ci-final-checks: final
 # every level to GDS, then the sign-off command and the project's own checks; every step runs,
 # and the rule fails at the end if any of them failed
 OWN_CHECKS = check-floorplan check-sram-inputs rules-report clock-report scan-sim reset-sim spare-check mode-sim \
-  ring-handover-sim gate-check equiv-final equiv-mutant-91 stall-gate-sim stall-paths
+  ring-handover-sim gate-check equiv-final equiv-mutant-91 stall-gate-sim stall-paths endpoint-classes
 
 own-checks: final
 	@status=0; \
