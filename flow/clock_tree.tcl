@@ -530,20 +530,21 @@ foreach inst $macros {
   set macro [sta::find_instance [$inst getName]]
   lassign [capture_lead $macro] lead_before capture_pin
   set gate [register_gate $capture_pin]
-  set delays 0
+  set delays {}
   set lead $lead_before
-  while { $gate ne "" && $lead < $capture_target && $delays < $::env(MACRO_CAPTURE_DELAYS) } {
+  while { $gate ne "" && $lead < $capture_target && [llength $delays] < $::env(MACRO_CAPTURE_DELAYS) } {
     set output [[$gate findITerm GCLK] getNet]
     set loads [lmap iterm [input_terms $output] {sta_pin $iterm}]
-    set buffer [insert_buffer -load_pins $loads -buffer_cell $capture_buffer \
+    lappend delays [insert_buffer -load_pins $loads -buffer_cell $capture_buffer \
       -location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}] \
       -buffer_name clock_capture -net_name clock_capture]
-    set_dont_touch $buffer
-    incr delays
     lassign [capture_lead $macro] lead
   }
+  if { [llength $delays] > 0 } {
+    set_dont_touch $delays
+  }
   puts [format "capture lead: %s, %.3f ns to %.3f ns on a global route at slow with %d delay buffers after %s" \
-    [$inst getName] $lead_before $lead $delays [expr {$gate eq "" ? "no gate" : [$gate getName]}]]
+    [$inst getName] $lead_before $lead [llength $delays] [expr {$gate eq "" ? "no gate" : [$gate getName]}]]
 }
 estimate_parasitics -placement
 

@@ -30,6 +30,9 @@ export OR_SEED = 7
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_UTILIZATION_TOLERANCE = 0.005
+# release 2.1 keeps the outline of release 2.0, which the chip has placed, so the die comes from its pin
+# frame and the utilization of the larger netlist is checked against the target instead of setting the die
+export FLOORPLAN_FRAME = signoff/frames/berea_bf_2_0.def
 export FLOORPLAN_ASPECT_RATIO = 1.4
 export FLOORPLAN_CORE_MARGIN = 10
 export FLOORPLAN_MACRO_HALO = 10
