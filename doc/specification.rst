@@ -26,7 +26,7 @@ Units
      - 1,500
    * - MAC lane (six)
      - ``mac_lane``
-     - weight read and select, four 12 x 8 multipliers, sum stage, accumulators, result register
+     - weight read and shifting weight register, four 12 x 8 multipliers, sum stage, accumulators, result register
      - 3,300 each
    * - Output stage
      - ``output_stage``
@@ -65,11 +65,13 @@ Data flow
 
 The writer stores beat (p, b) of a frame at word address ``{b[4:0], p[3:0]}`` of the macro selected by ``b[5]`` in the half that it is filling. Bins 0 to 31 go to the even macro of the half. A word holds two complex samples in bits 47:0. One frame fills one half, and the half is handed to the reader once its last beat is written. The writer then fills the other half if the reader has released it, and otherwise holds ``snap_ready`` low.
 
-The reader takes full halves in order and reads them bin-major. It reads each bin as eight groups of 32 cycles, one 64-bit word every second cycle, and broadcasts one complex sample per cycle with its element index, group, bin and first and last flags. It reads a bin again for each group instead of holding 32 samples in registers. Each read data pin goes straight into a register at the macro pin edge, because the read access takes three quarters of the period.
+The reader takes full halves in order and reads them bin-major. It reads each bin as eight groups of 32 cycles, one 64-bit word every second cycle, and broadcasts one complex sample per cycle with its element index, group, bin and first and last flags. It reads a bin again for each group instead of holding 32 samples in registers. Each read data pin goes straight into a register at the macro pin edge, because the read access takes nearly the whole period of the 140 MHz grade (6.85 of 7.143 ns at the slow corner). The macro clock must lead these registers, as `Macro timing`_ derives.
 
-In group k lane l forms beam 6k + l. The lane reads one weight word every second cycle at address ``{bin[5:4], k[2:0], p[3:0]}`` and forms the full complex product without conjugation. The 12 x 8 products are 20 bits, their sum or difference 21 bits, and the sum over 32 elements fits in a 26-bit accumulator without overflow. The four products and their sum and difference form one pipeline stage, the sum register. The accumulator loop is one cycle, a 26-bit add with its clear select, for I and for Q.
+In group k lane l forms beam 6k + l. The lane reads one weight word every second cycle at address ``{bin[5:4], k[2:0], p[3:0]}`` and forms the full complex product without conjugation. The word is loaded into the lane's 32-bit weight register with element 2p, and with element 2p + 1 the register shifts its upper pair down into bits 15:0. The multiplies therefore always take bits 15:0, and the choice of pair is made by the load or shift in front of the register instead of on the multiply path. The weight read stays where release 2.0 had it. A read one cycle earlier would deliver word p + 1 while the register still has to present the pair of element 2p + 1, which would need a third pair of storage.
 
-The three lanes of a channel form a result chain. At the end of a group each lane loads its result, and the chain shifts it toward lane 0 in channel N and lane 3 in channel S, so one result bus leaves each channel, from lane 0 and from lane 3. The output stage takes the three north results and then the three south results, one per cycle, which merges the six results of a group in lane order. Beams therefore leave in order within a bin, and bins leave in order. The output stage rounds half up, shifts right arithmetically by the core copy of the shift amount and saturates to 16 bits. When it stores a result whose I or Q value lies outside the 16-bit range, it raises a saturation event for the ring node. The merge FIFO holds 16 results. The sequencer starts a group only when the FIFO has room for that group and for all results still in the pipeline (at most 12). Back-pressure therefore stops the schedule at a group boundary and not inside the pipeline.
+The 12 x 8 products are 20 bits, their sum or difference 21 bits, and the sum over 32 elements fits in a 26-bit accumulator without overflow. The four products and their sum and difference form one pipeline stage, the sum register. The accumulator loop is one cycle, a 26-bit add with its clear select, for I and for Q. The lane's result register loads from the accumulators one cycle after the last sum of a group, so the add and its clear select end at the accumulators and do not reach the result register.
+
+The three lanes of a channel form a result chain. At the end of a group each lane loads its result, and the chain shifts it toward lane 0 in channel N and lane 3 in channel S, so one result bus leaves each channel, from lane 0 and from lane 3. The output stage takes the three north results and then the three south results, one per cycle, which merges the six results of a group in lane order. Beams therefore leave in order within a bin, and bins leave in order. The output stage rounds half up, shifts right arithmetically by the core copy of the shift amount and saturates to 16 bits. The rounding step (2^(k-1) for a shift k above 0, and 0 for k = 0) is decoded into a 15-bit register that loads with each merged result, so the rounding add starts from registers and the shift decode is off its path. The core copy of the shift changes only while the core is idle, so the registered step always belongs to the shift of its result. When it stores a result whose I or Q value lies outside the 16-bit range, it raises a saturation event for the ring node. The merge FIFO holds 16 results. The sequencer starts a group only when the FIFO has room for that group and for all results still in the pipeline (at most 12). Back-pressure therefore stops the schedule at a group boundary and not inside the pipeline.
 
 Schedule
 --------
@@ -105,7 +107,10 @@ For a group whose first read address is registered at edge S, the macro reads wo
    * - broadcast register
      - S + e + 3
      -
-   * - lane input register
+   * - weight macro reads the word of elements e and e + 1 (e even)
+     - S + e + 3
+     -
+   * - lane input register, and the weight register with the pair of element e
      - S + e + 4
      -
    * - sum register (products and their sum or difference)
@@ -114,26 +119,29 @@ For a group whose first read address is registered at edge S, the macro reads wo
    * - accumulator holds element e
      - S + e + 6
      -
-   * - accumulator and lane result register hold the group result (e = 31)
+   * - accumulator holds the group result (e = 31)
      - S + 37
      - 16,391
-   * - merge register carries lane l (l = 0 to 5)
-     - S + 38 + l
-     - 16,397 for lane 5
+   * - lane result register
+     - S + 38
+     - 16,392
+   * - merge register and rounding step carry lane l (l = 0 to 5)
+     - S + 39 + l
+     - 16,398 for lane 5
    * - round register
-     - S + 44
-     - 16,398
-   * - shift, saturate and FIFO write
      - S + 45
      - 16,399
-   * - output register, ``beam_valid`` high
+   * - shift, saturate and FIFO write
      - S + 46
      - 16,400
-   * - last beam taken
+   * - output register, ``beam_valid`` high
      - S + 47
      - 16,401
+   * - last beam taken
+     - S + 48
+     - 16,402
 
-The last beam is taken at edge 16,401, so 17 of the 32 spare cycles are used and 15 remain. Up to release 1.1 the products had a register stage of their own, and the last beam was taken at edge 16,402. The workload run of the testbench measures 16,401 cycles of latency and 16,384 cycles between the last beams of consecutive frames (figures ``frame_latency_cycles`` and ``frame_cycles``).
+The last beam is taken at edge 16,402, so 18 of the 32 spare cycles are used and 14 remain. Releases 1.2 to 2.0 loaded the result register from the accumulator adder at the last sum and took the last beam at edge 16,401. Up to release 1.1 the products had a register stage of their own, which also gave edge 16,402. The workload run of the testbench measures 16,402 cycles of latency and 16,384 cycles between the last beams of consecutive frames (figures ``frame_latency_cycles`` and ``frame_cycles``).
 
 Weight loading
 --------------
