@@ -148,7 +148,7 @@ Weight loading
 
 The ring carries at most one byte per ``ring_clk`` cycle and has no flow control, and the node must keep up with back-to-back weight packets. A weight word takes four data bytes, which limits words to one every four ring cycles. A packet carries up to 255 words after 3 header bytes, which only lowers the rate. The node assembles bytes in a separate register and moves a completed word into one of four word buffers at the edge that takes its last byte. At each idle handshake it hands the oldest one or two staged words to the core, and the core copies them into registers and acknowledges before it writes the macro.
 
-A four-phase handshake takes six to eight ring cycles. The count below is for the rising half and is the same for the falling half. Each crossing wire is bounded to 8 ns (see `Crossings`_).
+A four-phase handshake takes six to eight ring cycles. The count below is for the rising half and is the same for the falling half. Each crossing wire is bounded to 7.0 ns (see `Crossings`_), and the core cycles are counted at the 115 MHz product clock, the slower case.
 
 .. list-table::
    :header-rows: 1
@@ -157,13 +157,13 @@ A four-phase handshake takes six to eight ring cycles. The count below is for th
    * - Step
      - Worst time after the request edge
    * - request register set at ring edge 0, wire to the core synchronizer
-     - 8.4 ns
+     - 7.4 ns
    * - core synchronizer, two stages, output high 2 to 3 ``clk`` cycles of 8.695 ns after the request arrives
-     - 34.5 ns (8.4 + 3 x 8.695)
+     - 33.5 ns (7.4 + 3 x 8.695)
    * - core copies the words and sets the acknowledge at the next ``clk`` edge
-     - 43.2 ns
+     - 42.2 ns
    * - acknowledge wire to the ring synchronizer
-     - 51.7 ns, before ring edge 2 (80 ns)
+     - 49.7 ns, before ring edge 2 (80 ns)
    * - ring synchronizer, caught at ring edge 1 or 2, second stage at edge 2 or 3
      - ring edge 3
    * - request cleared and the two buffers released
@@ -217,7 +217,7 @@ Events
 
 The core raises five events: a frame error, a bin error, a completed frame, a saturated result and, from release 1.4, a held-off beat. Each sets a pending flag in the core side of the ring node. When no handshake is in progress the core copies the pending flags into held flags, clears them and raises the event request. The node acknowledges the request, sets the ERROR bits and counts the frame from the held flags, and the core drops the request. Events raised during a handshake wait in the pending flags for the next one, so each handshake can carry several events, and events of one kind that meet in one handshake count once.
 
-A saturated result is stored at edge W (``shift, saturate and FIFO write`` in the pipeline table above). The saturation flag register is set at that edge and the pending flag at W + 1. In the worst case another event starts a handshake at W + 1, so the flag waits for that whole handshake. The table counts ring edges from the first ``ring_clk`` edge after that earlier request reaches the node's synchronizer, at most 8.695 + 8 ns after W + 1 with the 8 ns crossing bound. Edge 1 is therefore at most the second ring edge after W. A signal that reaches a synchronizer within 8 ns after a ring edge is caught one edge later (the late case).
+A saturated result is stored at edge W (``shift, saturate and FIFO write`` in the pipeline table above). The saturation flag register is set at that edge and the pending flag at W + 1. In the worst case another event starts a handshake at W + 1, so the flag waits for that whole handshake. The table counts ring edges from the first ``ring_clk`` edge after that earlier request reaches the node's synchronizer, at most 8.695 + 7.0 ns after W + 1 with the 7.0 ns crossing bound. Edge 1 is therefore at most the second ring edge after W. A signal that reaches a synchronizer within 7.0 ns after a ring edge is caught one edge later (the late case).
 
 .. list-table::
    :header-rows: 1
@@ -229,13 +229,13 @@ A saturated result is stored at edge W (``shift, saturate and FIFO write`` in th
      - 1, 2
    * - acknowledge set, ERROR bits of the earlier events set
      - 3
-   * - acknowledge through the wire and the two core stages, request falls at the next core edge, within 8 + 3 x 8.695 = 34.1 ns
+   * - acknowledge through the wire and the two core stages, request falls at the next core edge, within 7.0 + 3 x 8.695 = 33.1 ns
      - before 4
    * - falling request caught (late case)
      - 5, 6
    * - acknowledge cleared
      - 7
-   * - acknowledge low in the core, new request with the saturation flag, within 34.1 ns
+   * - acknowledge low in the core, new request with the saturation flag, within 33.1 ns
      - before 8
    * - new request caught (late case)
      - 9, 10
@@ -258,13 +258,17 @@ Clocks, resets and modes
      - Scan shift
      - Registers
    * - ``clk``
-     - 8.695 ns (115 MHz)
+     - 8.695 ns (115 MHz), timed at 7.143 ns (140 MHz)
      - 50 ns (20 MHz)
      - all units except the ring node
    * - ``ring_clk``
      - 40 ns (25 MHz), asynchronous to ``clk``
      - 50 ns
      - ring node
+
+The product clocks the core at 115 MHz. Release 2.1 is the 140 MHz grade of release 2.0 on the same outline and pins, and its layout is timed with ``clk`` at 7.143 ns at the slow corner (1.08 V, 125 C). A layout that closes at 140 MHz meets 115 MHz with the same hold, so the 115 MHz product takes the same layout. Every other clock, bound and budget is the same for both.
+
+The grade is bounded by the read of the 512x64 snapshot macros. From the macro clock edge the read takes 7.686 ns at the slow corner with the derates: the derated access of 6.851 ns, 0.22 ns of wire and buffer from ``A_DOUT``, 0.355 ns of setup at the capturing register and 0.26 ns of uncertainty (`Macro timing`_ gives the Liberty figures). This is more than the period, and the read closes only because the macro clock leads the registers that capture its data. The early macro clock of `Macro timing`_ leads registers at the clock mean by 0.70 ns at its target, which the timer counts as 0.65 ns after the 5% derate on the unshared clock path. With 0.10 ns of margin the shortest period is 7.686 + 0.10 - 0.65 = 7.136 ns (140.1 MHz). At the top of the lead range (0.80 ns, 0.75 ns as timed) it would be 7.036 ns (142 MHz), so about 140 MHz is the fastest grade that an early macro clock can carry. A 145 MHz grade (6.897 ns) would need a timed lead of 0.79 ns, 0.89 ns with the margin, beyond the 0.80 ns at which the range of the macro clock lead ends. Every capturing register, the lanes' weight registers included, would then have to be clocked about 0.24 ns after the drivers of the macro inputs, and in the lanes that delay comes out of the multiply path into the sum register.
 
 Each reset is asserted asynchronously and released through a two-stage reset synchronizer in its domain. Internal reset ends at the second rising edge after the port rises, and the settle window adds three cycles of the domain clock. The settle window therefore ends at most 5 x 8.695 = 43.5 ns after ``rst_n`` rises and at most 5 x 40 = 200 ns after ``ring_rst_n`` rises. What each reset alone does is given in the Berea-BF interface, Resets. The core registers that drive the SRAM inputs, and all logic that feeds them, use the synchronized reset as a synchronous reset. An asynchronous assertion then cannot move an SRAM input inside its hold window. A structural check of the synthesized netlist in CI confirms it.
 
@@ -273,7 +277,7 @@ There are two modes, each with a constraint file. In ``func`` the ports ``scan_e
 Crossings
 ~~~~~~~~~
 
-Each path between ``clk`` and ``ring_clk`` ends at a synchronizer first stage or at data that a handshake holds still. Each such path is bounded to 8 ns, less than one core period, instead of being timed against either clock, and no hold check is made between the clocks. The reset ports carry the same 8 ns bound to their synchronizers.
+Each path between ``clk`` and ``ring_clk`` ends at a synchronizer first stage or at data that a handshake holds still. Each such path is bounded to 7.0 ns, less than one core period at 140 MHz, instead of being timed against either clock, and no hold check is made between the clocks. The reset ports carry the same 7.0 ns bound to their synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -376,41 +380,55 @@ Skew built from buffer delay shrinks at the fast corner by the ratio of the buff
      - ``A_CLK`` 0.70 ns earlier than the mean clock arrival at the registers that drive the macro inputs, at the slow corner, accepted from 0.60 to 0.80 ns
    * - clock slew at ``A_CLK``
      - at most 0.15 ns at the slow corner
+   * - macro clock lead over the registers that capture its read data
+     - at least 0.64 ns at the slow corner, as timed with the derates and the common path credit (derived below)
 
 At 0.70 ns the slow corner leaves 0.13 ns short on the 48 driven ``A_DIN`` pins of each snapshot macro (192 pins) and 0.02 ns short on ``A_ADDR`` (90 pins). Hold repair puts a delay cell such as ``sg13g2_dlygate4sd1_1`` (0.22 to 0.29 ns at slow, 0.10 to 0.14 ns at fast) in front of each short pin, 282 pins at the target. At the low end of the range (0.60 ns, about 0.32 ns at fast) the weight ``A_DIN`` pins are also short, and the count rises to 474 of the 504 driven macro inputs. A larger skew would take the macro clocks from the trunk and lengthen the unshared clock path that the derate acts on. The range therefore ends at 0.80 ns. In run L25 of release 1.3 the macro clocks lead the registers that drive their inputs by 0.724 to 0.765 ns at the slow corner and 0.303 to 0.368 ns at the fast corner (the clock report on the sign-off run's extracted parasitics), within the range. The four snapshot macros lead by 0.752 to 0.765 ns at the slow corner. The sign-off run meets hold with 0.079 ns of worst slack (fast corner) and setup with 1.275 ns (slow corner). In run L31 of release 2.0 the leads are 0.427 to 0.789 ns at the slow corner and 0.202 to 0.349 ns at the fast corner, and snapshot macro 1 at 0.427 ns is below the range (see `Clock tree`_). That run meets hold with 0.059 ns of worst slack (``shift``, fast corner) and setup with 1.326 ns (slow corner). By the repair messages of the flow logs, hold repair added 512 buffers after the clock tree, 51 at global routing and 37 after detailed routing, and the ECO stage added none. The setup repair after the clock tree removed 1,385 buffers and inserted 1,172, and the design repair at global routing inserted 124.
 
-The read path runs from ``A_CLK`` through the access time to a register at the pin edge. At the slow corner with the 5% derate the access time is 6.49 x 1.05 = 6.81 ns for the 512x64 macro and 6.45 x 1.05 = 6.78 ns for the 512x32 macro, at 10 fF of load. The capturing flop needs 0.37 ns of setup.
+The read path runs from ``A_CLK`` through the access time to a register at the pin edge. The slow Liberty views of the macros (``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib`` and ``RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib``) give the ``A_DOUT`` delay from ``A_CLK`` by clock slew and load. At the clock slew index of 0.0616 ns the rising output is the later one, 6.5133 and 6.5712 ns at 33.9 and 64.0 fF for the 512x64 macro and 6.4786 and 6.5336 ns for the 512x32 macro. At 40 fF this gives 6.525 and 6.490 ns, or 6.851 and 6.814 ns with the 5% derate. The falling output is about 0.13 ns earlier. At the limit of 0.15 ns of clock slew the access is 0.03 ns longer, which the margin below covers. The capturing registers are ``sg13g2_sdfrbpq_1`` (a few are ``sg13g2_sdfrbpq_2``, which has the same setup). In ``sg13g2_stdcell_slow_1p08V_125C.lib``, at a data slew of 0.10 ns and a clock slew of 0.06 ns, their setup is 0.338 ns for a rising and 0.355 ns for a falling input, and the table takes the larger. The wire and buffer from ``A_DOUT`` to the register take about 0.22 ns. In the lanes the load or shift logic in front of the weight register also stands in this part of the path and takes from the weight macro's margin.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Read path, slow corner
+   * - Read path, slow corner, 140 MHz
      - 512x64 (ns)
      - 512x32 (ns)
    * - period
-     - 8.695
-     - 8.695
+     - 7.143
+     - 7.143
    * - setup uncertainty
      - -0.26
      - -0.26
    * - access time with 5% derate
-     - -6.81
-     - -6.78
+     - -6.851
+     - -6.814
+   * - wire and buffer from ``A_DOUT``
+     - -0.22
+     - -0.22
    * - setup of the capturing flop
-     - -0.37
-     - -0.37
-   * - slack with balanced clocks
-     - 1.25
-     - 1.29
-   * - early macro clock, 0.70 less 0.05 of derate
-     - +0.65
-     - +0.65
-   * - left for the wire from ``A_DOUT`` and clock variation
-     - 1.90
-     - 1.94
+     - -0.355
+     - -0.355
+   * - slack with the macro and its capturing registers clocked together
+     - -0.543
+     - -0.506
+   * - timed lead needed
+     - 0.54
+     - 0.51
+   * - timed lead required
+     - 0.64
+     - 0.64
+   * - margin
+     - 0.10
+     - 0.13
 
-The early clock takes 0.70 ns from the paths into the macros. The worst of them, into ``A_MEN`` and ``A_WEN`` with 0.37 ns of setup, still has 8.695 - 0.70 - 0.37 - 0.26 - 0.44 = 6.9 ns for logic, wire and delay cells after the clock-to-output of its register.
+The timed lead is the capturing register's clock arrival with the early derate and the common path credit, less the macro clock arrival with the late derate, at the slow corner. One requirement of 0.64 ns covers both macro types and leaves 0.10 ns over the need of the snapshot macros. The early macro clock at its target gives about 0.65 ns as timed, so the requirement is met without help only where the capturing registers sit near the clock mean and the lead is near its target.
+
+The lead of each macro clock over the registers that drive its inputs stays as the hold above sets it, and the lead over the capturing registers is made up by clocking those registers later. Each snapshot macro's 48-bit word register in the reader sits behind its own clock gate, and the clock tree puts delay buffers at that gate's output where the lead is short (`Clock tree`_). The word registers load only the broadcast register, whose path keeps about 4.5 ns of slack at 7.143 ns, so they have room for the delay. The lane's weight register sits behind the weight gate, below the lane gate with the registers that drive the weight macro, and it is delayed only where its macro needs it, because it loads the multiplies and the sum register, which have less room. The scan input of a delayed register loses as much hold as its clock is delayed, and hold repair covers it. The endpoint class report (``make endpoint-classes``) gives each macro's timed lead over the register at the end of its worst read path, on the sign-off run's layout and parasitics, and fails a macro below 0.64 ns or with a failing read.
+
+A later capturing clock also takes hold margin from the read data at the fast corner. The fast Liberty views give a minimum clock-to-output of 2.316 ns for the 512x64 macro and 2.303 ns for the 512x32 macro (falling ``A_DOUT``, the smallest entries of the tables at 0.004 ns of clock slew and 0.8 fF), 2.19 ns with the 0.95 derate. The hold of ``sg13g2_sdfrbpq_1`` at the fast corner is negative (at most -0.01 ns for clock slews up to 0.52 ns) and is taken as zero. With 0.05 ns of hold uncertainty and the 5% derate on the unshared clock path, the capturing registers may be clocked up to about 2.0 ns after the macro at the fast corner. The early macro clock puts them at most 0.42 ns after it (0.80 ns at the slow corner times 0.53), and the four delay buffers that the clock tree may add (``sg13g2_buf_2``, about 0.12 ns each at the fast corner and 0.24 ns at the slow corner at 0.1 ns of slew and 47 fF) add about 0.5 ns. More than 1 ns of hold slack remains.
+
+The early clock takes 0.70 ns from the paths into the macros. The worst of them, into ``A_MEN`` and ``A_WEN`` with 0.37 ns of setup, still has 7.143 - 0.70 - 0.37 - 0.26 - 0.44 = 5.4 ns for logic, wire and delay cells after the clock-to-output of its register.
 
 Floorplan
 ---------
@@ -625,7 +643,7 @@ The grid is therefore set by pin access, electromigration and the routing space 
 Clock tree
 ----------
 
-The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10), and in its last round the trunks beside such a stray too, whose rule can hold the tracks over the stray's pin. The router's own antenna cure would route a trunk again on lower layers, so the stage routes without it and sizes a trunk buffer up one step where its input breaks an antenna rule (``clock_feed6243``, ``sg13g2_buf_4`` to ``sg13g2_buf_8``, in run L30). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8. The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
+The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10), and in its last round the trunks beside such a stray too, whose rule can hold the tracks over the stray's pin. The router's own antenna cure would route a trunk again on lower layers, so the stage routes without it and sizes a trunk buffer up one step where its input breaks an antenna rule (``clock_feed6243``, ``sg13g2_buf_4`` to ``sg13g2_buf_8``, in run L30). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8. The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. From release 2.1 each macro's lead over the registers that capture its read data is then timed on a global route at the slow corner, with the derates and the common path credit. Where it is below 0.72 ns, ``sg13g2_buf_2`` delay buffers are put one at a time, up to four, at the output of the clock gate of those registers. The step aims 0.08 ns above the requirement of `Macro timing`_, because leads on a global route have differed from the extracted ones by 0.03 to 0.07 ns. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
 
 Since release 1.3 the tree builder is bounded to 0.08 ns of skew by its own estimate, against 0.15 ns before, and extraction widens the skew of the routed tree (table below). In run L20 of release 1.2 the lanes set the skew of 0.381 ns. The clock branch report (``scripts/clock_branches.tcl``), which gives the arrivals of the registers behind each clock gate and their offset from the clock mean, puts the registers of lane 5 from 0.166 to 0.199 ns after the mean. Most of this is the 0.157 ns that the tap of the lane's weight macro added to them, because the lane gate was not moved up the tree to make up for it. The registers of lanes 1 and 4 arrived up to 0.164 ns before the mean. The tree of release 1.3 moves a gate up the tree wherever its macro's tap alone has moved its registers, as it already did where delay buffers were needed. Each gate on the ungated tree is then hung again from the tap that brings the mean arrival of its registers nearest the mean of its clock. Placement estimates rank the candidate taps of each gate, and the best eight are judged on a global route, because the estimates alone rank the branches differently from the extracted layout. After this balance each macro clock lead is also judged on a global route, and a macro whose lead misses the target of `Macro timing`_ by more than 0.03 ns is hung again, because placement estimates put the leads below those of the extracted layout (three weight macros in run L25). In run L25 the mean arrivals of the branches lie from 0.111 ns before to 0.099 ns after the mean of ``clk`` at the slow corner, and the skew falls to 0.229 ns. In run L31 of release 2.0 they lie from 0.125 ns before to 0.143 ns after it, and the skew is 0.418 ns.
 
@@ -864,7 +882,7 @@ The project's spare check reads both tables and lists the spares of the final la
 Timing budgets
 --------------
 
-Port budgets count from the mean clock arrival at the registers. Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. Minimum delays are zero. The internal figure is what remains at the slow corner for the wire and buffers between the port and its register, after 0.26 ns of uncertainty, 0.37 ns of setup and 0.44 ns of clock-to-output.
+Port budgets count from the mean clock arrival at the registers. Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. Minimum delays are zero. The internal figure is what remains at the slow corner and the 140 MHz grade for the wire and buffers between the port and its register, after 0.26 ns of uncertainty, 0.37 ns of setup and 0.44 ns of clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -875,10 +893,10 @@ Port budgets count from the mean clock arrival at the registers. Inputs are driv
      - Left inside the block
    * - snapshot inputs and ``beam_ready`` to their registers
      - 3.5 ns external
-     - 4.57 ns
+     - 3.01 ns
    * - ``snap_ready`` and beam outputs from their registers
      - 4.0 ns external
-     - 4.00 ns
+     - 2.44 ns
    * - ring inputs to their registers
      - 16 ns external
      - 23.4 ns
@@ -889,22 +907,22 @@ Port budgets count from the mean clock arrival at the registers. Inputs are driv
      - 20 ns each way at 50 ns
      - more than 29 ns
    * - crossings between ``clk`` and ``ring_clk``, reset ports
-     - 8 ns maximum delay
+     - 7.0 ns maximum delay
      -
    * - macro read data to its register
-     - one cycle
-     - 1.25 ns slack balanced, about 1.9 ns with the early macro clock
+     - one cycle and the lead of the macro clock
+     - 0.54 ns short with the clocks together, at least 0.64 ns of timed lead
    * - register to macro input
      - one cycle less 0.70 ns of early clock
-     - 6.9 ns
+     - 5.4 ns
    * - accumulator loop, 26-bit add and clear select
      - one cycle
-     - 7.6 ns, about 3 ns expected (estimate)
+     - 6.1 ns, about 3 ns expected (estimate)
    * - broadcast register in channel M to the farthest lane input register, about 1.6 mm
      - one cycle
-     - 7.6 ns
+     - 6.1 ns
    * - result chain, from each lane result register to the next and from lane 0 or 3 to the merge register
      - one cycle
-     - 7.6 ns
+     - 6.1 ns
 
-Long paths are fixed in the RTL while the placed design is still within 5% of the period (a worst slack of -0.43 ns).
+Long paths are fixed in the RTL while the placed design is still within 5% of the period (a worst slack of -0.36 ns).
