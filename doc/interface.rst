@@ -1,7 +1,7 @@
 Berea-BF interface
 ==================
 
-Berea-BF is one flat block, ``berea_bf``, with two clock domains. The core domain on ``clk`` (115 MHz) holds the datapath. The ring domain on ``ring_clk`` (25 MHz, asynchronous to ``clk``) holds the register-ring node. This document gives everything that can be seen at the ports and in the registers, with the outcome of every case where requests meet on one address or resource. Sizes are for ``LANES`` = 6, the built configuration.
+Berea-BF is one flat block, ``berea_bf``, with two clock domains. The core domain on ``clk`` holds the datapath. The product clocks it at 115 MHz, and the block is timed as a 140 MHz grade. The ring domain on ``ring_clk`` (25 MHz, asynchronous to ``clk``) holds the register-ring node. This document gives everything that can be seen at the ports and in the registers, with the outcome of every case where requests meet on one address or resource. Sizes are for ``LANES`` = 6, the built configuration.
 
 Ports
 -----
@@ -19,7 +19,7 @@ Every output is driven by a register. Every data and marker input is taken into 
    * - ``clk``
      - in
      -
-     - core clock, 8.695 ns
+     - core clock, 8.695 ns (115 MHz), timed at 7.143 ns (140 MHz)
    * - ``rst_n``
      - in
      - async
@@ -188,7 +188,7 @@ and saturates r to the range -32,768 to 32,767. A result whose I or Q value r li
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A frame takes 16,384 cycles: 64 bins of eight groups, each group 32 cycles. Frames that are both buffered are processed with no gap, so with the input saturated and ``beam_ready`` high the last beams of consecutive frames leave exactly 16,384 cycles apart. When the engine is idle at a frame's last input beat and ``beam_ready`` stays high, the last beam of that frame is taken at most 16,416 cycles after the edge at which the last beat is taken. The specification itemizes the cycles.
+A frame takes 16,384 cycles: 64 bins of eight groups, each group 32 cycles. Frames that are both buffered are processed with no gap, so with the input saturated and ``beam_ready`` high the last beams of consecutive frames leave exactly 16,384 cycles apart. When the engine is idle at a frame's last input beat and ``beam_ready`` stays high, the last beam of that frame is taken at most 16,416 cycles after the edge at which the last beat is taken. The block takes it 16,402 cycles after that edge: the last group of the frame starts 16,354 cycles after it, and the pipeline delivers that group's last beam 48 cycles later, one cycle more than in release 2.0. The specification itemizes the cycles.
 
 Weights
 -------
