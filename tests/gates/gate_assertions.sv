@@ -75,6 +75,7 @@ module lane_gate_check #(
   input result_clk,
   input weight_read,
   input sample_valid,
+  input sample_first,
   input sample_last,
   input weight_write_valid,
   input [2:0] weight_write_lane,
@@ -88,11 +89,13 @@ module lane_gate_check #(
   input [31:0] memory_write_data,
   input [WEIGHT_BITS-1:0] memory_read_data,
   input [WEIGHT_BITS-1:0] weight,
+  input signed [7:0] weight_i,
+  input signed [7:0] weight_q,
   input input_valid,
-  input finish,
+  input finished,
   input shift,
-  input signed [25:0] total_i,
-  input signed [25:0] total_q,
+  input signed [25:0] accumulator_i,
+  input signed [25:0] accumulator_q,
   input [51:0] upstream_result,
   input result_valid,
   input [51:0] result
@@ -120,6 +123,7 @@ module lane_gate_check #(
   logic reference_sum_valid;
   logic reference_input_last;
   logic reference_sum_last;
+  logic reference_finished;
   logic [DONE_DEPTH-1:0] reference_done;
   logic loading_after_read;
 
@@ -128,7 +132,7 @@ module lane_gate_check #(
   wire reference_shift = |reference_done[SLOT_DELAY +: CHANNEL_LANES];
   wire lane_work = !reset_n || reference_request || reference_write || weight_read || reference_read
                 || reference_loading || sample_valid || reference_input_valid || reference_sum_valid
-                || |reference_done;
+                || reference_finished || |reference_done;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -138,6 +142,7 @@ module lane_gate_check #(
       reference_loading <= 1'b0;
       reference_input_valid <= 1'b0;
       reference_sum_valid <= 1'b0;
+      reference_finished <= 1'b0;
       reference_done <= '0;
       loading_after_read <= 1'b0;
     end else begin
@@ -146,7 +151,8 @@ module lane_gate_check #(
       reference_loading <= reference_read;
       reference_input_valid <= sample_valid;
       reference_sum_valid <= reference_input_valid;
-      reference_done <= {reference_done[DONE_DEPTH-2:0], reference_finish};
+      reference_finished <= reference_finish;
+      reference_done <= {reference_done[DONE_DEPTH-2:0], reference_finished};
       loading_after_read <= memory_read;
     end
     reference_input_last <= sample_last;
@@ -179,23 +185,27 @@ module lane_gate_check #(
     .clk(clk),
     .gated_clk(weight_clk),
     .armed(reset_seen),
-    .expected(loading_after_read || scan_en)
+    .expected(loading_after_read || reference_input_valid || scan_en)
   );
 
   gate_edge_check u_result_gate (
     .clk(clk),
     .gated_clk(result_clk),
     .armed(reset_seen),
-    .expected(reference_finish || reference_shift || scan_en)
+    .expected(reference_finished || reference_shift || scan_en)
   );
 
   // values of the ungated registers
   always_ff @(posedge clk) begin
     expected_address <= write_request ? weight_write_address : weight_address;
     expected_write_data <= weight_write_data;
-    expected_weight <= memory_read_data;
-    if (finish) begin
-      expected_result <= {total_q, total_i};
+    if (loading_after_read) begin
+      expected_weight <= memory_read_data;
+    end else if (reference_input_valid) begin
+      expected_weight <= expected_weight >> 16;
+    end
+    if (finished) begin
+      expected_result <= {accumulator_q, accumulator_i};
     end else if (shift) begin
       expected_result <= upstream_result;
     end
@@ -212,23 +222,121 @@ module lane_gate_check #(
 
   // weight at each input that the sum stage takes
   assert property (@(posedge clk) input_valid |-> weight === expected_weight)
-    else gate_check::failed($sformatf("%m: weight %h, read data of the cycle before %h", $sampled(weight),
+    else gate_check::failed($sformatf("%m: weight %h, loaded and shifted on the free clock %h", $sampled(weight),
                                       $sampled(expected_weight)));
 
   // result wherever it is valid
   assert property (@(posedge clk) result_valid |-> result === expected_result)
     else gate_check::failed($sformatf("%m: result %h, expected %h", $sampled(result), $sampled(expected_result)));
 
+  // weight pair of each element, from the word read for it
+  localparam PAIRS = WEIGHT_BITS / 16;
+  localparam GROUPS = 48 / LANES;
+  localparam GROUP_BITS = $clog2(GROUPS);
+
+  typedef struct packed {
+    logic [WORD_BITS-1:0] address;
+    logic [WEIGHT_BITS-1:0] data;
+  } word_t;
+
+  word_t words_read [$];
+  word_t word;
+  logic read_pending;
+  logic [WORD_BITS-1:0] read_address;
+  logic [WORD_BITS-1:0] word_address;
+  string place;
+  logic started;
+  logic traffic_seen = 1'b0;
+  logic frame_after_reset = 1'b0;
+  int element;
+  int group;
+  int bin;
+
+  logic [15:0] expected_pair;
+  logic pair_bin_start;
+  logic pair_frame_start;
+  logic pair_after_reset;
+  int pair_checks = 0;
+  int bin_start_checks = 0;
+  int frame_start_checks = 0;
+  int after_reset_checks = 0;
+
+  // elements, groups and bins in broadcast order, from bin 0 of a whole frame after every core reset.
+  // a reset counts for the first bin after it only once the lane has seen traffic, so that the
+  // power-up reset is left out
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      words_read.delete();
+      read_pending <= 1'b0;
+      started <= 1'b0;
+      frame_after_reset <= traffic_seen;
+    end else begin
+      if (read_pending) begin
+        words_read.push_back({read_address, memory_read_data});
+      end
+      read_pending <= memory_read;
+      read_address <= memory_address;
+
+      if (sample_valid) begin
+        traffic_seen <= 1'b1;
+        element = sample_first ? 0 : element + 1;
+        if (sample_first && started) begin
+          group = (group + 1) % GROUPS;
+          if (group == 0) begin
+            bin = (bin + 1) % 64;
+            frame_after_reset <= 1'b0;
+          end
+        end else if (sample_first) begin
+          group = 0;
+          bin = 0;
+          started <= 1'b1;
+        end
+
+        if (element % PAIRS == 0) begin
+          word_address = WORD_BITS'({2'(bin >> 4), GROUP_BITS'(group), 4'(element / 2)});
+          place = $sformatf("%m: element %0d of group %0d, bin %0d", element, group, bin);
+          if (words_read.size() == 0) begin
+            gate_check::failed({place, " reached the lane before its weight word was read"});
+            word = 'x;
+          end else begin
+            word = words_read.pop_front();
+            if (word.address !== word_address) begin
+              gate_check::failed({place, $sformatf(" takes the word read at %h, not at %h", word.address,
+                                                   word_address)});
+            end
+          end
+        end
+
+        expected_pair <= word.data[(element % PAIRS) * 16 +: 16];
+        pair_bin_start <= element == 0 && group == 0;
+        pair_frame_start <= bin == 0;
+        pair_after_reset <= bin == 0 && frame_after_reset;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) reference_input_valid |-> {weight_q, weight_i} === expected_pair)
+    else gate_check::failed($sformatf("%m: multiplies take pair %h, the word read for the element holds %h",
+                                      $sampled({weight_q, weight_i}), $sampled(expected_pair)));
+
   always_ff @(posedge clk) begin
     address_checks <= address_checks + int'(memory_read || memory_write);
     write_data_checks <= write_data_checks + int'(memory_write);
     weight_checks <= weight_checks + int'(input_valid);
     result_checks <= result_checks + int'(result_valid);
+    if (reference_input_valid) begin
+      pair_checks <= pair_checks + 1;
+      bin_start_checks <= bin_start_checks + int'(pair_bin_start);
+      frame_start_checks <= frame_start_checks + int'(pair_frame_start);
+      after_reset_checks <= after_reset_checks + int'(pair_after_reset);
+    end
   end
 
   final begin
-    $display("GATE CHECKS %m: address %0d, write data %0d, weight %0d, result %0d", address_checks,
-             write_data_checks, weight_checks, result_checks);
+    $display("GATE CHECKS %m: address %0d, write data %0d, weight %0d, result %0d, pair %0d %s", address_checks,
+             write_data_checks, weight_checks, result_checks, pair_checks,
+             $sformatf("(first element of a bin %0d, first bin of a frame %0d, first bin after a core reset %0d)",
+                       bin_start_checks, frame_start_checks, after_reset_checks));
   end
 
 endmodule
@@ -345,7 +453,8 @@ module output_gate_check (
   input merge_valid,
   input signed [25:0] merge_i,
   input signed [25:0] merge_q,
-  input signed [25:0] rounding,
+  input [3:0] shift,
+  input [14:0] rounding,
   input rounded_valid,
   input signed [25:0] rounded_i,
   input signed [25:0] rounded_q,
@@ -356,9 +465,11 @@ module output_gate_check (
 );
 
   logic [51:0] expected_merge;
+  logic [14:0] expected_rounding;
   logic [51:0] expected_rounded;
   logic [31:0] expected_beam;
   int merge_checks = 0;
+  int rounding_checks = 0;
   int rounded_checks = 0;
   int beam_checks = 0;
   logic reset_seen = 1'b0;
@@ -399,6 +510,7 @@ module output_gate_check (
 
   always_ff @(posedge clk) begin
     expected_merge <= north_valid ? north_result : south_result;
+    expected_rounding <= shift == 4'd0 ? 15'd0 : 15'd1 << (shift - 4'd1);
     expected_rounded <= {26'(merge_q + rounding), 26'(merge_i + rounding)};
     if (!reset_n) begin
       expected_beam <= 32'd0;
@@ -411,6 +523,11 @@ module output_gate_check (
     else gate_check::failed($sformatf("%m: merge %h, expected %h", $sampled({merge_q, merge_i}),
                                       $sampled(expected_merge)));
 
+  // half of the step that the shift drops, taken with each merged result
+  assert property (@(posedge clk) merge_valid |-> rounding === expected_rounding)
+    else gate_check::failed($sformatf("%m: rounding %h with merged result, shift %0d gave %h", $sampled(rounding),
+                                      $sampled(shift), $sampled(expected_rounding)));
+
   assert property (@(posedge clk) rounded_valid |-> {rounded_q, rounded_i} === expected_rounded)
     else gate_check::failed($sformatf("%m: rounded %h, expected %h", $sampled({rounded_q, rounded_i}),
                                       $sampled(expected_rounded)));
@@ -420,12 +537,14 @@ module output_gate_check (
 
   always_ff @(posedge clk) begin
     merge_checks <= merge_checks + int'(merge_valid);
+    rounding_checks <= rounding_checks + int'(merge_valid);
     rounded_checks <= rounded_checks + int'(rounded_valid);
     beam_checks <= beam_checks + int'(beam_valid);
   end
 
   final begin
-    $display("GATE CHECKS %m: merge %0d, rounded %0d, beam %0d", merge_checks, rounded_checks, beam_checks);
+    $display("GATE CHECKS %m: merge %0d, rounding %0d, rounded %0d, beam %0d", merge_checks, rounding_checks,
+             rounded_checks, beam_checks);
   end
 
 endmodule
