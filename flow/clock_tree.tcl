@@ -499,9 +499,8 @@ estimate_parasitics -placement
 # that capture its read data, timed at the slow corner with the derates and the common path credit.
 # Where the lead is short, the gate that clocks those registers gets one delay buffer at a time at its
 # output, since the registers' own loads have time to spare.
-proc capture_lead { macro } {
-  global_route -congestion_iterations 30
-  estimate_parasitics -global_routing
+# lead with the parasitics of the moment, and the register at the end of the worst read
+proc capture_lead_now { macro } {
   set name [get_full_name $macro]
   set clock_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
   set path_end [lindex [find_timing_paths -path_delay max -from [get_pins $name/A_CLK] -group_path_count 1] 0]
@@ -509,8 +508,23 @@ proc capture_lead { macro } {
   set period [expr {[get_property [get_clocks clk] period] * 1e-9}]
   set capture [expr {[$path_end data_required_time] - $period + $::env(CLOCK_SETUP_UNCERTAINTY) * 1e-9
     + [$path_end margin]}]
-  estimate_parasitics -placement
   return [list [expr {$capture * 1e9 - $clock_arrival}] $capture_pin]
+}
+
+proc capture_lead { macro } {
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set result [capture_lead_now $macro]
+  estimate_parasitics -placement
+  return $result
+}
+
+proc capture_lead_value { macro } {
+  return [lindex [capture_lead $macro] 0]
+}
+
+proc capture_lead_quick { macro } {
+  return [lindex [capture_lead_now $macro] 0]
 }
 
 # the clock gate above a register: the driver of the highest net that carries its edge
@@ -524,14 +538,24 @@ proc register_gate { pin_name } {
   return [$driver getInst]
 }
 
+# a macro whose lead is short is first hung again from the tap that brings its lead nearest a little
+# above the target, because in run L36 snapshot macro 0 had no tap near its lead over the drivers and
+# four delay buffers put its word registers 0.46 ns after the mean of clk
 set capture_target $::env(MACRO_CAPTURE_LEAD)
 set capture_buffer [lindex $::env(MACRO_CLOCK_BUFFERS) 0]
 foreach inst $macros {
   set macro [sta::find_instance [$inst getName]]
   lassign [capture_lead $macro] lead_before capture_pin
+  set hung_target [expr {$capture_target + $::env(MACRO_CAPTURE_HANG_MARGIN)}]
+  if { $lead_before < $capture_target } {
+    set quick_target [expr {[capture_lead_quick $macro] - ($lead_before - $hung_target)}]
+    hang_clock_pin [$inst findITerm A_CLK] [list capture_lead_value $macro] $hung_target \
+      [list [list capture_lead_quick $macro] $quick_target $::env(CLOCK_BALANCE_CANDIDATES)]
+  }
+  lassign [capture_lead $macro] lead_hung capture_pin
   set gate [register_gate $capture_pin]
   set delays {}
-  set lead $lead_before
+  set lead $lead_hung
   while { $gate ne "" && $lead < $capture_target && [llength $delays] < $::env(MACRO_CAPTURE_DELAYS) } {
     set output [[$gate findITerm GCLK] getNet]
     set loads [lmap iterm [input_terms $output] {sta_pin $iterm}]
@@ -543,8 +567,8 @@ foreach inst $macros {
   if { [llength $delays] > 0 } {
     set_dont_touch $delays
   }
-  puts [format "capture lead: %s, %.3f ns to %.3f ns on a global route at slow with %d delay buffers after %s" \
-    [$inst getName] $lead_before $lead [llength $delays] [expr {$gate eq "" ? "no gate" : [$gate getName]}]]
+  puts [format "capture lead: %s, %.3f ns, %.3f ns hung again, %.3f ns on a global route at slow with %d delay buffers after %s" \
+    [$inst getName] $lead_before $lead_hung $lead [llength $delays] [expr {$gate eq "" ? "no gate" : [$gate getName]}]]
 }
 estimate_parasitics -placement
 

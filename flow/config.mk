@@ -113,6 +113,8 @@ export MACRO_CLOCK_LEAD = 0.70
 # and the global route put leads 0.03 to 0.07 ns off extraction before
 export MACRO_CAPTURE_LEAD = 0.72
 export MACRO_CAPTURE_DELAYS = 4
+# a macro hung again for its capture lead aims this much above the target
+export MACRO_CAPTURE_HANG_MARGIN = 0.05
 # setup uncertainty of the constraints, which the capture lead takes back out of the required time
 export CLOCK_SETUP_UNCERTAINTY = 0.26
 # gates on the ungated tree are hung again, each with every register below it, where their registers'
