@@ -3,17 +3,46 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set run $::env(TIMING_RUN)
 set limit $::env(TIMING_SLACK_LIMIT)
 
-# libraries, layout, parasitics and the constraints as sign-off wrote them for the slow corner
+set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow"}]
+array set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C}
+}
+lassign $corner_views($corner) cell_view memory_view parasitics_view
+
+# libraries, layout, parasitics and the constraints as sign-off wrote them; the slow corner's file
+# holds the port delays that both corners share
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_lef $sram/lef/$memory.lef
-  read_liberty $sram/lib/${memory}_slow_1p08V_125C.lib
+  read_liberty $sram/lib/${memory}_$memory_view.lib
 }
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cell_view.lib
 read_db $run/layout/final.odb
-read_spef $run/parasitics/slow_1p08V_125C.spef
+read_spef $run/parasitics/$parasitics_view.spef
 read_sdc $run/timing/func/slow_1p08V_125C/audit.sdc
+
+# at the fast corner only the hold of each macro's read data at its capturing registers
+if { $corner eq "fast" } {
+  puts "read data hold, fast corner, $run"
+  puts [format "%-48s %8s  %s" macro slack "capturing register"]
+  set failing 0
+  foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set name [get_full_name $macro]
+    set path_end [lindex [find_timing_paths -path_delay min -through [get_pins $name/A_DOUT*] -group_path_count 1] 0]
+    if { $path_end eq "" } {
+      puts "read data hold: no path from $name"
+      exit 2
+    }
+    puts [format "%-48s %+8.3f  %s" $name [expr {[$path_end slack] * 1e9}] [get_full_name [$path_end pin]]]
+    if { [$path_end slack] < 0 } {
+      incr failing
+    }
+  }
+  puts "end of read data hold"
+  exit [expr {$failing > 0}]
+}
 
 # path classes: name, start pattern, end pattern, in the order they are tried
 set classes {
