@@ -386,33 +386,7 @@ proc clock_branches { port level } {
       lappend branches [list [$gate findITerm CLK] $registers]
     }
   }
-  if { $level ne "leaf" } {
-    return [list $root $branches]
-  }
-
-  # at the leaf level the branches are the buffers that drive registers of the ungated tree and
-  # nothing else, each with its registers, and the gated registers join the clock's mean
-  set gated {}
-  foreach branch $branches {
-    lappend gated {*}[lindex $branch 1]
-  }
-  set groups [dict create]
-  foreach iterm $root {
-    set driver [driver_term [$iterm getNet]]
-    if { $driver ne "" } {
-      dict lappend groups [$driver getInst] $iterm
-    }
-  }
-  set leaves {}
-  dict for {buffer registers} $groups {
-    if { [llength [input_terms [lindex [output_nets $buffer] 0]]] == [llength $registers]
-         && [llength [input_terms_of $buffer]] == 1 } {
-      lappend leaves [list [lindex [input_terms_of $buffer] 0] $registers]
-    } else {
-      lappend gated {*}$registers
-    }
-  }
-  return [list $gated $leaves]
+  return [list $root $branches]
 }
 
 proc input_terms_of { inst } {

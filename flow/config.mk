@@ -119,11 +119,8 @@ export MACRO_CAPTURE_HANG_MARGIN = 0.05
 export CLOCK_SETUP_UNCERTAINTY = 0.26
 # gates on the ungated tree are hung again, each with every register below it, where their registers'
 # mean arrival lies more than the tolerance off the clock's mean on a global route at the slow corner.
-# The leaf buffers of the ungated tree are then hung again alike, each with its registers, because on
-# the outline of release 2.0 those registers spread over 0.43 ns (run L37) where the gates' own
-# registers keep within 0.03 ns. Balancing each nested gate as well (level gate) was not tried to its
-# end (run T9).
-export CLOCK_BALANCE_LEVELS = top leaf
+# Balancing each nested gate as well (level gate) was not tried to its end (run T9).
+export CLOCK_BALANCE_LEVELS = top
 export CLOCK_BRANCH_TOLERANCE = 0.03
 # candidate taps that the global route judges, of those that placement estimates rank best
 export CLOCK_BALANCE_CANDIDATES = 8
