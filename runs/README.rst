@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design, at 115 MHz, with the slow corner (1.08 V, 125 C, 5% derates, 0.26 ns setup uncertainty) for setup and both corners for hold. Figures come from the flow's own reports at the stage reached, except where the sign-off command is named. The records below the table give the cause and the fix of each run that decided something.
+Each row is one run of the flow on the full design, at 115 MHz up to release 2.0 and at 140 MHz (7.143 ns) from run R31 on, with the slow corner (1.08 V, 125 C, 5% derates, 0.26 ns setup uncertainty) for setup and both corners for hold. Figures come from the flow's own reports at the stage reached, except where the sign-off command is named. The records below the table give the cause and the fix of each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -556,6 +556,77 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
      - 408,712
      - `release 2.0`_
 
+   * - R31
+     - release 2.1 plan, the layout of L31 timed at 7.143 ns (sign-off timing alone, constraints and limits of release 2.1): 49 endpoints fail
+     - -0.226
+     -
+     - +0.059
+     -
+     -
+     - 408,712
+     - `release 2.1`_
+
+   * - L33
+     - release 2.1, the RTL of release 2.0 synthesized and laid out at 7.143 ns (commit 1ffd5ba), sign-off timing alone
+     - +0.088
+     - 0
+     - +0.057
+     - 4 edges over the reduced capacity
+     - 0
+     - 412,181
+     - `release 2.1`_
+
+   * - L34
+     - release 2.1 RTL (commit f4584da), sign-off timing alone: die from 52% of the larger netlist, not the frozen outline; snapshot macro 2 leads its word registers by 0.576 ns
+     - +0.207
+     - 0
+     - +0.023
+     - 5 edges over the reduced capacity
+     - 0
+     - 414,935
+     - `release 2.1`_
+
+   * - L35
+     - release 2.1, capture lead step: stopped in the clock tree stage (RSZ-3017, a second delay buffer in front of a held first one)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.1`_
+
+   * - L36
+     - release 2.1 on the frozen outline with the capture lead step, sign-off timing alone: every lead 0.80 ns or more, skew 0.632 ns (four delay buffers behind snapshot macro 0)
+     - +0.284
+     - 0
+     - +0.074
+     - 2 edges over the reduced capacity
+     - 0
+     - 415,443
+     - `release 2.1`_
+
+   * - L37
+     - release 2.1, macros hung again for their capture lead before any delay (commit 521a036), sign-off timing and power alone: skew 0.460 ns, 25.32 mW
+     - +0.313
+     - 0
+     - +0.077
+     - 5 edges over the reduced capacity
+     - 0
+     - 416,370
+     - `release 2.1`_
+
+   * - L38
+     - release 2.1 trial, leaf buffers of the ungated tree balanced as well: skew 0.626 ns, not taken
+     - +0.199
+     - 0
+     - +0.085
+     - 6 edges over the reduced capacity
+     - 0
+     - 415,929
+     - `release 2.1`_
+
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst
@@ -570,6 +641,7 @@ Each row is one run of the flow on the full design, at 115 MHz, with the slow co
 .. _release 1.3: release_1_3.rst
 .. _release 1.4: release_1_4.rst
 .. _release 2.0: release_2_0.rst
+.. _release 2.1: release_2_1.rst
 
 The mutation check of the testbench is recorded apart, in `mutants`_, the power of release 1.1 by unit, class, clock gate and tree level, from run L13, in `power 1.1`_, and the glitch power of both releases, from timed simulations, in `glitch 1.2`_.
 

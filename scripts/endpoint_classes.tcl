@@ -107,6 +107,17 @@ foreach class $classes {
   }
 }
 
+# the accumulator loop by name: a 26-bit add with its clear select, one cycle as the architecture fixes it
+set accumulators [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*" *u_mac_lane.accumulator_*]
+set loop [lindex [find_timing_paths -from $accumulators -to $accumulators -path_delay max -group_path_count 1] 0]
+if { $loop eq "" } {
+  puts "endpoint classes: no accumulator loop path"
+  exit 2
+}
+puts ""
+puts [format "accumulator loop %+8.3f  %s -> %s" [expr {[$loop slack] * 1e9}] \
+  [get_full_name [[[$loop path] start_path] pin]] [get_full_name [$loop pin]]]
+
 # each macro's read: worst path from its clock pin and the lead that the timer gives it over the
 # capturing register, with derates and the common path credit
 puts ""
