@@ -1,7 +1,7 @@
 Berea-BF design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. H1 to H18 are the cases that the release 1.3 change (spare cells, the rebuilt clock tree and the mode-change tests) was tried against. H1 to H9 were listed with the change, and H10 to H18 come from a review by an engineer who did not write it, who also tried H1 to H9 on the routed candidate T2. I1 to I21 are the cases that the release 1.4 change (STALLED, bit 4 of ERROR, built from spare cells with metal only) was tried against by a reviewer who did not write it, on the final layout of DEF md5 3f81a70c, and their covers also name the runs ``stalled`` and ``stalled_resets`` of the patched testbench, make targets of the project and the review's own runs. J1 to J18 are the cases that the release 2.0 change (a new layout of the release 1.4 function on the smaller outline that the 52% rule gives, with STALLED in synthesized logic and every spare free) was tried against by a reviewer who did not write it, on the final layout of run L29 (DEF md5 2e1e39e1), and their covers also name the review's own runs on copies of that layout and of its sign-off parasitics. J4, J6, J7, J15 and J18 were fixed after the review, and their fixes were judged on the release candidate L31. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. H1 to H18 are the cases that the release 1.3 change (spare cells, the rebuilt clock tree and the mode-change tests) was tried against. H1 to H9 were listed with the change, and H10 to H18 come from a review by an engineer who did not write it, who also tried H1 to H9 on the routed candidate T2. I1 to I21 are the cases that the release 1.4 change (STALLED, bit 4 of ERROR, built from spare cells with metal only) was tried against by a reviewer who did not write it, on the final layout of DEF md5 3f81a70c, and their covers also name the runs ``stalled`` and ``stalled_resets`` of the patched testbench, make targets of the project and the review's own runs. J1 to J18 are the cases that the release 2.0 change (a new layout of the release 1.4 function on the smaller outline that the 52% rule gives, with STALLED in synthesized logic and every spare free) was tried against by a reviewer who did not write it, on the final layout of run L29 (DEF md5 2e1e39e1), and their covers also name the review's own runs on copies of that layout and of its sign-off parasitics. J4, J6, J7, J15 and J18 were fixed after the review, and their fixes were judged on the release candidate L31. V1 to V5 come from a review of the release 2.1 plan (the 140 MHz grade of release 2.0 on its outline and pins), and W1 to W13 are the cases that a reviewer who did not write the release 2.1 change tried against its RTL with the locked testbench, the gate check and probes of its own, and against the release candidate L39. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -547,3 +547,93 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - minor
      - Fixed after the review. The section is written, and the table Spare cells in use has one row ``none``, which the spare check reads as no spare in use and fails when any other cell of that row is filled.
      - ``make spare-check`` (passes in L31, fails on a specification with a filled ``none`` row), docutils on the specification
+   * - V1
+     - At 7.143 ns the snapshot read needs 0.26 + 6.846 + 0.218 + 0.355 = 7.679 ns, so each macro clock must lead the registers that capture its data by 0.536 ns as timed with the derates. The accepted range of 0.60 to 0.80 ns over the drivers does not give it: snapshot macro 3 of release 2.0 leads its drivers by 0.644 ns and its read keeps -0.097 ns, and snapshot macro 1 keeps -0.226 ns.
+     - serious
+     - Fixed. The specification's Macro timing requires a timed lead of at least 0.64 ns over the capturing registers. The clock tree hangs a short macro again from the tap that brings that lead nearest 0.77 ns, and then puts delay buffers at the output of the capturing registers' gate until the lead is 0.72 ns on a global route. The word registers load only the broadcast register, which keeps about 4.5 ns.
+     - ``make endpoint-classes`` on the sign-off run (own check of ``make signoff``, fails below 0.64 ns or on a failing read): timed leads 0.774 to 0.960 ns in L39; the read data hold at the fast corner +1.658 ns or more; sign-off ``slack``
+   * - V2
+     - The accumulator add with its clear select into the result register (``sum_first`` to ``result``) keeps -0.091 ns at 7.143 ns in lane 5, and the plan's table of paths left it out.
+     - serious
+     - Fixed. The result register loads from the accumulators one cycle after the last sum, which adds one cycle of latency and no register bank. The accumulator loop stays one cycle.
+     - ``make endpoint-classes`` (the accumulator loop by name, +0.693 ns in L39), the workload run's latency of 16,402 cycles against 16,416
+   * - V3
+     - Moving the lane's pair select ahead of its input register needs a new stage of about 258 scan flops (17,300 um2 with padding), twice the room between 52.2% and the check's 52.5% on the frozen outline.
+     - medium
+     - Fixed otherwise. The weight register moves its second pair down after the first element, so the multiplies take a fixed pair and the select sits ahead of the register, with no new register and no added latency. The plan's earlier weight read was not taken, because with a one-cycle read path the register would have to hold the odd element's pair of the old word when the new word arrives, which needs a third pair (16 flops in each lane). A copy with the read one cycle earlier and two pairs fails 11 of 12 bench runs, and one with three pairs passes.
+     - floorplan check, 52.4% on the frozen outline (L39); the gate check's pair assertion (5,271,192 checks over the 12 runs); equivalence of the final netlist with the RTL in CI
+   * - V4
+     - ``func.sdc`` creates ``clk`` at 8.695 ns with four 8.0 ns bounds, ``shift.sdc`` has two more, ``design.json`` runs the bench at 8.695 ns, and the four-state reset bench and the power record hard-code 8.695 ns, so the first CI run after the new limits would fail the constraints check.
+     - medium
+     - Fixed in the commit that takes the new limits (caf0100), with the stall path report and the glitch delay script. The crossings then keep +3.413 ns against the 7.0 ns bound (L39).
+     - ``signoff run --only lock,design,bench`` and the constraints check in CI (passed on caf0100); sign-off ``sdc``, ``constrained`` and ``slack``
+   * - V5
+     - The plan scaled the power window of release 2.0 by 7.143 / 8.695, but the window starts after the weight load over the 25 MHz ring, which does not scale.
+     - low
+     - Fixed. Sign-off takes the window from the bench's own figures, 496,448 to 1,509,720 ns at 7.143 ns.
+     - sign-off ``power`` of L39
+   * - W1
+     - The weight register loads at a bin boundary, where the element 31 of the last group and the element 0 of the next group's word meet at one edge.
+     - none found
+     - Groups and bins run back to back, so the load for element 0 falls on the edge at which element 31 would shift, and the load wins. The address takes the new sub-band.
+     - gate check pair assertion, 20,598 checks on the first element of a bin over the 12 runs; the review's probe saw 3,359 bin starts with the load on that edge and 16 after an idle input register (``backpressure``)
+   * - W2
+     - The same at a frame boundary.
+     - none found
+     - The same mechanism. A start from idle loads before element 0 arrives.
+     - gate check pair assertion, 89,088 checks in the first bin of a frame; the probe saw 20 frame starts back to back and 31 from idle
+   * - W3
+     - The same in the first bin after a core reset.
+     - none found
+     - The reset clears ``weight_loading`` and ``input_valid``, the reader starts again at bin 0, and the first load comes before element 0.
+     - gate check pair assertion, 10,752 checks in the first bin after a core reset (``core_reset``, ``saturation_resets``, ``stalled_resets``)
+   * - W4
+     - The late result load at the last group of a frame, where the next frame's first sum clears the accumulators at the same edge.
+     - none found
+     - The result register takes the accumulators at the edge at which they clear, so it reads the value before that edge.
+     - gate check result assertion; the probe saw 53 last groups of a frame, 20 of them with the next frame's first sum at that edge; ``workload`` latency 16,402 cycles
+   * - W5
+     - The late result load under back-pressure on the beam output.
+     - minor
+     - None needed. The credits are taken at the start of a group, so the extra cycle adds no result beyond the FIFO's room. The locked bench never holds the beam output at the last group of a frame. The review reached that case only with ``beam_ready`` forced low in a probe (3 of 3 loads with the output held, bench and gate check pass). The miss is listed in the README.
+     - ``backpressure``: 358 loads with ``beam_valid`` high and ``beam_ready`` low, the FIFO full at 16 of 16 and never over; the forced probe (not committed)
+   * - W6
+     - A core reset in mid-traffic while the last sum or ``finished`` is set, with the pipeline one cycle deeper.
+     - minor
+     - None needed. ``finished`` and ``done`` reset synchronously, and no lane, merge or beam activity followed any reset before the next group started. No locked run resets in that cycle. Seeds 1, 2, 4 to 8 and 12 of ``stalled_resets``, outside the locked list, reach it and pass the bench and the gate check. The miss is listed in the README.
+     - ``core_reset``, ``saturation_resets``, ``stalled_resets`` (5 of the 8 locked resets in mid-traffic); the review's seed runs
+   * - W7
+     - A transfer at a port in the first cycle after a core reset, with the deeper pipeline.
+     - none found
+     - Port timing is unchanged. The five beats offered at the first edge after ``rst_n`` rises were held off, the first was taken at edge 8, and ``beam_valid`` was low at that edge after every reset.
+     - ``core_reset`` and the review's probe
+   * - W8
+     - The registered rounding step could belong to an earlier shift than the result that it rounds.
+     - none found
+     - The core copy of the shift changes only while nothing is pending, so the step taken with each merged result equals the decode of the current shift.
+     - gate check rounding assertion, 164,706 checks over the 12 runs
+   * - W9
+     - The word registers clocked later take hold margin from the read data at the fast corner.
+     - none found
+     - The macros' minimum clock-to-output at the fast corner is about 2.2 ns after the derate, against at most about 0.9 ns of delay between the macro clock and its capturing registers.
+     - ``make endpoint-classes``, read data hold at the fast corner +1.658 to +1.913 ns (L39); sign-off ``slack`` (hold)
+   * - W10
+     - The crossings and the asynchronous inputs under the 7.0 ns bound.
+     - none found
+     - The bound holds with room.
+     - sign-off ``slack`` at the slow corner, worst path delay +3.413 ns (``u_ring_node.shift`` to ``core_shift``, L39)
+   * - W11
+     - Scan shift through every chain with the moved and added registers and the delay buffers on the capturing clocks.
+     - none found
+     - The chains are stitched by location after placement, as before, and the hold of the chains is repaired with the rest.
+     - ``make scan-sim`` on the final netlist of L39; sign-off ``slack`` in ``shift``
+   * - W12
+     - The weight register now clocks at every lane input, twice as often as before, and the power goal is scaled to 140 MHz.
+     - none found
+     - The power check counts it.
+     - sign-off ``power`` of L39 against 25.9 mW
+   * - W13
+     - After a core reset the core side of the ring node takes no weight request for 31 ``clk`` cycles, which is 221 ns at 140 MHz instead of 270 ns.
+     - none found
+     - An acknowledge cut short by the reset reaches the ring node's synchronizer within 7.0 ns, is caught within two ring edges, and the request falls at the next edge and passes the core's two stages within 7.0 ns and three cycles, at most about 156 ns in all.
+     - argued, not simulated at that edge (``core_reset`` and ``ring_reset`` pass)

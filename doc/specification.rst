@@ -1,9 +1,9 @@
 Berea-BF specification
 ======================
 
-Berea-BF is the sub-band beamformer of a forward-looking multibeam sonar. It forms 48 receive beams in each of four sub-bands from a 32-element line array. A frame of 64 frequency bins arrives every 256 us (29,440 cycles of the 115 MHz core clock). The block writes it into a ping-pong corner-turn buffer, reads it back bin by bin and multiplies it against stored weights in six complex multiply-accumulate lanes. Each result is rounded, shifted, saturated to 16-bit I/Q and sent on the beam output with its beam and bin tags. A register-ring node on its own 25 MHz clock holds the configuration and status and loads the weights between pings.
+Berea-BF is the sub-band beamformer of a forward-looking multibeam sonar. It forms 48 receive beams in each of four sub-bands from a 32-element line array. A frame of 64 frequency bins arrives every 256 us (29,440 cycles of the 115 MHz core clock). The block writes it into a ping-pong corner-turn buffer, reads it back bin by bin and multiplies it against stored weights in six complex multiply-accumulate lanes. Each result is rounded, shifted, saturated to 16-bit I/Q and sent on the beam output with its beam and bin tags. A register-ring node on its own 25 MHz clock holds the configuration and status and loads the weights between pings. Release 2.1 is timed for the 140 MHz grade of `Clocks, resets and modes`_, and the 115 MHz product takes its layout.
 
-The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 25,569 standard cells after routing in release 2.0 (run L31), against 25,247 in releases 1.3 (run L25) and 1.4 (run L27), which changes only metal, 24,878 in release 1.2 (run L20) and 26,103 in release 1.1 (run L13). Each count takes every component of the final DEF except the macros and the fill and decap cells, so it includes the tie cells and the antenna diodes, and from release 1.3 on the spare cells and their tie cells (304 and 76 in release 2.0). The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
+The block is one flat level, ``berea_bf``, in IHP SG13G2, with ten SRAM macros and 26,505 standard cells after routing in release 2.1 (run L39), against 25,569 in release 2.0 (run L31), 25,247 in releases 1.3 (run L25) and 1.4 (run L27), which changes only metal, 24,878 in release 1.2 (run L20) and 26,103 in release 1.1 (run L13). Each count takes every component of the final DEF except the macros and the fill and decap cells, so it includes the tie cells and the antenna diodes, and from release 1.3 on the spare cells and their tie cells (304 and 76 in release 2.0). The ports, registers, ring packets, word layouts and the outcome of each corner case are defined in the Berea-BF interface and are not repeated here. Sizes are for ``LANES`` = 6. Figures marked as estimates rest on the cell estimate of the Berea-BF architecture or on typical-only views. Figures from synthesis and layout name their run in the Runs record.
 
 Units
 -----
@@ -65,7 +65,7 @@ Data flow
 
 The writer stores beat (p, b) of a frame at word address ``{b[4:0], p[3:0]}`` of the macro selected by ``b[5]`` in the half that it is filling. Bins 0 to 31 go to the even macro of the half. A word holds two complex samples in bits 47:0. One frame fills one half, and the half is handed to the reader once its last beat is written. The writer then fills the other half if the reader has released it, and otherwise holds ``snap_ready`` low.
 
-The reader takes full halves in order and reads them bin-major. It reads each bin as eight groups of 32 cycles, one 64-bit word every second cycle, and broadcasts one complex sample per cycle with its element index, group, bin and first and last flags. It reads a bin again for each group instead of holding 32 samples in registers. Each read data pin goes straight into a register at the macro pin edge, because the read access takes nearly the whole period of the 140 MHz grade (6.85 of 7.143 ns at the slow corner). The macro clock must lead these registers, as `Macro timing`_ derives.
+The reader takes full halves in order and reads them bin-major. It reads each bin as eight groups of 32 cycles, one 64-bit word every second cycle, and broadcasts one complex sample per cycle with its first and last flags. It reads a bin again for each group instead of holding 32 samples in registers. Each read data pin goes straight into a register at the macro pin edge, because the read access takes nearly the whole period of the 140 MHz grade (6.85 of 7.143 ns at the slow corner). The macro clock must lead these registers, as `Macro timing`_ derives.
 
 In group k lane l forms beam 6k + l. The lane reads one weight word every second cycle at address ``{bin[5:4], k[2:0], p[3:0]}`` and forms the full complex product without conjugation. The word is loaded into the lane's 32-bit weight register with element 2p, and with element 2p + 1 the register shifts its upper pair down into bits 15:0. The multiplies therefore always take bits 15:0, and the choice of pair is made by the load or shift in front of the register instead of on the multiply path. The weight read stays where release 2.0 had it. A read one cycle earlier would deliver word p + 1 while the register still has to present the pair of element 2p + 1, which would need a third pair of storage.
 
@@ -488,7 +488,7 @@ The core is 1,443.96 um tall (382 rows of 3.78 um). Channels N and S each take 1
 
 All four snapshot macros face channel M. The corner turn is therefore compact, with the input pins at its west end and the output stage at its east end next to the output pins. The central gap is 60 um wide, at x = 863.44 to 923.44 um (44% of the width). Its place is set by row 4, which must hold two weight macros west of the gap so that its third macro ends well west of the keep-out. Row 4 holds lanes 5 and 4 west of the gap and lane 3 east of it, and ends at x = 1,340.08 um, 302.6 um west of the keep-out. The snapshot rows run from x = 78.96 um to the gap and from the gap to x = 1,707.92 um, which is 65.3 um east of the keep-out's west edge, with row 3's bottom 55.3 um above the keep-out's top. Row 1 holds lane 2 west of the gap and lanes 1 and 0 east of it, and ends at x = 1,766.72 um. The lanes stand in reverse order (lanes 2, 1 and 0 in row 1, lanes 5, 4 and 3 in row 4, from west to east), so that lanes 0 and 3, where the result buses leave their channels, are at the east end nearest the output stage.
 
-The central gap carries everything that crosses the macro rows between channel M and channels N and S, and the clock trunk. The only other way into channel S is the east route through the slot under row 3, over 1.5 mm longer for nets from the reader or the ring node, because row 4 starts at the west halo. The crossing into channel S carries the lane inputs (sample, valid, first, last and select, 28 nets), the weight read (10 nets), the weight writes from the ring node (valid, lane, address and data, 45 nets) and about ten scan, reset and enable nets, 93 nets. Because the ring node lies in channel N, the weight writes to channel S pass through both halves of the gap, so the crossing into channel N carries about the same number. The clock trunk takes one Metal4 wire at double width and spacing, about three tracks. The gap holds no cell rows, so it has no rails and no via stacks under the TopMetal1 straps that cross it, and every vertical track is free for routing. The south result bus can also pass through the gap (below), which would add up to 53 nets.
+The central gap carries everything that crosses the macro rows between channel M and channels N and S, and the clock trunk. The only other way into channel S is the east route through the slot under row 3, over 1.5 mm longer for nets from the reader or the ring node, because row 4 starts at the west halo. The crossing into channel S carries the lane inputs (sample, valid, first, last and, up to release 2.0, select, 27 nets from release 2.1), the weight read (10 nets), the weight writes from the ring node (valid, lane, address and data, 45 nets) and about ten scan, reset and enable nets, 92 nets. Because the ring node lies in channel N, the weight writes to channel S pass through both halves of the gap, so the crossing into channel N carries about the same number. The clock trunk takes one Metal4 wire at double width and spacing, about three tracks. The gap holds no cell rows, so it has no rails and no via stacks under the TopMetal1 straps that cross it, and every vertical track is free for routing. The south result bus can also pass through the gap (below), which would add up to 53 nets.
 
 The gap width follows from these counts. The global router keeps 35% of the Metal2 tracks and 85% of the Metal4 tracks for signal routing (the global-route layer adjustments of the flow settings, 0.65 on Metal2 and 0.15 on Metal4), so a gap of W um offers W / 0.48 x 1.2 = 2.5 W vertical nets. At 50 um that is 125, and the first layout with this floorplan (run L6) put 110 nets through the south half and left one gcell edge at the gap's north mouth one track over. At 60 um the gap offers 150. Run L7 routed about 106 nets through each half (71%), the south bus among them, with no edge over, and run L9, with the south bus in the slot, 81 through the south half and 98 through the north half.
 
@@ -643,63 +643,74 @@ The grid is therefore set by pin access, electromigration and the routing space 
 Clock tree
 ----------
 
-The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10), and in its last round the trunks beside such a stray too, whose rule can hold the tracks over the stray's pin. The router's own antenna cure would route a trunk again on lower layers, so the stage routes without it and sizes a trunk buffer up one step where its input breaks an antenna rule (``clock_feed6243``, ``sg13g2_buf_4`` to ``sg13g2_buf_8``, in run L30). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8. The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. From release 2.1 each macro's lead over the registers that capture its read data is then timed on a global route at the slow corner, with the derates and the common path credit. Where it is below 0.72 ns, ``sg13g2_buf_2`` delay buffers are put one at a time, up to four, at the output of the clock gate of those registers. The step aims 0.08 ns above the requirement of `Macro timing`_, because leads on a global route have differed from the extracted ones by 0.03 to 0.07 ns. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
+The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10), and in its last round the trunks beside such a stray too, whose rule can hold the tracks over the stray's pin. The router's own antenna cure would route a trunk again on lower layers, so the stage routes without it and sizes a trunk buffer up one step where its input breaks an antenna rule (``clock_feed6243``, ``sg13g2_buf_4`` to ``sg13g2_buf_8``, in run L30). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8. The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. From release 2.1 each macro's lead over the registers that capture its read data is then timed on a global route at the slow corner, with the derates and the common path credit. Where it is below 0.72 ns, the macro is first hung again from the tap that brings that lead nearest 0.77 ns on a global route, and then ``sg13g2_buf_2`` delay buffers are put one at a time, up to four, at the output of the clock gate of those registers until the lead reaches 0.72 ns. The step aims 0.08 ns above the requirement of `Macro timing`_, because leads on a global route have differed from the extracted ones by 0.03 to 0.07 ns. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
 
 Since release 1.3 the tree builder is bounded to 0.08 ns of skew by its own estimate, against 0.15 ns before, and extraction widens the skew of the routed tree (table below). In run L20 of release 1.2 the lanes set the skew of 0.381 ns. The clock branch report (``scripts/clock_branches.tcl``), which gives the arrivals of the registers behind each clock gate and their offset from the clock mean, puts the registers of lane 5 from 0.166 to 0.199 ns after the mean. Most of this is the 0.157 ns that the tap of the lane's weight macro added to them, because the lane gate was not moved up the tree to make up for it. The registers of lanes 1 and 4 arrived up to 0.164 ns before the mean. The tree of release 1.3 moves a gate up the tree wherever its macro's tap alone has moved its registers, as it already did where delay buffers were needed. Each gate on the ungated tree is then hung again from the tap that brings the mean arrival of its registers nearest the mean of its clock. Placement estimates rank the candidate taps of each gate, and the best eight are judged on a global route, because the estimates alone rank the branches differently from the extracted layout. After this balance each macro clock lead is also judged on a global route, and a macro whose lead misses the target of `Macro timing`_ by more than 0.03 ns is hung again, because placement estimates put the leads below those of the extracted layout (three weight macros in run L25). In run L25 the mean arrivals of the branches lie from 0.111 ns before to 0.099 ns after the mean of ``clk`` at the slow corner, and the skew falls to 0.229 ns. In run L31 of release 2.0 they lie from 0.125 ns before to 0.143 ns after it, and the skew is 0.418 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 32 14 14 14 13 13
 
    * - Extracted, without derates
+     - ``clk``, run L39
      - ``clk``, run L31
      - ``clk``, run L25
+     - ``ring_clk``, run L39
      - ``ring_clk``, run L31
-     - ``ring_clk``, run L25
    * - registers
+     - 2,810
      - 2,796
      - 2,792
      - 309
-     - 308
+     - 309
    * - insertion delay at the registers, mean and range, slow corner
+     - 1.986 ns, 1.848 to 2.308 ns
      - 1.930 ns, 1.795 to 2.213 ns
      - 1.953 ns, 1.827 to 2.056 ns
+     - 0.729 ns, 0.692 to 0.755 ns
      - 0.693 ns, 0.676 to 0.705 ns
-     - 0.653 ns, 0.641 to 0.663 ns
    * - insertion delay at the registers, mean and range, fast corner
+     - 0.849 ns, 0.773 to 1.034 ns
      - 0.825 ns, 0.732 to 0.966 ns
      - 0.830 ns, 0.761 to 0.897 ns
+     - 0.306 ns, 0.284 to 0.323 ns
      - 0.291 ns, 0.279 to 0.301 ns
-     - 0.281 ns, 0.265 to 0.292 ns
    * - skew, slow corner
+     - 0.460 ns
      - 0.418 ns
      - 0.229 ns
+     - 0.063 ns
      - 0.029 ns
-     - 0.022 ns
    * - skew, fast corner
+     - 0.261 ns
      - 0.233 ns
      - 0.136 ns
+     - 0.039 ns
      - 0.022 ns
-     - 0.028 ns
-   * - clock nets above the last buffer level
-     - 328
-     - 278
-     - 14
-     - 12
    * - macro clock lead over the registers that drive the macro inputs, slow corner (target 0.70 ns)
+     - 0.527 to 0.966 ns
      - 0.427 to 0.789 ns
      - 0.724 to 0.765 ns
      -
      -
    * - macro clock lead, fast corner
+     - 0.209 to 0.473 ns
      - 0.202 to 0.349 ns
      - 0.303 to 0.368 ns
      -
      -
+   * - timed macro clock lead over the registers that capture the read data, slow corner (at least 0.64 ns)
+     - 0.774 to 0.960 ns
+     -
+     -
+     -
+     -
 
-Run L31 is the sign-off run of release 2.0 and run L25 that of release 1.3, whose tree release 1.4 kept. The arrivals and leads come from the project's clock report on the parasitics that each sign-off run extracted. The net counts come from the final DEF as the project's rule report traces it, which gives 445 leaf nets of both clocks in run L31 and 482 in run L25. The registers include the spare registers of `Spare cells`_ (38 in release 2.0, 36 in release 1.3).
+Run L39 is the sign-off run of release 2.1, run L31 that of release 2.0 and run L25 that of release 1.3, whose tree release 1.4 kept. The timed lead comes from the endpoint class report on the sign-off run. The arrivals and leads come from the project's clock report on the parasitics that each sign-off run extracted. The net counts come from the final DEF as the project's rule report traces it, which gives 445 leaf nets of both clocks in run L31 and 482 in run L25. The registers include the spare registers of `Spare cells`_ (38 in release 2.0, 36 in release 1.3).
 
 The tree of release 2.0 misses what the tree of release 1.3 reached in two ways, and neither was worked on for the release. The ungated registers of the output stage in the strip east of the snapshot rows, with some ungated registers of channel M (the core's enable and shift copies among them), arrive latest (up to 2.213 ns at the slow corner), and the registers of lanes 4 and 5 in the west half of channel S earliest (from 1.795 ns), so the skew is 0.418 ns. The tree builder also chose larger buffers than in release 1.3 (300 ``sg13g2_buf_8`` and 42 ``sg13g2_buf_16`` among 742 clock cells, against 165 and 26 among 727), which is most of the rise in clock power. Snapshot macro 1 is clocked 0.427 ns ahead of its drivers at the slow corner, below the 0.60 ns of `Macro timing`_, because the macro tap step found no tap on its path to the clock port that brings it nearer on a global route (0.476 ns after it was hung again). Hold repair covers its inputs, which keep +0.574 ns of hold slack at the slow corner and +0.192 ns at the fast corner, more than those of snapshot macros 0 and 2 (+0.294 and +0.282 ns, +0.122 and +0.121 ns).
+
+The tree of release 2.1 has the capture lead step, and it misses the skew of release 1.3 further. In run L39 hanging the short macros again moved only the weight macros of lanes 0 and 5, by 0.04 and -0.03 ns, because no tap came nearer the target on a global route, and the step put 14 delay buffers behind the capturing gates: one in lane 0, two in each of lanes 1 to 5 and three behind the word registers of snapshot macro 0, whose clock leads its drivers by only 0.527 ns. Those word registers arrive 0.32 ns after the mean of ``clk`` and are the latest of the block (2.308 ns at the slow corner), and the weight registers of lanes 1 and 3 follow (+0.21 and +0.16 ns). Without the registers behind the delay buffers the ungated registers still spread from 1.848 to 2.278 ns, as in release 2.0, so the skew would be 0.43 ns. Balancing the leaf buffers of the ungated tree on a global route as well (run L38) widened that spread to 2.457 ns and was not kept. The clock leads of snapshot macros 1 to 3 over their drivers rose to 0.883 to 0.966 ns, above the range of `Macro timing`_, because the macro tap step hung them higher, and that of snapshot macro 0 fell to 0.527 ns, below it. Hold repair covers their inputs, and the timed leads over the capturing registers, which the 140 MHz read needs, are 0.774 to 0.960 ns. The tree has 780 clock cells, 156 of them ``sg13g2_buf_8`` and 46 ``sg13g2_buf_16``, and its power at 140 MHz is 5.32 mW (4.49 mW in release 2.0 at 115 MHz, 5.46 mW scaled to 140 MHz).
 
 Scan
 ----
@@ -734,6 +745,11 @@ Release 2.0 in the layout
 Release 2.0 is a new layout of the release 1.4 function, made by the same flow scripts on the outline that the 52% starting utilization of `Floorplan`_ gives for the release 1.4 netlist. Releases 1.2 to 1.4 kept the outline of release 1.1 (2,079.76 x 1,485.54 um, 50.9% in release 1.4), because the chip had placed that block. The floorplan script derives the die from its utilization rule again, with no frame, and the keep-out, pin places, macro rows, channels, reserved tracks, power grid and clock trunks follow from the new die. The pins keep the edges and the order of release 1.1 and move with the die edges. STALLED is synthesized logic, and every spare cell of `Spare cells`_ is free.
 
 Two steps of the flow changed for the new die. Its keep-out's top edge falls on a row boundary (1,466.64 / 4 = 366.66 um = 11.34 + 94 x 3.78 um), where the row above the keep-out would bring half of its Metal1 rail into the keep-out, so rows whose rails reach the keep-out are now shortened at its west edge like the rows beside it (95 rows in all). In the central gap the router's own antenna cure once routed a trunk on Metal2, and the ECO stage now sizes the trunk's buffer up instead (`Clock tree`_). The final layout of run L31 has 25,569 standard cells, against 25,247 in release 1.4, and the Runs record gives its figures.
+
+Release 2.1 in the layout
+-------------------------
+
+Release 2.1 is the 140 MHz grade of release 2.0 on its outline and pins. The floorplan script takes the die from the pin frame of release 2.0 again, so the keep-out, pin places, macro rows, channels, reserved tracks, power grid and clock trunks are those of release 2.0. The netlist synthesized at 7.143 ns is larger (360,490 um2 of cells and 23,518 um2 of padding, against 355,421 and 24,030 um2), and the starting utilization on the frozen outline is 52.4%. The clock tree adds the capture lead step of `Clock tree`_. The final layout of run L39 has 26,505 standard cells, against 25,569 in release 2.0, and the Runs record gives its figures.
 
 Spare cells
 -----------

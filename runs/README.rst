@@ -626,6 +626,16 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - 415,929
      - `release 2.1`_
 
+   * - L39
+     - release 2.1, whole sign-off run of commit a661056: DEF equal to L37's, SIGNOFF PASS with 30 checks and every own check, 52.3%, 25.32 mW, skew 0.460 ns
+     - +0.313
+     - 0
+     - +0.243 / +0.077 (func); +0.077 (shift, fast)
+     - 0
+     - 0
+     - 416,370
+     - `release 2.1`_
+
 
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst

@@ -160,3 +160,40 @@ Release 2.0
 -----------
 
 Release 2.0 takes the RTL of release 1.4 into ``rtl/`` with no change, and the sign-off draw of run L31 is the same as that of L27 and L28: 28 of 30 mutants caught over all runs and 18 of 20 control mutants, with mutants 7 and 10 set aside by rule and redrawn, and the survivors 14, 21, 91 and 108. Their verdicts carry forward for the same mutants on the same RTL. Mutant 91 is proved equivalent to the RTL at the ring node's ports in L31 (``make equiv-mutant-91``, now reading ``rtl/``), and 14, 21 and 108 fail the gate check as in release 1.4. The gate check of mutant 111, outside the draw, was not run again.
+
+Release 2.1
+-----------
+
+Release 2.1 changes the RTL of the lanes, the reader and the output stage, so the draw is new. In the whole sign-off run L39 (and in the same checks run alone on the RTL before the layout) it caught 28 of 30 mutants over all runs and 18 of 20 control mutants, above both bars. Mutants 7 and 10 were set aside by the command's rule and redrawn, one control mutant was proved equivalent by the command, and four survived:
+
+- 14: the test enable of lane 2's lane gate inverted at its ``SCE`` pin.
+- 21: ``u_reader.active`` stuck at 1 in the term of ``weight_read``.
+- 92: ``phase == PHASE_DATA`` stuck at 1 in ``u_ring_node.data_byte``, the change of survivor 91 of the earlier draws, which ``make equiv-mutant-91`` proves equivalent to the RTL at the ring node's ports (own check of ``make signoff`` in L39).
+- 108: lane 1's ``input_valid`` stuck at 1 where it is read, in the lane clock enable, the weight gate enable and ``sum_valid``.
+
+Each of 14, 21 and 108 was made by hand in a copy of the RTL with exactly the change that the command made at the same instance, read from its mutated netlist (14 through a parameter on lane 2's lane gate alone, 108 on the readers of lane 1's register, which keeps its name), and the gate check ran the twelve bench runs on it. An unmutated copy passes 12 of 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 38
+
+   * - Mutant
+     - Change
+     - Runs failed
+     - First failure (``workload``)
+   * - 14
+     - lane 2's lane gate, test enable inverted
+     - 12 of 12
+     - ``u_lane[2].u_mac_lane.u_gate_check.u_lane_gate``: gate opened at an edge whose loads gave enable 0
+   * - 21
+     - reader's weight read with ``active`` stuck at 1
+     - 11 of 12
+     - ``u_reader.u_gate_check``: weight read 1, sequencer state of the cycle before gave 0
+   * - 108
+     - lane 1's ``input_valid`` stuck at 1 where read
+     - 12 of 12
+     - ``u_lane[1].u_mac_lane.u_gate_check.u_weight_gate``: gate opened at an edge whose loads gave enable 0
+
+The ``ring_access`` run starts no group, so mutant 21 passes it. Every run of every copy still ends in BENCH PASS, so the failures are the gate check's. Mutant 111 of the earlier records (lane 5's ``weight_loading`` stuck at 1) is no longer a change that only power sees: with the shifting weight register it fails the bench's own beam checks as well as the gate check.
+
+The gate check itself was changed for the new registers, and each assertion added or changed was seen to fail on a mutated copy: a weight shift by 8 bits, the result loaded from the adder one cycle late, the weight gate opened one cycle late, the result gate opened early (which the locked bench passes), ``finished`` left out of the lane clock enable, the multiplies given the high pair, a lane that never reads its macro, a wrong sub-band in the weight address, a load skipped at the end of a group, a whole rounding step instead of half, and an unrounded ``rounded_q``.
