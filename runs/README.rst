@@ -636,6 +636,46 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - 416,370
      - `release 2.1`_
 
+   * - X37
+     - the kit's extra DRC rules on the layout of L37 (DEF equal to L39's and L40's), DRC alone: no marker, 5,039 s
+     -
+     -
+     -
+     -
+     - 0
+     - 416,370
+     - `release 2.1`_
+
+   * - L40
+     - release 2.1, release run (commit 8bc88e4) and hand-off views: DEF equal to L39's, SIGNOFF PASS with 31 checks, every own check, every view read back, timing models within 2.3 ps
+     - +0.313
+     - 0
+     - +0.243 / +0.077 (func); +0.077 (shift, fast)
+     - 0
+     - 0
+     - 416,370
+     - `release 2.1`_
+
+   * - B17
+     - release 2.1 rebuilt from commit 8bc88e4 in a clean clone (``make release-rebuild RELEASE=2.1``): DEF equal to L39's and L40's
+     -
+     -
+     -
+     -
+     -
+     - 416,370
+     - `release 2.1`_
+
+   * - B18
+     - release 2.0 rebuilt from commit ccca15b in a clean clone after the limits of release 2.1 (``make release-rebuild RELEASE=2.0``): DEF equal to L31's
+     -
+     -
+     -
+     -
+     -
+     - 408,712
+     - `release 2.0`_
+
 
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst

@@ -149,4 +149,24 @@ From its report and the own checks::
 
 The setup slack in ``shift`` at the slow corner is the 7.0 ns bound from ``u_ring_node.shift`` to ``core_shift``, which both modes time. The power goal holds with 0.58 mW to spare: the clock tree gives 5.32 mW, sequential cells 9.37 mW, combinational cells 7.49 mW and the macros 3.15 mW, over the window 496,448 to 1,509,720 ns that the bench marks.
 
-The kit's extra DRC rules run apart on the same layout (run X37, ``signoff run signoff/berea_bf_extra_rules.toml --only drc`` on the layout of L37, whose DEF L39 rebuilt bit for bit). It had not ended when the release commit was made.
+The kit's extra DRC rules run apart on the same layout (run X37, ``signoff run signoff/berea_bf_extra_rules.toml --only drc`` on the layout of L37, whose DEF L39 rebuilt bit for bit). It found no marker in the main rules or the extra decks (862 rules, 5,039 s; it shared the machine with the sign-off run L39).
+
+Release
+-------
+
+The release commit 8bc88e4 holds the record of L39 in ``runs/signoff.csv`` and the documents of the release. The release run L40 (``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff`` on a clean checkout of that commit) rebuilt the DEF of L39 (md5 230a47a8) and gave::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS berea_bf: 31 passed; not applicable: rebuilt, levels, faults
+    constraints func slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 0.0 ps (tolerance 2.0 ps)
+    timing model slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 2.3 ps (tolerance 5.0 ps)
+    timing model fast_1p32V_m40C: 253 port slacks compared (11 under a path delay bound), largest difference 0.9 ps (tolerance 5.0 ps)
+    check_gds: the GDS agrees with the abstract
+    == every check passed
+
+Every own check passed as in L39. Run B17 (``make release-rebuild RELEASE=2.1``) rebuilt release 2.1 from its commit in a clean clone with the same DEF, and run B18 (``make release-rebuild RELEASE=2.0``) rebuilt release 2.0 from commit ccca15b with the DEF of its release run (md5 adf86006), so release 2.0 stays buildable beside the new limits.
+
+Runs
+----
+
+R31, L33 to L40, X37, B17 and B18 are in the table of runs. L35 (stopped in the clock tree) and L38 (leaf balance, skew 0.626 ns) failed and are kept there with their causes.

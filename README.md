@@ -32,7 +32,7 @@ Figures come from the whole sign-off run L39 of release 2.1 (`make signoff SIGNO
 | Listed cells without padding (spares among them) | 0 | 0 | 0 | L39, rule report |
 | Block shapes on reserved Metal5 tracks | 0 | 0 | 0 | L39, rule report |
 | DRC (kit deck, main rules) and LVS | clean | no marker with the main rules; LVS clean | clean | L39 |
-| DRC, the kit's extra rules | clean | run X37 on the layout of L37, which L39 rebuilt bit for bit, had not ended at the release commit; its result is recorded with the release run | no marker (X31) | X37 |
+| DRC, the kit's extra rules | clean | no marker in the main rules or the extra decks (drc check PASS, 862 rules, 5,039 s) | no marker (X31) | X37 on the layout of L37, which L39 and L40 rebuilt bit for bit |
 | Spare cells | the specification's tables | 304 free spare cells, none in use, 76 tie cells in 38 clusters (spare check) | the same | L39 |
 | Macro clock lead over the registers that capture the read data (specification) | at least 0.64 ns, timed at slow | 0.774 to 0.960 ns; read data hold at the fast corner +1.658 ns or more | 0.310 to 0.733 ns at 7.143 ns (R31) | L39, endpoint classes |
 
@@ -40,11 +40,11 @@ The power check measures the activity of a simulation without cell delays, and i
 
 ## Status
 
-Release 2.1 is signed off at 140 MHz by the whole sign-off run L39 on a clean checkout of commit a661056: **SIGNOFF PASS** with 30 checks, the frozen check of ports, pin shapes and outline against the pin frame of release 2.0 and the goals among them (power 25.32 mW against 25.9 mW, die 3,011,445 um2 against 3,035,000 um2, latency 16,402 against 16,416 cycles, SATURATED and STALLED within 12 ring cycles against 16), and every own check of the project passes: the floorplan check (52.3%, the keep-out and its rails), the SRAM input drivers, the rule report (0 / 0 / 0), the clock report, the scan shift and four-state reset simulations, the spare check, the mode-change simulations, the gate check and handover run, equivalence of the final netlist with the RTL, the proof of mutant 91, the gate-level stall run, the stall paths by name and the endpoint classes with the macro leads. The release commit, its release run and the hand-off views are recorded below when they have run. `signoff/pending` is empty.
+Release 2.1 is signed off at 140 MHz by the whole sign-off run L39 on a clean checkout of commit a661056: **SIGNOFF PASS** with 30 checks, the frozen check of ports, pin shapes and outline against the pin frame of release 2.0 and the goals among them (power 25.32 mW against 25.9 mW, die 3,011,445 um2 against 3,035,000 um2, latency 16,402 against 16,416 cycles, SATURATED and STALLED within 12 ring cycles against 16), and every own check of the project passes: the floorplan check (52.3%, the keep-out and its rails), the SRAM input drivers, the rule report (0 / 0 / 0), the clock report, the scan shift and four-state reset simulations, the spare check, the mode-change simulations, the gate check and handover run, equivalence of the final netlist with the RTL, the proof of mutant 91, the gate-level stall run, the stall paths by name and the endpoint classes with the macro leads. Release 2.1 is commit 8bc88e4, tagged v2.1. The release run L40 (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout of commit 8bc88e4) built the same DEF (md5 230a47a8), gave **SIGNOFF PASS** with 31 checks at the release bars, the record check among them, passed every own check, and built and read back every hand-off view: the stand-alone constraints within 0.1 ps of the project's at every port, the timing models within 2.3 ps (slow) and 0.9 ps (fast) of the routed design, the GDS in agreement with the abstract over the keep-out and the reserved tracks. Run B17 rebuilt release 2.1 from its commit in a clean clone with the same DEF, and B18 rebuilt release 2.0 from commit ccca15b with its own DEF (md5 adf86006). The kit's extra DRC rules found no marker on the layout (X37, 5,039 s). `signoff/pending` is empty.
 
 Release 2.0 (commit ccca15b, tagged v2.0; runs L31, L32, B16) is the release 1.4 function on the outline of 52% starting utilization; release 2.1 is its 140 MHz grade on the same outline and pins.
 
-Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919), `RELEASE=1.1` (commit 05af506), `RELEASE=1.2` (commit 59d9f6d), `RELEASE=1.3` (commit 0721713), `RELEASE=1.4` (commit ad4be28) or `RELEASE=2.0` (commit ccca15b) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Release 1.4 rebuilds release 1.3 on the way, since it is a metal-only change on that layout.
+Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919), `RELEASE=1.1` (commit 05af506), `RELEASE=1.2` (commit 59d9f6d), `RELEASE=1.3` (commit 0721713), `RELEASE=1.4` (commit ad4be28), `RELEASE=2.0` (commit ccca15b) or `RELEASE=2.1` (commit 8bc88e4) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Release 1.4 rebuilds release 1.3 on the way, since it is a metal-only change on that layout.
 
 ## Release 2.0 against release 2.1
 
