@@ -152,7 +152,7 @@ Every run of every copy still ended with BENCH PASS, so the failures are the gat
 
 Mutant 91 (``phase == PHASE_DATA`` stuck at 1 in the ring node's byte assembly, line 109 of the 1.4 ``ring_node.sv``) is now proved equivalent to the RTL at the ring node's ports, from a ring reset, by the project's equivalence checker (``make equiv-mutant-91``, in CI)::
 
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free (not paired one to one), assuming the run starts from a reset, no tick of any clock counted: ring_reset_n=0; control_rule: off (glitches on clocks and resets are not looked for)
+    make equiv-mutant-91: equivalent, from a ring reset, with no pairing of registers
 
 The two assembly registers differ after every header byte, so no pairing of registers exists. The job passes through a witness design, the release ring node with the mutant's assembly register kept beside its own, and invariants that say when the two registers hold the same bytes: the byte index is 0 outside the data phase, once byte k of a word has arrived the top k bytes agree, all 24 bits agree at byte 3, and all agree after byte 0 of a served read. The checker proves each link, and with the first invariant removed the job ended without a proof (exit 2). From a state that no reset reaches (a byte index of 3 outside the data phase) the mutant does complete a word on a header byte, which is why the job starts from a ring reset. The same job ends not equivalent on two mutants that change a port, ``phase == PHASE_DATA`` stuck at 0 and read bytes 1 to 3 taken from the wrong assembly byte (``ring_out_data[0]`` differs in both). The proof covers the ring node alone with ``LANES`` = 6 and the node address that the top passes, which is enough because the node is instantiated once and nothing else changes. It does not cover glitches, the crossings or scan, and the 1.3 sources were not run. Before release 1.4 the verdict on 91 rested on reasoning and simulation, which this proof replaces.
 

@@ -110,7 +110,7 @@ From its report and the own checks::
     reserved tracks      0
     spare check: PASS, 304 free spare cells, 0 in use and 76 tie cells in 38 clusters
     macro leads: every macro at 0.64 ns or more, with every read met
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode replace, ... assuming inputs held at constants: scan_en=0, test_mode=0 ...
+    equivalence of the final netlist with the RTL (make equiv-final): equivalent, with scan_en and test_mode held at 0
 
 .. list-table::
    :header-rows: 1
