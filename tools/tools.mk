@@ -162,27 +162,48 @@ sim: $(SIM_LIST)
 # clock gate assertions bound into the bench runs
 GATE_CHECK_DIR ?= build/gates
 GATE_CHECK_LIST ?= tb/bench.f
-GATE_CHECK_FILES := tests/gates/gate_assertions.sv tests/gates/bind.sv
+GATE_CHECK_FILES := tests/gates/gate_assertions.sv tests/gates/result_assertions.sv tests/gates/bind.sv
 
-.PHONY: gate-check
+# runs beyond the locked list for cases that it never reaches, each as case:plusargs:driver. The driver is
+# bound in for that run alone, and the run fails unless its log counts the case at least once. W5 is the
+# beam output held at the late result load of a frame's last group, and W6 a core reset at the last sum
+# or the late result load, which seed 1 of stalled_resets reaches without a driver.
+# make gate-check-cases runs these alone
+GATE_CASE_RUNS ?= W5:+test=backpressure,+seed=1:tests/gates/hold_driver.sv W6:+test=stalled_resets,+seed=1:
 
-gate-check: $(GATE_CHECK_LIST) $(GATE_CHECK_FILES)
-	@test -n "$(BENCH_RUNS)" || { echo "BENCH_RUNS names no run"; exit 1; }
+.PHONY: gate-check gate-check-cases
+
+gate-check: GATE_CHECK_RUNS = $(BENCH_RUNS)
+gate-check-cases: GATE_CHECK_RUNS =
+
+gate-check gate-check-cases: $(GATE_CHECK_LIST) $(GATE_CHECK_FILES)
+	@test -n "$(GATE_CHECK_RUNS)$(GATE_CASE_RUNS)" || { echo "no run named"; exit 1; }
 	mkdir -p $(GATE_CHECK_DIR)
 	failed=0; \
-	for run in $(BENCH_RUNS); do \
-		name=$$(echo "$$run" | sed 's/^+//; s/,+/_/g' | tr -c 'A-Za-z0-9=_\n' '_'); \
-		plusargs=$$(echo "$$run" | tr ',' ' '); \
+	for run in $(GATE_CHECK_RUNS) $(GATE_CASE_RUNS); do \
+		case_name=; driver=; words=$$run; \
+		if [ "$${run#*:}" != "$$run" ]; then \
+			case_name=$${run%%:*}; words=$${run#*:}; driver=$${words#*:}; words=$${words%%:*}; \
+		fi; \
+		name=$$(echo "$$words" | sed 's/^+//; s/,+/_/g' | tr -c 'A-Za-z0-9=_\n' '_')$${case_name:+_$$case_name}; \
+		plusargs=$$(echo "$$words" | tr ',' ' '); \
 		log=$(GATE_CHECK_DIR)/$$name.log; \
-		$(POPPY) sim -f $(GATE_CHECK_LIST) $(GATE_CHECK_FILES) --top $(BENCH_TOP) --seed 1 $$plusargs \
+		$(POPPY) sim -f $(GATE_CHECK_LIST) $(GATE_CHECK_FILES) $$driver --top $(BENCH_TOP) --seed 1 $$plusargs \
 			+period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 		checkers=$$(grep -c '^GATE CHECKS' $$log); \
 		failures=$$(grep -c 'gate check:' $$log); \
+		reached=1; seen=; \
+		if [ -n "$$case_name" ]; then \
+			seen=$$(grep -m1 "^GATE CASE $$case_name: " $$log | sed 's/^GATE CASE //'); \
+			reached=$$(echo "$$seen" | sed -n 's/^[^:]*: \([0-9]*\) .*/\1/p'); \
+			seen="$${seen:-$$case_name: no count}"; \
+		fi; \
 		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
-			&& [ $$checkers -ge 5 ] && [ $$failures -eq 0 ]; then \
-			echo "pass  $$run"; \
+			&& [ $$checkers -ge 5 ] && [ $$failures -eq 0 ] && [ "$${reached:-0}" -gt 0 ]; then \
+			echo "pass  $$words$${seen:+ ($$seen)}"; \
 		else \
-			echo "FAIL  $$run (exit $$status, $$checkers checkers reported, $$failures gate failures shown)"; failed=1; \
+			echo "FAIL  $$words (exit $$status, $$checkers checkers reported, $$failures gate failures shown$${seen:+, $$seen})"; \
+			failed=1; \
 		fi; \
 	done; \
 	exit $$failed
