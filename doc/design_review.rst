@@ -595,13 +595,13 @@ The plan was reviewed before design work by reviewers who had no part in it. The
    * - W5
      - The late result load under back-pressure on the beam output.
      - minor
-     - None needed. The credits are taken at the start of a group, so the extra cycle adds no result beyond the FIFO's room. The locked bench never holds the beam output at the last group of a frame. The review reached that case only with ``beam_ready`` forced low in a probe (3 of 3 loads with the output held, bench and gate check pass). The miss is listed in the README.
-     - ``backpressure``: 358 loads with ``beam_valid`` high and ``beam_ready`` low, the FIFO full at 16 of 16 and never over; the forced probe (not committed)
+     - None needed. The credits are taken at the start of a group, so the extra cycle adds no result beyond the FIFO's room. The locked bench never holds the beam output at the last group of a frame, so the gate check adds a ``backpressure`` run (seed 1) with a driver that takes over ``beam_ready`` at each frame end. It stops the receiver after beam 30 of bin 63, which leaves four results in the FIFO and one group in the pipeline when the last group starts, or lets one result in eight through from bin 62, or stops the receiver as the last group starts, and it never takes a result at the late result load. All 3 late result loads of a frame's last group in that run find ``beam_valid`` high and ``beam_ready`` low, and the FIFO reaches 16 of 16 while held. The gate check holds each group start to the FIFO's room for it and for every result in the pipeline, holds the FIFO between 0 and 16 results, and compares each beam taken with the next lane result in group and lane order, rounded, shifted and saturated. A reader that starts a frame's first group without room fails only this run.
+     - ``make gate-check``, case run W5 (3 of 3 late result loads held, FIFO up to 16 of 16; the run fails on a count of 0); the room, FIFO and result order assertions over all 14 runs; ``backpressure``: the FIFO full at 16 of 16 and never over
    * - W6
      - A core reset in mid-traffic while the last sum or ``finished`` is set, with the pipeline one cycle deeper.
      - minor
-     - None needed. ``finished`` and ``done`` reset synchronously, and no lane, merge or beam activity followed any reset before the next group started. No locked run resets in that cycle. Seeds 1, 2, 4 to 8 and 12 of ``stalled_resets``, outside the locked list, reach it and pass the bench and the gate check. The miss is listed in the README.
-     - ``core_reset``, ``saturation_resets``, ``stalled_resets`` (5 of the 8 locked resets in mid-traffic); the review's seed runs
+     - None needed. ``finished`` and ``done`` reset synchronously. No locked run resets in that cycle, so the gate check adds seed 1 of ``stalled_resets``, in which 2 of the 4 core resets reach the lanes with the last sum (1) or ``finished`` (1) set at the first edge of the synchronized reset. That count gives seeds 1, 2, 4 to 8 and 12, the seeds that the review found. After each core reset the gate check requires that no lane takes an input, sums, loads or shifts a result or holds a valid result until it takes a new group's first sample, and that the output stage neither merges, stores nor presents a result until a new one reaches the merge. The first frame after the reset is checked by the bench's scoreboard, which drops every expected beam when ``rst_n`` falls and compares each later beam in order and by value with its model of the frames written after the reset, and by the gate check's pair assertion and result order check. In the run the frame after one counted reset ran to its last beam, and the next reset cut the frame after the other. A lane whose ``finished`` the reset does not clear fails only this run when registers start at 0. In four states it fails every run at the power-up reset.
+     - ``make gate-check``, case run W6 (2 of 4 core resets at the last sum or ``finished``; the run fails on a count of 0); the lane and output assertions after every core reset of the 14 runs; ``core_reset``, ``saturation_resets``, ``stalled_resets`` (5 of the 8 locked resets in mid-traffic)
    * - W7
      - A transfer at a port in the first cycle after a core reset, with the deeper pipeline.
      - none found

@@ -197,3 +197,52 @@ Each of 14, 21 and 108 was made by hand in a copy of the RTL with exactly the ch
 The ``ring_access`` run starts no group, so mutant 21 passes it. Every run of every copy still ends in BENCH PASS, so the failures are the gate check's. Mutant 111 of the earlier records (lane 5's ``weight_loading`` stuck at 1) is no longer a change that only power sees: with the shifting weight register it fails the bench's own beam checks as well as the gate check.
 
 The gate check itself was changed for the new registers, and each assertion added or changed was seen to fail on a mutated copy: a weight shift by 8 bits, the result loaded from the adder one cycle late, the weight gate opened one cycle late, the result gate opened early (which the locked bench passes), ``finished`` left out of the lane clock enable, the multiplies given the high pair, a lane that never reads its macro, a wrong sub-band in the weight address, a load skipped at the end of a group, a whole rounding step instead of half, and an unrounded ``rounded_q``.
+
+The gate check then gained the result and reset assertions and the two case runs of design review W5 and W6, and each new assertion and count was seen to fail on a bad input. The mutants below were made by hand in copies of the RTL and run with ``make gate-check`` (``GATE_CHECK_LIST`` naming the copy's file list), through all 14 runs. The reset mutants leave a register unknown through the power-up reset in four states, which fails every run at once, so they were also run with every register started at 0 (an option of the simulator, given by overriding its command in make). An unmutated copy passes 14 of 14, and so does the RTL with registers started at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 18 34
+
+   * - Mutant
+     - Change
+     - Runs failed
+     - First failure
+   * - frame start room
+     - at the end of a frame's last group the reader starts the next frame without room in the FIFO
+     - W5 only
+     - ``u_result_check``: 22 results of 513 groups not yet in the output register, room for 16
+   * - credit short
+     - a group starts with room for five results
+     - ``backpressure``, ``saturation``, W5
+     - ``u_result_check``: 17 results of 3 groups not yet in the output register, room for 16 (``backpressure``)
+   * - full drop
+     - the output register takes the next result when the FIFO is full, dropping the held one
+     - ``backpressure``, W5
+     - bench: beam output changed before it was taken, then the result order check (beam 7 of bin 2 is ``40f0b9e4``, the next result of lane 1 gives ``0372fd1b``)
+   * - store bypass
+     - ``beam_valid`` rises in the cycle in which the FIFO stores a result
+     - 13 of 14 (not ``ring_access``)
+     - ``u_result_check``: beam 6 of bin 0 taken with no result of lane 0 left for it, then the FIFO holds -1 results (``saturation``)
+   * - finished kept
+     - ``finished`` not cleared by the reset
+     - all 14, W6 only from 0
+     - ``u_lane[0].u_mac_lane.u_result_check``: lane active after a core reset before a new group, finished 1 (W6), and the result gate opened at an edge whose loads gave enable 0
+   * - done kept
+     - the result chain ``done`` not cleared by the reset
+     - all 14, ``stalled_resets`` seed 3 and W6 from 0
+     - ``u_lane[0].u_mac_lane.u_result_check``: lane active after a core reset before a new group, shift 1
+   * - merge kept
+     - ``merge_valid`` not cleared by the reset
+     - all 14, ``stalled_resets`` seeds 3 and 1 from 0
+     - ``u_result_check``: output active after a core reset before a new result, merge 1
+   * - store kept
+     - a result stored at the reset edge stays in the FIFO
+     - none
+     - no run resets the core at a FIFO store
+   * - bin kept
+     - the reader keeps its bin through the reset
+     - 13 of 14, from 0 ``core_reset``, ``saturation_resets``, both ``stalled_resets`` runs
+     - bench: beam value, frame 2 bin 0 beam 0 expected ``fe9bfeee``, seen ``003bff46`` (W6), and the pair assertion in ``core_reset``
+
+The counts were seen to fail on the stimulus. Without the hold driver the W5 run counts 0 of 3 loads held and fails, and with seed 3 of ``stalled_resets`` (the locked seed) the W6 run counts 0 of 4 resets and fails. The mutant that starts a frame's first group without room is the one that only a held output at the frame end can show, and the lane whose ``finished`` the reset does not clear is caught only by the W6 run once the power-up reset is out of the way. A result stored at the reset edge is never reached, because no run resets the core while the output stage stores. The FIFO check fired only on a spurious result (fewer than 0 held), because on an overflow the room check fires first.

@@ -90,7 +90,7 @@ Release 2.1 closes the release 2.0 function at 7.143 ns on the outline and pins 
 - Skew is 0.460 ns at the slow corner, against release 1.3's 0.229 ns. The ungated registers alone spread from 1.848 to 2.278 ns on this outline, as in release 2.0, and the registers that the capture lead step delays on purpose lie up to 0.32 ns after the mean (the word registers of snapshot macro 0, three delay buffers). Balancing the leaf buffers of the ungated tree (run L38) made it worse (0.626 ns) and was taken out. The clock cells were not brought back to release 1.3's sizes: the tree has 780 clock cells and 5.32 mW of clock power at 140 MHz (4.49 mW at 115 MHz in release 2.0).
 - The macro clock leads over their drivers are 0.527 ns (snapshot macro 0) to 0.966 ns (snapshot macro 1), outside the accepted 0.60 to 0.80 ns of the specification's Macro timing for four snapshot macros. Hold repair covers their inputs, and the lead over the capturing registers, which the 140 MHz read needs, is met for all ten.
 - Power is 25.32 mW against the goal of 25.9 mW, 0.58 mW of margin. The weight register now clocks at every lane input, twice as often as before.
-- The locked testbench never holds the beam output at the last group of a frame and never resets the core while the last sum or the late result load is in flight (design review W5 and W6); the review reached both only with probes and seeds of its own.
+- The locked testbench never holds the beam output at the last group of a frame and never resets the core while the last sum or the late result load is in flight (design review W5 and W6). The gate check reaches both in two runs of its own, the first with a driver that holds `beam_ready`, but the sign-off command's bench runs do not.
 - The ECO stage names a clock trunk that still strays after its last round but does not stop on it. The rule report of `make signoff` fails on such a trunk.
 - A pulse on `rst_n` shorter than a `clk` period resets the core only in part and can set STALLED (design review I4). The interface and integration notes require `rst_n` low across at least two rising edges of `clk`, and no project run covers it.
 - Review covers left open from release 1.4: the hold-back of the core enable by WEIGHT_PENDING is not exercised by the bench, ERROR is not read after a scan shift, and a change of the held flags inside a ring edge's setup window is argued, not simulated (design review I1, I11, I5). The 31-cycle weight request wait after a core reset is argued at 140 MHz, not simulated at that edge (W13).
@@ -101,9 +101,9 @@ Release 2.1 closes the release 2.0 function at 7.143 ns on the outline and pins 
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's self-check, the sign-off command's lock, design, bench, coverage and mutant checks, the gate check (the testbench runs with clock gate assertions bound into the RTL), the ring resets inside weight handovers, synthesis with the SRAM input check, the flow through placement with scan and spares, equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the floorplan check, the flow to GDS with the routed-stage ECO, equivalence of the final netlist with the RTL, the stall run of the testbench at gate level on the final netlist, the proof of mutant 91, the spare check of the final layout, the mode-change simulations and the four-state reset simulation of the final netlist.
+The test command is `make ci`. It runs the reference model's self-check, the sign-off command's lock, design, bench, coverage and mutant checks, the gate check (the testbench's 12 locked runs and two more that reach the held beam output at a frame's last group and a core reset at the last sum or the late result load, with clock gate, result order and reset assertions bound into the RTL), the ring resets inside weight handovers, synthesis with the SRAM input check, the flow through placement with scan and spares, equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the floorplan check, the flow to GDS with the routed-stage ECO, equivalence of the final netlist with the RTL, the stall run of the testbench at gate level on the final netlist, the proof of mutant 91, the spare check of the final layout, the mode-change simulations and the four-state reset simulation of the final netlist.
 
-`make signoff` rebuilds the level from a clean checkout to GDS, runs the whole sign-off command (`signoff/berea_bf.toml`) and then the project's own checks (floorplan, SRAM input drivers, the three manufacturability rules, clock insertion delay, skew and the clock branch report, the scan shift simulation through every chain, the four-state reset simulation, the spare check, the mode-change simulations, the gate check and handover run, the equivalence jobs, the gate-level stall run, the stall paths by name, and the endpoint classes with each macro's clock lead over its capturing registers and the hold of its read data), and fails at the end if any of them failed. `make final` stops at the GDS and `make place-report` at placement. `make handoff`, after `make signoff`, builds the hand-off views into `build/handoff` and reads each back. The kit's extra DRC rules run apart, with `signoff run signoff/berea_bf_extra_rules.toml --only drc`. `make channel-areas` gives the placed cell area by channel, `scripts/congestion_map.py` a demand map of a global route's guides by area, `scripts/wiring_diff.py` the nets whose wiring differs between two DEFs, and `scripts/mask_diff.py` (with the kit's KLayout Python module) the layers that differ between two GDS files. After a sign-off run, `make power-record POWER_SIGNOFF=<its sign-off folder>` splits its power by unit, class, gate and tree level and measures the busy and idle parts of a frame and the SRAM accesses, `make glitch-record` (with the same argument) compares a timed simulation of a busy window with one without delays, and `make power-estimate` judges a layout idea on a stage's database before routing.
+`make signoff` rebuilds the level from a clean checkout to GDS, runs the whole sign-off command (`signoff/berea_bf.toml`) and then the project's own checks (floorplan, SRAM input drivers, the three manufacturability rules, clock insertion delay, skew and the clock branch report, the scan shift simulation through every chain, the four-state reset simulation, the spare check, the mode-change simulations, the gate check and handover run, the equivalence jobs, the gate-level stall run, the stall paths by name, and the endpoint classes with each macro's clock lead over its capturing registers and the hold of its read data), and fails at the end if any of them failed. `make final` stops at the GDS and `make place-report` at placement. `make handoff`, after `make signoff`, builds the hand-off views into `build/handoff` and reads each back. The kit's extra DRC rules run apart, with `signoff run signoff/berea_bf_extra_rules.toml --only drc`. `make gate-check-cases` runs the gate check's two extra runs alone, and each fails unless its log counts the case that it is there for. `make channel-areas` gives the placed cell area by channel, `scripts/congestion_map.py` a demand map of a global route's guides by area, `scripts/wiring_diff.py` the nets whose wiring differs between two DEFs, and `scripts/mask_diff.py` (with the kit's KLayout Python module) the layers that differ between two GDS files. After a sign-off run, `make power-record POWER_SIGNOFF=<its sign-off folder>` splits its power by unit, class, gate and tree level and measures the busy and idle parts of a frame and the SRAM accesses, `make glitch-record` (with the same argument) compares a timed simulation of a busy window with one without delays, and `make power-estimate` judges a layout idea on a stage's database before routing.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with OpenROAD, KLayout, Verilator and Yosys, the IHP SG13G2 PDK, and the team's synthesis, place-and-route, simulation and equivalence tools. Everything that names those four tools, with their versions and the step each runs, is in [tools/](tools/README.rst).
 
