@@ -219,7 +219,7 @@ GLITCH_TIMED_OPTIONS ?= $(filter-out -nospecify,$(GATE_SIM_OPTIONS)) +neg_tchk +
 
 # clock tree: the kit's fanout limit of 8 at the leaves, and a skew bound, without which the
 # tree builder trades up to a tenth of the period of skew for setup slack
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.08
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.08 -latency_as_skew
 
 # clock trunks on Metal4 and Metal5, sourced by flow/before_global_route.tcl
 export CLOCK_TRUNK_ROUTING_TCL = $(CURDIR)/tools/clock_trunk_routing.tcl
