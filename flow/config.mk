@@ -105,38 +105,43 @@ export CTS_CLUSTER_SIZE = 8
 # 200 um made the tree 25 levels deep with 0.7 ns more latency
 export SKIP_CTS_REPAIR_TIMING = 1
 # the padding lives only in the session that sets it, so each stage that legalizes sets it again
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_distribution.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export MACRO_CLOCK_LEAD = 0.70
-# lead of each macro's clock over the registers that capture its read data, timed at slow with the
-# derates on a global route: the read needs about 0.54 ns at 7.143 ns, the specification asks for 0.64,
-# and the global route put leads 0.03 to 0.07 ns off extraction before
-export MACRO_CAPTURE_LEAD = 0.72
-export MACRO_CAPTURE_DELAYS = 4
-# a macro hung again for its capture lead aims this much above the target
-export MACRO_CAPTURE_HANG_MARGIN = 0.05
+# the designed distribution of the specification's Clock tree section: sg13g2_buf_8 stages at most 300 um
+# apart from the clk pin to the taps
+export CLOCK_TRUNK_CELL = sg13g2_buf_8
+export CLOCK_TRUNK_SPACING = 300
+export CLOCK_SNAPSHOT_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
+export CLOCK_LANE_GATES = u_lane*.u_mac_lane.u_clock_gate.u_cell
+# the clock gates of the registers that capture the macros' read data: the lane weight registers and
+# the reader's word registers
+export CLOCK_CAPTURE_GATES = *.u_weight_clock_gate.u_cell u_reader.g_word*.u_clock_gate.u_cell
+export MACRO_CLOCK_LEAD = 0.72
+export CLOCK_CAPTURE_OFFSET = 0.08
 # setup uncertainty of the constraints, which the capture lead takes back out of the required time
 export CLOCK_SETUP_UNCERTAINTY = 0.26
-# gates on the ungated tree are hung again, each with every register below it, where their registers'
-# mean arrival lies more than the tolerance off the clock's mean on a global route at the slow corner.
-# Balancing each nested gate as well (level gate) was not tried to its end (run T9).
-export CLOCK_BALANCE_LEVELS = top
-export CLOCK_BRANCH_TOLERANCE = 0.03
-# candidate taps that the global route judges, of those that placement estimates rank best
-export CLOCK_BALANCE_CANDIDATES = 8
-export CLOCK_BALANCE_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export MACRO_CLOCK_SLEW = 0.13
-export MACRO_CLOCK_FEED_DISTANCE = 250
-# buffers between the clock port and the tree, for gates far from the clock pin to hang above
-export MACRO_CLOCK_HEADROOM = 4
-# the last one also delays the other loads of a clock gate output
-export MACRO_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# the trim on a global route: paths stop at the hubs of the distribution; leads over the drivers and over
+# the capturing registers without the derates held within bounds
+export CLOCK_TRIM_STOP = ^clock_(trunk|branch)_
+export CLOCK_TRIM_SIZES = 1 2 4 8 16
+export CLOCK_TRIM_DELAY_CELL = sg13g2_buf_2
+export CLOCK_TRIM_STEPS = 20
+export CLOCK_TRIM_LEAST = 0.002
+export CLOCK_LEAD_MIN = 0.65
+export CLOCK_LEAD_MAX = 0.76
+export CLOCK_CAPTURE_LEAD_MIN = 0.78
+export CLOCK_TRIM_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CLOCK_TRUNK_SMALL_BUFFERS = sg13g2_buf_1 sg13g2_buf_2
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_4
 # a trunk buffer whose input breaks an antenna rule after routing takes the next size of this list
 export CLOCK_TRUNK_ANTENNA_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # hold into the SRAMs needed 0.1 ns of margin to survive extraction
 export HOLD_SLACK_MARGIN = 0.1
+# the repairs after the clock tree and the global route work on every path below this slack by their
+# estimates, so that the routed layout keeps the setup of release 2.1 (+0.313 ns) where the capture
+# offset of the lane weight registers takes slack from the multiply-add paths that start at them
+export SETUP_SLACK_MARGIN = 0.4
 
 # routing
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5

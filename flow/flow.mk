@@ -116,10 +116,10 @@ $(PLACED_IMAGE): $(PLACED_DEF) $(call stamp,flow/image.tcl)
 
 # clock tree
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_5_place_dp.odb $(call setting,CTS_ARGS) \
-    $(call stamp,flow/clock_tree.tcl flow/clock_arrival.tcl flow/clock_trunks.tcl flow/padding.tcl)
+    $(call stamp,flow/clock_distribution.tcl flow/clock_tree.tcl flow/clock_arrival.tcl flow/clock_trunks.tcl flow/padding.tcl)
 	$(ORFS) do-4_1_cts do-4_cts
 
-$(FLOW_WORK)/cts/summary.rpt: $(FLOW_RESULTS)/4_cts.odb $(call stamp,flow/reports.tcl flow/clock_report.tcl flow/clock_arrival.tcl)
+$(FLOW_WORK)/cts/summary.rpt: $(FLOW_RESULTS)/4_cts.odb $(call stamp,flow/reports.tcl flow/clock_report.tcl flow/clock_regions.tcl flow/clock_arrival.tcl)
 	mkdir -p $(@D)
 	REPORT_DIR=$(@D) REPORT_STAGE=cts $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reports.tcl RUN_LOG_NAME_STEM=4_2_reports
 
@@ -129,14 +129,14 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb \
       $(CLOCK_TRUNK_ROUTING_TCL))
 	$(ORFS) do-5_1_grt
 
-$(FLOW_WORK)/grt/summary.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,flow/reports.tcl flow/clock_report.tcl flow/clock_arrival.tcl)
+$(FLOW_WORK)/grt/summary.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,flow/reports.tcl flow/clock_report.tcl flow/clock_regions.tcl flow/clock_arrival.tcl)
 	mkdir -p $(@D)
 	REPORT_DIR=$(@D) REPORT_STAGE=grt $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reports.tcl RUN_LOG_NAME_STEM=5_1_reports
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,flow/route_repair.tcl flow/padding.tcl flow/fastroute.tcl)
 	$(ORFS) do-5_2_route
 
-$(FLOW_WORK)/routed/summary.rpt: $(FLOW_RESULTS)/5_2_route.odb $(call stamp,flow/reports.tcl flow/clock_report.tcl flow/clock_arrival.tcl)
+$(FLOW_WORK)/routed/summary.rpt: $(FLOW_RESULTS)/5_2_route.odb $(call stamp,flow/reports.tcl flow/clock_report.tcl flow/clock_regions.tcl flow/clock_arrival.tcl)
 	mkdir -p $(@D)
 	REPORT_DIR=$(@D) REPORT_STAGE=routed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reports.tcl RUN_LOG_NAME_STEM=5_2_reports
 

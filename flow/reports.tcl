@@ -25,7 +25,11 @@ if { $stage ne "placed" } {
 
 switch $stage {
   placed - cts { estimate_parasitics -placement }
-  grt { estimate_parasitics -global_routing }
+  grt {
+    # the estimates foretell extraction, as in the trim of the clock tree
+    set_extraction_rules_file $::env(RCX_RULES)
+    estimate_parasitics -global_routing
+  }
   routed {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/routed.spef
@@ -102,6 +106,7 @@ foreach corner {slow fast} {
 
 if { $stage ne "placed" } {
   source [file join [file dirname [info script]] clock_report.tcl]
+  source [file join [file dirname [info script]] clock_regions.tcl]
 }
 
 # a trial global route shows the overflow that placement leaves
