@@ -73,6 +73,9 @@ foreach clock {clk ring_clk} {
   set max [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "%-10s %9d %8.3f %8.3f %8.3f %8.3f" $clock [llength $arrivals] $min $mean $max [expr {$max - $min}]]
+  if { $clock eq "clk" } {
+    set clk_skew [expr {$max - $min}]
+  }
 }
 
 # memory clocks against the registers that drive the memory inputs
@@ -95,4 +98,19 @@ foreach memory_cell $memory_cells {
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "%-46s %7.3f %8d %12.3f %9.3f" $memory $clock_pin [llength $arrivals] $mean [expr {$mean - $clock_pin}]]
+}
+
+# the skew limit of clk at the registers, where one is given for this corner (the statement of work's
+# target for release 2.2 is release 1.3's 0.229 ns at the slow corner)
+puts ""
+if { [info exists ::env(CLOCK_SKEW_LIMIT)] && $::env(CLOCK_SKEW_LIMIT) ne "" } {
+  if { $clk_skew > $::env(CLOCK_SKEW_LIMIT) } {
+    puts [format "clock report: FAIL, clk skew %.3f ns at the %s corner is above the limit of %.3f ns" $clk_skew \
+      $corner $::env(CLOCK_SKEW_LIMIT)]
+    exit 1
+  }
+  puts [format "clock report: pass, clk skew %.3f ns at the %s corner within the limit of %.3f ns" $clk_skew $corner \
+    $::env(CLOCK_SKEW_LIMIT)]
+} else {
+  puts [format "clock report: clk skew %.3f ns at the %s corner, reported only (no limit at this corner)" $clk_skew $corner]
 }

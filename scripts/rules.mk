@@ -13,6 +13,10 @@ RULES_LIBERTY = $(RULES_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 CLOCK_DEF ?= build/flow/final/berea_bf.def
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF)).spef)
 CLOCK_CORNERS ?= slow fast
+# the skew limit of clk at the registers by corner: release 1.3's 0.229 ns at the slow corner, the
+# target of release 2.2; the fast corner is reported only
+CLOCK_SKEW_LIMIT_slow ?= 0.229
+CLOCK_SKEW_LIMIT_fast ?=
 
 # a folder of extracted parasitics with one SPEF a corner, named after it (slow_*.spef and so on),
 # such as a sign-off run's parasitics folder, takes the place of the one CLOCK_SPEF
@@ -40,11 +44,14 @@ clock-report:
 	  corner=$${run%%:*}; spef=$${run#*:}; copy=; \
 	  rm -f $(RULES_DIR)/clock/$$corner.spef; \
 	  if [ "$$spef" != "-" ]; then copy=$(RULES_DIR)/clock/$$corner.spef; cp $$spef $$copy; fi; \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(RULES_DIR)/clock/layout.def CLOCK_SOURCE=$(CLOCK_DEF) CLOCK_SDC=constraints/func.sdc \
+	  limit=; [ "$$corner" = slow ] && limit=$(CLOCK_SKEW_LIMIT_slow); [ "$$corner" = fast ] && limit=$(CLOCK_SKEW_LIMIT_fast); \
+	  CLOCK_SKEW_LIMIT=$$limit CLOCK_CORNER=$$corner CLOCK_DEF=$(RULES_DIR)/clock/layout.def CLOCK_SOURCE=$(CLOCK_DEF) CLOCK_SDC=constraints/func.sdc \
 	    CLOCK_SPEF=$$copy QT_QPA_PLATFORM=offscreen \
-	    $(RULES_OPENROAD) -no_init -exit scripts/clock_report.tcl > $(RULES_DIR)/clock/$$corner.log 2>&1 \
-	    || { tail -20 $(RULES_DIR)/clock/$$corner.log; exit 1; }; \
-	  sed -n '/^clock report,/,$$p' $(RULES_DIR)/clock/$$corner.log | tee $(RULES_DIR)/clock/clock_$$corner.rpt; \
+	    $(RULES_OPENROAD) -no_init -exit scripts/clock_report.tcl > $(RULES_DIR)/clock/$$corner.log 2>&1; \
+	  status=$$?; sed -n '/^clock report,/,$$p' $(RULES_DIR)/clock/$$corner.log | tee $(RULES_DIR)/clock/clock_$$corner.rpt; \
+	  grep -q '^clock report: \(pass\|FAIL\|clk skew\)' $(RULES_DIR)/clock/$$corner.log \
+	    || { tail -20 $(RULES_DIR)/clock/$$corner.log; echo "clock report incomplete"; exit 1; }; \
+	  [ $$status -eq 0 ] || failed=1; \
 	  BRANCH_CORNER=$$corner BRANCH_DEF=$(RULES_DIR)/clock/layout.def BRANCH_SDC=constraints/func.sdc BRANCH_SPEF=$$copy \
 	    $(RULES_OPENROAD) -no_init -exit scripts/clock_branches.tcl > $(RULES_DIR)/clock/branches_$$corner.log 2>&1 \
 	    || { tail -20 $(RULES_DIR)/clock/branches_$$corner.log; exit 1; }; \
@@ -52,4 +59,5 @@ clock-report:
 	    || { echo "clock branch report incomplete"; exit 1; }; \
 	  sed -n '/^clock branch report,/,$$p' $(RULES_DIR)/clock/branches_$$corner.log > $(RULES_DIR)/clock/branches_$$corner.rpt; \
 	  grep '^clock \|registers (within' $(RULES_DIR)/clock/branches_$$corner.rpt; \
-	done
+	done; \
+	exit $${failed:-0}
