@@ -20,6 +20,14 @@ reason = "release 2.1 is the 140 MHz grade of release 2.0 and takes its outline,
 figure = "power_mw"
 max = 25.9
 
+# release 2.2's clock power goal (design review X5): release 1.3's tree of 3.739 mW at 115 MHz is
+# 4.55 mW at 140 MHz over the same cycles, and the lane weight registers that now clock at every lane
+# input (about +0.07 mW) and the branch wire of the designed distribution (about +0.05 mW) take it
+# to 4.7 mW
+[[goal]]
+figure = "clock_power_mw"
+max = 4.7
+
 # the interface bounds SATURATED and STALLED at 16 ring cycles after their event
 [[goal]]
 figure = "bench_saturated_latency_ring_cycles"
