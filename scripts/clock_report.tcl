@@ -100,6 +100,48 @@ foreach memory_cell $memory_cells {
   puts [format "%-46s %7.3f %8d %12.3f %9.3f" $memory $clock_pin [llength $arrivals] $mean [expr {$mean - $clock_pin}]]
 }
 
+# clock cells by type: the buffers, inverters and clock gates that each clock reaches from its port
+puts ""
+puts "clock cells by type (buffers, inverters and clock gates reached from the clock port)"
+foreach clock {clk ring_clk} {
+  set counts [dict create]
+  set queue [get_nets $clock]
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if { [dict exists $seen $name] } {
+        continue
+      }
+      set ref [get_property $cell ref_name]
+      set lib_cell [lindex [get_lib_cells */$ref] 0]
+      set gate [string match sg13g2_slgcp* $ref]
+      if { !$gate && !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]) } {
+        continue
+      }
+      if { $gate && [get_property $pin lib_pin_name] ne "CLK" } {
+        continue
+      }
+      dict set seen $name 1
+      dict incr counts $ref
+      foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+        set out_net [get_nets -quiet -of_objects $out]
+        if { $out_net ne "" } {
+          lappend queue $out_net
+        }
+      }
+    }
+  }
+  set total 0
+  dict for {ref count} $counts {
+    incr total $count
+  }
+  puts [format "%-10s %5d: %s" $clock $total [join [lmap ref [lsort [dict keys $counts]] {format "%s %d" $ref [dict get $counts $ref]}] ", "]]
+}
+
 # the skew limit of clk at the registers, where one is given for this corner (the statement of work's
 # target for release 2.2 is release 1.3's 0.229 ns at the slow corner)
 puts ""
