@@ -93,4 +93,13 @@ foreach cell $memory_cells {
   puts $report [format "%-46s %9.3f %9.3f %9.3f %12.3f %+11.3f" $name [macro_clock_lead $cell slow] \
     [macro_clock_lead $cell fast] [get_property $clock_pin slew_max] $timed [expr {[$path slack] * 1e9}]]
 }
+
+# the clock gates' enable setup, with the lane gates clocked from their early points
+puts $report ""
+puts $report [format "%-56s %12s" "clock gate enable" "setup slack"]
+foreach gate [get_cells -filter "ref_name =~ sg13g2_slgcp*"] {
+  set pin [get_pins [get_full_name $gate]/GATE]
+  set path [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+  puts $report [format "%-56s %+12.3f" [get_full_name $gate] [expr {$path eq "" ? "nan" : [$path slack] * 1e9}]]
+}
 close $report
