@@ -111,25 +111,56 @@ proc mean_of { pins } {
   return [expr {$total / [llength $pins]}]
 }
 
-# skew, earliest and latest register, worst lead and capture lead miss, and the cost of the tree
+# the net that clocks a register pin, to tell the registers' leaves apart
+proc leaf_net { pin } {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+}
+
+# the first registers of a sorted list that hang on different leaves
+proc distinct_leaves { pairs count } {
+  set picked {}
+  set nets {}
+  foreach pair $pairs {
+    set net [leaf_net [lindex $pair 1]]
+    if { $net ni $nets } {
+      lappend nets $net
+      lappend picked [lindex $pair 1]
+      if { [llength $picked] >= $count } {
+        break
+      }
+    }
+  }
+  return $picked
+}
+
+# the tree on a global route: its cost, skew, the earliest and latest registers on different leaves, the
+# lead misses and the macros whose clocks lead by too much or too little. The cost is the skew, plus the
+# mean distance of the registers beyond the band round the middle of the arrivals, so that a step that
+# brings in one of several groups at an end counts, plus ten times the lead misses.
 proc trim_measure {} {
   global_route -congestion_iterations 30
   estimate_parasitics -global_routing
   unset_timing_derate
   report_worst_slack -max > /dev/null
-  set min ""
-  set max ""
+  set pairs {}
   foreach pin $::trim_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $min eq "" || $arrival < [lindex $min 0] } {
-      set min [list $arrival $pin]
-    }
-    if { $max eq "" || $arrival > [lindex $max 0] } {
-      set max [list $arrival $pin]
-    }
+    lappend pairs [list [get_property $pin arrival_max_rise] $pin]
   }
+  set pairs [lsort -real -index 0 $pairs]
+  set min [lindex $pairs 0 0]
+  set max [lindex $pairs end 0]
+  set middle [expr {($min + $max) / 2}]
+  set band $::env(CLOCK_TRIM_BAND)
+  set beyond 0.0
+  foreach pair $pairs {
+    set arrival [lindex $pair 0]
+    set beyond [expr {$beyond + max(0.0, $arrival - $middle - $band) + max(0.0, $middle - $band - $arrival)}]
+  }
+  set beyond [expr {$beyond / [llength $pairs]}]
+  set early [distinct_leaves $pairs $::env(CLOCK_TRIM_PATHS)]
+  set late [distinct_leaves [lreverse $pairs] $::env(CLOCK_TRIM_PATHS)]
   set miss 0.0
-  set leads {}
   set early_macros {}
   set late_macros {}
   foreach macro $::trim_macros {
@@ -137,7 +168,6 @@ proc trim_measure {} {
     set arrival [get_property $clock arrival_max_rise]
     set lead [expr {[mean_of $launch] - $arrival}]
     set capture_lead [expr {[llength $capture] > 0 ? [mean_of $capture] - $arrival : $lead}]
-    lappend leads $lead $capture_lead
     if { $lead > $::env(CLOCK_LEAD_MAX) } {
       lappend early_macros $clock
     } elseif { $lead < $::env(CLOCK_LEAD_MIN) || $capture_lead < $::env(CLOCK_CAPTURE_LEAD_MIN) } {
@@ -147,8 +177,8 @@ proc trim_measure {} {
       + max(0.0, $::env(CLOCK_CAPTURE_LEAD_MIN) - $capture_lead)}]
   }
   source $::env(PROJECT_SDC)
-  set skew [expr {[lindex $max 0] - [lindex $min 0]}]
-  return [list [expr {$skew + 10 * $miss}] $skew [lindex $min 1] [lindex $max 1] $miss $early_macros $late_macros]
+  set skew [expr {$max - $min}]
+  return [list [expr {$skew + $beyond + 10 * $miss}] $skew $early $late $miss $early_macros $late_macros]
 }
 
 proc sized { inst step } {
@@ -197,7 +227,7 @@ puts [format "clock trim: start, skew %.3f ns, lead miss %.3f ns at slow on a gl
 for {set round 1} {$round <= $::env(CLOCK_TRIM_STEPS)} {incr round} {
   set steps {}
   set macro_insts [lmap pin $early_macros {sta::sta_to_db_inst [get_cells -of_objects $pin]}]
-  foreach inst [concat [clock_path $early] $macro_insts {*}[lmap pin $early_macros {clock_path $pin}]] {
+  foreach inst [lsort -unique [concat $macro_insts {*}[lmap pin [concat $early $early_macros] {clock_path $pin}]]] {
     if { [clock_input $inst] ne "" } {
       lappend steps [list delay $inst $::env(CLOCK_TRIM_DELAY_CELL)]
     }
@@ -206,7 +236,7 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_STEPS)} {incr round} {
       lappend steps [list size $inst $smaller]
     }
   }
-  foreach inst [concat [clock_path $late] {*}[lmap pin $late_macros {clock_path $pin}]] {
+  foreach inst [lsort -unique [concat {*}[lmap pin [concat $late $late_macros] {clock_path $pin}]]] {
     set larger [sized $inst 1]
     if { $larger ne "" } {
       lappend steps [list size $inst $larger]
@@ -223,7 +253,7 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_STEPS)} {incr round} {
     }
   }
   if { $best eq "" || [lindex $best 1 0] > $cost - $::env(CLOCK_TRIM_LEAST) } {
-    puts [format "clock trim: no step of %d cuts the skew by %.3f ns" [llength $steps] $::env(CLOCK_TRIM_LEAST)]
+    puts [format "clock trim: no step of %d cuts the cost by %.3f ns" [llength $steps] $::env(CLOCK_TRIM_LEAST)]
     break
   }
   apply_step [lindex $best 0]
@@ -231,7 +261,8 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_STEPS)} {incr round} {
     incr ::trim_kept
   }
   lassign [trim_measure] cost skew early late miss early_macros late_macros
-  puts [format "clock trim: step %d, %s: skew %.3f ns, lead miss %.3f ns" $round [step_name [lindex $best 0]] $skew $miss]
+  puts [format "clock trim: step %d, %s: skew %.3f ns, cost %.3f, lead miss %.3f ns" $round \
+    [step_name [lindex $best 0]] $skew $cost $miss]
 }
 puts [format "clock trim: kept skew %.3f ns at slow on a global route, %d delay buffers" $skew $::trim_kept]
 

@@ -126,8 +126,12 @@ export MACRO_CLOCK_SLEW = 0.13
 export CLOCK_TRIM_STOP = ^clock_(trunk|branch)_
 export CLOCK_TRIM_SIZES = 1 2 4 8 16
 export CLOCK_TRIM_DELAY_CELL = sg13g2_buf_2
-export CLOCK_TRIM_STEPS = 20
+export CLOCK_TRIM_STEPS = 40
 export CLOCK_TRIM_LEAST = 0.002
+# registers beyond this distance from the middle of the arrivals add their mean distance to the cost, and
+# the steps come from the clock paths of this many of the earliest and of the latest leaves
+export CLOCK_TRIM_BAND = 0.09
+export CLOCK_TRIM_PATHS = 3
 export CLOCK_LEAD_MIN = 0.65
 export CLOCK_LEAD_MAX = 0.76
 export CLOCK_CAPTURE_LEAD_MIN = 0.78
@@ -150,6 +154,9 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # extracted parasitics leave only the spread between extractions for the hold margin to cover
 export ROUTED_HOLD_MARGIN = 0.05
+# the routed repairs take every end below the setup of release 2.1 (+0.313 ns) with a margin for the
+# difference between the flow's extraction and sign-off's
+export ROUTED_SETUP_MARGIN = 0.35
 
 # decap wherever four sites or more stand free outside the padding, and fill cells in the rest; the
 # chip fills metal itself. decap in the fill step gave no DRC marker in run D1

@@ -15,6 +15,8 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set started [clock seconds]
 set hold_margin $::env(ROUTED_HOLD_MARGIN)
+# the routed repairs work on every end below this setup slack on the extracted parasitics
+set ::setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0}]
 
 proc extract { name } {
   set spef $::env(RESULTS_DIR)/$name.spef
@@ -154,6 +156,12 @@ proc count_markers { file } {
   return $count
 }
 
+# endpoints whose setup slack at the slow corner lies below the margin
+proc setup_ends_below { margin } {
+  return [llength [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1]]
+}
+
 proc findings { label } {
   global hold_margin
   foreach corner {slow fast} {
@@ -162,14 +170,14 @@ proc findings { label } {
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
   set found [dict create \
-    setup [sta::endpoint_violation_count max] \
+    setup [setup_ends_below $::setup_margin] \
     hold [hold_ends_below $hold_margin] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count] \
     antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_$label.log] \
     trunks [stray_trunks]]
-  puts "eco $label: setup ends below 0 [dict get $found setup], hold ends below $hold_margin ns\
+  puts "eco $label: setup ends below $::setup_margin ns [dict get $found setup], hold ends below $hold_margin ns\
     [dict get $found hold], max slew [dict get $found slew], max capacitance [dict get $found capacitance],\
     max fanout [dict get $found fanout], antenna nets [dict get $found antennas],\
     clock trunk nets off $::env(CLOCK_TRUNK_LAYERS) beyond pin access [dict size [dict get $found trunks]]"
@@ -187,8 +195,10 @@ set found [findings before]
 set cell_repairs [expr {[dict get $found setup] + [dict get $found hold] + [dict get $found slew] +
   [dict get $found capacitance] + [dict get $found fanout] + [dict get $found antennas]}]
 set trunks [dict keys [dict get $found trunks]]
+# the clock trim on the extracted parasitics, where the settings ask for it
+set clock_trim [expr {[info exists ::env(ROUTED_CLOCK_TRIM_STEPS)] && $::env(ROUTED_CLOCK_TRIM_STEPS) > 0}]
 
-if { $cell_repairs == 0 && [llength $trunks] == 0 } {
+if { $cell_repairs == 0 && [llength $trunks] == 0 && !$clock_trim } {
   file copy -force $::env(ECO_INPUT_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
   puts "eco changes: 0 cells added, 0 resized, 0 removed, 0 moved, 0 nets rerouted; database written unchanged"
   puts "eco time: [expr {[clock seconds] - $started}] s"
@@ -384,13 +394,22 @@ if { [env_var_exists_and_non_empty OR_SEED] } {
 }
 
 set initial [cell_state]
-if { $cell_repairs > 0 } {
+if { $cell_repairs > 0 || $clock_trim } {
   remove_fill
 }
 set before [cell_state]
 set pins_before [net_pins]
 
 global_route -start_incremental
+if { $clock_trim } {
+  source [file join [file dirname [info script]] clock_trim_routed.tcl]
+  if { [routed_clock_trim] > 0 } {
+    # the repairs below take what the trim changed, on the standing parasitics
+    set found [findings trimmed]
+    set cell_repairs [expr {1 + [dict get $found setup] + [dict get $found hold] + [dict get $found slew] +
+      [dict get $found capacitance] + [dict get $found fanout] + [dict get $found antennas]}]
+  }
+}
 if { [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0 } {
   repair_design
 }
@@ -399,7 +418,7 @@ if { [env_var_exists_and_non_empty ECO_REPAIR_ARGS] } {
   set repair_args $::env(ECO_REPAIR_ARGS)
 }
 if { [dict get $found setup] > 0 } {
-  repair_timing -setup {*}$repair_args
+  repair_timing -setup -setup_margin $::setup_margin {*}$repair_args
 }
 if { [dict get $found hold] > 0 } {
   repair_timing -hold -hold_margin $hold_margin {*}$repair_args
