@@ -1,7 +1,7 @@
 Berea-BF design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. H1 to H18 are the cases that the release 1.3 change (spare cells, the rebuilt clock tree and the mode-change tests) was tried against. H1 to H9 were listed with the change, and H10 to H18 come from a review by an engineer who did not write it, who also tried H1 to H9 on the routed candidate T2. I1 to I21 are the cases that the release 1.4 change (STALLED, bit 4 of ERROR, built from spare cells with metal only) was tried against by a reviewer who did not write it, on the final layout of DEF md5 3f81a70c, and their covers also name the runs ``stalled`` and ``stalled_resets`` of the patched testbench, make targets of the project and the review's own runs. J1 to J18 are the cases that the release 2.0 change (a new layout of the release 1.4 function on the smaller outline that the 52% rule gives, with STALLED in synthesized logic and every spare free) was tried against by a reviewer who did not write it, on the final layout of run L29 (DEF md5 2e1e39e1), and their covers also name the review's own runs on copies of that layout and of its sign-off parasitics. J4, J6, J7, J15 and J18 were fixed after the review, and their fixes were judged on the release candidate L31. V1 to V5 come from a review of the release 2.1 plan (the 140 MHz grade of release 2.0 on its outline and pins), and W1 to W13 are the cases that a reviewer who did not write the release 2.1 change tried against its RTL with the locked testbench, the gate check and probes of its own, and against the release candidate L39. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. H1 to H18 are the cases that the release 1.3 change (spare cells, the rebuilt clock tree and the mode-change tests) was tried against. H1 to H9 were listed with the change, and H10 to H18 come from a review by an engineer who did not write it, who also tried H1 to H9 on the routed candidate T2. I1 to I21 are the cases that the release 1.4 change (STALLED, bit 4 of ERROR, built from spare cells with metal only) was tried against by a reviewer who did not write it, on the final layout of DEF md5 3f81a70c, and their covers also name the runs ``stalled`` and ``stalled_resets`` of the patched testbench, make targets of the project and the review's own runs. J1 to J18 are the cases that the release 2.0 change (a new layout of the release 1.4 function on the smaller outline that the 52% rule gives, with STALLED in synthesized logic and every spare free) was tried against by a reviewer who did not write it, on the final layout of run L29 (DEF md5 2e1e39e1), and their covers also name the review's own runs on copies of that layout and of its sign-off parasitics. J4, J6, J7, J15 and J18 were fixed after the review, and their fixes were judged on the release candidate L31. V1 to V5 come from a review of the release 2.1 plan (the 140 MHz grade of release 2.0 on its outline and pins), and W1 to W13 are the cases that a reviewer who did not write the release 2.1 change tried against its RTL with the locked testbench, the gate check and probes of its own, and against the release candidate L39. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet. X1 to X5 come from the review of the release 2.2 plan (a designed clock distribution for release 2.1), made before the work by a reviewer who had no part in it, and each is covered on the layout of run L42. X6 to X12 are the cases that a reviewer who did not write the tree would try on it; they were run on the layout of run L42 with the sign-off command and the project's own checks, whose results the covers give.
 
 .. list-table::
    :header-rows: 1
@@ -637,3 +637,63 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - none found
      - An acknowledge cut short by the reset reaches the ring node's synchronizer within 7.0 ns, is caught within two ring edges, and the request falls at the next edge and passes the core's two stages within 7.0 ns and three cycles, at most about 156 ns in all.
      - argued, not simulated at that edge (``core_reset`` and ``ring_reset`` pass)
+   * - X1
+     - A lead range with no delayed capturing register cannot keep the setup slack of release 2.1: the worst path of L39 (+0.313 ns) is a weight read that needs 0.461 ns of timed lead, and with the capturing registers at the drivers' arrival the timed lead is the lead less about 0.05 ns of derate.
+     - serious
+     - Fixed in part. The specification's Macro timing derives a capture offset of +0.08 ns for the 192 lane weight registers and the 192 reader word registers, counted inside the skew limit, which the tree builder builds as skew from latency intents; the timed lead is 0.75 ns by design, not the 0.78 ns that the fix asked, because the weight registers launch the multiply paths and are the latest group of the tree (run T13: +0.109 ns on ``weight[9]`` to ``sum_i[20]`` with the offset). The routed trim takes the worst setup paths into its cost.
+     - ``make endpoint-classes`` on L42 (each macro's timed lead and read); sign-off setup at the slow corner +0.314 ns (L42), against +0.313 ns in L39
+   * - X2
+     - The weight macros cannot take their clock from a branch point: the macro's ``A_CLK`` is the lane gate's output, and every register of the lane sits below the gate.
+     - serious
+     - Fixed. Each lane gate's ``CLK`` is fed from an early point beside it, fed from hub N or S two stages above the taps; the macro hangs at the gate output and the tree builder builds the subtree below the gate 0.72 ns deeper by the latency intent.
+     - the clock report on L42: the weight macros lead their drivers by 0.749 to 0.796 ns at the slow corner; the clock region report: lane gates' enable setup +1.883 to +2.385 ns at the routed stage of the L42 layout
+   * - X3
+     - The snapshot macros cannot share a tap with their drivers: all four are driven by one register group in channel M, with their ``A_CLK`` pins near x 465 and 1,310 um.
+     - serious
+     - Fixed. Two early points fed from hub M clock the west and the east pair, and the intents set all four leads against the driver group's mean; the specification bounds the west-to-east difference at 0.03 ns.
+     - the clock report on L42: 0.761 ns (west pair) and 0.780 to 0.782 ns (east pair) over the same 68 drivers; ``make endpoint-classes`` on L42
+   * - X4
+     - The tree from channel M's centre is neither symmetric nor balanced by construction: from the pin to the quarter-point taps the wire runs 1,131 to 1,989 um, and the builder's skew bound holds only within one gated net.
+     - serious
+     - Fixed. Every tap stands five stages below hub M, the longest path setting that count (the specification's stage table); the trim after the tree balances the groups behind all 43 gates on a global route and may add stages, and the routed trim does the same by cell sizes on the extracted parasitics.
+     - the clock regions at the tree, global route and routed stages; the clock report and the clock branch report on L42: skew 0.227 ns at the slow corner against the limit of 0.229 ns
+   * - X5
+     - The clock power goal was not like for like: release 1.3's 3.739 mW at 115 MHz is 4.55 mW at 140 MHz at the same cycles, before the weight registers that now clock at every lane input and the branch wire.
+     - medium
+     - Fixed. The goal is 4.7 mW at 140 MHz on the sign-off figure ``clock_power_mw``, with that reason in the sign-off configuration.
+     - sign-off goals on L42
+   * - X6
+     - Scan shift through every chain on the new tree, with the trims' delay stages and sized cells.
+     - none found
+     - The chains are stitched by location after placement as before, and the hold of the chains is repaired with the rest.
+     - ``make scan-sim`` on the final netlist of L42; sign-off ``slack`` in ``shift`` (L42)
+   * - X7
+     - Hold at the macro inputs and at the read data at the fast corner, with the macro clocks 0.75 to 0.80 ns early and the capturing registers 0.08 ns late.
+     - none found
+     - Hold repair covers the macro inputs; the read data keeps the macros' 2.2 ns of minimum clock-to-output against less than 0.5 ns of capture delay at the fast corner.
+     - sign-off ``slack`` (hold at the fast corner, L42); ``make endpoint-classes``, read data hold at the fast corner (L42)
+   * - X8
+     - The lane gates' enable setup with their clocks taken two stages early.
+     - none found
+     - The enables come from lane control registers with most of a cycle to spare.
+     - clock region report of the routed stage of the L42 layout: +1.883 to +2.385 ns on the six lane gates, +1.405 ns or more on all 43
+   * - X9
+     - The spare registers' clocks: the 38 spare registers hang on the taps of their regions like other ungated registers.
+     - none found
+     - They are counted among the registers of each clock by the clock report and the skew.
+     - ``make spare-check`` on L42; the clock report's 2,810 registers of ``clk`` include them
+   * - X10
+     - Clock slew at each ``A_CLK`` with the early points and the snapshot nodes sized down by the trim.
+     - none found
+     - The specification's limit is 0.15 ns at the slow corner.
+     - clock region report of the routed stage of the L42 layout: 0.033 to 0.105 ns; sign-off ``electrical`` (L42)
+   * - X11
+     - The trunk rule on every branch of the distribution, with spans of 412 and 506 um across the macro rows.
+     - none found
+     - The trunk nets are routed on Metal4 and Metal5, and the ECO reroutes strays, four of them without their non-default rule in L42.
+     - the rule report on L42: no clock trunk wire off Metal4 and Metal5 beyond pin access
+   * - X12
+     - Antennas on the long trunk wires into the distribution's stages.
+     - none found
+     - The trunk's small loads are sized up to ``sg13g2_buf_4`` after the tree, and the ECO checks the antennas after routing and sizes a trunk buffer up where a rule breaks; the trims' delay stages and smaller sizes come after the first of these, so the ECO's check is the one that counts.
+     - sign-off ``antenna`` on L42; the ECO's antenna count of 0 after routing

@@ -385,6 +385,8 @@ Skew built from buffer delay shrinks at the fast corner by the ratio of the buff
 
 At 0.70 ns the slow corner leaves 0.13 ns short on the 48 driven ``A_DIN`` pins of each snapshot macro (192 pins) and 0.02 ns short on ``A_ADDR`` (90 pins). Hold repair puts a delay cell such as ``sg13g2_dlygate4sd1_1`` (0.22 to 0.29 ns at slow, 0.10 to 0.14 ns at fast) in front of each short pin, 282 pins at the target. At the low end of the range (0.60 ns, about 0.32 ns at fast) the weight ``A_DIN`` pins are also short, and the count rises to 474 of the 504 driven macro inputs. A larger skew would take the macro clocks from the trunk and lengthen the unshared clock path that the derate acts on. The range therefore ends at 0.80 ns. In run L25 of release 1.3 the macro clocks lead the registers that drive their inputs by 0.724 to 0.765 ns at the slow corner and 0.303 to 0.368 ns at the fast corner (the clock report on the sign-off run's extracted parasitics), within the range. The four snapshot macros lead by 0.752 to 0.765 ns at the slow corner. The sign-off run meets hold with 0.079 ns of worst slack (fast corner) and setup with 1.275 ns (slow corner). In run L31 of release 2.0 the leads are 0.427 to 0.789 ns at the slow corner and 0.202 to 0.349 ns at the fast corner, and snapshot macro 1 at 0.427 ns is below the range (see `Clock tree`_). That run meets hold with 0.059 ns of worst slack (``shift``, fast corner) and setup with 1.326 ns (slow corner). By the repair messages of the flow logs, hold repair added 512 buffers after the clock tree, 51 at global routing and 37 after detailed routing, and the ECO stage added none. The setup repair after the clock tree removed 1,385 buffers and inserted 1,172, and the design repair at global routing inserted 124.
 
+At 7.143 ns (releases 2.1 and 2.2) the range is derived again and stays 0.60 to 0.80 ns. Its lower end comes from the hold times and the launching flop's clock-to-output above, and its upper end from the derate on the unshared clock path and the count of delay cells, none of which depends on the period. The one figure that does is the time left for the paths into the macros after the early clock, 7.143 - 0.80 - 0.37 - 0.26 - 0.44 = 5.27 ns for the worst of them (``A_MEN`` and ``A_WEN``), which is still ample. The tree of release 2.2 aims its macro clocks 0.72 ns ahead of the clock mean (`Clock tree`_), because sign-off's extraction put the leads 0.03 to 0.05 ns above the global route's estimates in run T14, and 0.72 ns keeps them inside the range with that; the trims hold the leads within 0.65 to 0.76 ns on the global route and within 0.61 to 0.79 ns on the routed layout's extraction.
+
 The read path runs from ``A_CLK`` through the access time to a register at the pin edge. The slow Liberty views of the macros (``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib`` and ``RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib``) give the ``A_DOUT`` delay from ``A_CLK`` by clock slew and load. At the clock slew index of 0.0616 ns the rising output is the later one, 6.5133 and 6.5712 ns at 33.9 and 64.0 fF for the 512x64 macro and 6.4786 and 6.5336 ns for the 512x32 macro. At 40 fF this gives 6.525 and 6.490 ns, or 6.851 and 6.814 ns with the 5% derate. The falling output is about 0.13 ns earlier. At the limit of 0.15 ns of clock slew the access is 0.03 ns longer, which the margin below covers. The capturing registers are ``sg13g2_sdfrbpq_1`` (a few are ``sg13g2_sdfrbpq_2``, which has the same setup). In ``sg13g2_stdcell_slow_1p08V_125C.lib``, at a data slew of 0.10 ns and a clock slew of 0.06 ns, their setup is 0.338 ns for a rising and 0.355 ns for a falling input, and the table takes the larger. The wire and buffer from ``A_DOUT`` to the register take about 0.22 ns. In the lanes the load or shift logic in front of the weight register also stands in this part of the path and takes from the weight macro's margin.
 
 .. list-table::
@@ -424,9 +426,9 @@ The read path runs from ``A_CLK`` through the access time to a register at the p
 
 The timed lead is the capturing register's clock arrival with the early derate and the common path credit, less the macro clock arrival with the late derate, at the slow corner. One requirement of 0.64 ns covers both macro types and leaves 0.10 ns over the need of the snapshot macros. The early macro clock at its target gives about 0.65 ns as timed, so the requirement is met without help only where the capturing registers sit near the clock mean and the lead is near its target.
 
-The lead of each macro clock over the registers that drive its inputs stays as the hold above sets it, and the lead over the capturing registers is made up by clocking those registers later. Each snapshot macro's 48-bit word register in the reader sits behind its own clock gate, and the clock tree puts delay buffers at that gate's output where the lead is short (`Clock tree`_). The word registers load only the broadcast register, whose path keeps about 4.5 ns of slack at 7.143 ns, so they have room for the delay. The lane's weight register sits behind the weight gate, below the lane gate with the registers that drive the weight macro, and it is delayed only where its macro needs it, because it loads the multiplies and the sum register, which have less room. The scan input of a delayed register loses as much hold as its clock is delayed, and hold repair covers it. The endpoint class report (``make endpoint-classes``) gives each macro's timed lead over the register at the end of its worst read path, on the sign-off run's layout and parasitics, and fails a macro below 0.64 ns or with a failing read.
+The lead of each macro clock over the registers that drive its inputs stays as the hold above sets it, and the lead over the capturing registers is made up by clocking those registers later by a capture offset (design review X1). With the capturing registers at the drivers' arrival the timed lead is the lead less about 0.04 to 0.05 ns of derate on the unshared clock path, 0.67 to 0.68 ns at a lead of 0.72 ns, too near 0.64 ns for the spread of a tree, and release 2.1's setup of +0.313 ns rested on timed leads of 0.774 ns or more. The capture offset applies to the 32 weight registers of each lane (behind the lane's weight gate) and the 48 word registers of each snapshot macro in the reader (behind its word gate), 384 registers in all, and is set at +0.08 ns. The timed lead is then 0.72 + 0.08 - 0.05 = 0.75 ns by design, and the tree's spread moves it by a few hundredths either way. The offset counts inside the skew limit of `Clock tree`_ (0.229 ns at the slow corner), since these registers are registers of ``clk`` like any other. A larger offset was not taken, for two reasons found in the runs of release 2.2: the weight registers launch the multiply and sum paths, which lose what the offset gives the read (run T13: +0.109 ns at sign-off from ``weight[9]`` into ``sum_i[20]`` of lane 4), and they are the latest group of the tree, so each hundredth of offset is a hundredth of skew. The plan's aim of 0.78 ns of timed lead by design is therefore not met; the requirement of 0.64 ns is. The word registers load only the broadcast register, whose path keeps about 4.5 ns of slack at 7.143 ns. The scan input of a delayed register loses as much hold as its clock is delayed, and hold repair covers it. The endpoint class report (``make endpoint-classes``) gives each macro's timed lead over the register at the end of its worst read path, on the sign-off run's layout and parasitics, and fails a macro below 0.64 ns or with a failing read.
 
-A later capturing clock also takes hold margin from the read data at the fast corner. The fast Liberty views give a minimum clock-to-output of 2.316 ns for the 512x64 macro and 2.303 ns for the 512x32 macro (falling ``A_DOUT``, the smallest entries of the tables at 0.004 ns of clock slew and 0.8 fF), 2.19 ns with the 0.95 derate. The hold of ``sg13g2_sdfrbpq_1`` at the fast corner is negative (at most -0.01 ns for clock slews up to 0.52 ns) and is taken as zero. With 0.05 ns of hold uncertainty and the 5% derate on the unshared clock path, the capturing registers may be clocked up to about 2.0 ns after the macro at the fast corner. The early macro clock puts them at most 0.42 ns after it (0.80 ns at the slow corner times 0.53), and the four delay buffers that the clock tree may add (``sg13g2_buf_2``, about 0.12 ns each at the fast corner and 0.24 ns at the slow corner at 0.1 ns of slew and 47 fF) add about 0.5 ns. More than 1 ns of hold slack remains.
+A later capturing clock also takes hold margin from the read data at the fast corner. The fast Liberty views give a minimum clock-to-output of 2.316 ns for the 512x64 macro and 2.303 ns for the 512x32 macro (falling ``A_DOUT``, the smallest entries of the tables at 0.004 ns of clock slew and 0.8 fF), 2.19 ns with the 0.95 derate. The hold of ``sg13g2_sdfrbpq_1`` at the fast corner is negative (at most -0.01 ns for clock slews up to 0.52 ns) and is taken as zero. With 0.05 ns of hold uncertainty and the 5% derate on the unshared clock path, the capturing registers may be clocked up to about 2.0 ns after the macro at the fast corner. The early macro clock and the capture offset put them at most about 0.47 ns after it at the fast corner (0.80 + 0.08 ns at the slow corner times 0.53), and a delay step of the tree's trim (one ``sg13g2_buf_2``, about 0.12 ns at the fast corner) would add little more. More than 1.5 ns of hold slack remains.
 
 The early clock takes 0.70 ns from the paths into the macros. The worst of them, into ``A_MEN`` and ``A_WEN`` with 0.37 ns of setup, still has 7.143 - 0.70 - 0.37 - 0.26 - 0.44 = 5.4 ns for logic, wire and delay cells after the clock-to-output of its register.
 
@@ -643,74 +645,169 @@ The grid is therefore set by pin access, electromigration and the routing space 
 Clock tree
 ----------
 
-The ``clk`` pin is on the north edge above the central gap. The trunk runs south on Metal4 through the gap to channel M and spreads east and west on Metal5. All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10), and in its last round the trunks beside such a stray too, whose rule can hold the tracks over the stray's pin. The router's own antenna cure would route a trunk again on lower layers, so the stage routes without it and sizes a trunk buffer up one step where its input breaks an antenna rule (``clock_feed6243``, ``sg13g2_buf_4`` to ``sg13g2_buf_8``, in run L30). The rule report of run L11 counts no trunk wire off Metal4 and Metal5. Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Leaf clusters keep to the kit fanout limit of 8. The ten macro clock pins are taken from earlier taps to meet the skew target in `Macro timing`_. From release 2.1 each macro's lead over the registers that capture its read data is then timed on a global route at the slow corner, with the derates and the common path credit. Where it is below 0.72 ns, the macro is first hung again from the tap that brings that lead nearest 0.77 ns on a global route, and then ``sg13g2_buf_2`` delay buffers are put one at a time, up to four, at the output of the clock gate of those registers until the lead reaches 0.72 ns. The step aims 0.08 ns above the requirement of `Macro timing`_, because leads on a global route have differed from the extracted ones by 0.03 to 0.07 ns. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
+The ``clk`` pin is on the north edge at x 893.28 um, above the central gap (x 863.44 to 923.44 um). All clock nets from the pin down to the last buffer level before the flops are routed on Metal4 and Metal5 only, apart from pin access. The tree builder gives the trunk nets a non-default rule whose Metal4 spacing (0.29 um) is more than the 0.28 um between adjacent tracks, so a trunk net whose pin lies under a neighbouring trunk's track can reach Metal4 only two or three tracks away, and the router then jogs on Metal2 or Metal3. The ECO stage of the flow reroutes every trunk net that the rule would count, and routes one that still strays without the non-default rule (one net in run L10, four in run L42), and in its last round the trunks beside such a stray too, whose rule can hold the tracks over the stray's pin. The router's own antenna cure would route a trunk again on lower layers, so the stage routes without it and sizes a trunk buffer up one step where its input breaks an antenna rule (``clock_feed6243``, ``sg13g2_buf_4`` to ``sg13g2_buf_8``, in run L30). Clock wires on Metal5 keep to free bands and follow the keep-away of the reserved tracks. Each lane, the reader and the FIFO storage sit behind a clock gate, the kit scan-enabled latch gate ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. Since release 1.2, 35 more gates clock registers that load only now and then: in each lane the macro address, the macro write data, the weight and the result, in the reader each macro's read word, in the output stage the merge, round and output registers, in the writer the beat data and the macro write, and in the ring node the weight entries on each side. Each takes the condition under which its registers load as its enable, so its registers hold the values that they would load every cycle otherwise. Of the 2,810 registers of ``clk`` only 134 are ungated, and 18 gates and the four snapshot macros hang on the port net before the tree is built. ``ring_clk`` has a separate small tree from a north pin next to the ring node.
 
-Since release 1.3 the tree builder is bounded to 0.08 ns of skew by its own estimate, against 0.15 ns before, and extraction widens the skew of the routed tree (table below). In run L20 of release 1.2 the lanes set the skew of 0.381 ns. The clock branch report (``scripts/clock_branches.tcl``), which gives the arrivals of the registers behind each clock gate and their offset from the clock mean, puts the registers of lane 5 from 0.166 to 0.199 ns after the mean. Most of this is the 0.157 ns that the tap of the lane's weight macro added to them, because the lane gate was not moved up the tree to make up for it. The registers of lanes 1 and 4 arrived up to 0.164 ns before the mean. The tree of release 1.3 moves a gate up the tree wherever its macro's tap alone has moved its registers, as it already did where delay buffers were needed. Each gate on the ungated tree is then hung again from the tap that brings the mean arrival of its registers nearest the mean of its clock. Placement estimates rank the candidate taps of each gate, and the best eight are judged on a global route, because the estimates alone rank the branches differently from the extracted layout. After this balance each macro clock lead is also judged on a global route, and a macro whose lead misses the target of `Macro timing`_ by more than 0.03 ns is hung again, because placement estimates put the leads below those of the extracted layout (three weight macros in run L25). In run L25 the mean arrivals of the branches lie from 0.111 ns before to 0.099 ns after the mean of ``clk`` at the slow corner, and the skew falls to 0.229 ns. In run L31 of release 2.0 they lie from 0.125 ns before to 0.143 ns after it, and the skew is 0.418 ns.
+From release 2.2 the tree of ``clk`` is a distribution designed from the floorplan with local trees below it (``flow/clock_distribution.tcl`` before the tree builder, ``flow/clock_tree.tcl`` after it, and ``flow/clock_trim_routed.tcl`` in the routed-stage ECO). The script finds the gap and the channels from the macros: the gap between the snapshot macros, channel M between the snapshot rows (centre y 733.32 um), channel N above the weight row 1 (centre y 1,347.57 um) and channel S below the weight row 4 (centre y 119.07 um), 614.25 um from channel M's centre each.
+
+Distribution
+~~~~~~~~~~~~
+
+- **Trunk.** From the pin down the gap to hub M at the centre of channel M (x 893.44, y 733.32 um), 732.6 um in three stages.
+- **Branches.** From hub M up and down the gap to hubs N and S at the centres of channels N and S, 614.25 um each in two stages. The north branch runs back up beside the trunk, so that channels N and S lie at the same distance from hub M.
+- **Arms and taps.** From hubs N and S east and west along the channel centres, and from hub M east and west along channel M's centre, to one tap for each region: NW, NE, MW, ME, SW and SE, each at the mean x of its region's clock pins. The east strip (the output stage, east of the snapshot rows) has its own tap E, fed from the second stage of channel M's east arm.
+- **Stage counts (design review X4).** Every tap stands the same number of stages below hub M, so that the stage delays, which are most of a tap's arrival, are alike for all. The longest path from hub M sets that number at one stage for each 300 um of Metal4 and Metal5 or part of it; in run L42 that is tap SE, 614 + 638 = 1,252 um, so five stages. The branches to hubs N and S take two of them and the arms three; channel M's arms take all five on their own shorter way, and the strip's arm the three after the second stage of channel M's east arm. The table gives the paths of run L42.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 14 14 14 13 13
+   :widths: 14 22 18 16 30
+
+   * - Tap
+     - Clock pins (registers and gates)
+     - Path from hub M (um)
+     - Stages below hub M
+     - Length of a stage in the channel (um)
+   * - NW
+     - 34
+     - 614 + 506
+     - 2 + 3
+     - about 169
+   * - NE
+     - 10
+     - 614 + 317
+     - 2 + 3
+     - about 106
+   * - SW
+     - 6
+     - 614 + 455
+     - 2 + 3
+     - about 152
+   * - SE
+     - 7
+     - 614 + 638
+     - 2 + 3
+     - about 213
+   * - MW
+     - 41
+     - 416
+     - 5
+     - about 83
+   * - ME
+     - 5
+     - 235
+     - 5
+     - about 47
+   * - E
+     - 43
+     - 94 + 873
+     - 2 + 3
+     - about 291
+
+The gap has no rows beside the macro rows, so the stages that the script sets there are legalized to the nearest channel edge: the trunk's second stage and the north branch's first stand at the top edge of channel M (y 839 um), the trunk's first in channel N (y 1,251 um) and the south branch's first at the bottom edge of channel M (y 624 um). One ``sg13g2_buf_8`` therefore drives each of the spans across the macro rows, 412 um (trunk) and 506 um (north branch). From the pin the taps lie 968 um (ME) to 1,985 um (SE) of wire away, a spread of about 1,000 um that equal stage counts turn into a spread of segment lengths; the stage delays at the slow corner run from 0.11 ns (short arm stages) to 0.19 ns (hub N with its four loads), and the trim below takes up the rest.
+
+Cells by level
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Level
+     - Cell
+     - Reason
+   * - trunk, branches, arms, taps, early points
+     - ``sg13g2_buf_8``
+     - drives one span of Metal4 or Metal5 and the next stage (about 20 to 125 fF) with an output slew of 0.04 to 0.13 ns at the slow corner; ``sg13g2_buf_4`` would double the delay's dependence on the span, and ``sg13g2_buf_16`` doubles the input load and the power of each stage for an edge that the spans do not need
+   * - trims
+     - ``sg13g2_buf_2`` as a delay stage (after the tree only); a stage or tree cell one size up or down
+     - the smallest steps that the kit's clock buffers give: a buffer size step moves a group by 0.01 to 0.05 ns, a delay stage by about 0.1 ns. In run L42 the trim after the tree put one delay stage in front of channel M's east tap tree and sized six cells, among them the early point of lane 4 (to ``sg13g2_buf_16``) and the two snapshot nodes (to ``sg13g2_buf_4``), and the routed trim sized eight cells: the first stages of the arms ME and NW to ``sg13g2_buf_4``, the south branch's first stage to ``sg13g2_buf_16`` and five cells of the local trees
+   * - local trees below the taps and early points
+     - the tree builder's choice of the kit's buffers and inverters, ``sg13g2_buf_1`` to ``_16`` and ``sg13g2_inv_1`` to ``_16``, sized by load
+     - leaf clusters keep to the kit fanout limit of 8; the builder sizes each cell for its load and slew
+   * - trunk loads below the builder's own cells
+     - ``sg13g2_buf_1`` and ``_2`` on trunk nets sized up to ``sg13g2_buf_4``
+     - a long trunk wire into a small input can break the antenna ratio
+
+``sg13g2_buf_16`` is derived for no level of the distribution. The tree builder places it in the local trees where it sizes for a load, and the trims take it where a measured arrival calls for one size more: 32 in run L42, 22 on ``clk`` and 10 on ``ring_clk``, against 46 in release 2.1. That the builder's choices are not derived here stays open (README).
+
+Early points
+~~~~~~~~~~~~
+
+- **Lane gates (design review X2).** In each lane the weight macro's ``A_CLK`` is the lane gate's output, and every register of the lane, drivers and capturers alike, sits below that gate. The lane gate's ``CLK`` is fed from an early point, a stage beside the gate fed from hub N or S, two stages above the taps. The macro hangs at the gate output, and the tree builder builds the subtree below the gate 0.72 ns deeper than the macro's pin (the latency intent below), so that the lane's registers land with the rest of the clock and the macro leads them. The gate's enable is timed with its clock that early; the clock region report gives its setup slack for each gate, +1.883 to +2.385 ns on the six lane gates in the routed-stage report of the layout of run L42.
+- **Snapshot macros (design review X3).** All four snapshot macros are driven by one register group in channel M (the writer's write data and address and the reader's address and read enable, through the address select of the top level), and their ``A_CLK`` pins lie near x 465 um (macros 0 and 2) and x 1,310 um (macros 1 and 3). Two early points fed from hub M, one over each pair, clock them, so that all four take their clock from channel M's root, as their drivers do through taps MW and ME. The leads are set against the driver group's mean by the latency intent below. The difference between the leads of the west and the east pair is bounded at 0.03 ns at the slow corner; in run L42 it is 0.02 ns (0.761 ns west, 0.780 and 0.782 ns east).
+
+Latency intents
+~~~~~~~~~~~~~~~
+
+Before the tree is built each macro's ``A_CLK`` is given a latency of -0.72 ns and each of the 384 registers of the capture offset of `Macro timing`_ one of +0.08 ns. The tree builder builds these as skew on purpose and then takes the latencies off again (``-latency_as_skew``), so that every pin is timed through the tree as built.
+
+Trim on a global route
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder builds the local trees below the taps and early points, and where it balances them it puts cells on the distribution's own nets too, but the groups behind the 43 gates still land apart by tens of picoseconds: 0.261 to 0.289 ns of skew before the trim in runs T12 to T14. The trim then judges the tree on a global route, with estimates from the kit's extraction rules, which foretold extraction to within 0.01 ns of mean insertion delay in run T12. It measures the arrivals at the registers of ``clk`` without the derates at the slow corner and takes one step at a time: on the clock paths of the earliest registers (on three different leaves) a delay stage in front of one of their cells or a cell one size smaller, and on those of the latest registers a cell one size larger. Each step is tried and taken back, and the one that cuts the cost most is kept. The cost is the skew, plus the mean distance of the registers beyond 0.09 ns from the middle of the arrivals, plus ten times any macro lead over its drivers outside 0.65 to 0.76 ns or capture lead (untimed) below 0.78 ns on the global route; the clock paths of such macros offer the same steps. The trim ends when no step cuts the cost by 0.002 ns. It keeps the balance of the gates on a global route that release 1.3 introduced, now over every group below a distribution stage, gated or not.
+
+Trim on the extracted parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extraction put the skew of run T14 0.028 ns above the global route's after the trim (0.239 against 0.211 ns), mostly at the far strip and the far arms, over the limit. The routed-stage ECO therefore trims the tree again on the parasitics that it extracts from the routed layout, with sizes only: one clock buffer or inverter at a time one size up or down, on the clock paths of the eight earliest and eight latest registers and of the eight worst setup paths at the slow corner (a smaller cell on the capturing clock's path, a larger one on the launching clock's). Each step is tried on the standing parasitics of its nets and taken back. The cost counts ten times the skew above 0.21 ns, ten times a macro lead outside 0.61 to 0.79 ns or a capture lead below 0.78 ns, five times the worst setup slack below +0.35 ns and a tenth of the skew; the aims lie inside the targets by the difference between the flow's extraction and sign-off's that runs T19 to T22 showed (0.011 to 0.03 ns of skew, 0.005 to 0.015 ns of setup). The sized cells are legalized, their nets are routed again with the ECO's other changes, and the ECO's hold repair covers what the steps cost. A trim on the skew alone (run T19) brought the skew to 0.161 ns at sign-off but took setup to +0.267 ns on the lane multiply paths, because the weight registers and the sum registers of a lane lie in different groups; the setup term keeps the trim from spending more skew than the setup allows.
+
+Judging and reports
+~~~~~~~~~~~~~~~~~~~
+
+Each tree is judged at the clock tree stage on a global route before routing: the stage reports of the tree, global route and routed stages (``make cts``, ``make grt``, ``make route``) give ``clock_regions.rpt`` with the arrivals by region of the distribution and by gate, each macro's lead over its drivers and timed lead over its capturing register, ``A_CLK`` slew and the gates' enable setup, besides setup and hold. ``make power-estimate POWER_STAGE=5_1_grt`` gives the clock power estimate. The project's clock report (``make clock-report``, an own check of ``make signoff``) reads the sign-off run's extracted parasitics and fails where the skew of ``clk`` at the registers exceeds 0.229 ns at the slow corner, release 1.3's figure; the fast corner is reported. The clock branch report gives the same arrivals by gate.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
 
    * - Extracted, without derates
+     - ``clk``, run L42
      - ``clk``, run L39
-     - ``clk``, run L31
      - ``clk``, run L25
-     - ``ring_clk``, run L39
-     - ``ring_clk``, run L31
+     - ``ring_clk``, run L42
    * - registers
      - 2,810
-     - 2,796
+     - 2,810
      - 2,792
      - 309
-     - 309
    * - insertion delay at the registers, mean and range, slow corner
+     - 1.995 ns, 1.903 to 2.131 ns
      - 1.986 ns, 1.848 to 2.308 ns
-     - 1.930 ns, 1.795 to 2.213 ns
      - 1.953 ns, 1.827 to 2.056 ns
-     - 0.729 ns, 0.692 to 0.755 ns
-     - 0.693 ns, 0.676 to 0.705 ns
+     - 0.729 ns, 0.713 to 0.744 ns
    * - insertion delay at the registers, mean and range, fast corner
+     - 0.835 ns, 0.782 to 0.893 ns
      - 0.849 ns, 0.773 to 1.034 ns
-     - 0.825 ns, 0.732 to 0.966 ns
      - 0.830 ns, 0.761 to 0.897 ns
-     - 0.306 ns, 0.284 to 0.323 ns
-     - 0.291 ns, 0.279 to 0.301 ns
-   * - skew, slow corner
+     - 0.303 ns, 0.289 to 0.314 ns
+   * - skew, slow corner (limit 0.229 ns)
+     - 0.227 ns
      - 0.460 ns
-     - 0.418 ns
      - 0.229 ns
-     - 0.063 ns
-     - 0.029 ns
+     - 0.030 ns
    * - skew, fast corner
+     - 0.111 ns
      - 0.261 ns
-     - 0.233 ns
      - 0.136 ns
-     - 0.039 ns
-     - 0.022 ns
-   * - macro clock lead over the registers that drive the macro inputs, slow corner (target 0.70 ns)
+     - 0.025 ns
+   * - macro clock lead over the registers that drive the macro inputs, slow corner (0.60 to 0.80 ns)
+     - 0.749 to 0.796 ns
      - 0.527 to 0.966 ns
-     - 0.427 to 0.789 ns
      - 0.724 to 0.765 ns
      -
-     -
    * - macro clock lead, fast corner
+     - 0.309 to 0.340 ns
      - 0.209 to 0.473 ns
-     - 0.202 to 0.349 ns
      - 0.303 to 0.368 ns
      -
-     -
-   * - timed macro clock lead over the registers that capture the read data, slow corner (at least 0.64 ns)
-     - 0.774 to 0.960 ns
-     -
-     -
-     -
-     -
 
-Run L39 is the sign-off run of release 2.1, run L31 that of release 2.0 and run L25 that of release 1.3, whose tree release 1.4 kept. The timed lead comes from the endpoint class report on the sign-off run. The arrivals and leads come from the project's clock report on the parasitics that each sign-off run extracted. The net counts come from the final DEF as the project's rule report traces it, which gives 445 leaf nets of both clocks in run L31 and 482 in run L25. The registers include the spare registers of `Spare cells`_ (38 in release 2.0, 36 in release 1.3).
+Run L42 is the sign-off run of release 2.2, run L39 that of release 2.1 and run L25 that of release 1.3, whose tree release 1.4 kept. The arrivals and leads come from the project's clock report on the parasitics that each sign-off run extracted. The registers include the spare registers of `Spare cells`_.
 
-The tree of release 2.0 misses what the tree of release 1.3 reached in two ways, and neither was worked on for the release. The ungated registers of the output stage in the strip east of the snapshot rows, with some ungated registers of channel M (the core's enable and shift copies among them), arrive latest (up to 2.213 ns at the slow corner), and the registers of lanes 4 and 5 in the west half of channel S earliest (from 1.795 ns), so the skew is 0.418 ns. The tree builder also chose larger buffers than in release 1.3 (300 ``sg13g2_buf_8`` and 42 ``sg13g2_buf_16`` among 742 clock cells, against 165 and 26 among 727), which is most of the rise in clock power. Snapshot macro 1 is clocked 0.427 ns ahead of its drivers at the slow corner, below the 0.60 ns of `Macro timing`_, because the macro tap step found no tap on its path to the clock port that brings it nearer on a global route (0.476 ns after it was hung again). Hold repair covers its inputs, which keep +0.574 ns of hold slack at the slow corner and +0.192 ns at the fast corner, more than those of snapshot macros 0 and 2 (+0.294 and +0.282 ns, +0.122 and +0.121 ns).
+In run L42 the skew is 0.227 ns at the slow corner, 0.002 ns inside the limit, and setup is +0.314 ns (lane 4's weight read), 0.001 ns over release 2.1's +0.313 ns; both margins are thin, and the release record gives the runs that led there. The earliest registers are those of the writer's beat and store gates, the output stage's merge, round and output gates and the ungated registers (0.04 to 0.08 ns before the mean); the latest are the weight registers of lanes 0 and 1, 0.113 and 0.132 ns after it, where the capture offset and the routed trim's setup steps put them. Run L41, on the tree without the routed trim (run T14), had 0.239 ns of skew and +0.291 ns of setup.
 
-The tree of release 2.1 has the capture lead step, and it misses the skew of release 1.3 further. In run L39 hanging the short macros again moved only the weight macros of lanes 0 and 5, by 0.04 and -0.03 ns, because no tap came nearer the target on a global route, and the step put 14 delay buffers behind the capturing gates: one in lane 0, two in each of lanes 1 to 5 and three behind the word registers of snapshot macro 0, whose clock leads its drivers by only 0.527 ns. Those word registers arrive 0.32 ns after the mean of ``clk`` and are the latest of the block (2.308 ns at the slow corner), and the weight registers of lanes 1 and 3 follow (+0.21 and +0.16 ns). Without the registers behind the delay buffers the ungated registers still spread from 1.848 to 2.278 ns, as in release 2.0, so the skew would be 0.43 ns. Balancing the leaf buffers of the ungated tree on a global route as well (run L38) widened that spread to 2.457 ns and was not kept. The clock leads of snapshot macros 1 to 3 over their drivers rose to 0.883 to 0.966 ns, above the range of `Macro timing`_, because the macro tap step hung them higher, and that of snapshot macro 0 fell to 0.527 ns, below it. Hold repair covers their inputs, and the timed leads over the capturing registers, which the 140 MHz read needs, are 0.774 to 0.960 ns. The tree has 780 clock cells, 156 of them ``sg13g2_buf_8`` and 46 ``sg13g2_buf_16``, and its power at 140 MHz is 5.32 mW (4.49 mW in release 2.0 at 115 MHz, 5.46 mW scaled to 140 MHz).
+Release 2.1's tree, for comparison: the tree builder's generic tree from the port, then a post-pass that hung the macros and gates again on taps picked on a global route and put up to four delay buffers behind the capturing gates (14 in run L39). Its skew was 0.460 ns at the slow corner, its macro leads 0.527 to 0.966 ns, and it had 780 clock cells, 156 ``sg13g2_buf_8`` and 46 ``sg13g2_buf_16``, with 5.32 mW of clock power at 140 MHz. The tree of release 1.3 reached 0.229 ns by the same post-pass with the gates balanced on a global route.
 
 Scan
 ----
@@ -750,6 +847,11 @@ Release 2.1 in the layout
 -------------------------
 
 Release 2.1 is the 140 MHz grade of release 2.0 on its outline and pins. The floorplan script takes the die from the pin frame of release 2.0 again, so the keep-out, pin places, macro rows, channels, reserved tracks, power grid and clock trunks are those of release 2.0. The netlist synthesized at 7.143 ns is larger (360,490 um2 of cells and 23,518 um2 of padding, against 355,421 and 24,030 um2), and the starting utilization on the frozen outline is 52.4%. The clock tree adds the capture lead step of `Clock tree`_. The final layout of run L39 has 26,505 standard cells, against 25,569 in release 2.0, and the Runs record gives its figures.
+
+Release 2.2 in the layout
+-------------------------
+
+Release 2.2 is the release 2.1 netlist, function, ports, registers, modes, pin shapes and outline with a new clock tree of ``clk``: the designed distribution of `Clock tree`_, with its latency intents, the trim after the tree on a global route and the trim on the routed layout's extracted parasitics. Synthesis and the floorplan and placement scripts are those of release 2.1, and the frozen check of ports, pins and outline against the pin frame of release 2.0 stays. The flow's timing repairs (at the floorplan, after the tree and after the global route) now work on paths below +0.4 ns against 0 before, so the placed netlist differs from release 2.1's by its repair buffers, and the ECO's setup repair works on ends below +0.35 ns. The tap searches, headroom buffers, branch balance and capture delay buffers of release 2.1 are gone. The floorplan check counts 52.2% on the placed layout of run L42 (357,119 um2 of cells with scan flops, 23,518 um2 of padding and the macros over 2,793,069 um2), against 52.3% (357,194 um2 of cells) in release 2.1. The final layout of run L42 has 26,391 standard cells (412,531 um2) against 26,505 (416,370 um2) in release 2.1, and the Runs record gives its figures.
 
 Spare cells
 -----------
