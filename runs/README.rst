@@ -676,6 +676,175 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - 408,712
      - `release 2.0`_
 
+   * - B19
+     - release 2.1 rebuilt from commit 8bc88e4 in a clean clone (``make release-rebuild RELEASE=2.1``) at the start of release 2.2: DEF equal to L39's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 416,370
+     - `release 2.2`_
+
+   * - T12
+     - release 2.2 candidate: the designed distribution with latency intents, trimmed by feed sizes on a global route (GR): 0.289 ns of skew before, worse after each round
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 2.2`_
+
+   * - T13
+     - trim by single steps on the earliest and latest registers' clock paths: skew 0.174 ns GR, 0.195 ns extracted by the flow; setup at sign-off (``--only slack,electrical``) from ``weight[9]`` into ``sum_i[20]``
+     - +0.109
+     - 0
+     - +0.085 (fast)
+     - 
+     - 0
+     - 
+     - `release 2.2`_
+
+   * - T13b
+     - repairs on paths below +0.4 ns: skew 0.231 ns GR, leads outside the trim's window
+     - +0.256 (flow)
+     - 0
+     - +0.093 (fast, flow)
+     - 
+     - 0
+     - 
+     - `release 2.2`_
+
+   * - T14
+     - trim steps on macro clock paths too: skew 0.211 ns GR, 0.239 ns sign-off; leads 0.749 to 0.796 ns
+     - +0.291
+     - 0
+     - +0.084 (fast)
+     - 
+     - 0
+     - 412,504
+     - `release 2.2`_
+
+   * - T15
+     - floors on the reads and on the timed capture lead in the trim's cost: skew 0.304 and 0.264 ns GR; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 2.2`_
+
+   * - T16
+     - band cost and three leaves at each end: the same steps as T14, 0.239 ns sign-off
+     - +0.291
+     - 0
+     - +0.084 (fast)
+     - 
+     - 0
+     - 
+     - `release 2.2`_
+
+   * - T17
+     - capture lead floor 0.80 ns in the trim: skew 0.252 ns sign-off
+     - +0.309
+     - 0
+     - +0.080 (fast)
+     - 
+     - 0
+     - 
+     - `release 2.2`_
+
+   * - T18
+     - the ECO's setup repair on ends below +0.35 ns: one cell resized
+     - +0.287 (flow)
+     - 0
+     - +0.071 (fast, flow)
+     - 
+     - 0
+     - 
+     - `release 2.2`_
+
+   * - T19
+     - clock trim in the ECO on the extracted parasitics, skew alone: 0.161 ns sign-off
+     - +0.267
+     - 0
+     - +0.061 (fast)
+     - 
+     - 0
+     - 
+     - `release 2.2`_
+
+   * - T20
+     - ECO trim with the worst setup paths, skew aim 0.20 ns: 0.210 ns sign-off
+     - +0.291
+     - 0
+     - +0.083 (fast)
+     - 
+     - 0
+     - 
+     - `release 2.2`_
+
+   * - T21
+     - skew aim 0.21 ns, five paths at each end: 0.222 ns sign-off
+     - +0.3127
+     - 0
+     - +0.084 (fast)
+     - 
+     - 0
+     - 
+     - `release 2.2`_
+
+   * - T22
+     - eight paths at each end, least step 0.001: 0.227 ns sign-off; committed as 14b6467
+     - +0.3138
+     - 0
+     - +0.084 (fast)
+     - 
+     - 0
+     - 
+     - `release 2.2`_
+
+   * - L41
+     - release 2.2 candidate, whole sign-off with ``--record`` (commit bb9c15d, the tree of T14): SIGNOFF PASS with 30 checks; every own check but the clock report (skew 0.239 ns)
+     - +0.291
+     - 0
+     - +0.250 / +0.084 (func); +0.084 (shift, fast)
+     - 0
+     - 0
+     - 412,504
+     - `release 2.2`_
+
+   * - X38
+     - the kit's extra DRC rules on the layout of L41 (``signoff run signoff/berea_bf_extra_rules.toml --only drc``, four jobs, 17 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release 2.2`_
+
+   * - L42
+     - release 2.2, whole sign-off with ``--record`` (commit 14b6467, the flow of T22): SIGNOFF PASS with 30 checks, every own check; skew 0.227 ns, clock power 4.574 mW; DEF equal to T22's
+     - +0.314
+     - 0
+     - +0.250 / +0.084 (func); +0.084 (shift, fast)
+     - 0
+     - 0
+     - 412,531
+     - `release 2.2`_
+
+   * - X39
+     - the kit's extra DRC rules on the layout of L42 (862 rules, four jobs, 1,170 s)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release 2.2`_
 
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
@@ -692,6 +861,7 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
 .. _release 1.4: release_1_4.rst
 .. _release 2.0: release_2_0.rst
 .. _release 2.1: release_2_1.rst
+.. _release 2.2: release_2_2.rst
 
 The mutation check of the testbench is recorded apart, in `mutants`_, the power of release 1.1 by unit, class, clock gate and tree level, from run L13, in `power 1.1`_, and the glitch power of both releases, from timed simulations, in `glitch 1.2`_.
 
