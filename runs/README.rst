@@ -846,6 +846,27 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - 
      - `release 2.2`_
 
+   * - L43
+     - release 2.2, release run (commit df86d66) and hand-off views: DEF equal to L42's, SIGNOFF PASS with 31 checks, every own check, every view read back, timing models within 1.6 ps
+     - +0.314
+     - 0
+     - +0.250 / +0.084 (func); +0.084 (shift, fast)
+     - 0
+     - 0
+     - 412,531
+     - `release 2.2`_
+
+   * - B20
+     - release 2.2 rebuilt from commit df86d66 in a clean clone (``make release-rebuild RELEASE=2.2``): DEF equal to L42's and L43's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 412,531
+     - `release 2.2`_
+
+
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
 .. _routing: routing.rst

@@ -152,6 +152,18 @@ Arrivals by region, on the global route of T22 (mean of clk 1.911 ns; from, to a
 
 The regions are the distribution's taps and the lanes' early points; release 2.1 had no such regions.
 
+Release run and rebuilds
+------------------------
+
+L43 is the release run on a clean checkout of the release commit df86d66: ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff``. It built the DEF of L42 (md5 86806487), gave SIGNOFF PASS with 31 checks at the release bars, the record check among them (21 figures within 2% of L42's), and passed every own check, the clock report at 0.227 ns among them. ``make handoff`` built every view and read each back::
+
+    constraints func slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 0.1 ps (tolerance 2.0 ps)
+    timing model slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 1.6 ps (tolerance 5.0 ps)
+    timing model fast_1p32V_m40C: 253 port slacks compared (11 under a path delay bound), largest difference 1.0 ps (tolerance 5.0 ps)
+    == every check passed
+
+The sign-off run took 34 minutes and the hand-off 4.5 minutes. B20 rebuilt release 2.2 from commit df86d66 in a clean clone (``make release-rebuild RELEASE=2.2``, 19 minutes) with the release run's DEF, and B19 rebuilt release 2.1 from commit 8bc88e4 with its own (md5 230a47a8). The tag v2.2 is on commit df86d66. CI (``.ci/run`` with an empty home folder) passed on commit df86d66 in 23 minutes, its final DEF equal to L42's.
+
 Arrivals by gate before and after
 ---------------------------------
 

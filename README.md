@@ -43,11 +43,11 @@ The power check measures the activity of a simulation without cell delays, and i
 
 ## Status
 
-Release 2.2 is signed off at 140 MHz by the whole sign-off run L42 on a clean checkout of commit 14b6467: **SIGNOFF PASS** with 30 checks, the frozen check of ports, pin shapes and outline against the pin frame of release 2.0 and the goals among them (clock power 4.574 mW against 4.7 mW, power 24.389 mW against 25.9 mW, die 3,011,445 um2 against 3,035,000 um2, latency 16,402 against 16,416 cycles, SATURATED and STALLED within 12 ring cycles against 16), and every own check of the project passes: the floorplan check (52.2%, the keep-out and its rails), the SRAM input drivers, the rule report (0 / 0 / 0), the clock report (skew 0.227 ns against 0.229 ns at the slow corner), the scan shift and four-state reset simulations, the spare check, the mode-change simulations, the gate check with its 14 runs and the handover run, equivalence of the final netlist with the RTL, the proof of mutant 91, the gate-level stall run, the stall paths by name and the endpoint classes with the macro leads. Setup at the slow corner is +0.3138 ns against release 2.1's +0.3130 ns. The kit's extra DRC rules found no marker on the layout (X39). `signoff/pending` is empty. The release run on the release commit, the rebuild of release 2.2 from it and the tag v2.2 are recorded in the [record of release 2.2](runs/release_2_2.rst) as they are done.
+Release 2.2 is signed off at 140 MHz by the whole sign-off run L42 on a clean checkout of commit 14b6467: **SIGNOFF PASS** with 30 checks, the frozen check of ports, pin shapes and outline against the pin frame of release 2.0 and the goals among them (clock power 4.574 mW against 4.7 mW, power 24.389 mW against 25.9 mW, die 3,011,445 um2 against 3,035,000 um2, latency 16,402 against 16,416 cycles, SATURATED and STALLED within 12 ring cycles against 16), and every own check of the project passes: the floorplan check (52.2%, the keep-out and its rails), the SRAM input drivers, the rule report (0 / 0 / 0), the clock report (skew 0.227 ns against 0.229 ns at the slow corner), the scan shift and four-state reset simulations, the spare check, the mode-change simulations, the gate check with its 14 runs and the handover run, equivalence of the final netlist with the RTL, the proof of mutant 91, the gate-level stall run, the stall paths by name and the endpoint classes with the macro leads. Setup at the slow corner is +0.3138 ns against release 2.1's +0.3130 ns. The kit's extra DRC rules found no marker on the layout (X39). `signoff/pending` is empty. Release 2.2 is commit df86d66, tagged v2.2. The release run L43 (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout of commit df86d66) built the same DEF (md5 86806487), gave **SIGNOFF PASS** with 31 checks at the release bars, the record check among them, passed every own check, and built and read back every hand-off view: the stand-alone constraints within 0.1 ps of the project's at every port, the timing models within 1.6 ps (slow) and 1.0 ps (fast) of the routed design, the GDS in agreement with the abstract over the keep-out and the reserved tracks. Run B20 rebuilt release 2.2 from its commit in a clean clone with the same DEF, and B19 rebuilt release 2.1 from commit 8bc88e4 with its own DEF (md5 230a47a8). The [record of release 2.2](runs/release_2_2.rst) gives the runs.
 
 Release 2.1 (commit 8bc88e4, tagged v2.1; runs L39, L40, B17, and B19 this release) is signed off at 140 MHz: SIGNOFF PASS with 30 checks and every own check of its own commit. Release 2.0 (commit ccca15b, tagged v2.0; runs L31, L32, B16) is the release 1.4 function on the outline of 52% starting utilization; release 2.1 is its 140 MHz grade on the same outline and pins.
 
-Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919), `RELEASE=1.1` (commit 05af506), `RELEASE=1.2` (commit 59d9f6d), `RELEASE=1.3` (commit 0721713), `RELEASE=1.4` (commit ad4be28), `RELEASE=2.0` (commit ccca15b) or `RELEASE=2.1` (commit 8bc88e4) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Release 1.4 rebuilds release 1.3 on the way, since it is a metal-only change on that layout.
+Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919), `RELEASE=1.1` (commit 05af506), `RELEASE=1.2` (commit 59d9f6d), `RELEASE=1.3` (commit 0721713), `RELEASE=1.4` (commit ad4be28), `RELEASE=2.0` (commit ccca15b), `RELEASE=2.1` (commit 8bc88e4) or `RELEASE=2.2` (commit df86d66) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Release 1.4 rebuilds release 1.3 on the way, since it is a metal-only change on that layout.
 
 ## Release 2.1 against release 2.2
 
