@@ -678,22 +678,22 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
 
    * - B19
      - release 2.1 rebuilt from commit 8bc88e4 in a clean clone (``make release-rebuild RELEASE=2.1``) at the start of release 2.2: DEF equal to L39's
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 416,370
      - `release 2.2`_
 
    * - T12
      - release 2.2 candidate: the designed distribution with latency intents, trimmed by feed sizes on a global route (GR): 0.289 ns of skew before, worse after each round
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - `release 2.2`_
 
    * - T13
@@ -701,9 +701,9 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - +0.109
      - 0
      - +0.085 (fast)
-     - 
+     -
      - 0
-     - 
+     -
      - `release 2.2`_
 
    * - T13b
@@ -711,9 +711,9 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - +0.256 (flow)
      - 0
      - +0.093 (fast, flow)
-     - 
+     -
      - 0
-     - 
+     -
      - `release 2.2`_
 
    * - T14
@@ -721,19 +721,19 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - +0.291
      - 0
      - +0.084 (fast)
-     - 
+     -
      - 0
      - 412,504
      - `release 2.2`_
 
    * - T15
      - floors on the reads and on the timed capture lead in the trim's cost: skew 0.304 and 0.264 ns GR; not routed
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - `release 2.2`_
 
    * - T16
@@ -741,9 +741,9 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - +0.291
      - 0
      - +0.084 (fast)
-     - 
+     -
      - 0
-     - 
+     -
      - `release 2.2`_
 
    * - T17
@@ -751,9 +751,9 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - +0.309
      - 0
      - +0.080 (fast)
-     - 
+     -
      - 0
-     - 
+     -
      - `release 2.2`_
 
    * - T18
@@ -761,9 +761,9 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - +0.287 (flow)
      - 0
      - +0.071 (fast, flow)
-     - 
+     -
      - 0
-     - 
+     -
      - `release 2.2`_
 
    * - T19
@@ -771,9 +771,9 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - +0.267
      - 0
      - +0.061 (fast)
-     - 
+     -
      - 0
-     - 
+     -
      - `release 2.2`_
 
    * - T20
@@ -781,9 +781,9 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - +0.291
      - 0
      - +0.083 (fast)
-     - 
+     -
      - 0
-     - 
+     -
      - `release 2.2`_
 
    * - T21
@@ -791,9 +791,9 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - +0.3127
      - 0
      - +0.084 (fast)
-     - 
+     -
      - 0
-     - 
+     -
      - `release 2.2`_
 
    * - T22
@@ -801,9 +801,9 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - +0.3138
      - 0
      - +0.084 (fast)
-     - 
+     -
      - 0
-     - 
+     -
      - `release 2.2`_
 
    * - L41
@@ -818,12 +818,12 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
 
    * - X38
      - the kit's extra DRC rules on the layout of L41 (``signoff run signoff/berea_bf_extra_rules.toml --only drc``, four jobs, 17 minutes)
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 0
-     - 
+     -
      - `release 2.2`_
 
    * - L42
@@ -838,12 +838,12 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
 
    * - X39
      - the kit's extra DRC rules on the layout of L42 (862 rules, four jobs, 1,170 s)
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 0
-     - 
+     -
      - `release 2.2`_
 
    * - L43
@@ -858,11 +858,11 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
 
    * - B20
      - release 2.2 rebuilt from commit df86d66 in a clean clone (``make release-rebuild RELEASE=2.2``): DEF equal to L42's and L43's
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 412,531
      - `release 2.2`_
 
