@@ -1,20 +1,20 @@
 Berea-BF integration notes
 ==========================
 
-Berea-BF is the sub-band beamformer of the sonar chip, delivered as one flat hard block, ``berea_bf``, in IHP SG13G2. The die is 2,053.295 x 1,466.64 um with a keep-out in its south-east corner for the chip's process monitor. The block runs on two asynchronous clocks, ``clk`` and ``ring_clk`` (25 MHz). The product runs ``clk`` at 115 MHz, and the block is timed as a 140 MHz grade (7.143 ns at the slow corner). It contains ten SRAM macros and 26,505 standard cells, fill and decap cells not counted. The chip carries one instance. The ports and registers are defined in the Berea-BF interface, and the design in the Berea-BF specification.
+Berea-BF is the sub-band beamformer of the sonar chip, delivered as one flat hard block, ``berea_bf``, in IHP SG13G2. The die is 2,053.295 x 1,466.64 um with a keep-out in its south-east corner for the chip's process monitor. The block runs on two asynchronous clocks, ``clk`` and ``ring_clk`` (25 MHz). The product runs ``clk`` at 115 MHz, and the block is timed as a 140 MHz grade (7.143 ns at the slow corner). It contains ten SRAM macros and 26,391 standard cells, fill and decap cells not counted. The chip carries one instance. The ports and registers are defined in the Berea-BF interface, and the design in the Berea-BF specification.
 
-This is release 2.1, the 140 MHz speed grade of release 2.0, and a drop-in for it. The outline, the pins with their shapes and order, the ports, the registers, the modes and the behaviour at the ports are those of release 2.0, except for the pipeline depth. The last beam of a frame now leaves 16,402 cycles after the frame's last beat, one cycle later than in release 2.0 and within the bound of 16,416 cycles in the Berea-BF interface. The RTL changed inside the lanes and the output stage (Berea-BF specification, Data flow, Schedule and Macro timing). The clock tree now also clocks the reader's word registers and the lanes' weight registers later where their macro's clock does not lead them by enough (see `Clocks`_). A layout that closes at 140 MHz meets 115 MHz with the same hold checks, so the 115 MHz product takes the same layout. Every other target is that of release 2.0, except that the paths between the clocks and from the reset and scan inputs are bounded to 7.0 ns instead of 8 ns, less than one core period at 140 MHz. The layout carries 38 clusters of spare cells, 304 spare cells in all, and none of them is in use (see `Spare cells`_). The block power over the workload is 25.32 mW with ``clk`` at 140 MHz. Scaled at the same energy per cycle, an estimate that no run measured, this is about 20.8 mW at 115 MHz, against 20.12 mW for release 2.0.
+This is release 2.2, the same block as release 2.1 with a new clock tree of ``clk``, and a drop-in for release 2.1. The RTL, the outline, the pins with their shapes and order, the ports, the registers, the modes and the behaviour at the ports are those of release 2.1. The tree of ``clk`` is now a clock distribution designed from the floorplan, and the skew at its registers is 0.227 ns at the slow corner, against 0.460 ns in release 2.1 (see `Clocks`_). A layout that closes at 140 MHz meets 115 MHz with the same hold checks, so the 115 MHz product takes the same layout. Every target at the block's ports is that of release 2.1. The layout carries 38 clusters of spare cells, 304 spare cells in all, and none of them is in use (see `Spare cells`_). The block power over the workload is 24.39 mW with ``clk`` at 140 MHz, against 25.32 mW for release 2.1, and the clock tree takes 4.57 mW of it, against 5.32 mW. Scaled at the same energy per cycle, an estimate that no run measured, this is about 20.0 mW at 115 MHz, against 20.8 mW for release 2.1.
 
-Every mask layer inside the block differs from release 2.0, but the outline and the pins do not. The frozen check of the sign-off compared the ports, the pin shapes and the outline of the final DEF of run L39 with the pin frame of release 2.0 and found no change. A chip that placed release 2.0 keeps its floorplan, the place of the block, its wiring to the pins and to the TopMetal1 supply pins, and its software. It takes:
+The cells are placed and routed anew, so every layer from Activ to Metal5 differs from release 2.1. TopVia1, TopMetal1, the outline and the pins do not. The frozen check of the sign-off compared the ports, the pin shapes and the outline of the final DEF of run L42 with the pin frame of release 2.0, which release 2.1 keeps too, and found no change. A chip that placed release 2.1 keeps its floorplan, the place of the block, its wiring to the pins and to the TopMetal1 supply pins, and its software. It takes:
 
-- the new GDS and the other views of `Views`_, among them timing models and constraints timed with ``clk`` at 140 MHz
-- the last beam of a frame one cycle later
-- the 7.0 ns bounds on the crossings between the clocks, the reset ports and ``scan_in`` (`Constraints`_)
+- the new GDS and the other views of `Views`_
 - the new clock insertion delays and the port delays restated against the clock pins (`Clocks`_, `Port timing`_)
 - the scan chains, whose order and lengths change (`Scan and test`_)
-- a static drop budget for the chip grid of 34.23 mV, against 34.88 mV for release 2.0 (`Supply pins and static drop`_)
+- a static drop budget for the chip grid of 34.96 mV, against 34.23 mV for release 2.1 (`Supply pins and static drop`_)
 
-Figures come from run L39, the whole sign-off run of the release 2.1 candidate on a clean checkout of commit a661056 (``make signoff SIGNOFF_ARGS=--record``). It gave SIGNOFF PASS with 30 checks, the frozen check and the goals of the release among them, and every own check of the project passed. `Figures`_ tells how to print the figures of these notes for a later run.
+A chip that still carries release 2.0 also takes what release 2.1 changed. The last beam of a frame leaves 16,402 cycles after the frame's last beat, one cycle later than in release 2.0 and within the bound of 16,416 cycles in the Berea-BF interface. The paths between the clocks and from the reset and scan inputs are bounded to 7.0 ns instead of 8 ns, less than one core period at 140 MHz (`Constraints`_).
+
+Figures come from run L42, the whole sign-off run of release 2.2 on a clean checkout of commit 14b6467 (``make signoff SIGNOFF_ARGS=--record``). It gave SIGNOFF PASS with 30 checks, the frozen check and the goals of the release among them, and every own check of the project passed. The views were built and read back in the release run L43 on commit df86d66 (`Views`_). `Figures`_ tells how to print the figures of these notes for a later run.
 
 Views
 -----
@@ -58,14 +58,14 @@ Views
 
 A LEF view must leave the keep-out free of obstructions below TopMetal1 and must not obstruct the reserved Metal5 tracks, because the chip uses both.
 
-The views of release 2.1 were built and read back in the release run L40 (commit 8bc88e4), and every check passed. The read-back compares the port slacks of the stand-alone constraints with those of the project's constraints in both modes at three corners, and the port slacks of the timing models with those of the routed design, at every port. The stand-alone constraints match within 0.1 ps, and the timing models within 2.3 ps at the slow corner and 0.9 ps at the fast corner (tolerance 5 ps). The LEF abstract keeps the keep-out and the 873 reserved Metal5 tracks open, and the GDS agrees with it.
+The views of release 2.2 were built and read back in the release run L43 (``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff`` on a clean checkout of commit df86d66), which rebuilt the DEF of run L42, and every check passed. The read-back compares the port slacks of the stand-alone constraints with those of the project's constraints in both modes at three corners, and the port slacks of the timing models with those of the routed design, at every port. The stand-alone constraints match within 0.1 ps, and the timing models within 1.6 ps at the slow corner and 1.0 ps at the fast corner (tolerance 5 ps). The LEF abstract keeps the keep-out and the 873 reserved Metal5 tracks open, and the GDS agrees with it.
 
-The models of release 1.4 stated the hold of ``snap_valid`` 26.5 ps (slow) and 8.9 ps (fast) optimistic, and the chip added 27 ps and 9 ps to it. The cause was the router's timer, which leaves the arcs of inputs held by tie cells or case analysis out of its early slews, where sign-off's timer keeps them (``tools/README.rst``, Hand-off timing models). The hand-off now measures those early slews with sign-off's timer and assigns them before the model is written, so the hold of ``snap_valid`` is taken from the models like that of every other port.
+The models of release 1.4 stated the hold of ``snap_valid`` 26.5 ps (slow) and 8.9 ps (fast) optimistic, and the chip added 27 ps and 9 ps to it. The cause was the router's timer, which leaves the arcs of inputs held by tie cells or case analysis out of its early slews, where sign-off's timer keeps them (Tools, Hand-off timing models). The hand-off now measures those early slews with sign-off's timer and assigns them before the model is written, so the hold of ``snap_valid`` is taken from the models like that of every other port.
 
 Pins
 ----
 
-The 145 signal pins lie on the north, west and east edges, and the south edge has none. Every pin has the edge, order, position, layer and shape that it has in release 2.0, because the floorplan script takes the die from the pin frame of release 2.0 and derives the pins from the die. The frozen check of the sign-off holds the ports, the pin shapes and the outline to that frame. West and east pins are Metal3 shapes 0.72 x 0.20 um on a 2.52 um pitch, with centres at x = 0.36 um and x = 2,052.935 um. North pins are Metal4 shapes 0.20 x 0.72 um on a 2.40 um pitch, with centres at y = 1,466.28 um. Every pin shape touches the die edge, and no signal pin uses Metal5. Positions are pin centres in block coordinates, read from the PINS section of the final DEF of run L39. The order runs west to east on the north edge and south to north on the west and east edges.
+The 145 signal pins lie on the north, west and east edges, and the south edge has none. Every pin has the edge, order, position, layer and shape that it has in releases 2.0 and 2.1, because the floorplan script takes the die from the pin frame of release 2.0 and derives the pins from the die. The frozen check of the sign-off holds the ports, the pin shapes and the outline to that frame. West and east pins are Metal3 shapes 0.72 x 0.20 um on a 2.52 um pitch, with centres at x = 0.36 um and x = 2,052.935 um. North pins are Metal4 shapes 0.20 x 0.72 um on a 2.40 um pitch, with centres at y = 1,466.28 um. Every pin shape touches the die edge, and no signal pin uses Metal5. Positions are pin centres in block coordinates, read from the PINS section of the final DEF of run L42. The order runs west to east on the north edge and south to north on the west and east edges.
 
 The ring pins sit above the ring node in the north-west pocket. The test, reset and clock group sits above the central gap of the macro rows (x = 863.44 to 923.44 um), with ``clk`` at x = 893.28 um, 0.16 um west of the gap centre. The west and east groups are centred on channel M (y = 613.26 to 853.38 um), and the east group lies more than 300 um above the keep-out.
 
@@ -222,7 +222,7 @@ The ring pins sit above the ring node in the north-west pocket. The test, reset 
 Supply pins and static drop
 ---------------------------
 
-The power pins ``VDD`` and ``VSS`` are the TopMetal1 straps of the block. They are vertical, 2.2 um wide and 18.9 um apart with the nets alternating, so each net repeats every 37.8 um. They run across the whole width, the keep-out included. They are the straps of release 2.0. TopMetal2 and TopVia2 belong to the chip, and the block GDS has no shape on either. The chip grid connects to the TopMetal1 straps from above.
+The power pins ``VDD`` and ``VSS`` are the TopMetal1 straps of the block. They are vertical, 2.2 um wide and 18.9 um apart with the nets alternating, so each net repeats every 37.8 um. They run across the whole width, the keep-out included. They are the straps of releases 2.0 and 2.1. TopMetal2 and TopVia2 belong to the chip, and the block GDS has no shape on either. The chip grid connects to the TopMetal1 straps from above.
 
 .. list-table::
    :header-rows: 1
@@ -247,49 +247,49 @@ The power pins ``VDD`` and ``VSS`` are the TopMetal1 straps of the block. They a
      - 37.8
      - 11.12 to 1,455.52
 
-The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the pads of the chip to the cell and macro supply pins. The chip grid and the block grid share it, because their drops add. The sign-off IR check of run L39 fed each net from ideal sources at its TopMetal1 pin shapes (54 for ``VDD`` and 53 for ``VSS``), with instance powers from the workload run with ``clk`` at 140 MHz, 25.32 mW in the sign-off power check. At 115 MHz the block draws less, and its drop is smaller.
+The static drop limit is 3% of the supply on each rail (36 mV at 1.2 V), counted from the pads of the chip to the cell and macro supply pins. The chip grid and the block grid share it, because their drops add. The sign-off IR check of run L42 fed each net from ideal sources at its TopMetal1 pin shapes (54 for ``VDD`` and 53 for ``VSS``), with instance powers from the workload run with ``clk`` at 140 MHz, 24.39 mW in the sign-off power check. At 115 MHz the block draws less, and its drop is smaller.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 22 28 40
 
    * - Rail
-     - Block drop, run L39
+     - Block drop, run L42
      - Left for the chip grid
      - Worst point
    * - ``VDD``
-     - 1.17 mV (0.097%)
-     - 34.83 mV (2.90%)
-     - clock buffer ``clock_feed6812`` at (893.26, 1,452.01) um
+     - 1.04 mV (0.086%)
+     - 34.96 mV (2.91%)
+     - buffer ``_31482_`` at (1,033.85, 1,284.92) um
    * - ``VSS``
-     - 1.77 mV (0.148%)
-     - 34.23 mV (2.85%)
-     - clock inverter ``clkbuf_5_3_0_clk`` at (65.74, 1,017.18) um
+     - 0.75 mV (0.063%)
+     - 35.25 mV (2.94%)
+     - buffer ``load_slew5823`` at (940.14, 775.21) um
 
-The chip grid may therefore drop at most 34.23 mV (2.85%) from the pads to the TopMetal1 pins of the block, against 34.88 mV for release 2.0. Both worst points are cells of the ``clk`` tree. The ``VDD`` point is an ``sg13g2_buf_4`` just below the ``clk`` pin, at the north end of the central gap. The ``VSS`` point is an ``sg13g2_inv_8`` west of snapshot macro 0, at the west end of row 2.
+The chip grid may therefore drop at most 34.96 mV (2.91%) from the pads to the TopMetal1 pins of the block, against 34.23 mV for release 2.1, so a chip grid that met release 2.1 meets release 2.2. Neither worst point is a clock cell. The ``VDD`` point is an ``sg13g2_buf_2`` in channel N above the weight macro of lane 1, which buffers that lane's weight load flag. The ``VSS`` point is an ``sg13g2_buf_2`` that repair put in channel M, just east of the central gap, to carry bit 19 of the reader's sample to the input registers of lanes 0 to 2.
 
 Reserved Metal5 tracks and metal fill
 -------------------------------------
 
-One horizontal Metal5 track in four is reserved across the whole die for chip routes from the receive front-end to the pad ring. In block coordinates the Metal5 tracks have a pitch of 0.42 um from an offset of 0.42 um above the lower die edge, and every fourth track from the first is reserved. The reserved centre lines therefore lie at y = 0.42 + 1.68k um for k = 0 to 872. That is 873 tracks, as in release 2.0. The first lies at y = 0.42 um and the last at y = 1,465.38 um, 1.26 um below the north die edge. The chip routes on them with wires up to 0.20 um wide, and they cross the keep-out too.
+One horizontal Metal5 track in four is reserved across the whole die for chip routes from the receive front-end to the pad ring. In block coordinates the Metal5 tracks have a pitch of 0.42 um from an offset of 0.42 um above the lower die edge, and every fourth track from the first is reserved. The reserved centre lines therefore lie at y = 0.42 + 1.68k um for k = 0 to 872. That is 873 tracks, as in releases 2.0 and 2.1. The first lies at y = 0.42 um and the last at y = 1,465.38 um, 1.26 um below the north die edge. The chip routes on them with wires up to 0.20 um wide, and they cross the keep-out too.
 
-The block keeps its Metal5 shapes 0.31 um from the centre line of each reserved track (half the chip wire and the kit spacing of 0.21 um). Shapes 0.39 um or wider that run alongside for 1 um or more keep 0.34 um, because the kit spacing for wide metal is 0.24 um. Between two reserved tracks this leaves a band of 1.00 um for a wide shape. The rule report of run L39 checked 63,136 block Metal5 shapes and found none inside these distances.
+The block keeps its Metal5 shapes 0.31 um from the centre line of each reserved track (half the chip wire and the kit spacing of 0.21 um). Shapes 0.39 um or wider that run alongside for 1 um or more keep 0.34 um, because the kit spacing for wide metal is 0.24 um. Between two reserved tracks this leaves a band of 1.00 um for a wide shape. The rule report of run L42 checked 66,508 block Metal5 shapes and found none inside these distances.
 
-The block GDS carries no metal fill and no no-fill markers. The GDS of run L39 has no shape on the kit's fill datatype (22) or no-fill datatype (23), and the sign-off of the block does not judge metal density. The fill of the chip covers the block in the same pass as the rest of the die, and it must keep clear of the reserved tracks by the same distances.
+The block GDS carries no metal fill and no no-fill markers. The GDS of run L42 has no shape on the kit's fill datatype (22) or no-fill datatype (23), and the sign-off of the block does not judge metal density. The fill of the chip covers the block in the same pass as the rest of the die, and it must keep clear of the reserved tracks by the same distances.
 
 Keep-out
 --------
 
-The keep-out is the south-east corner at x = 1,642.64 um or more and y = 366.66 um or less, 410.655 x 366.66 um. Its width is one fifth of the die width (410.659 um) rounded down to the 5 nm manufacturing grid, and its height is one quarter of the die height. It is meant for the process monitor of the chip, and it is the keep-out of release 2.0.
+The keep-out is the south-east corner at x = 1,642.64 um or more and y = 366.66 um or less, 410.655 x 366.66 um. Its width is one fifth of the die width (410.659 um) rounded down to the 5 nm manufacturing grid, and its height is one quarter of the die height. It is meant for the process monitor of the chip, and it is the keep-out of releases 2.0 and 2.1.
 
-On this die the top edge of the keep-out falls on a row boundary, so the lower Metal1 rail of row 94, the first row above it, is centred on that edge and would reach 0.22 um into it. Row 94 is therefore shortened like the rows beside the keep-out, and rows 0 to 94 end at x = 1,642.56 um, the last site boundary west of it. The table gives what the final DEF of run L39 holds inside the keep-out. The final GDS of run L39, read with the cell layouts merged, has no shape inside it apart from the TopMetal1 straps and the block boundary.
+On this die the top edge of the keep-out falls on a row boundary, so the lower Metal1 rail of row 94, the first row above it, is centred on that edge and would reach 0.22 um into it. Row 94 is therefore shortened like the rows beside the keep-out, and rows 0 to 94 end at x = 1,642.56 um, the last site boundary west of it. The table gives what the final DEF of run L42 holds inside the keep-out. The final GDS of run L42, read with the cell layouts merged, has no shape inside it apart from the TopMetal1 straps and the block boundary.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 54
 
    * - Block content
-     - Inside the keep-out, run L39
+     - Inside the keep-out, run L42
    * - cells, including fill, decap and tie cells
      - none placed. Rows 0 to 94 end at x = 1,642.56 um
    * - signal and clock wiring, Metal1 to Metal5
@@ -317,32 +317,34 @@ Clocks
    * - ``clk``
      - 8.695 ns (115 MHz) in the product, timed at 7.143 ns (140 MHz)
      - 50 ns
-     - 1.986
-     - 1.256
-     - 0.849
+     - 1.995
+     - 1.249
+     - 0.835
    * - ``ring_clk``
      - 40 ns (25 MHz), asynchronous to ``clk``
      - 50 ns
      - 0.729
-     - 0.460
-     - 0.306
+     - 0.457
+     - 0.303
 
-The insertion delay is the mean arrival of the rising edge at the register clock pins after it passes the block pin. It comes from the sign-off clock check of run L39 in the ``func`` mode, at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and -40 C (fast). The 114 port registers of ``clk`` lie within 0.161 ns of the mean at the slow corner and 0.107 ns at the fast corner. The farthest lie after the mean, a credit register of the output stage that ``beam_ready`` reaches at the slow corner and the input register of ``snap_bin[3]`` at the fast corner. The 18 port registers of ``ring_clk`` lie within 0.034 ns of it at the slow corner and 0.017 ns at the fast corner. The port registers of ``clk`` include the register of ``events_pending[4]``, because ``snap_valid`` reaches it through the stall term. Clock slew at the registers is at most 59.0 ps at the typical corner.
+The insertion delay is the mean arrival of the rising edge at the register clock pins after it passes the block pin. It comes from the sign-off clock check of run L42 in the ``func`` mode, at 1.08 V and 125 C (slow), 1.2 V and 25 C (typical) and 1.32 V and -40 C (fast). The 114 port registers of ``clk`` lie within 0.091 ns of the mean at the slow corner and 0.051 ns at the fast corner. The farthest lie before the mean, the input register of ``snap_data[37]`` at the slow corner and that of ``snap_valid`` at the fast corner. The 18 port registers of ``ring_clk`` lie within 0.010 ns of it at both corners. The port registers of ``clk`` include the register of ``events_pending[4]``, because ``snap_valid`` reaches it through the stall term. Clock slew at the registers is at most 61.6 ps at the typical corner.
 
-The register arrivals of ``clk`` range from 1.848 to 2.308 ns at the slow corner without derates (the project's clock report on the extracted parasitics of run L39). The 134 registers clocked from the tree without a clock gate spread from 1.848 to 2.278 ns. The latest registers are the 48 word registers of snapshot macro 0 in the reader (2.303 to 2.308 ns), which the tree delays on purpose, as described below.
+The register arrivals of ``clk`` range from 1.903 to 2.131 ns at the slow corner without derates, a skew of 0.227 ns, and from 0.782 to 0.893 ns at the fast corner (the project's clock report on the extracted parasitics of run L42). Release 2.1 had 1.848 to 2.308 ns at the slow corner. The 134 registers clocked from the tree without a clock gate lie from 1.910 to 2.041 ns. The latest registers are the 32 weight registers of lane 1 (2.122 to 2.131 ns), which the tree clocks late on purpose, as described below.
 
-The ten macro clock pins are taken early from the tree on purpose, because the macro inputs have a long hold time. In the same report they lead the registers that drive their inputs by 0.527 to 0.966 ns at the slow corner and 0.209 to 0.473 ns at the fast corner. The six weight macros lead by 0.717 to 0.796 ns, within the 0.60 to 0.80 ns at the slow corner that the Berea-BF specification, Macro timing, accepts. The snapshot macros lie outside that range. ``u_snapshot_memory[0]`` leads by 0.527 ns, and ``u_snapshot_memory[1..3]`` lead by 0.883 to 0.966 ns. The tree hangs a macro again where its lead on a global route misses 0.70 ns, and for the snapshot macros it found no tap near the target. On a global route it left macro 0 at 0.473 ns and put macros 1 to 3 at 0.888 to 0.915 ns. Hold repair covers the short lead of macro 0. The sign-off run meets every hold and removal check, by 0.077 ns at worst (fast corner), and meets setup at 7.143 ns by 0.313 ns (slow corner). The clock slew at the macro pins is not restated for this layout.
+The tree of ``clk`` is a distribution designed from the floorplan (Berea-BF specification, Clock tree). A trunk of three ``sg13g2_buf_8`` stages runs from the pin down the central gap to a hub at the centre of channel M. Branches of two stages each lead from there up and down the gap to hubs in channels N and S, and arms along the channel centres feed seven taps, each five stages below the hub of channel M. Local trees below the taps reach the registers. A trim after the tree and another on the extracted parasitics of the routed layout bring the groups of registers behind the clock gates together, one cell size or one delay stage at a time.
 
-At 140 MHz the read of a macro closes only if its clock also leads the registers that capture its read data, by at least 0.64 ns at the slow corner as timed with the derates (Berea-BF specification, Macro timing). Where a lead falls short, the tree puts ``sg13g2_buf_2`` delay buffers at the output of the clock gate of those registers. In run L39 there are 14 of them: three behind the gate of the word registers of snapshot macro 0, two behind the weight gate of each of lanes 1 to 5 and one behind that of lane 0. On the sign-off parasitics the timed leads are 0.774 to 0.960 ns, the worst read keeps 0.313 ns of setup slack (the weight macro of lane 5), and the read data keep at least 1.658 ns of hold slack at the fast corner. These delays are inside the block and change nothing at its ports.
+The ten macro clock pins are taken early from the tree on purpose, because the macro inputs have a long hold time. The lane gates, whose outputs clock the weight macros, hang from early points fed from the hubs of channels N and S, and the snapshot macros from two early points fed from the hub of channel M. In the same report the macro clocks lead the registers that drive their inputs by 0.749 to 0.796 ns at the slow corner and 0.309 to 0.340 ns at the fast corner. All ten lie within the 0.60 to 0.80 ns at the slow corner that the Berea-BF specification, Macro timing, accepts, the six weight macros at 0.749 to 0.796 ns and the four snapshot macros at 0.761 to 0.782 ns. The clock slew at the macro clock pins is at most 0.105 ns at the slow corner in the clock report of the routed stage, before the ECO stage, within the limit of 0.15 ns. The sign-off run meets every hold and removal check, by 0.084 ns at worst (fast corner), and meets setup at 7.143 ns by 0.314 ns (slow corner).
+
+At 140 MHz the read of a macro closes only if its clock also leads the registers that capture its read data, by at least 0.64 ns at the slow corner as timed with the derates (Berea-BF specification, Macro timing). The tree therefore clocks the 384 registers that capture read data 0.08 ns later than the other registers by design. These are the 32 weight registers of each lane and the 48 word registers of each snapshot macro in the reader. The delay buffers that release 2.1 put behind their clock gates are gone. On the sign-off parasitics the timed leads are 0.746 to 0.814 ns, the worst read keeps 0.314 ns of setup slack (the weight macro of lane 4), and the read data keep at least 1.819 ns of hold slack at the fast corner. These delays are inside the block and change nothing at its ports.
 
 The block needs no phase relation between the two clocks. Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns, with a 5% derate on cells and nets.
 
 Port timing
 -----------
 
-Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. Minimum delays are zero. The maximum delays in the table are the budget outside the block. The constraints refer them to the clock arrival at one register clock pin, the one nearest the mean arrival of its clock, which a helper of the sign-off installation chooses for each layout. An input delay of 3.5 ns therefore lets the data reach the pin 3.5 ns after the clock edge reaches the registers of the block. An output delay of 4.0 ns keeps 4.0 ns for the path outside before the next such edge. The budgets are those of release 2.0.
+Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. Minimum delays are zero. The maximum delays in the table are the budget outside the block. The constraints refer them to the clock arrival at one register clock pin, the one nearest the mean arrival of its clock, which a helper of the sign-off installation chooses for each layout. An input delay of 3.5 ns therefore lets the data reach the pin 3.5 ns after the clock edge reaches the registers of the block. An output delay of 4.0 ns keeps 4.0 ns for the path outside before the next such edge. The budgets are those of releases 2.0 and 2.1.
 
-Restated against the clock pin, the insertion delay of `Clocks`_ is added to an input delay and subtracted from an output delay. The last two columns do this with the insertion delays of run L39, and they move with each layout. The Berea-BF specification, Timing budgets, gives what the budgets leave inside the block.
+Restated against the clock pin, the insertion delay of `Clocks`_ is added to an input delay and subtracted from an output delay. The last two columns do this with the insertion delays of run L42, and they move with each layout. The Berea-BF specification, Timing budgets, gives what the budgets leave inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -357,22 +359,22 @@ Restated against the clock pin, the insertion delay of `Clocks`_ is added to an 
      - ``func``
      - 3.5 ns input delay on ``clk``
      - 5.49
-     - 4.35
+     - 4.33
    * - ``snap_ready``, ``beam_valid``, ``beam_data``, ``beam_index``, ``beam_bin``
      - ``func``
      - 4.0 ns output delay on ``clk``
      - 2.01
-     - 3.15
+     - 3.17
    * - ``ring_in_valid``, ``ring_in_data``
      - ``func``
      - 16 ns input delay on ``ring_clk``
      - 16.73
-     - 16.31
+     - 16.30
    * - ``ring_out_valid``, ``ring_out_data``
      - ``func``
      - 16 ns output delay on ``ring_clk``
      - 15.27
-     - 15.69
+     - 15.70
    * - ``rst_n``, ``ring_rst_n``, ``scan_in``
      - ``func``
      - 7.0 ns maximum delay into the block, clock latency ignored
@@ -387,22 +389,22 @@ Restated against the clock pin, the insertion delay of `Clocks`_ is added to an 
      - ``shift``
      - 20 ns input delay on ``clk`` at 50 ns
      - 21.99
-     - 20.85
+     - 20.83
    * - outputs on ``clk``, with ``scan_out[0..7]``
      - ``shift``
      - 20 ns output delay on ``clk`` at 50 ns
      - 18.01
-     - 19.15
+     - 19.17
    * - ring inputs, with ``ring_rst_n`` and ``scan_in[8]``
      - ``shift``
      - 20 ns input delay on ``ring_clk`` at 50 ns
      - 20.73
-     - 20.31
+     - 20.30
    * - ring outputs, with ``scan_out[8]``
      - ``shift``
      - 20 ns output delay on ``ring_clk`` at 50 ns
      - 19.27
-     - 19.69
+     - 19.70
 
 ``test_mode`` and ``scan_en`` are held by case analysis in both modes and carry no delay.
 
@@ -432,12 +434,12 @@ Register ring
 
 The register ring is a byte-wide chain through the blocks of the chip on ``ring_clk``, with no flow control. The block takes a byte at each rising edge at which ``ring_in_valid`` is high and presents each byte on ``ring_out_valid`` and ``ring_out_data`` two edges later, changed only in a packet addressed to it (node address 8'h2A). A packet is 3 + 4N bytes, and the node serves reads and writes of eight 32-bit registers, which hold the ID, the enable, the shift amount, the status, the sticky errors, the frame count and the weight load. Weights are loaded through the ring between pings, at up to one word every four ring cycles. The packet format, the registers and the conditional writes are defined in the Berea-BF interface, Register ring.
 
-ERROR (address 0x04) holds five sticky bits: WRITE_REJECTED (bit 0), FRAME_ERROR (bit 1), BIN_ERROR (bit 2), SATURATED (bit 3) and STALLED (bit 4), which release 1.4 added. A 1 written to a bit clears it, so a write of 1 to bit 4 alone (0x10) clears STALLED, and a write of all ones clears every bit, STALLED included. STALLED is set when ``snap_ready`` holds off a beat that ``snap_valid`` offers at a ``clk`` edge while the core's enable has been set through both cycles before that edge. The event travels to the ring node with the other core events, and software reads and clears STALLED as it does SATURATED. The Berea-BF interface, Registers, bounds the delay from that edge to STALLED at 16 ``ring_clk`` cycles, and the testbench of run L39 measured at most 12.
+ERROR (address 0x04) holds five sticky bits: WRITE_REJECTED (bit 0), FRAME_ERROR (bit 1), BIN_ERROR (bit 2), SATURATED (bit 3) and STALLED (bit 4), which release 1.4 added. A 1 written to a bit clears it, so a write of 1 to bit 4 alone (0x10) clears STALLED, and a write of all ones clears every bit, STALLED included. STALLED is set when ``snap_ready`` holds off a beat that ``snap_valid`` offers at a ``clk`` edge while the core's enable has been set through both cycles before that edge. The event travels to the ring node with the other core events, and software reads and clears STALLED as it does SATURATED. The Berea-BF interface, Registers, bounds the delay from that edge to STALLED at 16 ``ring_clk`` cycles, and the testbench of run L42 measured at most 12.
 
 Scan and test
 -------------
 
-There are nine scan chains, and each flop is on a chain of its own clock domain, so no lockup latches are needed. The chains are stitched by location after placement, so their lengths and order change with each layout and are traced from the delivered netlist. The lengths below were traced from the netlist of run L39, and all 3,119 scan flops are on a chain, the 38 spare registers of `Spare cells`_ among them, none of which is in use. Release 2.1 is placed and stitched anew, so a chip that traced the chains of release 2.0 must trace them again. Each scan port has a buffer at its pin.
+There are nine scan chains, and each flop is on a chain of its own clock domain, so no lockup latches are needed. The chains are stitched by location after placement, so their lengths and order change with each layout and are traced from the delivered netlist. The lengths below were traced from the netlist of run L42, and all 3,119 scan flops are on a chain, the 38 spare registers of `Spare cells`_ among them, none of which is in use. Release 2.2 is placed and stitched anew, so a chip that traced the chains of release 2.1 must trace them again. Each scan port has a buffer at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -446,17 +448,17 @@ There are nine scan chains, and each flop is on a chain of its own clock domain,
    * - Chain
      - Ports
      - Clock
-     - Flops, run L39
+     - Flops, run L42
      - Spare registers among them
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk``
-     - 354
+     - 355
      - 7
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk``
-     - 352
+     - 351
      - 4
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
@@ -482,12 +484,12 @@ There are nine scan chains, and each flop is on a chain of its own clock domain,
      - ``scan_in[6]`` to ``scan_out[6]``
      - ``clk``
      - 352
-     - 6
+     - 7
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
      - 348
-     - 1
+     - 0
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``ring_clk``
@@ -498,19 +500,19 @@ A tester shifts the chains as below. It is the sequence of the project's scan sh
 
 #. With both clocks stopped, hold ``rst_n`` and ``ring_rst_n`` high and set ``test_mode`` to 1. The reset synchronizers are then bypassed, and the reset ports act on the registers directly.
 #. Set ``scan_en`` to 1. The clock gates are forced on and the SRAM enables are held off, so shifting writes no macro.
-#. Run ``clk`` and ``ring_clk`` together from one tester clock at up to 20 MHz. Drive ``scan_in`` and read ``scan_out`` at the falling edge. A bit reaches ``scan_out`` after as many edges as its chain has flops, 354 for the longest chain of run L39.
+#. Run ``clk`` and ``ring_clk`` together from one tester clock at up to 20 MHz. Drive ``scan_in`` and read ``scan_out`` at the falling edge. A bit reaches ``scan_out`` after as many edges as its chain has flops, 355 for the longest chain of run L42.
 #. To return to functional operation, stop the clocks, set ``scan_en`` and ``test_mode`` to 0, and reset both domains as at power-up with the clocks running.
 
 ``scan_en`` and ``test_mode`` are not timed in either constraint mode. Each may also change while the clocks run, inside a high or a low phase of either clock, because each clock gate takes its enables only while its clock is low. A change must lie at least 3 ns away from a rising edge of either clock at the block pins, as the Berea-BF interface, Test modes, requires. A scan operation keeps no functional state. When ``scan_en`` falls, the macros are written at the next ``clk`` edge with the shifted values of the registers that drive their inputs, before any reset can act, because those registers reset synchronously. No weight or snapshot content survives. After a scan operation the test sequence therefore returns ``test_mode`` to 0, asserts both resets, and software loads every setting and weight again over the ring.
 
 The 38 spare registers have their reset input tied inactive and their data input tied low. They start unknown after reset and load the tied value only at a functional clock edge. The held event bits (``events_held``) have no reset and stay unknown until the core starts its first event handshake. A chip-level unload of the reset state must therefore mask the spare registers and the five held event bits. Test patterns count the faults of the spare cells as untestable, since their inputs are tied and the outputs of the combinational spares are open.
 
-No constraint mode times a capture cycle (``scan_en`` low with ``test_mode`` high), and the project has generated no test patterns. In such a cycle the SRAM enables follow the logic, so a capture can write a macro. The project's scan shift simulation of the netlist of run L39 shifted a pattern through all nine chains and passed, as did the four-state reset simulation of the same netlist, which checks the five pending event bits, the five ERROR bits and a read of ERROR after each reset. Its mode-change simulation of the same netlist changed ``scan_en`` and ``test_mode`` inside high and low phases of both clocks while frames streamed, and the resets with ``test_mode`` high, with three seeds each. It found no short pulse at any of the 43 clock gates, and every beam checked against the model matched, before the shift and after the resets and the reload. In functional operation ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` follows the last flop of its chain and toggles.
+No constraint mode times a capture cycle (``scan_en`` low with ``test_mode`` high), and the project has generated no test patterns. In such a cycle the SRAM enables follow the logic, so a capture can write a macro. The project's scan shift simulation of the netlist of run L42 shifted a pattern through all nine chains and passed, as did the four-state reset simulation of the same netlist, which checks the five pending event bits, the five ERROR bits and a read of ERROR after each reset. Its mode-change simulation of the same netlist changed ``scan_en`` and ``test_mode`` inside high and low phases of both clocks while frames streamed, and the resets with ``test_mode`` high, with three seeds each. It found no short pulse at any of the 43 clock gates, and every beam checked against the model matched, before the shift and after the resets and the reload. In functional operation ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` follows the last flop of its chain and toggles.
 
 SRAM test pins
 --------------
 
-The BIST port of each SRAM macro is tied off inside the block and is not brought to a pin. ``A_BIST_EN`` is low, so each macro always runs from its functional port. In the netlist of run L39 each tied pin has a tie cell of its own, 223 on each snapshot macro and 111 on each weight macro, 1,558 in all.
+The BIST port of each SRAM macro is tied off inside the block and is not brought to a pin. ``A_BIST_EN`` is low, so each macro always runs from its functional port. In the netlist of run L42 each tied pin has a tie cell of its own, 223 on each snapshot macro and 111 on each weight macro, 1,558 in all.
 
 .. list-table::
    :header-rows: 1
@@ -543,9 +545,9 @@ A chip memory test therefore cannot reach the macros through their BIST port. Th
 Spare cells
 -----------
 
-The block carries 38 clusters of spare cells, which are its capacity for fixes in metal alone once the chip's base layers are made. Each cluster holds one scan flop with reset (``sg13g2_sdfrbpq_1``), seven combinational spares (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_4``), and one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` cell that tie every input of the cluster. The outputs of the combinational spares are left open. Cells are named by region, cluster and kind (``spare_lane0_0_reg`` is the register of cluster 0 of lane 0), and repair sized one spare register up to ``sg13g2_sdfrbpq_2`` (``spare_memory_4_reg``).
+The block carries 38 clusters of spare cells, which are its capacity for fixes in metal alone once the chip's base layers are made. Each cluster holds one scan flop with reset (``sg13g2_sdfrbpq_1``), seven combinational spares (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_4``), and one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` cell that tie every input of the cluster. The outputs of the combinational spares are left open. Cells are named by region, cluster and kind (``spare_lane0_0_reg`` is the register of cluster 0 of lane 0). In the final layout of run L42 every spare cell has the size given here.
 
-Every spare cell of release 2.1 is free, 304 in all: 38 registers, 34 of them on ``clk`` and 4 on ``ring_clk``, and 266 combinational spares. The table gives the spares of the final layout of run L39 by region, as the project's spare check lists them pin by pin. It equals the table Spare cells by region of the Berea-BF specification. Every tie cell is counted, since a tie cell stays in place when its loads are taken. Free spare cells count the free registers and combinational spares, not the tie cells.
+Every spare cell of release 2.2 is free, 304 in all: 38 registers, 34 of them on ``clk`` and 4 on ``ring_clk``, and 266 combinational spares. The table gives the spares of the final layout of run L42 by region, as the project's spare check lists them pin by pin. It equals the table Spare cells by region of the Berea-BF specification. Every tie cell is counted, since a tie cell stays in place when its loads are taken. Free spare cells count the free registers and combinational spares, not the tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -656,14 +658,14 @@ By kind, the free combinational spares are 38 of each of the seven kinds. The ri
 A fix must keep these rules.
 
 - A spare register keeps its scan connection. It stays on its chain, with its scan input, scan enable and clock as stitched, and a fix cuts only its data input from the tie cell and joins it to the new logic.
-- A core fix that needs a reset takes the synchronized reset into its data term through the cluster's ``sg13g2_a21oi_1`` and leaves the register's reset input tied, because the core's only asynchronous reset net runs to a few registers far from most clusters. In the ring node the asynchronous reset tree of ``ring_clk`` lies 4 um from ``ring_node_0``, 12 um from ``ring_node_1``, 55 um from ``ring_node_2`` and 79 um from ``ring_node_3``, the four clusters with a register on ``ring_clk``, and a fix on ``ring_clk`` there may join it. The tree lies 87 to 150 um from the four clusters with a register on ``clk`` (``ring_node_4`` to ``ring_node_7``), and a fix there takes its reset through the data term like any other core fix. These distances run from the nearest cell of the cluster to the nearest cell on the tree, by cell origin in the final DEF of run L39.
+- A core fix that needs a reset takes the synchronized reset into its data term through the cluster's ``sg13g2_a21oi_1`` and leaves the register's reset input tied, because the core's only asynchronous reset net runs to a few registers far from most clusters. In the ring node the asynchronous reset tree of ``ring_clk`` lies 10 um from ``ring_node_0``, 23 um from ``ring_node_1``, 53 um from ``ring_node_2`` and 83 um from ``ring_node_3``, the four clusters with a register on ``ring_clk``, and a fix on ``ring_clk`` there may join it. The tree lies 88 to 157 um from the four clusters with a register on ``clk`` (``ring_node_4`` to ``ring_node_7``), and a fix there takes its reset through the data term like any other core fix. These distances run from the nearest cell of the cluster to the nearest cell on the tree, by cell origin in the final DEF of run L42.
 - A fix in a unit behind a clock gate clocks its register on the ungated clock and holds its value through the cluster's multiplexer.
 - A fix that uses spares adds them to the table Spare cells in use of the Berea-BF specification and takes them out of its table Spare cells by region in the same change. The project's spare check reads both tables, and a spare that has left its ties without an entry in use fails it.
 
 Constraints
 -----------
 
-The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. The hand-off check reads it into the timer with the routed netlist and SPEF and compares its port slacks with those of the project's constraints at every corner, allowing 2 ps. For release 2.1 this is done in its release run.
+The ``func`` and ``shift`` constraint files are arranged by clock and interface, and each exception carries its reason in the file. Both source a helper of the sign-off installation that refers the port delays to the clock arrival at the registers (see `Port timing`_). The hand-off SDC (``build/handoff/sdc``) states every such delay as a number for one mode and one corner, measured on the routed design at the same reference pins, so a chip flow can read it without the helper. Its numbers hold for this layout only. The hand-off check reads it into the timer with the routed netlist and SPEF and compares its port slacks with those of the project's constraints at every corner, allowing 2 ps. For release 2.2 this is done in its release run L43.
 
 .. list-table::
    :header-rows: 1
@@ -679,14 +681,14 @@ The ``func`` and ``shift`` constraint files are arranged by clock and interface,
      - ``test_mode`` = 1, ``scan_en`` = 1
      - Paths between ``clk`` and ``ring_clk`` bounded to 7.0 ns each way with no hold check. The reset ports are timed as inputs of their own clock.
 
-The 7.0 ns bounds ignore clock latency and lie under one core period at 140 MHz. Release 2.0 bounded the same paths to 8 ns. Every path between the clocks ends at a synchronizer's first stage or at data that a four-phase handshake holds still. A Liberty model cannot state a bound that ignores clock latency, so on ``rst_n``, ``ring_rst_n`` and ``scan_in[0..8]`` the hand-off models give each setup or recovery check as a setup arc that includes the clock insertion delay to the capturing registers. Each arc therefore states the 7.0 ns bound of the block without clock latency, as the block's own constraints do. A chip that keeps ``set_max_delay 7.0 -ignore_clock_latency`` on these ports sees the block's own slack within a few picoseconds, and a chip that kept 8.0 for release 2.0 must lower it to 7.0. A chip that times them against its clock sees them pessimistic by the insertion delay. These ports have no hold arcs. The hand-off check compares the models' port slacks, these 11 ports included, with those of the routed design and allows 5 ps. For release 2.1 this is done in its release run. The models also carry arcs to ``scan_out``, which is a false path in ``func``. The layout flow repairs under the ``func`` constraints with the ``shift`` hold checks of the scan and reset ports added, and that combination is not a hand-off view.
+The 7.0 ns bounds ignore clock latency and lie under one core period at 140 MHz. Release 2.0 bounded the same paths to 8 ns. Every path between the clocks ends at a synchronizer's first stage or at data that a four-phase handshake holds still. A Liberty model cannot state a bound that ignores clock latency, so on ``rst_n``, ``ring_rst_n`` and ``scan_in[0..8]`` the hand-off models give each setup or recovery check as a setup arc that includes the clock insertion delay to the capturing registers. Each arc therefore states the 7.0 ns bound of the block without clock latency, as the block's own constraints do. A chip that keeps ``set_max_delay 7.0 -ignore_clock_latency`` on these ports sees the block's own slack within a few picoseconds, and a chip that kept 8.0 for release 2.0 must lower it to 7.0. A chip that times them against its clock sees them pessimistic by the insertion delay. These ports have no hold arcs. The hand-off check compares the models' port slacks, these 11 ports included, with those of the routed design and allows 5 ps. For release 2.2 this is done in its release run L43. The models also carry arcs to ``scan_out``, which is a false path in ``func``. The layout flow repairs under the ``func`` constraints with the ``shift`` hold checks of the scan and reset ports added, and that combination is not a hand-off view.
 
 Figures
 -------
 
-``scripts/integration_figures.py`` prints the figures of these notes under the same headings. It reads a layout run's folder (``final/`` and ``routed/``), the sign-off run's folder (``report.json`` and the IR logs) and, with ``--rules``, the layout rule report. It also reads the constraint files and the flow settings of the checkout. With ``--rst`` it prints the pin tables as list tables. Release 2.1 signs off into ``build/signoff/berea_bf``, so for a build from a clean checkout it runs as::
+``scripts/integration_figures.py`` prints the figures of these notes under the same headings. It reads a layout run's folder (``final/`` and ``routed/``), the sign-off run's folder (``report.json`` and the IR logs) and, with ``--rules``, the layout rule report. It also reads the constraint files and the flow settings of the checkout. With ``--rst`` it prints the pin tables as list tables. Release 2.2 signs off into ``build/signoff/berea_bf``, so for a build from a clean checkout it runs as::
 
     python3 scripts/integration_figures.py build/flow build/signoff/berea_bf \
       --rules build/rules/report/rules_report.txt --rst
 
-The figures of run L39 were printed in this way from its checkout, in about 9 seconds, and the script found that the sign-off run had read the DEF of the layout run. It warns when the two differ. It also prints the reports in ``routed/`` when the layout folder has them, and these must come from the same layout. The layout folder of run L39 has none. The script does not print the cell count of the opening paragraph, which is the figure ``placed_cells`` of ``report.json``, the arrival range and macro clock lead of `Clocks`_, which come from the clock report in ``build/rules/clock``, the capture leads, read slacks and read data hold of `Clocks`_, which come from the endpoint class report in ``build/paths``, the spare cells of `Spare cells`_, which come from the spare check in ``build/spares``, the spare registers of each chain, counted in the chain list of the scan shift simulation in ``build/dft/scan``, or the figures of the hand-off check. The frozen check, the goals, the worst setup and hold slacks and the STALLED delay of the testbench are read from ``report.json`` of the sign-off run, and the port register of ``events_pending[4]`` from the timing audit of its ``func`` mode. The power at 115 MHz scales the dynamic part of the sign-off power check by 115/140 and keeps its leakage. The row ends and the GDS content of `Keep-out`_, the distances to the ring node's reset tree in `Spare cells`_, the tie cells of `SRAM test pins`_ and the delay buffers behind the word and weight gates in `Clocks`_ are counted directly on the final DEF, GDS and netlist of the layout run.
+The figures of run L42 were printed in this way, in about 6 seconds, and the script found that the sign-off run had read the DEF of the layout run. It warns when the two differ. It also prints the reports in ``routed/`` when the layout folder has them, and these must come from the same layout. The layout folder of run L42 has none. The script does not print the cell count of the opening paragraph, which is the figure ``placed_cells`` of ``report.json``, the arrival range and macro clock lead of `Clocks`_, which come from the clock report in ``build/rules/clock``, the capture leads, read slacks and read data hold of `Clocks`_, which come from the endpoint class report in ``build/paths``, the clock slew at the macro clock pins, which comes from the routed-stage clock report of ``make route``, the spare cells of `Spare cells`_, which come from the spare check in ``build/spares``, the spare registers of each chain, counted in the chain list of the scan shift simulation in ``build/dft/scan``, or the figures of the hand-off check. The frozen check, the goals, the worst setup and hold slacks and the STALLED delay of the testbench are read from ``report.json`` of the sign-off run, and the port register of ``events_pending[4]`` from the timing audit of its ``func`` mode. The power at 115 MHz scales the dynamic part of the sign-off power check by 115/140 and keeps its leakage. The row ends and the GDS content of `Keep-out`_, the cells at the worst drop points, the distances to the ring node's reset tree in `Spare cells`_ and the tie cells of `SRAM test pins`_ are counted directly on the final DEF, GDS and netlist of the layout run. The layers that differ from release 2.1 come from ``scripts/mask_diff.py`` on the final GDS of release 2.1, rebuilt from its commit, and that of run L42.
