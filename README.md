@@ -88,8 +88,7 @@ Release 2.2 replaces the tree of `clk` with the designed distribution of the spe
 - The mode-change simulations have no cell delays, which is why the interface keeps `scan_en` and `test_mode` changes 3 ns from a rising edge.
 - Power comes from activity without cell delays and from the timer's weighting of the SRAM access states, over the bench's window of 496,448 to 1,509,720 ns at 7.143 ns.
 - Skew and leads are the project's clock report on the parasitics that the sign-off run extracted, without the derates. The flow's own extraction put the skew 0.011 to 0.03 ns under sign-off's in runs T19 to T22, and the routed trim aims inside the limit by that much.
-- The distribution is deterministic from the committed files: the record run L42 rebuilt the layout of run T22 from a clean checkout with the same figures.
-- The layout of L42 is the layout of run T22 bit for bit (DEF md5 86806487), so the extra DRC rules of X39 and the stage reports of T22 (the clock regions at the tree, global route and routed stages) apply to it.
+- The layout of L42 is the layout of run T22 bit for bit (DEF md5 86806487), and the release run L43, the rebuild B20 and CI rebuilt it again from clean checkouts, so the extra DRC rules of X39 and the stage reports of T22 (the clock regions at the tree, global route and routed stages) apply to it.
 
 ### Open or left out
 
