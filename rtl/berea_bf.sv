@@ -43,6 +43,8 @@ module berea_bf #(
 
   logic [1:0] settle_window;
   logic core_settled;
+  logic [1:0] run_window;
+  logic core_running;
   logic core_enable_request;
   logic [3:0] ring_shift;
   logic core_enable;
@@ -51,6 +53,7 @@ module berea_bf #(
   logic core_busy;
 
   logic writer_busy;
+  logic snap_taking;
   logic [1:0] full;
   logic release_valid;
   logic release_half;
@@ -104,6 +107,11 @@ module berea_bf #(
     .sync_reset_n(unused_ring_sync_reset_n)
   );
 
+  // the settle window. core_settled clears at once with the asynchronous branch of the reset and
+  // goes only to the ring node's synchronizer (CORE_RESET). core_running ends the window at the same
+  // edge but is cleared by the synchronized reset, so the logic that acts on the macros, the clock
+  // gates and the handshakes takes it, and no signal of theirs changes between clock edges when
+  // rst_n falls
   always_ff @(posedge clk or negedge core_async_reset_n) begin
     if (!core_async_reset_n) begin
       settle_window <= 2'b00;
@@ -111,6 +119,16 @@ module berea_bf #(
     end else begin
       settle_window <= {settle_window[0], 1'b1};
       core_settled <= settle_window[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_sync_reset_n) begin
+      run_window <= 2'b00;
+      core_running <= 1'b0;
+    end else begin
+      run_window <= {run_window[0], 1'b1};
+      core_running <= run_window[1];
     end
   end
 
@@ -125,7 +143,7 @@ module berea_bf #(
     end else begin
       if (!core_enable_request) begin
         core_enable <= 1'b0;
-      end else if (core_settled && !core_enable && !core_work) begin
+      end else if (core_running && !core_enable && !core_work) begin
         core_enable <= 1'b1;
         core_shift <= ring_shift;
       end
@@ -136,8 +154,9 @@ module berea_bf #(
   // a beat offered and held off while the engine runs. the core's enable rises only while the core
   // has no work, so core_busy is high at an edge where the enable is high only if the enable was
   // already high at the edge before: beats held off before snap_ready first rises after an enable
-  // are not counted
-  assign stalled = snap_valid && !snap_ready && core_enable && core_busy;
+  // are not counted. the writer's internal ready equals snap_ready at every edge but those after
+  // rst_n falls and before the synchronized reset acts
+  assign stalled = snap_valid && !snap_taking && core_enable && core_busy;
 
   // corner turn
   corner_turn_writer u_writer (
@@ -145,10 +164,11 @@ module berea_bf #(
     .reset_n(core_sync_reset_n),
     .scan_en(scan_en),
     .async_reset_n(core_async_reset_n),
-    .settled(core_settled),
+    .settled(core_running),
     .enable(core_enable),
     .snap_valid(snap_valid),
     .snap_ready(snap_ready),
+    .ready_internal(snap_taking),
     .snap_data(snap_data),
     .snap_frame(snap_frame),
     .snap_bin(snap_bin),

@@ -8,6 +8,7 @@ module corner_turn_writer (
 
   input snap_valid,
   output logic snap_ready,
+  output logic ready_internal,
   input [47:0] snap_data,
   input snap_frame,
   input [5:0] snap_bin,
@@ -57,7 +58,7 @@ module corner_turn_writer (
     if (!reset_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= snap_valid && snap_ready;
+      beat_valid <= snap_valid && ready_internal;
     end
   end
 
@@ -69,7 +70,7 @@ module corner_turn_writer (
   // beat data is clocked only for a beat taken
   clock_gate u_beat_clock_gate (
     .clk(clk),
-    .enable(snap_valid && snap_ready),
+    .enable(snap_valid && ready_internal),
     .test_enable(scan_en),
     .gated_clk(beat_clk)
   );
@@ -164,9 +165,20 @@ module corner_turn_writer (
   // ready
   // assume the beat taken at this edge continues the frame, because its markers
   // are only seen a cycle later
-  assign closing = snap_valid && snap_ready && next_in_frame && next_count == 10'd1023;
+  assign closing = snap_valid && ready_internal && next_in_frame && next_count == 10'd1023;
   assign waiting_half = closing ? ~next_half : next_half;
   assign next_ready = settled && ((next_in_frame && !closing) || (enable && !next_full[waiting_half]));
+
+  // snap_ready falls at once when rst_n falls. the writer takes beats by ready_internal, which
+  // takes the same next value and is cleared by the synchronized reset, so the port's asynchronous
+  // clear never reaches the beat register, its clock gate or the macro write between clock edges
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_internal <= 1'b0;
+    end else begin
+      ready_internal <= next_ready;
+    end
+  end
 
   always_ff @(posedge clk or negedge async_reset_n) begin
     if (!async_reset_n) begin

@@ -48,6 +48,8 @@ module output_stage #(
   logic fifo_empty;
   logic pop;
   logic taken;
+  logic valid_internal;
+  logic next_valid;
   logic [4:0] credits;
 
   function automatic logic [15:0] saturate(input logic signed [25:0] value);
@@ -138,9 +140,9 @@ module output_stage #(
 
   // fifo pointers and credits
   assign fifo_empty = write_pointer == read_pointer;
-  assign pop = !fifo_empty && (!beam_valid || beam_ready);
+  assign pop = !fifo_empty && (!valid_internal || beam_ready);
   assign credit_available = credits >= 5'(LANES);
-  assign pending = credits != DEPTH || beam_valid;
+  assign pending = credits != DEPTH || valid_internal;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -154,14 +156,26 @@ module output_stage #(
     end
   end
 
-  // output register
-  assign taken = beam_valid && beam_ready;
+  // output register. beam_valid falls at once when rst_n falls; the logic behind it uses
+  // valid_internal, which takes the same next value and is cleared by the synchronized reset, so
+  // nothing that the port's asynchronous clear changes between clock edges reaches a clock gate,
+  // a pointer or the frame event
+  assign next_valid = (!valid_internal || beam_ready) ? !fifo_empty : valid_internal;
+  assign taken = valid_internal && beam_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_internal <= 1'b0;
+    end else begin
+      valid_internal <= next_valid;
+    end
+  end
 
   always_ff @(posedge clk or negedge async_reset_n) begin
     if (!async_reset_n) begin
       beam_valid <= 1'b0;
-    end else if (!beam_valid || beam_ready) begin
-      beam_valid <= !fifo_empty;
+    end else begin
+      beam_valid <= next_valid;
     end
   end
 

@@ -269,7 +269,19 @@ module ring_node #(
         end
     end
 
-    assign core_shift = shift;
+    // the core copies SHIFT from shift_held, which no reset clears and which follows SHIFT only at
+    // ring edges while ENABLE is 0 and the node is settled. a ring reset clears ENABLE and SHIFT at
+    // once, but shift_held keeps its value until the node has settled, long after the core has
+    // seen ENABLE low, so the core never samples it while it changes
+    logic [3:0] shift_held;
+
+    always_ff @(posedge ring_clk) begin
+        if (ring_settled && !enable) begin
+            shift_held <= shift;
+        end
+    end
+
+    assign core_shift = shift_held;
 
     // weight staging
     logic [ENTRY_BITS-1:0] staged [0:3];
@@ -348,11 +360,15 @@ module ring_node #(
 
     logic [4:0] reset_wait;
     wire reset_waited = &reset_wait;
-    wire weight_copy = core_settled && reset_waited && weight_request_synced && !weight_acknowledge;
+    wire weight_copy = reset_waited && weight_request_synced && !weight_acknowledge;
 
     // an acknowledge cut short by a core reset can still reach the ring and
-    // release the buffers. wait 31 cycles, longer than that round trip, so a
-    // request still high in the synchronizer is never taken for words that left.
+    // release the buffers, and an event request cut short by it can still be
+    // acknowledged. wait 31 cycles, longer than either round trip, so a weight
+    // request still high in the synchronizer is never taken for words that left,
+    // and the acknowledge of an old event request is never taken for a new one.
+    // the wait is cleared by the synchronized reset, so the weight copy and the
+    // event start change only at clock edges when rst_n falls.
     always_ff @(posedge clk) begin
         if (!core_sync_reset_n) begin
             reset_wait <= 5'd0;
@@ -409,7 +425,7 @@ module ring_node #(
     // core event handover, core side
     logic [4:0] events_pending;
     wire [4:0] events_new = {event_stalled, event_saturated, event_bin_error, event_frame_error, event_frame_done};
-    wire event_start = core_settled && !event_request && !event_acknowledge_synced && events_pending != 5'd0;
+    wire event_start = reset_waited && !event_request && !event_acknowledge_synced && events_pending != 5'd0;
 
     always_ff @(posedge clk) begin
         if (!core_sync_reset_n) begin
@@ -430,7 +446,8 @@ module ring_node #(
     end
 
     // held events have no reset, so a core reset cannot change them while
-    // the ring side may still sample them behind a late request.
+    // the ring side may still sample them behind a late request, and they
+    // change only at an event start, after the wait that follows a core reset.
     always_ff @(posedge clk) begin
         if (event_start) begin
             events_held <= events_pending;
