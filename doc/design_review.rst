@@ -1,7 +1,7 @@
 Berea-BF design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. H1 to H18 are the cases that the release 1.3 change (spare cells, the rebuilt clock tree and the mode-change tests) was tried against. H1 to H9 were listed with the change, and H10 to H18 come from a review by an engineer who did not write it, who also tried H1 to H9 on the routed candidate T2. I1 to I21 are the cases that the release 1.4 change (STALLED, bit 4 of ERROR, built from spare cells with metal only) was tried against by a reviewer who did not write it, on the final layout of DEF md5 3f81a70c, and their covers also name the runs ``stalled`` and ``stalled_resets`` of the patched testbench, make targets of the project and the review's own runs. J1 to J18 are the cases that the release 2.0 change (a new layout of the release 1.4 function on the smaller outline that the 52% rule gives, with STALLED in synthesized logic and every spare free) was tried against by a reviewer who did not write it, on the final layout of run L29 (DEF md5 2e1e39e1), and their covers also name the review's own runs on copies of that layout and of its sign-off parasitics. J4, J6, J7, J15 and J18 were fixed after the review, and their fixes were judged on the release candidate L31. V1 to V5 come from a review of the release 2.1 plan (the 140 MHz grade of release 2.0 on its outline and pins), and W1 to W13 are the cases that a reviewer who did not write the release 2.1 change tried against its RTL with the locked testbench, the gate check and probes of its own, and against the release candidate L39. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet. X1 to X5 come from the review of the release 2.2 plan (a designed clock distribution for release 2.1), made before the work by a reviewer who had no part in it, and each is covered on the layout of run L42. X6 to X12 are the cases that a reviewer who did not write the tree would try on it; they were run on the layout of run L42 with the sign-off command and the project's own checks, whose results the covers give.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below is one case that failed. R1 to R14 come from that review. S1 to S6 were found in a second reading of the plan. F1 to F7 come from a review of the floorplan as changed after run L5 for 52% utilization, by a reviewer who got only the statement of work and the specification. E1 to E11 are the cases that the release 1.1 change (SATURATED in ERROR, made as a functional ECO) was tried against. G1 to G12 are the cases that the release 1.2 power change (clock gates on registers that were clocked every cycle, and no product register in the lanes) was tried against, and the gate check named in their covers is the testbench run with assertions that hold each gated register to the value of the ungated design wherever that value is used. H1 to H18 are the cases that the release 1.3 change (spare cells, the rebuilt clock tree and the mode-change tests) was tried against. H1 to H9 were listed with the change, and H10 to H18 come from a review by an engineer who did not write it, who also tried H1 to H9 on the routed candidate T2. I1 to I21 are the cases that the release 1.4 change (STALLED, bit 4 of ERROR, built from spare cells with metal only) was tried against by a reviewer who did not write it, on the final layout of DEF md5 3f81a70c, and their covers also name the runs ``stalled`` and ``stalled_resets`` of the patched testbench, make targets of the project and the review's own runs. J1 to J18 are the cases that the release 2.0 change (a new layout of the release 1.4 function on the smaller outline that the 52% rule gives, with STALLED in synthesized logic and every spare free) was tried against by a reviewer who did not write it, on the final layout of run L29 (DEF md5 2e1e39e1), and their covers also name the review's own runs on copies of that layout and of its sign-off parasitics. J4, J6, J7, J15 and J18 were fixed after the review, and their fixes were judged on the release candidate L31. V1 to V5 come from a review of the release 2.1 plan (the 140 MHz grade of release 2.0 on its outline and pins), and W1 to W13 are the cases that a reviewer who did not write the release 2.1 change tried against its RTL with the locked testbench, the gate check and probes of its own, and against the release candidate L39. The fixes are in the Berea-BF interface and the Berea-BF specification. A cover names a run of the top-level testbench (``workload``, ``backpressure``, ``core_reset``, ``ring_reset``, ``enable_clear``, ``shift_guard``, ``markers``, ``ring_access``, ``saturation`` or ``saturation_resets``), a flow run of the Runs record (named as run SY1, P1, P2, L1, L9 or L11), a check in CI or the layout rule report. A cover marked planned does not exist yet. X1 to X5 come from the review of the release 2.2 plan (a designed clock distribution for release 2.1), made before the work by a reviewer who had no part in it, and each is covered on the layout of run L42. X6 to X12 are the cases that a reviewer who did not write the tree would try on it; they were run on the layout of run L42 with the sign-off command and the project's own checks, whose results the covers give. Y1 to Y3 are the faults in the reset crossings of the ring node that release 2.3 mends, each with the run or check that fails on release 2.2 and passes on release 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +365,8 @@ The plan was reviewed before design work by reviewers who had no part in it. The
    * - I3
      - ``rst_n`` falls in mid-frame and the source goes on offering beats through the reset, the settle window and the wait for the core's enable. ``snap_ready`` falls at once, but ``core_enable`` and ``core_busy`` clear only at the edge at which the synchronized reset acts, so the stall term is high at one or two edges after the fall.
      - serious
-     - None. The pending flag can take the term at those edges, but an event start needs ``core_settled``, which falls at once with the asynchronous branch of the reset, and the synchronous reset clears the flag before ``core_settled`` returns. After the reset the enable stays clear until the core sets it, and ``snap_ready`` first rises an edge later. A pulse of 6 ns across one ``clk`` edge set the pending flag at one edge and cleared it at the next, and STALLED stayed 0.
-     - ``stalled_resets`` (49 beats held off from the fall of ``rst_n`` to the first high ``snap_ready``, none counted, and STALLED kept through a core reset), and the review's pulse run on the patched RTL
+     - The stall term takes the writer's ``ready_internal``, which the synchronized reset clears with the enable, so in mid-frame the term stays low until then. While the writer waits, a beat held off at the first edge after the fall can be handed over at the second edge, and the interface lets it count. An event start needs the end of the 31-cycle wait, which the synchronized reset clears at the third edge, so a beat held off at any later edge never counts. After the reset the enable stays clear until the core sets it, and ``snap_ready`` first rises an edge later. Nothing that the event start or the pending flags take changes between clock edges (Y3).
+     - ``stalled_resets`` (49 beats held off from the fall of ``rst_n`` to the first high ``snap_ready``, none counted, and STALLED kept through a core reset), ``make check-reset-paths``
    * - I4
      - A pulse of 1 to 3 ns on ``rst_n`` falls and rises between two rising edges of ``clk`` in mid-frame. The sampling stage of the reset synchronizer never sees it, so the synchronized reset does not assert, while ``snap_ready``, ``beam_valid`` and the settle window clear at once. The writer goes on with its frame, ``core_enable`` and ``core_busy`` stay set, and ``snap_ready`` stays low for five edges until the settle window ends. Each of those held-off beats counts and STALLED reads 1, where the interface says that a beat held off after ``rst_n`` falls is never counted. The 1.3 netlist makes the same partial reset but leaves ERROR at 0, so it went unseen.
      - moderate
@@ -375,8 +375,8 @@ The plan was reviewed before design work by reviewers who had no part in it. The
    * - I5
      - A core reset cuts the event request after the node's synchronizer has taken it. The core restarts, raises a new event and loads the held flags, STALLED's among them, while the node may still count the old request.
      - moderate
-     - None. The node takes the held flags at most two ring edges after its first synchronizer stage saw the request, while a new event start needs the synchronizer release, the settle window and a new event, about nine ``clk`` edges after ``rst_n`` rises. A monitor bound into the ring node found the held flags taken no sooner than 80 ns after they last changed, and no count without a new load, in the reset runs and in 400 core reset pulses of 0.2 to 30 ns placed within 120 ns after a request rose.
-     - ``stalled_resets``, ``core_reset`` and ``saturation_resets``, and the review's pulse run, each with the monitor
+     - The core side starts no event handshake until 31 cycles after its internal reset ends (Y1). The old acknowledge is low at the core 11 cycles or more before the first new request can rise (the specification, Events), so it is never taken for a new request, and the held flags change only after the node has taken them.
+     - ``make event-reset-sim`` (Y1), ``stalled_resets``, ``core_reset`` and ``saturation_resets``
    * - I6
      - ``ring_rst_n`` falls inside an event handshake that carries a stall event, before or after the node has acknowledged it, and the core still holds its request.
      - moderate
@@ -697,3 +697,18 @@ The plan was reviewed before design work by reviewers who had no part in it. The
      - none found
      - The trunk's small loads are sized up to ``sg13g2_buf_4`` after the tree, and the ECO checks the antennas after routing and sizes a trunk buffer up where a rule breaks; the trims' delay stages and smaller sizes come after the first of these, so the ECO's check is the one that counts.
      - sign-off ``antenna`` on L42; the ECO's antenna count of 0 after routing
+   * - Y1
+     - ``rst_n`` falls 30 to 60 ns after the core raised a frame error and stays low across two ``clk`` edges. The node's first synchronizer stage can take the request that the reset cut short as late as the third edge after the fall, and its acknowledge reaches the core after the settle window. The core raises a bin error right after the reset, starts a new request and takes the old acknowledge for it, so the bin error is never counted.
+     - serious
+     - The event start waits for the end of the 31-cycle wait after a core reset, as the weight copy does.
+     - ``make event-reset-sim`` (31 reset times in 1 ns steps in each build, ``LANES`` 6 and 4), which fails on the release 2.2 RTL
+   * - Y2
+     - ``ring_rst_n`` falls just before the ``clk`` edge at which the core sets its enable and copies SHIFT. The four SHIFT registers clear asynchronously and the core samples them without a synchronizer, so each bit can be old or 0, and a frame is scaled by a shift that software never wrote.
+     - serious
+     - The core copies SHIFT from ``shift_held``, which no reset clears and which follows SHIFT only at ring edges while ENABLE is 0 and the node is settled.
+     - ``make check-reset-paths`` (ring branch into ``clk`` registers), which fails on the release 2.2 netlist; sign-off ``crossings``
+   * - Y3
+     - ``rst_n`` falls inside the setup window of a ``clk`` edge. ``core_settled``, ``snap_ready`` and ``beam_valid``, which the asynchronous branch clears, feed the weight copy, the event start, the core enable, the beat register and the pointers, whose registers, clock gates and macro writes are not cleared until the synchronized reset, so a macro word can be written with mixed bits and an event request can carry flags that were never loaded whole.
+     - serious
+     - The logic behind the ports takes ``core_running``, ``ready_internal`` and ``valid_internal``, copies on the synchronized reset, and the node's copy and start take the 31-cycle wait (the specification, Reset branches).
+     - ``make check-reset-paths`` (core branch), which fails on the release 2.2 netlist

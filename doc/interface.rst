@@ -321,7 +321,7 @@ So a shift amount applies to whole frames only, and after a core reset with ENAB
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The domain's internal reset ends at the second rising edge of its clock after its reset port rises. ``rst_n`` must stay low across at least two rising edges of ``clk``. A shorter pulse, one that falls and rises between two rising edges of ``clk``, reaches only the asynchronous branch of the core reset: ``snap_ready``, ``beam_valid`` and the settle window clear, but the synchronized reset need not assert, so the writer's frame, the core's enable and the events waiting in the core survive, and beats held off while ``snap_ready`` is low may set STALLED. A settle window of three more cycles of the domain's own clock follows, in which the domain ignores what it receives from the other domain. With ``test_mode`` = 1 the synchronizers are bypassed.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The domain's internal reset ends at the second rising edge of its clock after its reset port rises. ``rst_n`` must stay low across at least two rising edges of ``clk``. A shorter pulse, one that falls and rises between two rising edges of ``clk``, reaches only the asynchronous branch of the core reset. ``snap_ready`` and ``beam_valid`` are then low at the next three rising edges of ``clk`` and CORE_RESET can read 1 for a short time, but the synchronized reset need not assert, and the core goes on as if the ports had not fallen. At those edges the block can take a beat that the source still holds, and drop a result that the receiver never took. A settle window of three more cycles of the domain's own clock follows, in which the domain ignores what it receives from the other domain. With ``test_mode`` = 1 the synchronizers are bypassed.
 
 At the ports this gives two windows. ``snap_ready`` is low at the first five rising edges of ``clk`` after ``rst_n`` rises, so no beat is taken at them. In the RTL it can rise at the seventh edge at the earliest, one edge after the core sets its enable. Ring bytes presented at the first two rising edges of ``ring_clk`` after ``ring_rst_n`` rises are not taken and not forwarded, and the node takes bytes from the third edge on.
 
@@ -332,15 +332,15 @@ At the ports this gives two windows. ``snap_ready`` is low at the first five ris
    * - Case
      - Outcome
    * - ``rst_n`` alone
-     - ``snap_ready`` and ``beam_valid`` fall at once. The writer, both halves, the reader, the lanes, the FIFO and the output are cleared, and every result not yet taken is lost. The core's enable and shift copy are cleared. The ring registers keep their values. CORE_RESET reads 1, and SHIFT and WEIGHT_DATA words are refused with WRITE_REJECTED. After the settle window the writer is waiting, and if ENABLE is 1 the core copies SHIFT and enables (see above). Weight memory contents are kept. Events (errors, frame completions, saturated results, held-off beats) that were not yet handed to the ring node are lost, and a beat held off at any edge after ``rst_n`` falls is never counted. A saturated result that was stored in the FIFO before the reset and then discarded may or may not have set SATURATED. The ERROR bits keep their values, and a read of ERROR in the first ring cycle after the reset returns them. A core reset that falls within a weight handover can lose the one or two words of that handover without an error, so software that resets the core during a weight load reloads the weights.
+     - ``snap_ready`` and ``beam_valid`` fall at once. The writer, both halves, the reader, the lanes, the FIFO and the output are cleared, and every result not yet taken is lost. The core's enable and shift copy are cleared. The ring registers keep their values. CORE_RESET reads 1, and SHIFT and WEIGHT_DATA words are refused with WRITE_REJECTED. After the settle window the writer is waiting, and if ENABLE is 1 the core copies SHIFT and enables (see above). Weight memory contents are kept. Events (errors, frame completions, saturated results, held-off beats) raised before ``rst_n`` falls and not yet handed to the ring node, and a beat held off at the first rising edge of ``clk`` after the fall, may or may not be counted. Events raised later are lost, and a beat held off at any later edge is never counted. A saturated result that was stored in the FIFO before the reset and then discarded may or may not have set SATURATED. The ERROR bits keep their values, and a read of ERROR in the first ring cycle after the reset returns them. A core reset that falls within a weight handover can lose the one or two words of that handover without an error, so software that resets the core during a weight load reloads the weights.
    * - ``ring_rst_n`` alone
-     - ``ring_out_valid`` falls at once and bytes are not taken. Every register returns to its reset value, so ENABLE is 0 and the core completes the frames it holds with its current shift copy, and stops. Staged weight words are lost, and a weight word being handed over may or may not be written. After the reset the node expects byte 0 of a packet, and a read of ERROR as its first packet returns 0 in every bit, SATURATED and STALLED included, unless an event is counted before the read is taken. Events that were pending in the core when the reset arrived, or that the core raised during the reset or the settle window, may or may not be counted. This holds for saturated results and held-off beats as for the frame events. Later events are counted. If the core raised no other event from 16 ``ring_clk`` cycles before ``ring_rst_n`` fell, a frame or bin error raised by a beat that the core takes before the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises is not counted, and one raised by a beat taken after the fourth rising edge is counted. Software reloads the weights after a ring reset.
+     - ``ring_out_valid`` falls at once and bytes are not taken. Every register returns to its reset value, so ENABLE is 0 and the core completes the frames it holds with its current shift copy, and stops. A core that sets its enable as the reset arrives copies the SHIFT value from before the reset. Staged weight words are lost, and a weight word being handed over may or may not be written. After the reset the node expects byte 0 of a packet, and a read of ERROR as its first packet returns 0 in every bit, SATURATED and STALLED included, unless an event is counted before the read is taken. Events that were pending in the core when the reset arrived, or that the core raised during the reset or the settle window, may or may not be counted. This holds for saturated results and held-off beats as for the frame events. Later events are counted. If the core raised no other event from 16 ``ring_clk`` cycles before ``ring_rst_n`` fell, a frame or bin error raised by a beat that the core takes before the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises is not counted, and one raised by a beat taken after the fourth rising edge is counted. Software reloads the weights after a ring reset.
    * - both
      - each domain as above
 
-The core domain registers that drive the SRAM inputs, and all logic that feeds them, are reset synchronously, so no SRAM input changes between clock edges when ``rst_n`` falls.
+The asynchronous branch of the core reset clears only the settle window and the ``snap_ready`` and ``beam_valid`` registers, and none of them feeds the logic behind the ports. The registers that drive the SRAM inputs and the logic that feeds them are reset synchronously, so no SRAM input, clock gate enable or handshake request changes between clock edges when ``rst_n`` falls.
 
-Handshakes between the domains are four-phase. A receiver that finds a request high when its settle window ends acknowledges it, and the ring node discards the events of such a request. After a core reset the core side of the ring node takes no weight request for 31 ``clk`` cycles after its internal reset ends. This is longer than a handshake's round trip. An acknowledge cut short by the reset can still reach the ring node and release its buffers, and without the wait the core could take the request that it still sees high for words that have already left, and write a stale buffer entry over newer weights. A weight request still high after the wait is acknowledged and its words are written, which repeats a write at worst. Neither reset can leave a handshake waiting.
+Handshakes between the domains are four-phase. A receiver that finds a request high when its settle window ends acknowledges it, and the ring node discards the events of such a request. After a core reset the core side of the ring node takes no weight request and starts no event handshake for 31 ``clk`` cycles after its internal reset ends. This is longer than a handshake's round trip. An acknowledge cut short by the reset can still reach the ring node and release its buffers, and without the wait the core could take the request that it still sees high for words that have already left, and write a stale buffer entry over newer weights. In the same way the node can still acknowledge an event request that the reset cut short, and without the wait the core could take that acknowledge for a new request, whose events would then never be counted. Events raised during the wait are handed over when it ends. A weight request still high after the wait is acknowledged and its words are written, which repeats a write at worst. Neither reset can leave a handshake waiting.
 
 Test modes
 ----------

@@ -215,7 +215,7 @@ The pattern repeats every eight ring cycles from edge 16. The buffers released a
 Events
 ------
 
-The core raises five events: a frame error, a bin error, a completed frame, a saturated result and, from release 1.4, a held-off beat. Each sets a pending flag in the core side of the ring node. When no handshake is in progress the core copies the pending flags into held flags, clears them and raises the event request. The node acknowledges the request, sets the ERROR bits and counts the frame from the held flags, and the core drops the request. Events raised during a handshake wait in the pending flags for the next one, so each handshake can carry several events, and events of one kind that meet in one handshake count once.
+The core raises five events: a frame error, a bin error, a completed frame, a saturated result and, from release 1.4, a held-off beat. Each sets a pending flag in the core side of the ring node. When no handshake is in progress, and after a core reset once the 31-cycle wait of the weight handshake has ended, the core copies the pending flags into held flags, clears them and raises the event request. The node acknowledges the request, sets the ERROR bits and counts the frame from the held flags, and the core drops the request. Events raised during a handshake wait in the pending flags for the next one, so each handshake can carry several events, and events of one kind that meet in one handshake count once.
 
 A saturated result is stored at edge W (``shift, saturate and FIFO write`` in the pipeline table above). The saturation flag register is set at that edge and the pending flag at W + 1. In the worst case another event starts a handshake at W + 1, so the flag waits for that whole handshake. The table counts ring edges from the first ``ring_clk`` edge after that earlier request reaches the node's synchronizer, at most 8.695 + 7.0 ns after W + 1 with the 7.0 ns crossing bound. Edge 1 is therefore at most the second ring edge after W. A signal that reaches a synchronizer within 7.0 ns after a ring edge is caught one edge later (the late case).
 
@@ -244,7 +244,9 @@ A saturated result is stored at edge W (``shift, saturate and FIFO write`` in th
 
 SATURATED is therefore set at most 12 ring edges after W. The result is taken at the beam port after W, so the bound of 16 ring edges after the transfer in the Berea-BF interface, Register ring, leaves four ring cycles. With no handshake in progress the flag reaches ERROR at most five ring edges after W.
 
-A held-off beat needs no register of its own. The stall term is formed at the snapshot port from ``snap_valid``, the writer's ``snap_ready`` register, the core enable and ``core_busy``, and it sets the pending flag at the same edge S that holds the beat off. The enable rises only while the core has no work, so ``core_busy`` is high at an edge where the enable is high exactly when the enable was also high at the edge before, which is the interface's two-cycle rule without a further register. From S + 1 the flag follows the table above, so STALLED is set at most 12 ring edges after S, against the interface's bound of 16. The testbench measures 12 over 32 trials behind another event's handshake (figure ``stalled_latency_ring_cycles``).
+A held-off beat needs no register of its own. The stall term is formed at the snapshot port from ``snap_valid``, the writer's internal ready (``ready_internal``, equal to ``snap_ready`` at every edge but the two after ``rst_n`` falls), the core enable and ``core_busy``, and it sets the pending flag at the same edge S that holds the beat off. The enable rises only while the core has no work, so ``core_busy`` is high at an edge where the enable is high exactly when the enable was also high at the edge before, which is the interface's two-cycle rule without a further register. From S + 1 the flag follows the table above, so STALLED is set at most 12 ring edges after S, against the interface's bound of 16. The testbench measures 12 over 32 trials behind another event's handshake (figure ``stalled_latency_ring_cycles``).
+
+A core reset can cut an event request short after the node's first synchronizer stage has taken it. The synchronized reset clears the request at E3, the third ``clk`` edge after ``rst_n`` falls, and with the 7.0 ns crossing bound the node can still take it at a ring edge up to E3 + 7.0 ns. Its acknowledge rises two ring edges later and falls one ring edge after that, at most E3 + 127 ns, and reaches the core at most 7.0 ns and three ``clk`` cycles later: 155.4 ns (21.8 cycles) at 140 MHz and 160.1 ns (18.4 cycles) at 115 MHz. The core's first new request rises at E36 at the earliest (two edges of synchronized reset and 31 edges of wait), 33 cycles after E3, so the old acknowledge has been low at the core for 11 cycles or more when it does. An event raised in the wait is handed over when it ends, at the 34th edge after ``rst_n`` rises. The first beat whose hold-off can count is held off at the eighth edge, 26 edges earlier (186 ns at 140 MHz, 226 ns at 115 MHz). No other handshake can be in progress then, so STALLED is set at most five ring edges after the wait ends, within 11 ring cycles of that beat and inside the bound of 16. Saturated results and frame completions come a whole frame after a reset, long after the wait.
 
 Clocks, resets and modes
 ------------------------
@@ -272,6 +274,39 @@ The grade is bounded by the read of the 512x64 snapshot macros. From the macro c
 
 Each reset is asserted asynchronously and released through a two-stage reset synchronizer in its domain. Internal reset ends at the second rising edge after the port rises, and the settle window adds three cycles of the domain clock. The settle window therefore ends at most 5 x 8.695 = 43.5 ns after ``rst_n`` rises and at most 5 x 40 = 200 ns after ``ring_rst_n`` rises. What each reset alone does is given in the Berea-BF interface, Resets. The core registers that drive the SRAM inputs, and all logic that feeds them, use the synchronized reset as a synchronous reset. An asynchronous assertion then cannot move an SRAM input inside its hold window. A structural check of the synthesized netlist in CI confirms it.
 
+Reset branches
+~~~~~~~~~~~~~~
+
+A register that the asynchronous branch of a reset clears changes between clock edges. Where it feeds a register, latch or clock gate enable that is not cleared with it, that input can change inside its setup window, so a macro can be written with a mix of old and new bits, a clock gate can give a runt pulse, or a handshake request can rise for one or two cycles with held data that was never loaded whole. The table gives every register of the asynchronous branches and what takes its output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Registers cleared at once
+     - What takes them
+     - Treatment
+   * - core settle window (``settle_window``, ``core_settled``)
+     - the node's synchronizer of CORE_RESET
+     - a synchronizer. The core enable, the writer's ready and the node's core side take ``core_running`` instead, a copy of the window on the synchronized reset that ends at the same edge
+   * - ``snap_ready``
+     - the port
+     - the writer takes beats, and the stall term its held-off beats, by ``ready_internal``, which takes the same next value and is cleared by the synchronized reset
+   * - ``beam_valid``
+     - the port
+     - the output stage pops, counts credits, clocks the output register and counts the frame by ``valid_internal``, in the same way
+   * - core reset synchronizer (``async_stage``)
+     - the reset pins
+     - reset only
+   * - ring node registers with a reset (ENABLE, SHIFT, the handshake registers, the packet parser)
+     - the ring node's own logic, the synchronizers toward the core, and the staging buffers, their clock gate and ``handover_two``, which have no reset
+     - the core samples no ring register but through a synchronizer or as data that a handshake or ENABLE holds still. The staging buffers can take a runt clock when ``ring_rst_n`` falls at a ring edge, but a buffer that the core may still be copying then holds its own value at its input, because the request is high and the acknowledge low
+   * - ring reset synchronizer
+     - the reset pins
+     - reset only
+
+The node's weight copy and event start, which drive the entry clock gate, the macro write and both handshakes, are qualified by the end of the 31-cycle wait after a core reset, which the synchronized reset clears. So in the two ``clk`` edges between the fall of ``rst_n`` and the synchronized reset the core goes on as before the fall, inside the block, and the synchronized reset then clears it. A weight word copied in those edges is written whole or not at all, and an event handshake started in them carries events raised before the fall. The project's reset path check (``make check-reset-paths``) traces the synthesized netlist from every register that an asynchronous branch clears and fails on any core register, latch or clock gate enable reached that is not cleared with it, and on any ``clk`` register reached from the ring branch other than a synchronizer first stage. The ring node's own paths into the staging buffers are argued above and not checked.
+
 There are two modes, each with a constraint file. In ``func`` the ports ``scan_en`` and ``test_mode`` are held at 0 by case analysis and ``scan_out`` has a false path. In ``shift`` the tester drives both clocks at 20 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the reset synchronizers so that the tester controls the resets directly. While ``scan_en`` is high the clock gates are forced on and the macro enables are held off, and shifting cannot write a macro. No lockup latches are needed because each scan chain stays in one clock domain. Uncertainty is 0.26 ns for setup and 0.05 ns for hold in both modes, with a 5% derate for on-chip variation.
 
 Crossings
@@ -293,8 +328,8 @@ Each path between ``clk`` and ``ring_clk`` ends at a synchronizer first stage or
      - a level, held back by the node while weight words are pending
    * - shift amount
      - ring to core
-     - copied by the core when it sees ENABLE high and is idle
-     - SHIFT is written only while ENABLE, BUSY and CORE_RESET read 0, and it is stable long before the synchronized ENABLE rises
+     - copied by the core from ``shift_held`` when it sees ENABLE high and is idle
+     - ``shift_held`` follows SHIFT only at ring edges while ENABLE is 0 and the node is settled, and no reset clears it. SHIFT is written only while ENABLE, BUSY and CORE_RESET read 0, so the copy is stable long before the synchronized ENABLE rises. A ring reset clears SHIFT and ENABLE at once, and ``shift_held`` keeps its value until the node has settled, at least five ring cycles later, when the core has long seen ENABLE low
    * - weight words with lane and address
      - ring to core
      - four-phase request and acknowledge, one or two words
@@ -306,7 +341,7 @@ Each path between ``clk`` and ``ring_clk`` ends at a synchronizer first stage or
    * - error events, frame completions, saturated results and held-off beats
      - core to ring
      - pending flags sent by a four-phase handshake and cleared when acknowledged
-     - the core holds the flags of a request until the acknowledge rises
+     - the core holds the flags of a request until the acknowledge rises, and after a core reset starts no request until the 31-cycle wait has ended, so an acknowledge of a request that the reset cut short is never taken for a new one
    * - event acknowledge
      - ring to core
      - two-stage synchronizer

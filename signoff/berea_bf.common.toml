@@ -43,12 +43,12 @@ reason = "weight words held still while the weight request is high; the core cop
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.events_held"]
-reason = "event flags held still while the event request is high; the ring node takes them only after its synchronized request"
+reason = "event flags change only at an event start, which needs the request and the synchronized acknowledge low and, after a core reset, the end of the 31-cycle wait, longer than the round trip of a request that the reset cut short; the ring node takes them only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.shift"]
-reason = "SHIFT changes only while ENABLE is 0 and the core is idle; the core copies it only while its synchronized enable is high"
+from = ["u_ring_node.shift_held"]
+reason = "the held copy of SHIFT follows SHIFT only at ring edges while ENABLE is 0 and the node is settled, and no reset clears it, so it is still from before the synchronized enable rises until the core has seen ENABLE low again; the core copies it only at the edge at which it sets its enable"
 
 [power]
 workload = "test=workload"
