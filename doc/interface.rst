@@ -19,7 +19,7 @@ Every output is driven by a register. Every data and marker input is taken into 
    * - ``clk``
      - in
      -
-     - core clock, 8.695 ns (115 MHz), timed at 7.143 ns (140 MHz)
+     - core clock, any period from 7.143 ns (140 MHz, the timed grade) to 8.695 ns (115 MHz, the product)
    * - ``rst_n``
      - in
      - async
@@ -105,7 +105,7 @@ Every output is driven by a register. Every data and marker input is taken into 
      - shift
      - chain outputs; driven low in the RTL, connected when the chains are stitched
 
-A transfer on a valid/ready port happens at a rising edge of ``clk`` at which both ``valid`` and ``ready`` are high. ``snap_ready`` and ``beam_valid`` never depend combinationally on any input. ``beam_data``, ``beam_index`` and ``beam_bin`` are defined only while ``beam_valid`` is high. A ring byte is taken at a rising edge of ``ring_clk`` at which ``ring_in_valid`` is high. The ring has no flow control.
+A transfer on a valid/ready port happens at a rising edge of ``clk`` at which both ``valid`` and ``ready`` are high. Until a beat is taken the source may lower ``snap_valid`` or change ``snap_data``, ``snap_frame`` and ``snap_bin``, and the block uses what the port carries at the transfer edge. ``snap_ready`` and ``beam_valid`` never depend combinationally on any input. ``beam_data``, ``beam_index`` and ``beam_bin`` are defined only while ``beam_valid`` is high. A ring byte is taken at a rising edge of ``ring_clk`` at which ``ring_in_valid`` is high. The ring has no flow control.
 
 Parameters are ``LANES`` (6, or 4 for the trial count) and ``RING_ADDRESS`` (8'h2A). The testbench uses the defaults.
 
@@ -128,7 +128,7 @@ A frame is 1,024 beats. Beat n of a frame carries element pair p = n / 64 (integ
    * - 47:36
      - Q of element 2p+1
 
-On beat n, ``snap_frame`` must be 1 exactly when n = 0, and ``snap_bin`` must equal n mod 64.
+On beat n, ``snap_frame`` must be 1 exactly when n = 0, and ``snap_bin`` must equal n mod 64. The source delivers whole frames. A frame that it leaves unfinished keeps the writer inside it, BUSY high and SHIFT and WEIGHT_DATA refused, until a frame start, a marker error or a core reset ends it.
 
 Writer states
 ~~~~~~~~~~~~~
@@ -163,12 +163,13 @@ The corner-turn writer is either waiting for a frame start or inside a frame at 
 
 So a short frame (a new ``snap_frame`` before beat 1,023) gives one frame error and the new frame is kept. A long frame (beats after beat 1,023 without ``snap_frame``) gives one frame error and its extra beats are discarded. Beats that arrive without any frame start, for example the rest of a frame that was interrupted by a core reset, are discarded with one frame error. Discarding goes on until a beat has ``snap_frame`` = 1 and ``snap_bin`` = 0.
 
-``snap_ready`` is low while the core domain is in reset and for the settle window after it (see `Resets`_). Inside a frame it is high. While waiting it is high only when the engine is enabled in the core (see `Enable and shift`_) and the half that the writer will fill next is free. The writer fills halves 0, 1, 0, 1 and so on. A half is free once the reader has read it completely. A frame that is dropped is written again into the same half.
+``snap_ready`` is low while the core domain is in reset and for the settle window after it (see `Resets`_). Inside a frame it is high. While waiting it is high only when the engine is enabled in the core (see `Enable and shift`_) and the half that the writer will fill next is free, one edge late in the cases below. The writer fills halves 0, 1, 0, 1 and so on. A half is free once the reader has read it completely. A frame that is dropped is written again into the same half.
 
-``snap_ready`` for the next edge is set before the markers of the beat taken at this edge are checked, and it assumes that this beat continues the frame. Two cases follow.
+``snap_ready`` for the next edge is set before the markers of the beat taken at this edge are checked, and it assumes that this beat continues the frame. Three cases follow.
 
-- After a marker error on beats 1 to 1,022 the writer waits. With the core enable low, ``snap_ready`` then falls one edge late, so one more beat can be taken. That beat is handled as in the waiting state with discards silent, except that a frame start is never stored while the core enable is low: it is discarded with one frame error, and the writer keeps waiting.
+- After a marker error on beats 1 to 1,022 the writer waits. With the core enable low, ``snap_ready`` then falls one edge late, so one more beat can be taken. That beat is handled as in the waiting state with discards silent, except that a frame start is never stored while the core enable is low: it is discarded with one frame error, and the writer keeps waiting, with discards silent.
 - A beat taken when beat 1,023 is due is assumed to complete the frame, so ``snap_ready`` at the next edge already follows the waiting rule for the other half. A marker error on that beat therefore lets no extra beat in. The frame is dropped as usual, and ``snap_ready`` can be low for one cycle before it follows the waiting rule for the same half.
+- When the core clears its enable while the writer waits, ``snap_ready`` falls one edge late, so one more beat can be taken. A beat taken at the edge at which the enable falls, or at the edge after it, is handled as in the waiting state with the enable low, so a frame start taken at either edge is discarded with one frame error.
 
 Beam output
 -----------
@@ -288,7 +289,7 @@ All registers are 32 bits and reset by the ring domain reset only. Bits that the
 
 BUSY is the core's busy state, synchronized: high while the core has the engine enabled, while the writer is inside a frame, while either half holds a frame, and while the reader, a lane, the merge or the output holds work. CORE_RESET is high while the core domain is in reset or in its settle window, synchronized. WEIGHT_PENDING is high while weight words are staged in the ring node or being handed to the core. An ERROR bit set in the same cycle as a write of 1 to it stays set.
 
-FRAME_ERROR and BIN_ERROR follow the writer's errors above. FRAME_COUNT counts frames whose last beam (beam 47 of bin 63) has been taken at the beam output.
+FRAME_ERROR and BIN_ERROR follow the writer's errors above. FRAME_COUNT counts frames whose last beam (beam 47 of bin 63) has been taken at the beam output. These events follow the 16-cycle rule of SATURATED below, counted from the edge that takes the beat that raised the error, or from the transfer of the frame's last beam. An event raised in the 31-cycle wait after a core reset (see `Resets`_) counts from the end of that wait.
 
 SATURATED reports that the output stage clipped a result, so that software can see when its SHIFT setting is too small for the signal. The event is raised when the output stage stores a result with I or Q saturated in its FIFO, which is before the result is presented at the beam port and at most 16 results ahead of it. It travels to the ring node with the frame events, through the same handshake. When a saturated result is taken at the beam port, neither reset is asserted in the next 16 ``ring_clk`` cycles and SATURATED is not cleared after the result was stored, SATURATED is 1 from the 16th rising edge of ``ring_clk`` after that transfer, and a read of ERROR whose command byte is taken at or after that edge returns it. While no result with I or Q outside the range is stored, SATURATED stays 0. Clearing SATURATED does not affect the beam output. A saturated result stored after the clear takes effect sets it again. One that was already stored then, which can be any of the first 17 results taken after the clear, may not, because its event may have been counted before the clear.
 
@@ -301,19 +302,19 @@ Conditional writes
 
 A word written to SHIFT or WEIGHT_DATA is accepted only while the ring node sees ENABLE = 0, BUSY = 0 and CORE_RESET = 0. A SHIFT word is also refused if its whole 32-bit value is above 10. A WEIGHT_DATA word is also refused when the lane in WEIGHT_ADDRESS is 6 or 7, or when all four staging buffers are full. A refused word changes nothing and sets WRITE_REJECTED. Each accepted WEIGHT_DATA word then steps WEIGHT_ADDRESS by one, from word 511 of lane l to word 0 of lane l + 1, and from lane 5 to lane 0. A refused word does not step it.
 
-Accepted weight words are staged in four buffers and handed to the core in order, one or two at a time. They are written into the weight memories within 24 ring cycles of the byte that completed them, at the full ring rate of back-to-back packets. WEIGHT_PENDING falls when the last of them has been handed over.
+Accepted weight words are staged in four buffers and handed to the core in order, one or two at a time. They are written into the weight memories within 24 ring cycles of the byte that completed them, at the full ring rate of back-to-back packets. WEIGHT_PENDING falls when the node sees the acknowledge of the last word's handover fall, within 24 ring cycles of the byte that completed that word unless a core reset intervenes.
 
 Four lanes
 ~~~~~~~~~~
 
-With ``LANES`` = 4, ID reads 0x4246_0104 and a frame takes 24,576 cycles (twelve groups per bin). Beam m is formed by lane m mod 4 in group m / 4, and word address a = {s[1:0], k[3:0], p[3:0]} holds the weights of elements 2p and 2p+1 as above. WEIGHT_ADDRESS holds the word address in bits 9:0 and the lane in bits 12:10. Words for lanes 4 to 7 are refused, and the address steps from word 1,023 of lane l to word 0 of lane l + 1, and from lane 3 to lane 0.
+With ``LANES`` = 4, ID reads 0x4246_0104 and a frame takes 24,576 cycles (twelve groups per bin). Under the conditions of `Throughput and latency`_, the last beam of a frame is taken 24,592 cycles after the edge that takes the frame's last beat. Beam m is formed by lane m mod 4 in group m / 4, and word address a = {s[1:0], k[3:0], p[3:0]} holds the weights of elements 2p and 2p+1 as above. WEIGHT_ADDRESS holds the word address in bits 9:0 and the lane in bits 12:10. Words for lanes 4 to 7 are refused, and the address steps from word 1,023 of lane l to word 0 of lane l + 1, and from lane 3 to lane 0.
 
 Enable and shift
 ~~~~~~~~~~~~~~~~
 
 The core keeps its own enable and its own copy of the shift amount. The ENABLE bit reaches the core through a synchronizer, and is held back from the core while WEIGHT_PENDING is high.
 
-- When the core sees the ENABLE bit low it clears its enable at once. The writer then finishes the frame that it is inside and takes no new frame start (a frame start taken while the core enable is low is discarded with one frame error), and the reader completes every frame already buffered, with the core's shift copy unchanged.
+- When the core sees the ENABLE bit low it clears its enable at once. The writer then finishes the frame that it is inside and takes no new frame start, and the reader completes every frame already buffered, with the core's shift copy unchanged. A beat with ``snap_frame`` = 1 taken while the core enable is low counts as a frame start whatever its ``snap_bin``: it is discarded with one frame error, and with a bin error too if ``snap_bin`` /= 0, and the writer keeps waiting, with discards silent.
 - When the core sees the ENABLE bit high while its own enable is low, it waits until it is idle (nothing inside the writer, nothing buffered, nothing in the pipeline or FIFO), then copies SHIFT and sets its enable.
 
 So a shift amount applies to whole frames only, and after a core reset with ENABLE still high the core takes the SHIFT value again before ``snap_ready`` can rise.
@@ -321,7 +322,7 @@ So a shift amount applies to whole frames only, and after a core reset with ENAB
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The domain's internal reset ends at the second rising edge of its clock after its reset port rises. ``rst_n`` must stay low across at least two rising edges of ``clk``. A shorter pulse, one that falls and rises between two rising edges of ``clk``, reaches only the asynchronous branch of the core reset. ``snap_ready`` and ``beam_valid`` are then low at the next three rising edges of ``clk`` and CORE_RESET can read 1 for a short time, but the synchronized reset need not assert, and the core goes on as if the ports had not fallen. At those edges the block can take a beat that the source still holds, and drop a result that the receiver never took. A settle window of three more cycles of the domain's own clock follows, in which the domain ignores what it receives from the other domain. With ``test_mode`` = 1 the synchronizers are bypassed.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The domain's internal reset ends at the second rising edge of its clock after its reset port rises. ``rst_n`` must stay low across at least two rising edges of ``clk``. Any low pulse on ``ring_rst_n`` of 1 ns or more resets the whole ring domain, with or without a ``ring_clk`` edge inside it. The kit's flip-flops need 0.17 ns on their reset input with a sharp edge and 0.85 ns at an input slew of 0.52 ns (slow corner). A shorter pulse, one that falls and rises between two rising edges of ``clk``, reaches only the asynchronous branch of the core reset. ``snap_ready`` and ``beam_valid`` are then low at the next three rising edges of ``clk`` and CORE_RESET can read 1 for a short time, but the synchronized reset need not assert, and the core goes on as if the ports had not fallen. At those edges the block can take a beat that the source still holds, and drop a result that the receiver never took. A settle window of three more cycles of the domain's own clock follows, in which the domain ignores what it receives from the other domain. With ``test_mode`` = 1 the synchronizers are bypassed.
 
 At the ports this gives two windows. ``snap_ready`` is low at the first five rising edges of ``clk`` after ``rst_n`` rises, so no beat is taken at them. In the RTL it can rise at the seventh edge at the earliest, one edge after the core sets its enable. Ring bytes presented at the first two rising edges of ``ring_clk`` after ``ring_rst_n`` rises are not taken and not forwarded, and the node takes bytes from the third edge on.
 
