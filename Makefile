@@ -18,8 +18,9 @@ include scripts/spares.mk
 include scripts/modes.mk
 include scripts/stall_paths.mk
 include scripts/endpoint_classes.mk
+include scripts/resets.mk
 
-.PHONY: all ci model-check vectors lock-bench early check-sram-inputs signoff own-checks clean
+.PHONY: all ci model-check vectors lock-bench early check-sram-inputs check-reset-paths signoff own-checks clean
 
 all: place-report
 
@@ -42,7 +43,12 @@ early: $(PLACED_DEF)
 check-sram-inputs: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_sram_inputs.py $(SYNTH_NETLIST)
 
-ci: model-check lock-bench gate-check ring-handover-sim synth check-sram-inputs place equiv-placed \
+# registers that an asynchronous reset branch clears, and what takes them
+check-reset-paths: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_reset_paths.py $(SYNTH_NETLIST)
+
+ci: model-check lock-bench gate-check ring-handover-sim event-reset-sim synth check-sram-inputs check-reset-paths \
+  place equiv-placed \
   early check-floorplan final equiv-final stall-gate-sim equiv-mutant-91 ci-final-checks
 
 # spare cells and the mode changes on the final layout and netlist
@@ -54,8 +60,9 @@ ci-final-checks: final
 
 # every level to GDS, then the sign-off command and the project's own checks; every step runs,
 # and the rule fails at the end if any of them failed
-OWN_CHECKS = check-floorplan check-sram-inputs rules-report clock-report scan-sim reset-sim spare-check mode-sim \
-  ring-handover-sim gate-check equiv-final equiv-mutant-91 stall-gate-sim stall-paths endpoint-classes
+OWN_CHECKS = check-floorplan check-sram-inputs check-reset-paths rules-report clock-report scan-sim reset-sim \
+  spare-check mode-sim ring-handover-sim event-reset-sim gate-check equiv-final equiv-mutant-91 stall-gate-sim \
+  stall-paths endpoint-classes
 
 own-checks: final
 	@status=0; \

@@ -556,7 +556,7 @@ module writer_gate_check (
   input beat_clk,
   input store_clk,
   input snap_valid,
-  input snap_ready,
+  input ready_internal,
   input [47:0] snap_data,
   input store,
   input start_beat,
@@ -585,7 +585,7 @@ module writer_gate_check (
     .clk(clk),
     .gated_clk(beat_clk),
     .armed(reset_seen),
-    .expected((snap_valid && snap_ready) || scan_en)
+    .expected((snap_valid && ready_internal) || scan_en)
   );
 
   gate_edge_check u_store_gate (
