@@ -214,7 +214,8 @@ proc cell_state {} {
     if { [[$inst getMaster] isFiller] } {
       continue
     }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] \
+      [$inst getOrient]]
   }
   return $state
 }
@@ -230,7 +231,9 @@ proc net_pins {} {
   return $pins
 }
 
-# unchanged cells go back where they were and are locked while the new and resized ones are legalized
+# unchanged cells go back where they were, in their own orientation, and are locked while the new and
+# resized ones are legalized. The repairs can move and flip a neighbour to make room, and a cell put
+# back flipped shorts its rails to the row's
 proc legalize { before } {
   set block [ord::get_db_block]
   set held {}
@@ -239,9 +242,12 @@ proc legalize { before } {
     if { ![dict exists $before $name] } {
       continue
     }
-    lassign [dict get $before $name] master location status
+    lassign [dict get $before $name] master location status orient
     if { [[$inst getMaster] getName] ne $master } {
       continue
+    }
+    if { [$inst getOrient] ne $orient } {
+      $inst setOrient $orient
     }
     if { [$inst getLocation] ne $location } {
       $inst setLocation {*}$location
@@ -516,7 +522,8 @@ dict for {name state} $final {
     incr added
   } elseif { [lindex [dict get $initial $name] 0] ne [lindex $state 0] } {
     incr resized
-  } elseif { [lindex [dict get $initial $name] 1] ne [lindex $state 1] } {
+  } elseif { [lindex [dict get $initial $name] 1] ne [lindex $state 1]
+             || [lindex [dict get $initial $name] 3] ne [lindex $state 3] } {
     incr moved
   }
 }
