@@ -218,8 +218,11 @@ GATE_SIM_OPTIONS ?= sim -nospecify --timescale 1ns/1ps --threads 4 --build-threa
 GLITCH_TIMED_OPTIONS ?= $(filter-out -nospecify,$(GATE_SIM_OPTIONS)) +neg_tchk +no_notifier
 
 # clock tree: the kit's fanout limit of 8 at the leaves, and a skew bound, without which the
-# tree builder trades up to a tenth of the period of skew for setup slack
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.08 -latency_as_skew
+# tree builder trades up to a tenth of the period of skew for setup slack. sg13g2_buf_4 or
+# sg13g2_inv_4 drives each leaf cluster, at a slew aim of 0.10 ns at the registers, because the
+# builder otherwise sizes the leaves up to build the capture offset by speeding up every other register
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.08 -latency_as_skew -max_slew 0.1 \
+    -sink_clustering_buffer "sg13g2_buf_4 sg13g2_inv_4"
 
 # clock trunks on Metal4 and Metal5, sourced by flow/before_global_route.tcl
 export CLOCK_TRUNK_ROUTING_TCL = $(CURDIR)/tools/clock_trunk_routing.tcl
