@@ -755,9 +755,12 @@ Cells by level
    * - trims
      - ``sg13g2_buf_2`` as a delay stage (after the tree only); a stage or tree cell one size up or down
      - the smallest steps that the kit's clock buffers give: a buffer size step moves a group by 0.01 to 0.05 ns, a delay stage by about 0.1 ns. In run L42 the trim after the tree put one delay stage in front of channel M's east tap tree and sized six cells, among them the early point of lane 4 (to ``sg13g2_buf_16``) and the two snapshot nodes (to ``sg13g2_buf_4``), and the routed trim sized eight cells: the first stages of the arms ME and NW to ``sg13g2_buf_4``, the south branch's first stage to ``sg13g2_buf_16`` and five cells of the local trees
-   * - local trees below the taps and early points
+   * - leaf clusters
+     - ``sg13g2_buf_4`` or ``sg13g2_inv_4``
+     - a cluster keeps to the kit fanout limit of 8. Eight register clock pins (about 22 fF) and the cluster's wire (about 20 fF over 100 um) take a four-times cell with a slew under 0.10 ns at the slow corner, which is the builder's slew aim at the registers. Left to choose, the builder sizes the leaves up to build the capture offset of `Latency intents`_ by speeding up every other register, and in run T23 that took 0.7 mW more clock power than these cells
+   * - local trees above the leaves, below the taps and early points
      - the tree builder's choice of the kit's buffers and inverters, ``sg13g2_buf_1`` to ``_16`` and ``sg13g2_inv_1`` to ``_16``, sized by load
-     - leaf clusters keep to the kit fanout limit of 8; the builder sizes each cell for its load and slew
+     - the builder sizes each cell for its load and slew
    * - trunk loads below the builder's own cells
      - ``sg13g2_buf_1`` and ``_2`` on trunk nets sized up to ``sg13g2_buf_4``
      - a long trunk wire into a small input can break the antenna ratio
