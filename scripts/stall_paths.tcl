@@ -35,7 +35,7 @@ set held {u_ring_node.events_held\[4\]$_DFFE_PP_}
 set stalled {u_ring_node.error\[4\]$_DFF_PP0_}
 set paths [list \
   "input compare from snap_valid" [list snap_valid $pending/D] \
-  "stall term from snap_ready" [list {u_writer.snap_ready$_DFF_PP0_/CLK} $pending/D] \
+  "stall term from the writer's ready" [list {u_writer.ready_internal$_DFF_P_/CLK} $pending/D] \
   "stall term from the core enable" [list {core_enable$_DFFE_PP_/CLK} $pending/D] \
   "pending to held (event handshake bit)" [list $pending/CLK $held/D] \
   "pending to the event start" [list $pending/CLK {u_ring_node.event_request$_DFFE_PP_/D}] \
