@@ -220,7 +220,7 @@ The plan was reviewed before design work by reviewers who had no part in it. The
    * - G4
      - ``rst_n`` falls with beats arriving and results in the lanes and the FIFO. ``snap_ready`` and ``beam_valid`` fall at once, which moves the enables of the beat and output gates between clock edges, and the first weight read, macro read and beam after the reset find the gated registers holding values from before it.
      - serious
-     - None. A gated register is used only after its own enable has loaded it, and each enable comes from the reset valid and request bits that also mark the later use, so no value from before the reset is used. The latch takes the early fall of ``snap_ready`` or ``beam_valid`` at the next low phase, as the registers beside it take it at the next edge. The entry registers and ``beam_data`` still clear in reset, because their enables include it.
+     - None. A gated register is used only after its own enable has loaded it, and each enable comes from the reset valid and request bits that also mark the later use, so no value from before the reset is used. The beat and output gates take ``ready_internal`` and ``valid_internal``, which change only at clock edges, so the early fall of the ports does not reach them (Y3). The entry registers and ``beam_data`` still clear in reset, because their enables include it.
      - ``core_reset`` (two seeds) and ``saturation_resets`` with the gate check
    * - G5
      - ``ring_rst_n`` falls during a weight handover. The request drops at once, and the core can still copy the two head buffers, which must keep their values.

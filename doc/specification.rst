@@ -765,7 +765,7 @@ Cells by level
      - ``sg13g2_buf_1`` and ``_2`` on trunk nets sized up to ``sg13g2_buf_4``
      - a long trunk wire into a small input can break the antenna ratio
 
-``sg13g2_buf_16`` is derived for no level of the distribution. The tree builder places it in the local trees where it sizes for a load, and the trims take it where a measured arrival calls for one size more: 32 in run L42, 22 on ``clk`` and 10 on ``ring_clk``, against 46 in release 2.1. That the builder's choices are not derived here stays open (README).
+``sg13g2_buf_16`` is derived for no level of the distribution. The tree builder places it in the local trees where it sizes for a load, and the trims take it where a measured arrival calls for one size more: 22 in run L44, 12 on ``clk`` and 10 on ``ring_clk``, against 32 in run L42 and 46 in release 2.1. That the builder's choices are not derived here stays open (README).
 
 Early points
 ~~~~~~~~~~~~
@@ -801,47 +801,49 @@ Results
    :widths: 32 17 17 17 17
 
    * - Extracted, without derates
+     - ``clk``, run L44
      - ``clk``, run L42
      - ``clk``, run L39
-     - ``clk``, run L25
-     - ``ring_clk``, run L42
+     - ``ring_clk``, run L44
    * - registers
+     - 2,815
      - 2,810
      - 2,810
-     - 2,792
-     - 309
+     - 313
    * - insertion delay at the registers, mean and range, slow corner
+     - 2.054 ns, 1.958 to 2.147 ns
      - 1.995 ns, 1.903 to 2.131 ns
      - 1.986 ns, 1.848 to 2.308 ns
-     - 1.953 ns, 1.827 to 2.056 ns
-     - 0.729 ns, 0.713 to 0.744 ns
+     - 0.689 ns, 0.616 to 0.718 ns
    * - insertion delay at the registers, mean and range, fast corner
+     - 0.858 ns, 0.802 to 0.908 ns
      - 0.835 ns, 0.782 to 0.893 ns
      - 0.849 ns, 0.773 to 1.034 ns
-     - 0.830 ns, 0.761 to 0.897 ns
-     - 0.303 ns, 0.289 to 0.314 ns
+     - 0.287 ns, 0.249 to 0.307 ns
    * - skew, slow corner (limit 0.229 ns)
+     - 0.188 ns
      - 0.227 ns
      - 0.460 ns
-     - 0.229 ns
-     - 0.030 ns
+     - 0.102 ns
    * - skew, fast corner
+     - 0.106 ns
      - 0.111 ns
      - 0.261 ns
-     - 0.136 ns
-     - 0.025 ns
+     - 0.058 ns
    * - macro clock lead over the registers that drive the macro inputs, slow corner (0.60 to 0.80 ns)
+     - 0.762 to 0.794 ns
      - 0.749 to 0.796 ns
      - 0.527 to 0.966 ns
-     - 0.724 to 0.765 ns
      -
    * - macro clock lead, fast corner
+     - 0.312 to 0.339 ns
      - 0.309 to 0.340 ns
      - 0.209 to 0.473 ns
-     - 0.303 to 0.368 ns
      -
 
-Run L42 is the sign-off run of release 2.2, run L39 that of release 2.1 and run L25 that of release 1.3, whose tree release 1.4 kept. The arrivals and leads come from the project's clock report on the parasitics that each sign-off run extracted. The registers include the spare registers of `Spare cells`_.
+Run L44 is the sign-off run of release 2.3, whose leaf clusters take the cells of `Cells by level`_. In run L44 the skew is 0.188 ns at the slow corner and setup is +0.219 ns (lane 2's multiply path from its weight registers), 0.095 ns under release 2.2's. The routed trim's measure on the flow's extraction put that setup at +0.342 ns. The ``ring_clk`` tree's skew rose from 0.030 to 0.102 ns with the four-times leaves, within the ring's 40 ns period.
+
+Run L42 is the sign-off run of release 2.2 and run L39 that of release 2.1. The arrivals and leads come from the project's clock report on the parasitics that each sign-off run extracted. The registers include the spare registers of `Spare cells`_.
 
 In run L42 the skew is 0.227 ns at the slow corner, 0.002 ns inside the limit, and setup is +0.314 ns (lane 4's weight read), 0.001 ns over release 2.1's +0.313 ns; both margins are thin, and the release record gives the runs that led there. The earliest registers are those of the writer's beat and store gates, the output stage's merge, round and output gates and the ungated registers (0.04 to 0.08 ns before the mean); the latest are the weight registers of lanes 0 and 1, 0.113 and 0.132 ns after it, where the capture offset and the routed trim's setup steps put them. Run L41, on the tree without the routed trim (run T14), had 0.239 ns of skew and +0.291 ns of setup.
 
@@ -890,6 +892,11 @@ Release 2.2 in the layout
 -------------------------
 
 Release 2.2 is the release 2.1 netlist, function, ports, registers, modes, pin shapes and outline with a new clock tree of ``clk``: the designed distribution of `Clock tree`_, with its latency intents, the trim after the tree on a global route and the trim on the routed layout's extracted parasitics. Synthesis and the floorplan and placement scripts are those of release 2.1, and the frozen check of ports, pins and outline against the pin frame of release 2.0 stays. The flow's timing repairs (at the floorplan, after the tree and after the global route) now work on paths below +0.4 ns against 0 before, so the placed netlist differs from release 2.1's by its repair buffers, and the ECO's setup repair works on ends below +0.35 ns. The tap searches, headroom buffers, branch balance and capture delay buffers of release 2.1 are gone. The floorplan check counts 52.2% on the placed layout of run L42 (357,119 um2 of cells with scan flops, 23,518 um2 of padding and the macros over 2,793,069 um2), against 52.3% (357,194 um2 of cells) in release 2.1. The final layout of run L42 has 26,391 standard cells (412,531 um2) against 26,505 (416,370 um2) in release 2.1, and the Runs record gives its figures.
+
+Release 2.3 in the layout
+-------------------------
+
+Release 2.3 is the release 2.2 flow, outline and pins with the RTL of `Reset branches`_ and the shift copy of `Crossings`_, laid out anew from synthesis. The tree builder drives its leaf clusters with the cells of `Cells by level`_, and the routed-stage ECO puts the cells that it restores back in their own orientation. The floorplan check counts 52.2% on the placed layout of run L44 (357,159 um2 of cells with scan flops, 23,391 um2 of padding and the macros over 2,793,069 um2). The final layout of run L44 has 26,354 standard cells (412,872 um2) against 26,391 (412,531 um2) in release 2.2, and the Runs record gives its figures.
 
 Spare cells
 -----------

@@ -866,6 +866,76 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      - 412,531
      - `release 2.2`_
 
+   * - T23
+     - release 2.3 RTL (commit 4bb65c2) on the flow of release 2.2; sign-off slack, electrical and power: clock power 5.273 mW over the goal of 4.7 mW, skew 0.226 ns, lane 0's macro lead 0.802 ns
+     - +0.264
+     - 0
+     - +0.051 (shift, fast)
+     -
+     - 0
+     -
+     - `release 2.3`_
+
+   * - T24
+     - slew aim of 0.10 ns at the registers for the tree builder: 290 ``sg13g2_buf_8`` in the tree; stopped after the tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.3`_
+
+   * - T25
+     - builder skew bound 0.15 ns in place of 0.08 ns: the tree of T23; stopped after the tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.3`_
+
+   * - T26
+     - leaf clusters on ``sg13g2_buf_4`` or ``sg13g2_inv_4``: 625 leaves, 5.10 mW estimated; stopped after the tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.3`_
+
+   * - T27
+     - both builder settings (4.72 mW estimated), and the ECO's placement of unchanged cells mended; sign-off slack, electrical and power: clock power 4.611 mW, skew 0.188 ns, macro leads 0.762 to 0.794 ns
+     - +0.219
+     - 0
+     - +0.076 (func, fast)
+     -
+     - 0
+     -
+     - `release 2.3`_
+
+   * - L44
+     - release 2.3, whole sign-off with ``--record`` (commit 32c147f, the flow of T27): SIGNOFF PASS with 30 checks; every own check but the stall paths by name (fixed in 2d67e6d, then passed on this layout); skew 0.188 ns, clock power 4.611 mW; DEF equal to T27's
+     - +0.219
+     - 0
+     - +0.263 / +0.076 (func); +0.076 (shift, fast)
+     - 0
+     - 0
+     - 412,872
+     - `release 2.3`_
+
+   * - X40
+     - the kit's extra DRC rules on the layout of L44 (862 rules, four jobs, 1,096 s)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `release 2.3`_
+
 
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst
@@ -883,6 +953,7 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
 .. _release 2.0: release_2_0.rst
 .. _release 2.1: release_2_1.rst
 .. _release 2.2: release_2_2.rst
+.. _release 2.3: release_2_3.rst
 
 The mutation check of the testbench is recorded apart, in `mutants`_, the power of release 1.1 by unit, class, clock gate and tree level, from run L13, in `power 1.1`_, and the glitch power of both releases, from timed simulations, in `glitch 1.2`_.
 

@@ -5,19 +5,19 @@ berea_bf,bench_saturated_latency_ring_cycles,12
 berea_bf,bench_stalled_latency_ring_cycles,12
 berea_bf,bench_workload_end_ns,1.50972e+06
 berea_bf,bench_workload_start_ns,496448
-berea_bf,cell_area_um2,412531
+berea_bf,cell_area_um2,412872
 berea_bf,core_area_um2,2.93528e+06
 berea_bf,die_area_um2,3.01144e+06
 berea_bf,excepted_endpoints,523
 berea_bf,exceptions,17
-berea_bf,hold_slack_ns,0.083877
+berea_bf,hold_slack_ns,0.075973
 berea_bf,max_delays_ns,7
 berea_bf,period_ns,7.143
-berea_bf,power_mw,24.3889
-berea_bf,setup_slack_ns,0.313783
-berea_bf,synth_cells,20575
-berea_bf,timed_endpoints,13360
-berea_bf,wire_length_um,1.66602e+06
+berea_bf,power_mw,24.5038
+berea_bf,setup_slack_ns,0.218763
+berea_bf,synth_cells,20533
+berea_bf,timed_endpoints,13396
+berea_bf,wire_length_um,1.69952e+06
 berea_bf_1_4,bench_frame_cycles,16384
 berea_bf_1_4,bench_frame_latency_cycles,16401
 berea_bf_1_4,bench_saturated_latency_ring_cycles,12
