@@ -107,7 +107,7 @@ Every output is driven by a register. Every data and marker input is taken into 
 
 A transfer on a valid/ready port happens at a rising edge of ``clk`` at which both ``valid`` and ``ready`` are high. Until a beat is taken the source may lower ``snap_valid`` or change ``snap_data``, ``snap_frame`` and ``snap_bin``, and the block uses what the port carries at the transfer edge. ``snap_ready`` and ``beam_valid`` never depend combinationally on any input. ``beam_data``, ``beam_index`` and ``beam_bin`` are defined only while ``beam_valid`` is high. A ring byte is taken at a rising edge of ``ring_clk`` at which ``ring_in_valid`` is high. The ring has no flow control.
 
-Parameters are ``LANES`` (6, or 4 for the trial count) and ``RING_ADDRESS`` (8'h2A). The testbench uses the defaults.
+Parameters are ``LANES`` (6, or 4 for the trial count) and ``RING_ADDRESS`` (8'h2A). The top-level testbench uses the defaults.
 
 Snapshot input
 --------------
