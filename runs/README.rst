@@ -936,6 +936,26 @@ Each row is one run of the flow on the full design, at 115 MHz up to release 2.0
      -
      - `release 2.3`_
 
+   * - L45
+     - release 2.3, release run (commit cb32bc0) and hand-off views: DEF equal to L44's, SIGNOFF PASS with 31 checks, every own check, every view read back, timing models within 2.0 ps
+     - +0.219
+     - 0
+     - +0.263 / +0.076 (func); +0.076 (shift, fast)
+     - 0
+     - 0
+     - 412,872
+     - `release 2.3`_
+
+   * - B21
+     - release 2.3 rebuilt from commit cb32bc0 in a clean clone (``make release-rebuild RELEASE=2.3``): DEF equal to L44's and L45's
+     -
+     -
+     -
+     -
+     -
+     - 412,872
+     - `release 2.3`_
+
 
 .. _synthesis: synthesis.rst
 .. _placement: placement.rst

@@ -126,3 +126,15 @@ The layout of L44 at each stage, from the stage reports of T27 (``make cts``, ``
      - 0.762 to 0.794 ns
 
 On the routed stage of T27 the ``A_CLK`` slews were 0.035 to 0.069 ns and the timed leads over the capturing registers 0.695 to 0.809 ns. At sign-off the timed leads over the capturing registers are 0.752 to 0.839 ns (endpoint classes) and the read data hold at the fast corner +1.826 ns or more.
+
+Release run and rebuilds
+------------------------
+
+L45 is the release run on a clean checkout of the release commit cb32bc0: ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff``. It built the DEF of L44 (md5 8ce886f0), gave SIGNOFF PASS with 31 checks at the release bars, the record check among them (21 figures within 2% of L44's), and passed every own check, the stall paths by name, the reset paths and the events across a core reset among them. ``make handoff`` built every view and read each back::
+
+    constraints func slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 0.1 ps (tolerance 2.0 ps)
+    timing model slow_1p08V_125C: 253 port slacks compared (11 under a path delay bound), largest difference 2.0 ps (tolerance 5.0 ps)
+    timing model fast_1p32V_m40C: 253 port slacks compared (11 under a path delay bound), largest difference 1.1 ps (tolerance 5.0 ps)
+    == every check passed
+
+The sign-off run took 46 minutes, with B21 and CI running beside it, and the hand-off 5 minutes. B21 rebuilt release 2.3 from commit cb32bc0 in a clean clone (``make release-rebuild RELEASE=2.3``, 28 minutes) with the DEF of L44 and L45. The tag v2.3 is on commit cb32bc0.

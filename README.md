@@ -45,11 +45,11 @@ The power check measures the activity of a simulation without cell delays, and i
 
 ## Status
 
-Release 2.3 is signed off at 140 MHz by the whole sign-off run L44 on a clean checkout of commit 32c147f: **SIGNOFF PASS** with 30 checks, the frozen check of ports, pin shapes and outline against the pin frame of release 2.0 and the goals among them (clock power 4.611 mW against 4.7 mW, power 24.504 mW against 25.9 mW, die 3,011,445 um2 against 3,035,000 um2, latency 16,402 against 16,416 cycles, SATURATED and STALLED within 12 ring cycles against 16). Every own check of the project passed in L44 but the stall paths by name, which still named the `snap_ready` register that release 2.3 took out of the stall term; with the check mended (commit 2d67e6d) it passes on the layout of L44 at both corners. The own checks are the floorplan check (52.2%, the keep-out and its rails), the SRAM input drivers, the reset paths, the rule report (0 / 0 / 0), the clock report (skew 0.188 ns against 0.229 ns at the slow corner), the scan shift and four-state reset simulations, the spare check, the mode-change simulations, the handover run, the events across a short core reset, the gate check with its 14 runs, equivalence of the final netlist with the RTL, the proof of mutant 91, the gate-level stall run, the stall paths by name and the endpoint classes with the macro leads. `signoff/pending` is empty. The kit's extra DRC rules found no marker on the layout (X40). This commit is the release commit of release 2.3, and its release run and rebuild are recorded in the release record. The [record of release 2.3](runs/release_2_3.rst) gives the runs.
+Release 2.3 is signed off at 140 MHz by the whole sign-off run L44 on a clean checkout of commit 32c147f: **SIGNOFF PASS** with 30 checks, the frozen check of ports, pin shapes and outline against the pin frame of release 2.0 and the goals among them (clock power 4.611 mW against 4.7 mW, power 24.504 mW against 25.9 mW, die 3,011,445 um2 against 3,035,000 um2, latency 16,402 against 16,416 cycles, SATURATED and STALLED within 12 ring cycles against 16). Every own check of the project passed in L44 but the stall paths by name, which still named the `snap_ready` register that release 2.3 took out of the stall term; with the check mended (commit 2d67e6d) it passes on the layout of L44 at both corners. The own checks are the floorplan check (52.2%, the keep-out and its rails), the SRAM input drivers, the reset paths, the rule report (0 / 0 / 0), the clock report (skew 0.188 ns against 0.229 ns at the slow corner), the scan shift and four-state reset simulations, the spare check, the mode-change simulations, the handover run, the events across a short core reset, the gate check with its 14 runs, equivalence of the final netlist with the RTL, the proof of mutant 91, the gate-level stall run, the stall paths by name and the endpoint classes with the macro leads. `signoff/pending` is empty. The kit's extra DRC rules found no marker on the layout (X40). Release 2.3 is commit cb32bc0, tagged v2.3. The release run L45 (`make signoff SIGNOFF_ARGS=--release` and `make handoff` on a clean checkout of commit cb32bc0) built the same DEF (md5 8ce886f0), gave **SIGNOFF PASS** with 31 checks at the release bars, the record check among them, passed every own check, the stall paths by name among them, and built and read back every hand-off view: the stand-alone constraints within 0.1 ps of the project's at every port, the timing models within 2.0 ps (slow) and 1.1 ps (fast) of the routed design. Run B21 rebuilt release 2.3 from its commit in a clean clone with the same DEF. The [record of release 2.3](runs/release_2_3.rst) gives the runs.
 
 Release 2.2 (commit df86d66, tagged v2.2; runs L42, L43, B20) is the release 2.1 function with the designed clock distribution. Release 2.1 (commit 8bc88e4, tagged v2.1; runs L39, L40, B17, B19) is the 140 MHz grade of release 2.0 (commit ccca15b, tagged v2.0; runs L31, L32, B16), the release 1.4 function on the outline of 52% starting utilization.
 
-Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919), `RELEASE=1.1` (commit 05af506), `RELEASE=1.2` (commit 59d9f6d), `RELEASE=1.3` (commit 0721713), `RELEASE=1.4` (commit ad4be28), `RELEASE=2.0` (commit ccca15b), `RELEASE=2.1` (commit 8bc88e4) or `RELEASE=2.2` (commit df86d66) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Release 1.4 rebuilds release 1.3 on the way, since it is a metal-only change on that layout; its spare-cell ECO scripts and RTL patch are in the tree of commit ad4be28 and no longer in this one, because release 2.0 laid the release 1.4 function out anew.
+Each release rebuilds from its own commit in a work tree of a clean clone. `make release-rebuild RELEASE=1.0` (commit b6cb919), `RELEASE=1.1` (commit 05af506), `RELEASE=1.2` (commit 59d9f6d), `RELEASE=1.3` (commit 0721713), `RELEASE=1.4` (commit ad4be28), `RELEASE=2.0` (commit ccca15b), `RELEASE=2.1` (commit 8bc88e4), `RELEASE=2.2` (commit df86d66) or `RELEASE=2.3` (commit cb32bc0) builds its layout under `build/releases/` and compares its DEF with the checksum of its release run, and `make release-signoff` then runs that commit's own `make signoff`. Release 1.4 rebuilds release 1.3 on the way, since it is a metal-only change on that layout; its spare-cell ECO scripts and RTL patch are in the tree of commit ad4be28 and no longer in this one, because release 2.0 laid the release 1.4 function out anew.
 
 ## Release 2.2 against release 2.3
 
