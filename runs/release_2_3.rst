@@ -140,3 +140,5 @@ L45 is the release run on a clean checkout of the release commit cb32bc0: ``make
 The sign-off run took 46 minutes, with B21 and CI running beside it, and the hand-off 5 minutes. B21 rebuilt release 2.3 from commit cb32bc0 in a clean clone (``make release-rebuild RELEASE=2.3``, 28 minutes) with the DEF of L44 and L45. The tag v2.3 is on commit cb32bc0.
 
 In L44 and L45 the four-state reset simulation ran in ``build/resets/current``, because the event reset run's make variable of the same name replaced its run folder, and the event run's clean-up then removed it; it passed in both runs on the final netlist. Commit 5341c9e gives the event run's variables a prefix of their own, and the simulation passes again in its own folder on the final netlist of L45.
+
+CI (``.ci/run`` with an empty home folder) passed locally on commit 00f8cd4 and again on commit f41697c, in 35 minutes each with other runs beside it, and its final DEF equals L44's both times.
